@@ -1,0 +1,576 @@
+=============================
+Scratchpad column design plan
+=============================
+
+Each of the 16 columns of the accelerator owns a scratchpad column, ``spm_column``, which holds
+4096 words of 32 bits. The processing-element column above it sends loads, stores and operands
+through four ports, and gets back one paired token for every load, carrying the loaded word and
+the operand that waited for it. The top level is a spine of four token crossbars, the port queues
+and an 8-bit configuration ring. Four copies of one hardened partition, the bank slice
+``spm_slice``, sit around the spine. Each slice holds four 256x32 single-port SRAMs for its
+quarter of the words and a 128x64 two-port SRAM for its quarter of the tag-match table. What the
+ports and registers do is specified in the interface description, and this plan explains how the
+design does it and where its sizes come from.
+
+
+Levels
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 34 18 18
+
+   * - level
+     - module
+     - instances
+     - cells
+     - macros
+   * - partition
+     - ``spm_slice``
+     - ``u_slice_0`` (NW), ``u_slice_1`` (NE), ``u_slice_2`` (SW), ``u_slice_3`` (SE)
+     - about 22,000 each
+     - 4 ``fakeram7_256x32``, 1 ``fakeregfile_128x64``
+   * - top
+     - ``spm_column``
+     - one
+     - about 13,000 of its own
+     - the slices' 20
+
+The slice is instantiated four times without parameter overrides, so the four copies are
+identical and one abstract serves all of them. Its one sizing parameter is the depth of the
+disambiguation queue (``DQ_DEPTH`` in the package), which may lie between 16 and 32. The rule is
+to choose the depth that brings the synthesized slice nearest to 22,000 cells. Our first
+estimate is 24 entries. That estimate is replaced by the depth that the first synthesis gives.
+An entry costs roughly a hundred cells (43 flip-flops, a 10-bit compare and its share of the
+forwarding mux), so the whole accepted range moves the slice by less than 2,000 cells. The depth
+limits the stores in flight, not the throughput.
+
+
+Pipeline
+========
+
+The table follows an uncontended load whose operand is already parked. Every crossbar hop ends
+in a spine register beside the pins of the slice or port that it feeds, so no path runs from one
+partition into another without a top-level register between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - cycle
+     - where
+     - step
+   * - 0
+     - top, north strip
+     - request valid at the port pins and written into the port request queue
+   * - 1
+     - top, spine
+     - request crossbar arbitration and mux into the spine register beside the slice
+   * - 2
+     - slice
+     - request ingress queue written
+   * - 3
+     - slice
+     - DQ compare and bank select, result egress slot reserved, SRAM address latched
+   * - 4
+     - slice
+     - SRAM read or forwarded store data into the result egress register
+   * - 5
+     - top, spine
+     - result crossbar into the spine register beside the slice that owns the tag
+   * - 6
+     - slice
+     - result ingress queue written
+   * - 7
+     - slice
+     - presence lookup, pair egress slot reserved, tag-table read address latched
+   * - 8
+     - slice
+     - tag-table read data and the result into the pair egress register
+   * - 9
+     - top, spine
+     - pair crossbar into the spine register below the port
+   * - 10
+     - top, north strip
+     - port output register, pair valid at the pins from cycle 11
+
+The count of 11 cycles leaves two spare against the limit of 13. The spare cycles are margin and
+not planned stages. In particular no repeater stage is planned on any spine hop, because a
+repeater lengthens the credit loops of all four identical slices. If placed timing ever needs
+one, every queue depth on its loop is derived again and the change goes through design review.
+
+Both loops that the architecture fixes at one cycle are closed in flip-flops, with the SRAMs
+outside them. The DQ compare, youngest-match select and forward mux run from the DQ registers to
+the result egress register. The presence read, compare and update run from the presence
+registers back to themselves.
+
+
+Data flow
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - crossbar
+     - from
+     - to
+     - chosen by
+   * - request
+     - four port request queues
+     - four slices (``rq_``)
+     - the address, through the interleave mode
+   * - operand
+     - four port operand queues
+     - four slices (``op_``)
+     - the tag's slice bits
+   * - result
+     - four slices (``ro_``)
+     - four slices (``ri_``)
+     - the tag's slice bits
+   * - pair
+     - four slices (``pr_``)
+     - four port output queues
+     - the tag's port bits
+
+Each crossbar is 4x4. Every output chooses round robin among the inputs that want it and holds a
+credit counter for the queue it feeds. The result and pair crossbars have a two-entry input
+queue per slice with a bypass, so a token at the slice pins can reach the output register in the
+cycle it arrives. The request crossbar also strips the sequence number and the slice bits of the
+address, using the mode in force when the request leaves its port queue.
+
+With uniformly random destinations each first-in, first-out input blocks the ones behind it, and
+a 4x4 crossbar output saturates at about 65% of a token a cycle. We accept this and require full
+rate for spread traffic only. Queues per destination would remove the blocking, but they would
+quadruple the port buffering.
+
+
+Queue depths
+============
+
+Every queue depth follows from its credit loop. A slot that is freed in one cycle can carry its
+next token only after the credit has gone round the loop, so a loop of ``n`` cycles needs ``n``
+slots for one token a cycle.
+
+The port request and operand queues have the longest loop, because the neighbour registers our
+credit before using it.
+
+.. list-table:: Port request queue loop
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - cycle
+     - block
+     - neighbour
+   * - ``t``
+     - token at the pins, written into a slot
+     -
+   * - ``t + 1``
+     - head taken by the crossbar, credit register set
+     -
+   * - ``t + 2``
+     - credit pulse at the pins
+     - credit registered
+   * - ``t + 3``
+     -
+     - counter updated, output register loaded
+   * - ``t + 4``
+     - next token at the pins, into the freed slot
+     -
+
+.. list-table:: Slice ingress loop (``rq_``, ``op_``, ``ri_``)
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - cycle
+     - spine
+     - slice
+   * - ``t``
+     - arbiter spends a credit, spine register loaded
+     -
+   * - ``t + 1``
+     -
+     - token at the pins, written into the ingress queue
+   * - ``t + 2``
+     -
+     - head processed and popped, credit register set
+   * - ``t + 3``
+     - credit arrives and is spent at once
+     -
+
+.. list-table:: Spine input queue loop (``ro_``, ``pr_``)
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - cycle
+     - slice
+     - spine
+   * - ``t``
+     - token at the pins
+     - taken through the bypass into the crossbar output register, credit register set
+   * - ``t + 1``
+     - credit arrives and loads the egress output register at once
+     -
+   * - ``t + 2``
+     - next token at the pins
+     -
+
+This loop has no spare cycle. The spine drives ``ro_credit`` and ``pr_credit`` from a single
+register, and the slice must not register them again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 10 46
+
+   * - queue
+     - where
+     - depth
+     - loop
+   * - port request, port operand
+     - top, north strip
+     - 4
+     - 4 cycles, shown above
+   * - slice request, operand, result ingress
+     - slice
+     - 3
+     - 3 cycles, shown above
+   * - result and pair crossbar input
+     - top, spine
+     - 2
+     - 2 cycles, shown above
+   * - slice result egress, pair egress
+     - slice
+     - 4
+     - Reserved at issue (cycle 3 or 7), written a cycle later and sent the cycle after, so a
+       slot returns after 3 cycles. The fourth slot absorbs one cycle in which the crossbar
+       serves another slice.
+   * - port output
+     - top, north strip
+     - 4
+     - Crossbar output at ``t``, queue and port output register at ``t + 1``, pins and credit
+       register at ``t + 2``, credit spent at ``t + 3``, so 3 slots keep the rate and the fourth
+       is spare.
+   * - DQ
+     - slice
+     - 24 (estimate)
+     - none, it limits stores in flight
+   * - tag-table write buffer
+     - slice
+     - 2
+     - none, it takes the loser of a write-port conflict
+
+On the neighbour's side the same reasoning gives 4 slots for its pair queue to take a pair every
+cycle.
+
+
+Disambiguation queue
+====================
+
+The DQ holds stores in the order that the slice took them. Loads never wait in it. A load
+compares its local address with every valid entry in one cycle, and the youngest matching store
+forwards its data. Stores drain lazily, only in a cycle in which the slice takes no request or
+when a store arrives at a full DQ. A bank therefore serves exactly one operation a cycle without
+an arbiter, because a load and a drain never fall in the same cycle.
+
+For example, suppose the slice takes these requests for local address ``0x015`` in consecutive
+cycles with a DQ that already holds other stores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - cycle
+     - request
+     - effect
+   * - 1
+     - store 1
+     - appended, the DQ holds one store to ``0x015``
+   * - 2
+     - store 2
+     - appended, two stores to ``0x015``
+   * - 3
+     - load
+     - both match, the younger forwards 2
+   * - 4
+     - none
+     - the oldest store in the DQ is written to its bank
+   * - 5
+     - store 3, DQ full
+     - the oldest store leaves for its bank in the same cycle, store 3 is appended
+   * - 6
+     - load
+     - forwards 3
+
+Under sustained traffic the DQ stays full and loads of recent stores are served from it. When
+traffic stops it drains at one store a cycle, at most 24 cycles with the first estimate.
+
+
+Tag match
+=========
+
+A tag names a destination port, an owning slice, one of 128 entries and a colour. Each entry keeps
+its load-data half and its operand half in one 64-bit word of the two-port SRAM, written with
+the bit mask. Two presence bits per entry and the three other tag bits (port and colour) of the
+waiting half are flip-flops. In every cycle the heads of the result and operand queues look up
+their entries. A token whose partner is present reads the table and leaves paired one cycle
+later. A token whose partner is absent writes its own half and sets its presence bit. When both
+heads must write, the result takes the write port and the operand goes into a two-entry write
+buffer of flip-flops, which the lookup searches and which drains when the write port is free. A
+partner found in the buffer pairs from it and is removed there, and its drain is cancelled in
+the same cycle.
+
+For example, the operand with tag ``0x123`` goes to slice 1 (tag bits 9 and 8), entry 17, and
+parks with port 0 and colour 1. When the result with tag ``0x123`` arrives, it finds the partner
+present with a matching port and colour, reads row 17 and leaves paired for port 0. A result with
+tag ``0x122`` instead would name the same entry with colour 0. It is dropped and
+``tag_mismatch`` is raised.
+
+A harder case shows why one pair a cycle is enforced. Entries A and B are empty. In cycle 1
+result A and operand B both park, so result A takes the write port and operand B goes into the
+write buffer. In cycle 2 operand A could read result A from the table and result B could pair
+from the buffer. Only one pair egress slot can be filled a cycle, so result B pairs from the
+buffer, the buffered half is removed and its drain cancelled, and operand A waits one cycle.
+
+At full rate the table's one read and one write port are both used every cycle, which is enough
+when every operand reaches its entry no later than its load's result. With results first, both
+heads often need the write port and the buffer only postpones the loss, so that rate is measured
+and reported without a limit.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - clock
+     - period
+     - pin
+     - domain
+   * - ``clk``
+     - 1.25 ns
+     - north edge, centre
+     - everything except the ring node
+   * - ``ring_clk``
+     - 10 ns
+     - south edge
+     - the ring node and its side of the configuration handshake
+
+The two clocks are asynchronous. The modes are ``func`` and ``shift``. In ``shift``
+``scan_en`` is 1 and both clocks run at 10 ns. Setup uncertainty is 40 ps and hold uncertainty
+10 ps in both modes, with 5% OCV. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF.
+
+Every signal between the domains passes a two-flop synchronizer wrapper, except the shadow
+registers, which the core copies while the synchronized request holds them still. Those paths
+are bounded to one core period. The shadow changes only at a ``ring_clk`` edge, and the core
+copies it within three ``clk`` cycles of the request's rise, which is well inside one
+``ring_clk`` period. For the same reason a ring reset drops the request first and clears the
+shadow one ``ring_clk`` cycle later.
+
+Both resets enter through a synchronizer in their own domain. ASAP7's scan flip-flop has no
+reset pin, so every other flip-flop resets synchronously. The core reset reaches each slice
+through a register in the spine beside it, and the slice may register it once more to
+distribute it. The grant delay of 8 cycles covers both stages, and it also covers the up to 4
+cycles between our release and the neighbour's.
+
+After a core reset the configured flag is low and the port request and operand credits are
+withheld. The ring side sees the flag low through its synchronizer and commits its shadow again
+with the clear bit dropped, so the core always returns to the mode that was last written.
+Without this, traffic in the first cycles after a reset would be routed by the reset mode and
+later read back from another slice. The mode is taken from a commit only when the commit marks
+it as written, and a ring reset clears that mark, so a clear written after a ring reset does not
+change the mode.
+
+The ring never stalls, so writes land in staging registers with a dirty flag and reach the
+shadow only between handshakes. The staged clear bit is dropped only when it has been copied, and
+a second write during a handshake is carried by the next one.
+
+
+Scan
+====
+
+The design has 21 chains, four in each slice, four in the top's core domain and one in the ring
+domain. A chain stays within one clock domain and never ends on a synchronizer's first stage.
+Chains are stitched in the layout and come out on the south edge as ``scan_in`` and ``scan_out``.
+Shift runs at 100 MHz. The clock gates on the DQ and queue entries are ASAP7 integrated clock
+gates whose test enable is ``scan_en``. Our first estimate is about 3,000 flip-flops per slice
+(chains of about 750), about 5,000 in the top's core domain (chains of about 1,250) and about
+60 in the ring domain. The stitched netlist replaces these figures.
+
+
+Floorplan
+=========
+
+The column's outline is about 1.7 times taller than wide. Its north edge abuts the
+processing-element column and carries the 770 port pins in that column's order, port 0 at the
+west and port 3 at the east, each port's three buses bit-interleaved. The pins are on M5 at about
+0.19 um, four tracks a pin. ``clk`` and ``rst_n`` sit at the centre of the north edge, between
+ports 1 and 2. Ring and scan pins are on the south edge.
+
+A north strip of about 25 um holds the port queues and registers under their pins. The spine,
+about 36 um wide, runs from the strip to the south edge. It holds the crossbar registers, the
+clock trunk and, at its south end, the ring node and the scan ports. The slices sit two on each
+side of the spine, the east pair in R0 and the west pair in MY, so that every slice's pins face
+the spine. The plain channel between the north and south slice on each side is at most 10 um.
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+
+The slice outline follows from synthesis. Its core area is chosen so that standard cells fill
+54% of the area outside the macros and their halos. The height is 1.7 times the width plus a
+constant, so that the column stays at 1.7. With a 25 um strip, a 36 um spine and a 5 um channel,
+a slice of width ``w`` gives a column ``2w + 36`` wide and ``2h + 30`` tall, so the slice height
+is ``h = 1.7 w + 15.6`` um. The plan's first estimate is 57 by 113 um per slice and 150 by 256 um
+for the column. These figures are replaced once the first synthesis has set the depth.
+
+Inside a slice the SRAMs have all their pins on one edge, on M4, and face the spine. The four
+banks stand in two short columns of two (each SRAM is 8.36 by 42 um) along the slice's outer
+edge. The tag table (8.36 by 33.6 um) stands nearest the spine-side band, which holds the
+ingress and egress queues and the tag-match logic. The DQ and the bank ports sit between. Every
+pin edge has a channel and halo with room for the hold buffers that the SRAM inputs need.
+
+
+Clock plan
+==========
+
+The clock enters at the north centre and runs down the spine as a trunk on the upper layers.
+Each slice's clock pin is tapped so that all four see the same latency. The SRAM clock pins hang
+on the register tree, not on a tree of their own.
+
+.. list-table:: Clock latency budget
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - target
+     - limit
+   * - latency from the column's ``clk`` pin to each slice's clock pin
+     - 300 ps, within 15 ps in all four placements
+     -
+   * - insertion inside the slice, flops and SRAM clock pins
+     - 220 ps, window of 70 ps
+     -
+   * - the top's own registers
+     - 470 to 570 ps
+     -
+   * - insertion from the column's ``clk`` pin, flat
+     - 470 to 570 ps
+     - 600 ps
+   * - skew across every core flop and SRAM clock pin, flat
+     - 100 ps
+     - 100 ps
+
+The partition's budget is the pair of the first two rows, a pin latency and an internal window,
+and it must hold in all four placed contexts. The south slices tap the trunk at its far end, so
+the north slices and the top's registers near the clock pin are padded to the same latency. The
+30 ps under the insertion limit cover the 5% OCV on a 570 ps path. Port registers of either level
+are kept within 30 ps of their mean arrival.
+
+
+Port budgets
+============
+
+Port budgets count from the mean clock arrival at the registers behind the ports, not from the
+clock pin. The neighbour abuts with its own tree balanced to the same insertion, so the 500 ps
+port delays of the column do not add to the 600 ps insertion. At SS a column input has
+1250 - 500 - 40 = 710 ps from the mean arrival to its register, and an output has the same from
+its register to the pin. Hold at the inputs needs only the spread of the port registers around
+their mean, at most 30 ps, plus the 10 ps hold uncertainty, not a delay as long as the insertion.
+
+The slice's budgets follow from the spine registers beside it. Every slice input is launched by
+a spine register a few microns away. Every slice output is driven from a register, and the
+spine still has to cross the crossbar to a register beside another slice or the port, so the
+outputs leave the slice early. Every figure counts from the mean clock arrival at the slice's
+port registers, with 1210 ps shared in each cycle.
+
+.. list-table:: Slice port budgets (``func``)
+   :header-rows: 1
+   :widths: 30 34 18 18
+
+   * - ports
+     - outside the slice
+     - delay, max and min
+     - inside the slice
+   * - ``rq_*``, ``op_*``, ``ri_*`` valid and token, ``cfg_clear``, ``rst_n``
+     - spine register beside the slice, short wire
+     - input 350 ps, 0
+     - 860 ps to the ingress queue
+   * - ``ro_credit``, ``pr_credit``
+     - spine credit register beside the slice
+     - input 350 ps, 0
+     - 860 ps to the egress output register
+   * - ``ro_*``, ``pr_*`` valid and token
+     - bypass, round robin and mux across the spine into a register beside the destination
+     - output 950 ps, 0
+     - 260 ps from the egress register
+   * - ``rq_credit``, ``op_credit``, ``ri_credit``
+     - crossbar arbiter beside the slice, then its mux into the spine register
+     - output 850 ps, 0
+     - 360 ps from the credit register
+   * - ``dup_tag``, ``tag_mismatch``, ``busy``
+     - spine register or synchronizer
+     - output 850 ps, 0
+     - 360 ps from the flag register
+
+In ``shift`` mode every slice port, the scan ports included, gets half of the 10 ns period on
+each side of the boundary.
+
+
+Power grid
+==========
+
+The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top
+adds M7 straps and an M8 and M9 mesh fed from bump points, with pad-width feed points on the M9
+straps. The 3% static drop per rail is shared out as 0.75% in the slice and 2.25% at the top,
+because the two drops add. The slice's current crosses at most half a slice on its straps,
+while the top's mesh carries the whole column from its feed points. At 0.7 V the shares are
+about 5 mV and 16 mV.
+
+Each active 256x32 SRAM is taken as 1.5 mW and each 128x64 as 2.5 mW, which is 8.5 mW of macro
+power per slice and 34 mW for the column. The standard cells add the power of the workload run.
+
+
+Verification
+============
+
+The ordering and tag-match rules are model-checked in Murphi before their RTL, at the smallest
+size at which requests collide. ``model/murphi/messages.m`` covers the messages with two ports,
+two slices, two addresses and two tags. ``model/murphi/pipeline.m`` follows one slice cycle by
+cycle with its DQ, presence bits, write buffer and egress reservation. Both run with ``make
+model``. The reference model and the self-checking testbench follow the interface description.
+The slice is tested where it stands, inside the column. The kit's behavioural SRAM models OR new
+data into the old word, and its two-port model has single-port pins, so the wrappers have their
+own simulation models with the pins of the LEF.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - content
+   * - ``workload``
+     - sustained spread traffic, measures the memory and operand rates and gives the activity for
+       power
+   * - ``latency``
+     - uncontended loads with parked operands, measures the load to pair latency
+   * - ``mixed``
+     - sustained traffic with 10% and 50% of results before their operands, reports the rate
+   * - ``random``
+     - uniformly random addresses, tags and ports, reports the rate
+   * - ``ordering``
+     - same-address accesses from one and from several ports, DQ full and forwarding, sequence
+       checks
+   * - ``tags``
+     - duplicate and mismatched tags, colour-only differences, write-buffer conflicts, one pair
+       a cycle
+   * - ``ring``
+     - frames, register reads and writes, back-to-back writes, clears and mode changes around
+       traffic
+   * - ``reset_core``
+     - core reset alone in mid-traffic and in each cycle of a commit, access in the first cycle
+       after it
+   * - ``reset_ring``
+     - ring reset alone in each ring cycle of a commit, followed at once by a write
+   * - ``reset_both``
+     - both resets at their minimum length from a random start state and at every offset
+   * - ``south``
+     - full-rate traffic to the south slices only, the longest spine hops
