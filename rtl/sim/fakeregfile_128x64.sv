@@ -1,0 +1,36 @@
+// Simulation model of the 128x64 two-port register file macro
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [128];
+
+  // Read port
+  always_ff @(posedge rclk) begin
+    if ((^ren_in === 1'bx) || (ren_in && (^raddr_in === 1'bx))) begin
+      rdata_out <= 'x;
+    end else if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+  // Write port, a set mask bit writes its data bit
+  always_ff @(posedge wclk) begin
+    if ((^wen_in === 1'bx) || (wen_in && (^waddr_in === 1'bx))) begin
+      for (int row = 0; row < 128; row++) begin
+        memory[row] <= 'x;
+      end
+    end else if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
