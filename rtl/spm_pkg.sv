@@ -5,11 +5,10 @@ package spm_pkg;
   localparam int NUM_PORTS = 4;
   localparam int NUM_SLICES = 4;
   localparam int NUM_BANKS = 4;
-  localparam int BANK_ROWS = 256;
   localparam int TAG_ENTRIES = 128;
 
   // Disambiguation queue depth; 16 to 32 are accepted
-  localparam int DQ_DEPTH = 24;
+  localparam int DQ_DEPTH = 32;
 
   // Queue depths, derived from their credit loops
   localparam int PORT_QUEUE_DEPTH = 4;
@@ -17,7 +16,6 @@ package spm_pkg;
   localparam int SPINE_FIFO_DEPTH = 2;
   localparam int EGRESS_DEPTH = 4;
   localparam int PORT_OUT_DEPTH = 4;
-  localparam int WRITE_BUFFER_DEPTH = 2;
 
   // Receivers start granting credit this many cycles after their reset ends
   localparam int GRANT_DELAY = 8;
@@ -60,6 +58,9 @@ package spm_pkg;
 
   typedef logic [TAG_W-1:0] tag_t;
 
+  // Each helper reads only some bits of its argument
+  /* verilator lint_off UNUSEDSIGNAL */
+
   function automatic logic [1:0] tag_port(input tag_t tag);
     return tag[TAG_PORT_LSB +: 2];
   endfunction
@@ -89,5 +90,7 @@ package spm_pkg;
       default: return addr[11:2];
     endcase
   endfunction
+
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage
