@@ -1,0 +1,44 @@
+# Scratchpad column top level: spine, crossbars, port queues and ring around four slices
+include = "signoff/spm_column.limits.toml"
+design = "designs/spm_column.json"
+patience = 3
+
+[files]
+synth = "build/column/results/asap7/spm_column/base/1_synth.v"
+def = "build/column/results/asap7/spm_column/base/6_final.def"
+gds = "build/column/results/asap7/spm_column/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spm_column.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spm_column.sdc"]
+
+# Hardened slice, placed four times
+[[macro]]
+name = "spm_slice"
+lef = "build/column/slice_views/spm_slice.lef"
+gds = "build/slice/results/asap7/spm_slice/base/6_final.gds"
+lib = { slow = "build/column/slice_views/spm_slice_slow.lib", fast = "build/column/slice_views/spm_slice_fast.lib", typical = "build/column/slice_views/spm_slice_typical.lib" }
+
+# Memories inside the slice
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst_n", "rst_n"]
+reason = "asynchronous reset inputs, each synchronized in its own domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
