@@ -86,7 +86,9 @@ First review
        it to only 37 to 39%, and 54% at that height breaks the aspect ratio.
      - serious
      - The outline is sized from the first synthesis at 54%, with the height tied to the width,
-       and the banks stand in columns of two.
+       and the banks stand in columns of two. The first synthesis gave 10,152 cells at 24 DQ
+       entries, so the depth is set to its upper bound of 32, and the slice stays well under
+       22,000 cells without padding.
      - first synthesis, the floorplan check in CI
    * - 11
      - The IR split gave the slice about five times the drop it needs and the top less than its

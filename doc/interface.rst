@@ -61,7 +61,7 @@ top-level port starts with ``p``.
    * - ``pN_pair_token``
      - out
      - 76
-     - paired token, undefined while ``pN_pair_valid`` is low
+     - paired token
    * - ``pN_pair_credit``
      - in
      - 1
@@ -97,7 +97,7 @@ top-level port starts with ``p``.
    * - ``ring_out_data``
      - out
      - 8
-     - flit to the next column, undefined while ``ring_out_valid`` is low
+     - flit to the next column, 0 while ``ring_out_valid`` is low
    * - ``scan_en``
      - in
      - 1
@@ -174,7 +174,7 @@ from a register. The five links follow the same valid and credit protocol as the
    * - ``busy``
      - out
      - 1
-     - a request, a DQ store or a result ahead of the tag table is in the slice
+     - a request, a DQ store or a result ahead of the tag table is in the slice (see below)
    * - ``scan_en``
      - in
      - 1
@@ -185,6 +185,11 @@ from a register. The five links follow the same valid and credit protocol as the
      - the slice's four scan chains, ``scan_out`` tied to 0 in the RTL
 
 That is 288 pins per slice.
+
+The slice raises ``busy`` while any of the following holds: ``rq_valid`` or ``ri_valid`` is high
+at its pins, the request ingress queue or the result ingress queue holds a token, the DQ holds a
+store, a load is in its stage, the result egress queue holds or has reserved a result, or
+``ro_valid`` is high. Parked halves, operands and pairs do not count.
 
 
 Tokens
@@ -217,6 +222,8 @@ Fields are listed from the most significant bit. Addresses are word addresses.
      - [75:64] tag, [63:32] load data, [31:0] operand value
 
 A load's data field is ignored. A store makes no result and no pair, so its tag field is ignored.
+A pair carries the tag of the token that completed it. That tag equals its partner's tag, because
+port, colour and entry must match and the slice bits sent both tokens to the same slice.
 The spine removes the sequence number and the slice bits of the address, which gives the 55-bit
 slice request.
 
@@ -237,7 +244,8 @@ slice request.
 
 Operands and results travel to slice ``tag[9:8]`` and pairs to port ``tag[11:10]``. The slice
 that holds a load's word and the slice that owns its tag are independent, and a result passes
-through the result crossbar even when the two are the same slice.
+through the result crossbar even when the two are the same slice. A slice does not check the
+slice bits of the tags it receives.
 
 The slice that owns an address and the local address within it follow the interleave mode held
 in the core. The local address selects bank ``local[9:8]`` and row ``local[7:0]``.
@@ -282,15 +290,21 @@ valid and token from registers and the receiver drives credit from a register. A
 high carries exactly one token, which the receiver writes into its queue at the end of that cycle.
 A credit pulse is high for one cycle and frees one slot. The sender's credit counter is 0 after
 its reset and a token is sent only against a credit. A token sent without a credit is outside the
-protocol and the block does not check for it.
+protocol and the block does not check for it. If such a token finds its queue full, it is lost.
+Token outputs (``pN_pair_token``, ``ro_token``, ``pr_token``) are undefined while their valid is
+low, and read X in four-state simulation until the first token has been sent.
 
-After its own reset a receiver grants its whole queue depth, one pulse a cycle, starting 8
-cycles after that reset ends. A receiver in reset grants nothing. Inside the column a sender may
-use a credit pulse in the cycle it arrives. At the column ports both sides register a credit
-before using it, so a credit pulse at the pins in cycle ``c`` allows a token at the pins in cycle
-``c + 2`` at the earliest. The slice must use ``ro_credit`` and ``pr_credit`` in the cycle they
-arrive, with no register of its own between pin and counter, because the spine queues that
-grant them have no spare cycle.
+Let ``t0`` be the first cycle in which a receiver's own reset is released (for a slice, the first
+cycle with its ``rst_n`` high). The receiver sends its first credit pulse in cycle ``t0 + 8`` and
+then grants its whole queue depth, one pulse a cycle. A token that leaves the queue in cycle ``t``
+returns its credit pulse in cycle ``t + 1``. A receiver in reset grants nothing. The delay of 8
+cycles runs from ``t0`` even while credits are withheld, as they are at the column ports until the
+first commit. Withheld pulses, including those owed for tokens that have left, are kept and sent
+one a cycle once granting is allowed. Inside the column a sender may use a credit pulse in the
+cycle it arrives. At the column ports both sides register a credit before using it, so a credit
+pulse at the pins in cycle ``c`` allows a token at the pins in cycle ``c + 2`` at the earliest. The
+slice must use ``ro_credit`` and ``pr_credit`` in the cycle they arrive, with no register of its
+own between pin and counter, because the spine queues that grant them have no spare cycle.
 
 .. list-table:: Credits at the slice ports
    :header-rows: 1
@@ -301,10 +315,10 @@ grant them have no spare cycle.
      - granted by
    * - ``rq_``, ``op_``, ``ri_``
      - 3 each
-     - the slice, 8 cycles after its reset ends
+     - the slice, from ``t0 + 8`` of the slice
    * - ``ro_``, ``pr_``
      - 2 each
-     - the spine, 8 cycles after the core reset ends
+     - the spine, from ``t0 + 8`` of the spine, one cycle before the slice's
 
 .. list-table:: Credits at the column ports
    :header-rows: 1
@@ -315,7 +329,8 @@ grant them have no spare cycle.
      - first grant after a core reset
    * - ``pN_req``
      - 4
-     - 8 cycles after the reset ends, and not before the first configuration commit after it
+     - ``t0 + 8`` of the spine, and not before the core has applied the first configuration
+       commit after the reset
    * - ``pN_opd``
      - 4
      - as ``pN_req``
@@ -332,11 +347,15 @@ Memory requests
 ---------------
 
 Each slice takes at most one request a cycle. A store is written into the disambiguation queue
-(DQ), which keeps stores in the order the slice took them, and reaches its bank later. The DQ
-holds ``DQ_DEPTH`` stores, a package constant between 16 and 32 (24 at present). A load
-compares its local address with every store in the DQ. The youngest matching store supplies the
-data, and otherwise the load reads its bank. A load is taken only when a slot in the slice's
-result egress queue can be reserved for its result, so a load never waits after it is taken.
+(DQ), which keeps stores in the order the slice took them, and reaches its bank later. The DQ holds
+32 stores (``DQ_DEPTH`` in the package). A load compares its local address with every store in the
+DQ. The youngest matching store supplies the data, and otherwise the load reads its bank. A load is
+taken only when a slot in the slice's result egress queue can be reserved for its result, so a load
+never waits after it is taken.
+
+The result and pair egress queues of a slice hold 4 tokens each. A slot can be reserved in a
+cycle when the tokens stored in the queue plus the reservation made in the cycle before, if any,
+number fewer than 4. This count is slightly cautious.
 
 The DQ writes its oldest store to the bank in any cycle in which the slice takes no request, and
 also in the cycle in which a store arrives at a full DQ. Under sustained traffic the DQ therefore
@@ -378,13 +397,14 @@ want it, so an input that is waiting is served before any other input is served 
 Sequence numbers
 ----------------
 
-The spine checks every request on each port. A sequence number is newer than the last one if
-``(seq - last) mod 512`` lies between 1 and 255. The first request after a core reset is always
-accepted. A request that is not newer sets the port's sticky ``seq_error`` flag and is still
-carried out. Every request, flagged or not, becomes the new ``last``. The flag may rise up to
-two cycles after the request is at the pins. As an example, sequence 0 followed by 300 requests
-to other slices and then sequence 301 raises no flag, because the check sees the whole stream
-of the port, while 5 followed by 4 does.
+The spine checks every request on each port. A sequence number is newer than the last one if ``(seq
+- last) mod 512`` lies between 1 and 255. The first request after a core reset is always accepted.
+The check samples the pins in every cycle in which ``pN_req_valid`` is high, whether or not the
+neighbour held a credit. A request that is not newer sets the port's sticky ``seq_error`` flag and
+is still carried out. Every request, flagged or not, becomes the new ``last``. The flag may rise up
+to two cycles after the request is at the pins. As an example, sequence 0 followed by 300 requests
+to other slices and then sequence 301 raises no flag, because the check sees the whole stream of
+the port, while 5 followed by 4 does.
 
 Latency and throughput
 ----------------------
@@ -435,8 +455,8 @@ Every flit is passed on to ``ring_out`` one cycle later. A header with a hop cou
 passed on with the count decremented. A header with count 0 is taken by this node and passed on
 with count 15. For a write the data flit is passed on unchanged and its value written into the
 register. For a read the data flit is replaced by the register's value. With at most 16 columns
-on the ring, a frame is taken by exactly one node. A taken header that is not followed by a
-data flit in the next cycle changes no register.
+on the ring, a frame is taken by exactly one node. A header that is not followed by a valid flit
+in the next cycle ends its frame and changes no register.
 
 Registers
 ---------
@@ -453,14 +473,14 @@ Registers
    * - 0
      - MODE
      - rw
-     - [1:0] interleave mode. Read [7] is 1 once MODE has been written since the ring reset.
-       Other bits read 0.
+     - Write [1:0] interleave mode. Read [7] is 1 once MODE has been written since the ring
+       reset, [6:2] are 0 and [1:0] give the staged mode.
      - ``0x00``
    * - 1
      - CLEAR
      - w, r
-     - Write [0] = 1 requests a table clear, and a write with [0] = 0 does nothing. Read [0]
-       is 1 from such a write until the core has acknowledged the commit that carries it.
+     - Write [0] = 1 requests a table clear, and a write with [0] = 0 is ignored. Read [0] is
+       the staged clear ORed with the clear bit held in the shadow.
      - ``0x00``
    * - 2
      - STATUS
@@ -478,32 +498,43 @@ Registers
      - read 0, writes ignored
      - ``0x00``
 
-Writes to STATUS and TAGS are ignored. A read of MODE returns the mode last written from the
-ring, which the core may not have applied yet. The mode that the core applies cannot be read.
+Writes to STATUS and TAGS are ignored. The staged mode is the mode last written from the ring
+since the ring reset, which the core may not have applied yet. The mode that the core applies
+cannot be read. The shadow keeps its clear bit until it is loaded again, so CLEAR can still read
+1 after the commit that carries the clear has been applied.
 
 Commit
 ------
 
 A write lands at once in staging registers and marks them dirty. A MODE write sets the staged
 mode and the mode-written bit, which stays set until a ring reset. A CLEAR write with bit 0 set
-sets the staged clear. The ring never stalls, so back-to-back writes are all kept. When the handshake to the core is idle
-and the staging registers are dirty, they are copied into the shadow registers, the dirty flag
-and the staged clear are dropped, and a request is raised to the core. The shadow does not
-change while the request is up. The core copies the whole shadow in the first cycle in which it
-sees the request and acknowledges it in the same cycle. The request then falls, and the
-acknowledge falls after it. A commit therefore carries a mode, the mode-written bit and a clear
-bit.
+sets the staged clear. The ring never stalls, so back-to-back writes are all kept. When the
+handshake to the core is idle and the staging registers are dirty, they are copied into the
+shadow registers, the dirty flag and the staged clear are dropped, and a request is raised to the
+core. A write in the same ``ring_clk`` cycle as that copy stays staged and goes with the next
+commit. The shadow does not change while the request is up. The core copies the whole shadow in
+the first cycle in which it sees the request with its acknowledge low, and from then on the
+acknowledge follows the synchronized request. The request falls once the ring side sees the
+acknowledge, and the acknowledge falls after it. A commit therefore carries a mode, the
+mode-written bit and a clear bit.
 
 When the handshake is idle and the ring side sees the core's configured flag low, it commits the
 shadow again with its clear bit forced to 0. If a staged write is due at the same time, either
-may go first, and both orders leave the core on the last written mode.
+may go first, and both orders leave the core on the last written mode. Because the configured
+flag reaches the ring side through a synchronizer, the ring side can commit again more than once
+after a core reset before it sees the flag high. These commits carry the same mode and no clear,
+but each holds the port request and operand queues for a short time.
 
-The core applies the copied commit when nothing is in flight. In flight are requests, DQ stores
-and results that have not reached the tag table. Parked halves, operands and pairs are not in
-flight, so a commit never waits on a pair. From the cycle in which the core copies a commit to
-the cycle in which it applies it, the crossbars take nothing from the port request and operand
-queues. To apply a commit the core takes the new mode if the commit marks its mode as written,
-clears every tag-match table if the commit carries a clear, and marks itself configured.
+The core applies the copied commit once nothing has been in flight for 4 consecutive cycles. In
+flight are requests, DQ stores and results that have not reached the tag table. The core counts the
+heads and output registers of the request crossbar, the input pins, input queues and output
+registers of the result crossbar, and any slice with ``busy`` high. Parked halves, operands and
+pairs are not in flight, so a commit never waits on a pair. From the cycle in which the core copies
+a commit to the cycle in which it applies it, the crossbars take nothing from the port request and
+operand queues. A commit copied while an earlier one is still waiting is merged into it. A mode
+marked written replaces the waiting mode, and the two clear bits are ORed. To apply a commit the
+core takes the new mode if the commit marks its mode as written, pulses ``cfg_clear`` to every
+slice if the commit carries a clear, and marks itself configured.
 
 .. list-table:: Status flags
    :header-rows: 1
@@ -608,7 +639,7 @@ When both heads are handled in one cycle, these rules decide.
 
    * - case in one cycle
      - outcome
-   * - result and operand for the same empty entry, identical tags
+   * - result and operand for the same empty entry, all 12 tag bits equal
      - They pair directly without the table when a pair egress slot is reserved, and both wait
        otherwise.
    * - result and operand for the same empty entry, different port or colour
@@ -621,15 +652,16 @@ When both heads are handled in one cycle, these rules decide.
    * - both heads would park
      - The result takes the write port. The operand goes into the write buffer, or waits if the
        buffer is full.
-   * - a head pairs with a half in the write buffer
-     - The half is taken from the buffer and its write to the table is cancelled in the same
-       cycle. Neither table port is used.
+   * - a result pairs with an operand in the write buffer
+     - The operand is taken from the buffer and its write to the table is cancelled in the same
+       cycle. No other half drains from the buffer in that cycle, and the pair uses neither
+       table port.
    * - use of the write port
      - A parking result comes first, then a parking operand, then the oldest half in the write
        buffer.
 
-The table is never read and written at one entry in the same cycle, and the write buffer holds
-two halves.
+The table is never read and written at one entry in the same cycle. The write buffer holds two
+halves, and because a parking result always wins the write port, only operands enter it.
 
 Configuration
 -------------
@@ -645,17 +677,22 @@ Configuration
        in sequence order. Requests that reach the port pins around the write can use either
        mode. Words are not moved, so a word written under one mode is found at another address
        under a different mode.
+   * - a slice in the cycle in which it sees ``cfg_clear``
+     - Tag match takes no token from either head and raises no flag in that cycle. Every
+       presence bit, every stored port and colour and the write buffer are cleared, and the
+       table's contents are left as they are. A pair already issued still leaves, and the DQ and
+       the request path carry on.
    * - a clear with operands in flight
      - The column must be idle when a clear is written. An operand in flight at the clear is
        either discarded with the parked halves or parks after the clear, and which one is free.
-       Results cannot be in flight at a clear, and pairs already issued leave normally.
+       Results cannot be in flight at a clear.
    * - a ring read during a commit
      - The read is answered at once with the values described under Registers, and the commit
        goes on unchanged.
    * - back-to-back writes
      - Every write lands in staging. Two mode writes before the next copy give one commit with
        the later mode, so the core may skip the earlier one. A clear written at any time is
-       carried by the next commit, and CLEAR reads 1 until that commit is acknowledged.
+       carried by the next commit.
    * - a clear after a ring reset alone
      - The shadow's mode is not marked written, so the commit clears the tables and leaves the
        core's mode as it was.
@@ -664,10 +701,15 @@ Configuration
 Resets
 ======
 
-The core reset ``rst_n`` and the ring reset ``ring_rst_n`` are asynchronous inputs. Each is
-synchronized in its own domain, and every other flip-flop resets synchronously. While the logic
-behind a port is in reset, the port accepts no transfer. Credits stay 0, incoming valids are
-ignored, and ``pN_pair_valid`` and ``ring_out_valid`` stay 0.
+The core reset ``rst_n`` and the ring reset ``ring_rst_n`` are asynchronous inputs. Each passes
+a two-flop synchronizer in its own domain and is used synchronously behind it, so both its
+assertion and its release take effect 2 clock edges after the pin changes. The spine's ``t0`` is
+therefore 2 cycles after the first cycle with ``rst_n`` high at the pins, and every slice leaves
+reset one cycle after the spine. While the logic behind a port is in reset, the port accepts no
+transfer. Credits stay 0, incoming valids are ignored, and ``pN_pair_valid`` and
+``ring_out_valid`` stay 0. During the first 2 clock edges of a reset the outputs can still show
+credits and valids from before it, on ``clk`` for the column ports and on ``ring_clk`` for the
+ring.
 
 .. list-table::
    :header-rows: 1
@@ -687,9 +729,9 @@ ignored, and ``pN_pair_valid`` and ``ring_out_valid`` stay 0.
      - the staging and shadow registers (mode 0, not written, no clear), the dirty flag, the
        handshake request and the ring node. Flits arriving during the reset and staged writes
        not yet copied are lost.
-     - The core carries on in its mode and stays configured. The ring side stays in reset until
-       it sees the acknowledge low. A commit that was being handed over is applied whole or not
-       at all.
+     - The core carries on in its mode and stays configured. The ring side stays in reset after
+       ``ring_rst_n`` is released until it sees the synchronized acknowledge low. A commit that
+       was being handed over is applied whole or not at all.
    * - both
      - all of the above
      - The ring side commits its reset shadow, the core is configured in mode 0, and credits are
@@ -706,8 +748,8 @@ Each reset must be held for a minimum length with its clock running.
      - why that is long enough
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - The synchronizer can lose one cycle to sampling, and the spine register and the slice's
-       own register only delay the reset, so every flip-flop sees at least 15 cycles of it. One
+     - The synchronizer can lose one cycle to sampling, and the spine register in front of each
+       slice only delays the reset, so every flip-flop sees at least 15 cycles of it. One
        cycle clears every queue, pipeline register, credit counter and grant-delay counter. The
        rest covers the neighbour, whose port logic takes the same reset up to 4 cycles apart from
        ours. A credit or token sent just before one side's reset reaches the other side's counter
@@ -742,9 +784,11 @@ The block relies on the processing-element column above it for the following.
    * - assumption
    * - ``rst_n`` also resets the neighbour's port logic, and the two releases lie within 4
        cycles of each other.
-   * - The neighbour sends nothing while in reset and starts its credit counters at 0.
-   * - The neighbour grants its pair queue depth no earlier than 8 cycles after its release.
-       A depth of 4 carries a pair on every cycle, and the block counts at most 15.
+   * - The neighbour sends nothing while in reset, ignores the column's credits and valids
+       while in reset and starts its credit counters at 0.
+   * - The neighbour grants its pair queue depth no earlier than 8 cycles after its release, and
+       never has more than 15 pair credits outstanding. A depth of 4 carries a pair on every
+       cycle.
    * - The neighbour registers every incoming credit before using it.
    * - Each port's requests are sent in sequence order.
    * - Each live tag has its own (slice, entry), and both tokens of a pair carry identical tags.

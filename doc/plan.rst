@@ -28,7 +28,7 @@ Levels
    * - partition
      - ``spm_slice``
      - ``u_slice_0`` (NW), ``u_slice_1`` (NE), ``u_slice_2`` (SW), ``u_slice_3`` (SE)
-     - about 22,000 each
+     - 22,000 each (estimate)
      - 4 ``fakeram7_256x32``, 1 ``fakeregfile_128x64``
    * - top
      - ``spm_column``
@@ -39,11 +39,14 @@ Levels
 The slice is instantiated four times without parameter overrides, so the four copies are
 identical and one abstract serves all of them. Its one sizing parameter is the depth of the
 disambiguation queue (``DQ_DEPTH`` in the package), which may lie between 16 and 32. The rule is
-to choose the depth that brings the synthesized slice nearest to 22,000 cells. Our first
-estimate is 24 entries. That estimate is replaced by the depth that the first synthesis gives.
-An entry costs roughly a hundred cells (43 flip-flops, a 10-bit compare and its share of the
-forwarding mux), so the whole accepted range moves the slice by less than 2,000 cells. The depth
-limits the stores in flight, not the throughput.
+to choose the depth that brings the synthesized slice nearest to 22,000 cells. We started from 24
+entries, and the first synthesis gave 10,152 cells a slice at that depth (RVT cells at the slow
+corner, before scan insertion and placement). An entry costs roughly a hundred cells (43
+flip-flops, a 10-bit compare and its share of the forwarding mux), so the whole accepted range
+moves the slice by less than 2,000 cells. The rule therefore sets the depth to its upper bound,
+and ``DQ_DEPTH`` is 32. Even at that depth the slice stays well under the 22,000-cell estimate.
+We leave it there and do not pad the slice to reach the estimate. The depth limits the stores in
+flight, not the throughput.
 
 
 Pipeline
@@ -100,9 +103,8 @@ repeater lengthens the credit loops of all four identical slices. If placed timi
 one, every queue depth on its loop is derived again and the change goes through design review.
 
 Both loops that the architecture fixes at one cycle are closed in flip-flops, with the SRAMs
-outside them. The DQ compare, youngest-match select and forward mux run from the DQ registers to
-the result egress register. The presence read, compare and update run from the presence
-registers back to themselves.
+outside them. The DQ compare and forward mux run from the DQ registers to the result egress
+register. The presence read, compare and update run from the presence registers back to themselves.
 
 
 Data flow
@@ -136,8 +138,9 @@ Data flow
 Each crossbar is 4x4. Every output chooses round robin among the inputs that want it and holds a
 credit counter for the queue it feeds. The result and pair crossbars have a two-entry input
 queue per slice with a bypass, so a token at the slice pins can reach the output register in the
-cycle it arrives. The request crossbar also strips the sequence number and the slice bits of the
-address, using the mode in force when the request leaves its port queue.
+cycle it arrives. The port input checks the sequence number and drops it, so a port request
+queue entry holds 57 bits. The request crossbar strips the slice bits of the address, using the
+mode in force when the request leaves its port queue.
 
 With uniformly random destinations each first-in, first-out input blocks the ones behind it, and
 a 4x4 crossbar output saturates at about 65% of a token a cycle. We accept this and require full
@@ -252,7 +255,7 @@ register, and the slice must not register them again.
        is spare.
    * - DQ
      - slice
-     - 24 (estimate)
+     - 32
      - none, it limits stores in flight
    * - tag-table write buffer
      - slice
@@ -260,17 +263,22 @@ register, and the slice must not register them again.
      - none, it takes the loser of a write-port conflict
 
 On the neighbour's side the same reasoning gives 4 slots for its pair queue to take a pair every
-cycle.
+cycle. Our pair credit counters are 4 bits wide.
+
+Every queue ignores a write when it is full and a pop when it is empty. Neither happens within
+the protocol, and neither is flagged.
 
 
 Disambiguation queue
 ====================
 
-The DQ holds stores in the order that the slice took them. Loads never wait in it. A load
-compares its local address with every valid entry in one cycle, and the youngest matching store
-forwards its data. Stores drain lazily, only in a cycle in which the slice takes no request or
-when a store arrives at a full DQ. A bank therefore serves exactly one operation a cycle without
-an arbiter, because a load and a drain never fall in the same cycle.
+The DQ holds stores in the order that the slice took them. Loads never wait in it. A load compares
+its local address with every valid entry in one cycle, and the youngest matching store forwards its
+data. An entry stops taking part in the compare once a younger store to the same address is
+appended, so at most one entry can match. A load served from the DQ does not enable its bank.
+Stores drain lazily, only in a cycle in which the slice takes no request or when a store arrives at
+a full DQ. A bank therefore serves exactly one operation a cycle without an arbiter, because a load
+and a drain never fall in the same cycle.
 
 For example, suppose the slice takes these requests for local address ``0x015`` in consecutive
 cycles with a DQ that already holds other stores.
@@ -287,10 +295,10 @@ cycles with a DQ that already holds other stores.
      - appended, the DQ holds one store to ``0x015``
    * - 2
      - store 2
-     - appended, two stores to ``0x015``
+     - appended, store 1 stops matching
    * - 3
      - load
-     - both match, the younger forwards 2
+     - store 2 matches and forwards its data, the bank is not enabled
    * - 4
      - none
      - the oldest store in the DQ is written to its bank
@@ -302,22 +310,25 @@ cycles with a DQ that already holds other stores.
      - forwards 3
 
 Under sustained traffic the DQ stays full and loads of recent stores are served from it. When
-traffic stops it drains at one store a cycle, at most 24 cycles with the first estimate.
+traffic stops it drains at one store a cycle, in at most 32 cycles.
 
 
 Tag match
 =========
 
 A tag names a destination port, an owning slice, one of 128 entries and a colour. Each entry keeps
-its load-data half and its operand half in one 64-bit word of the two-port SRAM, written with
-the bit mask. Two presence bits per entry and the three other tag bits (port and colour) of the
-waiting half are flip-flops. In every cycle the heads of the result and operand queues look up
-their entries. A token whose partner is present reads the table and leaves paired one cycle
-later. A token whose partner is absent writes its own half and sets its presence bit. When both
-heads must write, the result takes the write port and the operand goes into a two-entry write
-buffer of flip-flops, which the lookup searches and which drains when the write port is free. A
-partner found in the buffer pairs from it and is removed there, and its drain is cancelled in
-the same cycle.
+its load-data half in bits 63:32 and its operand half in bits 31:0 of one 64-bit word of the
+two-port SRAM. A half is written through the bit mask, in which a 1 writes its bit. Two presence
+bits per entry and the three other tag bits (port and colour) of the waiting half are
+flip-flops. In every cycle the heads of the result and operand queues look up their entries. A
+token whose partner is present reads the table and leaves paired one cycle later. A token whose
+partner is absent writes its own half and sets its presence bit. When both heads must write, the
+result takes the write port and the operand goes into a two-entry write buffer of flip-flops,
+which drains when the write port is free. A parking result always wins the write port, so only
+operands enter the buffer and only a pairing result looks in it for its partner's data. The
+presence bit is set when a half parks, wherever its data goes. A partner found in the buffer
+pairs from it and is removed there. Its drain is cancelled in the same cycle, and no other half
+drains in that cycle.
 
 For example, the operand with tag ``0x123`` goes to slice 1 (tag bits 9 and 8), entry 17, and
 parks with port 0 and colour 1. When the result with tag ``0x123`` arrives, it finds the partner
@@ -368,11 +379,13 @@ copies it within three ``clk`` cycles of the request's rise, which is well insid
 ``ring_clk`` period. For the same reason a ring reset drops the request first and clears the
 shadow one ``ring_clk`` cycle later.
 
-Both resets enter through a synchronizer in their own domain. ASAP7's scan flip-flop has no
-reset pin, so every other flip-flop resets synchronously. The core reset reaches each slice
-through a register in the spine beside it, and the slice may register it once more to
-distribute it. The grant delay of 8 cycles covers both stages, and it also covers the up to 4
-cycles between our release and the neighbour's.
+Both resets enter through a two-flop synchronizer in their own domain. ASAP7's scan flip-flop
+has no reset pin, so every other control flip-flop resets synchronously. Payload registers (queue
+entries, stage data, write-buffer data, ``ro_token`` and ``pr_token``) have no reset, because a
+valid bit beside them is always reset. The core reset reaches each slice through a register in
+the spine beside it, and the slice uses its ``rst_n`` directly with no second register. The grant
+delay of 8 cycles covers the spine register, and it also covers the up to 4 cycles between our
+release and the neighbour's.
 
 After a core reset the configured flag is low and the port request and operand credits are
 withheld. The ring side sees the flag low through its synchronizer and commits its shadow again
@@ -381,6 +394,9 @@ Without this, traffic in the first cycles after a reset would be routed by the r
 later read back from another slice. The mode is taken from a commit only when the commit marks
 it as written, and a ring reset clears that mark, so a clear written after a ring reset does not
 change the mode.
+
+The slice's ``busy`` is registered and reports a cycle late, which is one reason why the core
+waits for 4 quiet cycles in a row before it applies a commit.
 
 The ring never stalls, so writes land in staging registers with a dirty flag and reach the
 shadow only between handshakes. The staged clear bit is dropped only when it has been copied, and
@@ -419,8 +435,9 @@ The slice outline follows from synthesis. Its core area is chosen so that standa
 54% of the area outside the macros and their halos. The height is 1.7 times the width plus a
 constant, so that the column stays at 1.7. With a 25 um strip, a 36 um spine and a 5 um channel,
 a slice of width ``w`` gives a column ``2w + 36`` wide and ``2h + 30`` tall, so the slice height
-is ``h = 1.7 w + 15.6`` um. The plan's first estimate is 57 by 113 um per slice and 150 by 256 um
-for the column. These figures are replaced once the first synthesis has set the depth.
+is ``h = 1.7 w + 15.6`` um. The plan's first estimate, made for 22,000 cells, is 57 by 113 um per
+slice and 150 by 256 um for the column. The synthesized slice is much smaller, so these figures
+are derived again by the same rule from the slice at 32 entries.
 
 Inside a slice the SRAMs have all their pins on one edge, on M4, and face the spine. The four
 banks stand in two short columns of two (each SRAM is 8.36 by 42 um) along the slice's outer
