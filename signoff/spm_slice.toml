@@ -4,9 +4,28 @@ design = "designs/spm_slice.json"
 patience = 2
 
 [files]
-synth = "build/slice/results/asap7/spm_slice/base/1_synth.v"
+synth = "build/synth/slice/spm_slice.v"
 def = "build/slice/results/asap7/spm_slice/base/6_final.def"
 gds = "build/slice/results/asap7/spm_slice/base/6_final.gds"
+
+# Port budgets from the spine registers beside each slice, against the mean clock arrival.
+# A credit is used in its arrival cycle to load an egress register, so the spine delivers it sooner.
+[[timing.port]]
+name = "*_credit"
+modes = ["func", "shift"]
+input_pct = [0, 25]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+# Tokens, valids, clear, reset and flags leave or reach a register a few um across the abutment.
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
 
 [[mode]]
 name = "func"

@@ -1,0 +1,65 @@
+# Bank slice flow settings
+
+# Design
+export DESIGN_NAME = spm_slice
+export DESIGN_NICKNAME = spm_slice
+export PLATFORM = asap7
+export SLICE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT := $(abspath $(SLICE_DIR)/../..)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/spm_slice.sdc
+
+# Synthesis result
+# The netlist comes from the project's own synthesis step.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/slice/spm_slice.v
+
+# Libraries
+# The slow corner drives every repair. All three thresholds are offered, and
+# the share of SLVT cells is checked after placement against the leakage budget.
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+# The SRAM views have no layout, so their cells stay empty in the merged GDS.
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# The outline follows the netlist's area at this utilization, with the height
+# set from the width so that the column keeps its aspect ratio.
+export SLICE_UTILIZATION = 0.54
+export SLICE_HEIGHT_PER_WIDTH = 1.7
+export SLICE_HEIGHT_EXTRA = 13.0
+export SLICE_CORE_MARGIN = 0.54
+export PRE_FLOORPLAN_TCL = $(SLICE_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(SLICE_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_DIR)/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export SLICE_HALO_X = 1.08
+export MACRO_ROWS_HALO_X = $(SLICE_HALO_X)
+export SLICE_HALO_Y = 0.54
+export MACRO_ROWS_HALO_Y = $(SLICE_HALO_Y)
+export SLICE_BANK_CHANNEL = 6.48
+export SLICE_BAND_SHARE = 0.25
+
+# Taps and grid
+export TAPCELL_TCL = $(SLICE_DIR)/tapcell.tcl
+export PDN_TCL = $(SLICE_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_DIR)/scan_stitch.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SLICE_SCAN_CHAINS = 4
+
+# Checks at the end of placement
+export SLICE_SDC = $(PROJECT_ROOT)/constraints/spm_slice.sdc
+export SLICE_SLVT_SHARE_MAX = 0.28
+export POST_PDN_TCL = $(SLICE_DIR)/floorplan_def.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/checks.tcl
