@@ -480,12 +480,13 @@ Registers
      - CLEAR
      - w, r
      - Write [0] = 1 requests a table clear, and a write with [0] = 0 is ignored. Read [0] is
-       the staged clear ORed with the clear bit held in the shadow.
+       1 from the write until the ring side sees the core acknowledge the commit that carries
+       the clear, and 0 after that. [7:1] read 0.
      - ``0x00``
    * - 2
      - STATUS
      - r
-     - [3:0] ``seq_error`` of ports 3 to 0, [4] ``busy``, [5] core configured
+     - [3:0] ``seq_error`` of ports 3 to 0, [4] ``busy``, [5] core configured, [7:6] read 0
      - follows the core
    * - 3
      - TAGS
@@ -500,8 +501,8 @@ Registers
 
 Writes to STATUS and TAGS are ignored. The staged mode is the mode last written from the ring
 since the ring reset, which the core may not have applied yet. The mode that the core applies
-cannot be read. The shadow keeps its clear bit until it is loaded again, so CLEAR can still read
-1 after the commit that carries the clear has been applied.
+cannot be read. The shadow drops its clear bit when the ring side sees the acknowledge, so CLEAR
+reads 0 once the core has taken the clear, although the core may apply it a few cycles later.
 
 Commit
 ------
@@ -730,7 +731,9 @@ ring.
        handshake request and the ring node. Flits arriving during the reset and staged writes
        not yet copied are lost.
      - The core carries on in its mode and stays configured. The ring side stays in reset after
-       ``ring_rst_n`` is released until it sees the synchronized acknowledge low. A commit that
+       ``ring_rst_n`` is released until it sees the synchronized acknowledge low. With the
+       acknowledge low, a header that arrives in the third ``ring_clk`` cycle after the release
+       or later is taken. A commit that
        was being handed over is applied whole or not at all.
    * - both
      - all of the above
@@ -764,9 +767,12 @@ Each reset must be held for a minimum length with its clock running.
        ``clk`` cycles and must never copy the shadow while it changes. The handshake needs
        nothing more, because the ring side holds itself in reset until the acknowledge is low.
 
-The two resets may overlap in any way, with one condition. When both domains start from an
-unknown state, as at power-on, ``rst_n`` must not be released before ``ring_rst_n`` has been low
-for its minimum length, because the core would otherwise copy whatever the unreset shadow holds.
+The two resets may overlap in any way, with one condition. Whenever both domains are reset
+together, as at power-on, ``rst_n`` must not be released before ``ring_rst_n`` has been low for
+its minimum length. The core reset drops the configured flag, and the ring side, which sees its own
+reset two ``ring_clk`` cycles late, may answer with a commit of the shadow it held before. A core
+released earlier can take that commit and come back in the old mode (or, at power-on, in whatever
+the unreset shadow holds). Held this long, the core only ever sees the commit of the reset shadow.
 A reset in any cycle of a commit handshake leaves the core on the old or the new configuration,
 never on a mix of the two. A read of STATUS or TAGS during a core reset shows the flags
 cleared once the synchronizers have followed.

@@ -1,0 +1,906 @@
+// Runs of the column testbench
+
+  // Power-on: both resets from time zero, then the ring side commits on its own
+  // The core reset is released after the ring reset has met its minimum length.
+  task automatic power_on();
+    core_reset_length = 48;
+    ring_reset_length = RING_RESET_MIN;
+    while (core_resets_done == 0 || ring_resets_done == 0)
+      @(posedge clk);
+    wait_ports_ready(400, "power-on");
+    check_first_grant("power-on");
+    wait_commit("power-on");
+    mode_set = 4'b0001;
+    check_registers("power-on", 1'b1);
+  endtask
+
+  // Address of a port's own region (addr[9:8] = port) in a given slice under a given mode
+  function automatic bit [11:0] stream_addr(input int mode, input int port, input int slice, input int index);
+    bit [11:0] addr;
+    int bit_index;
+    addr = '0;
+    addr[9:8] = port[1:0];
+    case (mode)
+      1: addr[3:2] = slice[1:0];
+      2: addr[11:10] = slice[1:0];
+      default: addr[1:0] = slice[1:0];
+    endcase
+    bit_index = 0;
+    for (int b = 0; b < 12; b++) begin
+      bit taken;
+      taken = (b == 8 || b == 9);
+      case (mode)
+        1: taken |= (b == 2 || b == 3);
+        2: taken |= (b == 10 || b == 11);
+        default: taken |= (b == 0 || b == 1);
+      endcase
+      if (!taken) begin
+        addr[b] = index[bit_index];
+        bit_index++;
+      end
+    end
+    return addr;
+  endfunction
+
+  // Staggered stores: port p's k-th store goes to slice (p + k) mod 4
+  task automatic fill_spread(input int mode, input int per_slice);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 4 * per_slice; k++)
+        push_store(p, stream_addr(mode, p, (p + k) % 4, k / 4), rand32());
+    wait_idle("fill");
+  endtask
+
+  // Token rates over a window of the current traffic
+  task automatic measure(input int delay, input int length, output real mem_rate, output real opd_rate);
+    int req_start;
+    int opd_start;
+    wait_cycles(delay);
+    req_start = req_sent_total;
+    opd_start = opd_sent_total;
+    wait_cycles(length);
+    mem_rate = real'(req_sent_total - req_start) / real'(length);
+    opd_rate = real'(opd_sent_total - opd_start) / real'(length);
+  endtask
+
+  // Staggered loads with their operands in the same cycle, all destinations spread
+  task automatic push_spread_pairs(input int mode, input int count, input int index_range, input int store_pct);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < count; k++) begin
+        int slice;
+        bit [11:0] addr;
+        slice = (p + k) % 4;
+        addr = stream_addr(mode, p, slice, rand_below(index_range));
+        if (store_pct > 0 && rand_below(100) < store_pct)
+          push_store(p, addr, rand32());
+        else
+          void'(push_pair(p, alloc_tag(p, (slice + 1) % 4), addr));
+      end
+  endtask
+
+  // Load the given addresses from port 0 and check them as usual
+  task automatic load_back(input bit [11:0] addrs [$], input string what);
+    foreach (addrs[i])
+      void'(push_pair(i % PORTS, alloc_tag(i % PORTS, rand_below(4)), addrs[i]));
+    wait_pairs(2000, what);
+  endtask
+
+  // Probe words: each probe address names a different word under modes 0, 1 and 2
+  bit [11:0] probe_addrs [$];
+
+  task automatic fill_probes(input int mode);
+    probe_addrs.delete();
+    for (int i = 0; i < 8; i++) begin
+      bit [11:0] addr;
+      addr = 12'(rand32());
+      addr[1:0] = 2'(i);
+      addr[3:2] = 2'(i + 1);
+      addr[11:10] = 2'(i + 2);
+      probe_addrs.push_back(addr);
+      for (int m = 0; m < 3; m++)
+        push_store(i % PORTS, addr_of(mode, word_of(m, addr)), rand32());
+    end
+    wait_idle("probe fill");
+  endtask
+
+  // The load data tells which mode the core applies.
+  task automatic probe_mode(input string what);
+    load_back(probe_addrs, what);
+  endtask
+
+  // Settle the bench's mode after a configuration write has been applied
+  task automatic commit_mode(input int mode, input string what);
+    mode_set = mode_set | (4'b0001 << mode);
+    ring_write(REG_MODE, 8'(mode));
+    wait_commit(what);
+    mode_set = 4'b0001 << mode;
+  endtask
+
+  // Parked halves are discarded by a clear.
+  function automatic void cancel_parked();
+    for (int s = 0; s < SLICES; s++)
+      for (int e = 0; e < ENTRIES; e++) begin
+        int tx;
+        tx = owner[s][e];
+        if (tx >= 0 && !(tx_load_sent[tx] && tx_opd_sent[tx])) begin
+          tx_cancelled[tx] = 1'b1;
+          owner[s][e] = -1;
+          live_count--;
+        end
+      end
+  endfunction
+
+  task automatic clear_table(input string what);
+    ring_write(REG_CLEAR, 8'h01);
+    wait_commit(what);
+    cancel_parked();
+  endtask
+
+  // After a cross-port race the word holds exactly one value.
+  function automatic void mem_resolve(input bit [11:0] addr, input bit [31:0] value);
+    int w;
+    w = word_of(0, addr);
+    for (int m = 0; m < 4; m++)
+      if (mode_set[m])
+        w = word_of(effective_mode(m), addr);
+    mem_value[w].delete();
+    mem_value[w].push_back(value);
+    mem_unknown[w] = 1'b0;
+  endfunction
+
+  // Vector player for the reference model's cases
+  bit [127:0] vectors [0:4095];
+  int vector_tx [int];
+  bit [8:0] seq_base [PORTS];
+
+  function automatic int vector_transaction(input int number, input bit [11:0] tag);
+    if (!vector_tx.exists(number) || tx_done[vector_tx[number]] || tx_cancelled[vector_tx[number]])
+      vector_tx[number] = new_tx(tag, 32'd0, 1'b1);
+    return vector_tx[number];
+  endfunction
+
+  task automatic play_vectors(input string file);
+    int count;
+    for (int i = 0; i < 4096; i++)
+      vectors[i] = '0;
+    $readmemh(file, vectors);
+    vector_tx.delete();
+
+    // Case numbers continue each port's own sequence.
+    for (int p = 0; p < PORTS; p++)
+      seq_base[p] = seq_next[p];
+    count = 0;
+    for (int i = 0; i < 4096; i++) begin
+      bit [127:0] line;
+      bit [7:0] op;
+      int port;
+      bit [11:0] tag;
+      bit [11:0] addr;
+      int arg;
+      bit [31:0] value_a;
+      bit [31:0] value_b;
+      req_item_t request;
+      bit [7:0] status;
+      line = vectors[i];
+      if ($isunknown(line) || line[127:120] == 8'h00)
+        break;
+      count++;
+      op = line[127:120];
+      port = int'(line[113:112]);
+      tag = line[107:96];
+      addr = line[91:80];
+      arg = int'(line[79:64]);
+      value_a = line[63:32];
+      value_b = line[31:0];
+      case (op)
+        8'h01, 8'h02: begin
+          request = '{tx: -1, store: op == 8'h01, merge: 1'b0, force_seq: value_b[31], seq: value_b[8:0] + seq_base[port],
+                      tag: tag, addr: addr, data: value_a, not_before: 0};
+          if (op == 8'h02 && arg != 0) begin
+            request.tx = vector_transaction(arg, tag);
+            tx_model_valid[request.tx] = 1'b1;
+            tx_model_load[request.tx] = value_a;
+          end
+          req_q[port].push_back(request);
+        end
+        8'h03: begin
+          int tx;
+          tx = -1;
+          if (arg != 0) begin
+            tx = vector_transaction(arg, tag);
+            tx_opd_value[tx] = value_b;
+          end
+          push_operand(port, tx, tag, value_b);
+        end
+        8'h04: begin
+          while (!queues_empty())
+            @(posedge clk);
+          wait_cycles(arg);
+        end
+        8'h05: wait_idle($sformatf("%s line %0d", file, i + 1));
+        8'h06: commit_mode(arg, $sformatf("%s line %0d", file, i + 1));
+        8'h07: begin
+          read_status(status);
+          if (status[3:0] !== 4'(arg) || seq_error_expected !== 4'(arg))
+            fail($sformatf("%s line %0d: seq_error %h, bench %h, reference model %h", file, i + 1,
+                           status[3:0], seq_error_expected, 4'(arg)));
+        end
+        8'h08: begin
+          dup_expected |= 4'(arg);
+          mismatch_expected |= 4'(arg >> 4);
+          check_registers($sformatf("%s line %0d", file, i + 1), 1'b0);
+        end
+        8'h09: clear_table($sformatf("%s line %0d", file, i + 1));
+        default: fail($sformatf("%s line %0d: unknown operation %h", file, i + 1, op));
+      endcase
+    end
+    if (count == 0)
+      fail($sformatf("no vectors read from %s", file));
+    else
+      $display("%0d vectors from %s", count, file);
+  endtask
+
+  // 1. Sustained spread workload
+  task automatic run_workload();
+    real mem_rate;
+    real opd_rate;
+    power_on();
+    fill_spread(0, 64);
+
+    push_spread_pairs(0, 1600, 64, 0);
+    measure(150, 1200, mem_rate, opd_rate);
+    wait_pairs(2000, "workload");
+
+    // Stores among the loads keep the DQ full and forward to loads.
+    push_spread_pairs(0, 400, 16, 25);
+    wait_idle("workload with stores");
+    check_registers("workload", 1'b1);
+
+    $display("FIGURE mem_tokens_per_cycle %0.3f", mem_rate);
+    $display("FIGURE operand_tokens_per_cycle %0.3f", opd_rate);
+  endtask
+
+  // 2. Uncontended load whose operand already waits
+  task automatic run_latency();
+    int worst;
+    int ports [4] = '{0, 1, 3, 2};
+    int mem_slices [4] = '{0, 2, 3, 2};
+    int tag_slices [4] = '{0, 3, 0, 2};
+    power_on();
+    worst = 0;
+    for (int i = 0; i < 4; i++) begin
+      bit [11:0] addr;
+      bit [11:0] tag;
+      bit [31:0] value;
+      int tx;
+      int latency;
+      addr = stream_addr(0, ports[i], mem_slices[i], i);
+      push_store(ports[i], addr, rand32());
+      wait_idle("latency store");
+      tag = make_tag(ports[i], tag_slices[i], 10 + i, i % 2);
+      value = rand32();
+      tx = new_tx(tag, value, 1'b1);
+      push_operand(ports[i], tx, tag, value);
+      wait_cycles(40);
+      push_load(ports[i], tx, tag, addr);
+      wait_pairs(200, "latency");
+      latency = tx_pair_cycle[tx] - tx_load_cycle[tx];
+      $display("load from port %0d to slice %0d, tag of slice %0d: %0d cycles", ports[i], mem_slices[i], tag_slices[i], latency);
+      if (tx_pair_cycle[tx] < 0)
+        latency = 1000;
+      if (latency > worst)
+        worst = latency;
+    end
+    // The word comes from the DQ: the store goes just ahead of the load.
+    begin
+      bit [11:0] addr;
+      bit [11:0] tag;
+      int tx;
+      int latency;
+      addr = stream_addr(0, 1, 1, 40);
+      tag = make_tag(1, 1, 30, 0);
+      tx = new_tx(tag, rand32(), 1'b1);
+      push_operand(1, tx, tag, tx_opd_value[tx]);
+      wait_cycles(40);
+      push_store(1, addr, rand32());
+      push_load(1, tx, tag, addr);
+      wait_pairs(200, "latency from the DQ");
+      latency = tx_pair_cycle[tx] - tx_load_cycle[tx];
+      $display("load from port 1 to slice 1 through the DQ, tag of slice 1: %0d cycles", latency);
+      if (latency > worst)
+        worst = latency;
+    end
+
+    if (worst > 13)
+      fail($sformatf("load to pair takes %0d cycles, the limit is 13", worst));
+    $display("FIGURE load_pair_latency_cycles %0d", worst);
+  endtask
+
+  // 3. A share of results before their operands
+  task automatic run_mixed();
+    int shares [2] = '{10, 50};
+    power_on();
+    fill_spread(0, 64);
+    foreach (shares[n]) begin
+      real mem_rate;
+      real opd_rate;
+      int count;
+      int late;
+      count = 640;
+      late = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        int txs [$];
+        int order [$];
+        for (int k = 0; k < count; k++) begin
+          int slice;
+          bit [11:0] tag;
+          bit [31:0] value;
+          slice = (p + k) % 4;
+          tag = alloc_tag(p, (slice + 1) % 4);
+          value = rand32();
+          txs.push_back(new_tx(tag, value, 1'b1));
+          push_load(p, txs[k], tag, stream_addr(0, p, slice, rand_below(64)));
+          order.push_back(k);
+        end
+        // Swap the operands of two blocks of four same-slice loads: the first block's results come first.
+        for (int r = 0; r < 4; r++)
+          for (int b = 0; b < count / 32; b++)
+            if (rand_below(100) < 2 * shares[n]) begin
+              late += 4;
+              for (int i = 0; i < 4; i++) begin
+                int first;
+                int second;
+                first = r + 4 * (8 * b + i);
+                second = r + 4 * (8 * b + 4 + i);
+                order[first] = second;
+                order[second] = first;
+              end
+            end
+        for (int k = 0; k < count; k++)
+          push_operand(p, txs[order[k]], tx_tag[txs[order[k]]], tx_opd_value[txs[order[k]]]);
+      end
+      measure(100, 400, mem_rate, opd_rate);
+      wait_pairs(3000, "mixed");
+      $display("%0d of %0d results sent ahead of their operands", late, PORTS * count);
+      $display("FIGURE mixed%0d_mem_tokens_per_cycle %0.3f", shares[n], mem_rate);
+      $display("FIGURE mixed%0d_operand_tokens_per_cycle %0.3f", shares[n], opd_rate);
+    end
+    wait_idle("mixed");
+    check_registers("mixed", 1'b1);
+  endtask
+
+  // 4. Uniformly random destinations
+  task automatic run_random();
+    real mem_rate;
+    real opd_rate;
+    power_on();
+    fill_spread(0, 64);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 900; k++) begin
+        bit [11:0] addr;
+        addr = stream_addr(0, p, rand_below(4), rand_below(64));
+        if (rand_below(100) < 20)
+          push_store(p, addr, rand32());
+        else
+          void'(push_pair(p, alloc_tag(rand_below(4), rand_below(4)), addr));
+      end
+    measure(100, 500, mem_rate, opd_rate);
+    wait_pairs(4000, "random");
+
+    // Slow pair consumers back the pair queues up into the slices.
+    pair_stall_pct = 60;
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 200; k++)
+        void'(push_pair(p, alloc_tag(rand_below(4), rand_below(4)), stream_addr(0, p, rand_below(4), rand_below(64))));
+    wait_pairs(4000, "random with slow pair consumers");
+    pair_stall_pct = 0;
+
+    wait_idle("random");
+    check_registers("random", 1'b1);
+    $display("FIGURE random_mem_tokens_per_cycle %0.3f", mem_rate);
+    $display("FIGURE random_operand_tokens_per_cycle %0.3f", opd_rate);
+  endtask
+
+  // 5. Memory ordering, sequence check and interleave modes
+  task automatic run_ordering();
+    bit [11:0] addr;
+    bit [31:0] first;
+    int txs [$];
+    power_on();
+    play_vectors("tests/cases/ordering.hex");
+
+    // Two ports store to one word in the same cycle: either wins, and every later load agrees.
+    mode_set = 4'b0001;
+    for (int round = 0; round < 4; round++) begin
+      req_item_t item;
+      addr = stream_addr(0, 0, round, 200 + round);
+      push_store(round % 4, addr, rand32());
+      item = '{tx: -1, store: 1'b1, merge: 1'b1, force_seq: 1'b0, seq: 9'd0, tag: 12'd0, addr: addr, data: rand32(), not_before: 0};
+      req_q[(round + 1) % 4].push_back(item);
+      wait_idle("two-port stores");
+      txs.delete();
+      for (int p = 0; p < PORTS; p++)
+        txs.push_back(push_pair(p, alloc_tag(p, p), addr));
+      wait_pairs(200, "two-port loads");
+      first = tx_pair_load[txs[0]];
+      foreach (txs[i])
+        if (tx_pair_load[txs[i]] !== first)
+          fail($sformatf("loads of one word after a two-port race disagree: %h and %h", first, tx_pair_load[txs[i]]));
+      mem_resolve(addr, first);
+
+      // A load racing a store from another port sees the old or the new value.
+      item.data = rand32();
+      req_q[round % 4].push_back(item);
+      txs.delete();
+      txs.push_back(push_pair((round + 2) % 4, alloc_tag((round + 2) % 4, round), addr));
+      wait_idle("store and load from two ports");
+      mem_resolve(addr, item.data);
+      load_back('{addr}, "after the race");
+    end
+
+    wait_idle("ordering");
+    check_registers("ordering", 1'b1);
+  endtask
+
+  // 6. Tag table: direct pairs, write buffer, read port, flags, clear
+  task automatic run_tags();
+    int txs [$];
+    int base;
+    power_on();
+    fill_spread(0, 16);
+
+    // Result and operand for one entry meeting around the same cycle pair directly.
+    base = cycle + 20;
+    for (int d = 0; d < 10; d++) begin
+      bit [11:0] tag;
+      int tx;
+      tag = make_tag(d % 4, (d + 1) % 4, 20 + d, 0);
+      tx = new_tx(tag, rand32(), 1'b1);
+      req_q[0].push_back('{tx: tx, store: 1'b0, merge: 1'b0, force_seq: 1'b0, seq: 9'd0, tag: tag,
+                          addr: stream_addr(0, 0, d % 4, d), data: 32'd0, not_before: base + 20 * d});
+      opd_q[1].push_back('{tx: tx, tag: tag, value: tx_opd_value[tx], not_before: base + 20 * d + d});
+    end
+    wait_pairs(600, "direct pairs");
+
+    // Slice 1: a result and an operand for two empty entries park together, one in the write buffer,
+    // then their partners follow at once; the entries are used again afterwards.
+    for (int round = 0; round < 3; round++)
+      for (int d = 1; d < 8; d++) begin
+        bit [11:0] tag_a;
+        bit [11:0] tag_b;
+        int tx_a;
+        int tx_b;
+        base = cycle + 10;
+        tag_a = make_tag(2, 1, 40 + d, round % 2);
+        tag_b = make_tag(3, 1, 60 + d, round % 2);
+        tx_a = new_tx(tag_a, rand32(), 1'b1);
+        tx_b = new_tx(tag_b, rand32(), 1'b1);
+        req_q[0].push_back('{tx: tx_a, store: 1'b0, merge: 1'b0, force_seq: 1'b0, seq: 9'd0, tag: tag_a,
+                            addr: stream_addr(0, 0, 2, d), data: 32'd0, not_before: base});
+        opd_q[1].push_back('{tx: tx_b, tag: tag_b, value: tx_opd_value[tx_b], not_before: base + 4});
+        opd_q[2].push_back('{tx: tx_a, tag: tag_a, value: tx_opd_value[tx_a], not_before: base + 4 + d});
+        req_q[3].push_back('{tx: tx_b, store: 1'b0, merge: 1'b0, force_seq: 1'b0, seq: 9'd0, tag: tag_b,
+                            addr: stream_addr(0, 3, 0, d), data: 32'd0, not_before: base + d - 1});
+        wait_pairs(200, "write buffer");
+      end
+
+    // Slice 2: two parked halves whose partners arrive together both want the read port.
+    for (int d = 0; d < 6; d++) begin
+      bit [11:0] tag_a;
+      bit [11:0] tag_b;
+      int tx_a;
+      int tx_b;
+      tag_a = make_tag(0, 2, 80 + d, 1);
+      tag_b = make_tag(1, 2, 90 + d, 1);
+      tx_a = new_tx(tag_a, rand32(), 1'b1);
+      tx_b = new_tx(tag_b, rand32(), 1'b1);
+      push_operand(0, tx_a, tag_a, tx_opd_value[tx_a]);
+      push_load(1, tx_b, tag_b, stream_addr(0, 1, 3, d));
+      wait_cycles(30);
+      base = cycle + 5;
+      req_q[2].push_back('{tx: tx_a, store: 1'b0, merge: 1'b0, force_seq: 1'b0, seq: 9'd0, tag: tag_a,
+                          addr: stream_addr(0, 2, 0, d), data: 32'd0, not_before: base});
+      opd_q[3].push_back('{tx: tx_b, tag: tag_b, value: tx_opd_value[tx_b], not_before: base + 2 + d});
+      wait_pairs(200, "read port");
+    end
+
+    // Two slices send pairs to one port in the same cycles, with a slow consumer.
+    pair_stall_pct = 50;
+    for (int k = 0; k < 64; k++) begin
+      void'(push_pair(0, alloc_tag(2, 0), stream_addr(0, 0, k % 4, k % 16)));
+      void'(push_pair(1, alloc_tag(2, 1), stream_addr(0, 1, (k + 1) % 4, k % 16)));
+    end
+    wait_pairs(2000, "one port for two slices");
+    pair_stall_pct = 0;
+    wait_idle("tags without flags");
+    check_registers("tags without flags", 1'b1);
+
+    // Slice 3: result and operand of one entry with different colours around the same cycle.
+    // Whichever parks, the other is dropped as a mismatch; a clear removes the parked half.
+    base = cycle + 20;
+    for (int d = 0; d < 8; d++) begin
+      bit [11:0] tag;
+      tag = make_tag(1, 3, 100 + d, 0);
+      req_q[0].push_back('{tx: -1, store: 1'b0, merge: 1'b0, force_seq: 1'b0, seq: 9'd0, tag: tag,
+                          addr: stream_addr(0, 0, d % 4, d), data: 32'd0, not_before: base + 20 * d});
+      opd_q[2].push_back('{tx: -1, tag: tag ^ 12'h001, value: rand32(), not_before: base + 20 * d + d});
+    end
+    wait_cycles(220);
+    mismatch_expected[3] = 1'b1;
+    wait_idle("colour race");
+    clear_table("colour race");
+    check_registers("colour race", 1'b1);
+
+    // Duplicates and mismatches in a set order, from the reference model
+    play_vectors("tests/cases/tags.hex");
+
+    // A core reset clears the flags.
+    core_reset(CORE_RESET_MIN);
+    wait_ports_ready(400, "tags reset");
+    wait_commit("tags reset");
+    check_registers("tags after reset", 1'b1);
+
+    // Clear with the column idle: parked results vanish, their operands then park and meet new loads.
+    txs.delete();
+    for (int k = 0; k < 8; k++) begin
+      bit [11:0] tag;
+      int tx;
+      tag = make_tag(k % 4, k % 4, 110 + k, 1);
+      tx = new_tx(tag, rand32(), 1'b1);
+      push_load(k % 4, tx, tag, stream_addr(0, k % 4, (k + 1) % 4, k));
+      txs.push_back(tx);
+    end
+    wait_cycles(60);
+    clear_table("clear");
+    foreach (txs[k])
+      void'(push_pair(k % 4, tx_tag[txs[k]], stream_addr(0, k % 4, (k + 2) % 4, k)));
+    wait_idle("after clear");
+    check_registers("tags end", 1'b1);
+  endtask
+
+  // 7. Ring: registers, back-to-back writes, commits under traffic, ring reset and a clear-only write
+  task automatic run_ring();
+    bit [7:0] value;
+    int ids [$];
+    power_on();
+    fill_probes(0);
+
+    // Every register; 4 to 7 read 0 and ignore writes.
+    for (int addr = 4; addr < 8; addr++) begin
+      ring_write(addr, 8'hff);
+      ring_read(addr, value);
+      if (value !== 8'h00)
+        fail($sformatf("ring register %0d reads %h", addr, value));
+    end
+    check_registers("ring registers", 1'b1);
+
+    // A frame for another node passes with its hop count decremented and leaves MODE alone.
+    ids.push_back(ring_send({1'b1, 4'd3, 3'(REG_MODE)}, 8'h02));
+    ids.push_back(ring_send({1'b0, 4'd1, 3'(REG_STATUS)}, 8'h5a));
+    foreach (ids[i])
+      ring_wait(ids[i]);
+    check_registers("foreign frames", 1'b1);
+
+    // A header with no data flit ends its frame and writes nothing; STATUS and TAGS ignore writes.
+    ring_wait(ring_send_lone({1'b1, 4'd0, 3'(REG_MODE)}));
+    ring_wait(ring_send_lone({1'b1, 4'd2, 3'(REG_CLEAR)}));
+    ring_write(REG_STATUS, 8'hff);
+    ring_write(REG_TAGS, 8'hff);
+    check_registers("lone headers and read-only writes", 1'b1);
+
+    // Back-to-back writes to MODE: the last one holds.
+    mode_set = 4'b0111;
+    ids.delete();
+    ids.push_back(ring_post_write(REG_MODE, 8'h01));
+    ids.push_back(ring_post_write(REG_MODE, 8'h02));
+    foreach (ids[i])
+      ring_wait(ids[i]);
+    wait_commit("back-to-back MODE");
+    mode_set = 4'b0100;
+    check_registers("back-to-back MODE", 1'b1);
+    probe_mode("mode 2 after back-to-back writes");
+
+    // MODE and CLEAR back to back: both take effect.
+    for (int k = 0; k < 4; k++)
+      push_load(k, new_tx(make_tag(k, k, 5, 0), rand32(), 1'b1), make_tag(k, k, 5, 0), probe_addrs[k]);
+    wait_cycles(60);
+    mode_set = 4'b0110;
+    ids.delete();
+    ids.push_back(ring_post_write(REG_MODE, 8'h01));
+    ids.push_back(ring_post_write(REG_CLEAR, 8'h01));
+    foreach (ids[i])
+      ring_wait(ids[i]);
+    wait_commit("MODE and CLEAR");
+    cancel_parked();
+    mode_set = 4'b0010;
+    check_registers("MODE and CLEAR", 1'b1);
+    probe_mode("mode 1 after MODE and CLEAR");
+    for (int k = 0; k < 4; k++)
+      void'(push_pair(k, make_tag(k, k, 5, 0), probe_addrs[k]));
+    wait_pairs(200, "entries after clear");
+
+    // A read during a commit, and commits with traffic in flight on words that map alike in modes 0 and 1
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < 120; k++) begin
+          bit [11:0] addr;
+          addr = stream_addr(0, p, (p + k) % 4, rand_below(64));
+          addr[3:2] = addr[1:0];
+          if (rand_below(100) < 30)
+            push_store(p, addr, rand32());
+          else
+            void'(push_pair(p, alloc_tag(p, (p + k + 1) % 4), addr));
+        end
+      wait_cycles(20 + 7 * round);
+      mode_set = 4'b0011;
+      ids.delete();
+      ids.push_back(ring_post_write(REG_MODE, 8'(round % 2)));
+      ids.push_back(ring_send({1'b0, 4'd0, 3'(REG_STATUS)}, 8'h78));
+      foreach (ids[i])
+        ring_wait(ids[i]);
+      wait_pairs(2000, "commit under traffic");
+      wait_commit("commit under traffic");
+      mode_set = 4'b0001 << (round % 2);
+    end
+    wait_idle("commit under traffic");
+    check_registers("commit under traffic", 1'b1);
+
+    // A mode change under loads that tell the modes apart: each port switches once, in order.
+    commit_mode(0, "mode 0 before the switch");
+    begin
+      int txs [PORTS][$];
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < 40; k++)
+          txs[p].push_back(push_pair(p, alloc_tag(p, (p + k) % 4), probe_addrs[(p + k) % 8]));
+      wait_cycles(12);
+      mode_set = 4'b0011;
+      ring_write(REG_MODE, 8'h01);
+      wait_pairs(2000, "switch under loads");
+      wait_commit("switch under loads");
+      mode_set = 4'b0010;
+      for (int p = 0; p < PORTS; p++) begin
+        int switched;
+        switched = 0;
+        for (int k = 0; k < txs[p].size(); k++) begin
+          int tx;
+          bit in_new;
+          tx = txs[p][k];
+          in_new = tx_pair_load[tx] !== mem_value[word_of(0, probe_addrs[(p + k) % 8])][0];
+          if (in_new)
+            switched = 1;
+          else if (switched)
+            fail($sformatf("port %0d load %0d uses the old mode after a newer load used the new one", p, k));
+        end
+      end
+    end
+    check_registers("switch under loads", 1'b1);
+
+    // Mode 2, then a ring reset alone: MODE reads 0, the core keeps mode 2 through a clear-only write.
+    commit_mode(2, "mode 2 before ring reset");
+    probe_mode("mode 2 before ring reset");
+    ring_reset(RING_RESET_MIN);
+    check_registers("after ring reset", 1'b1);
+    clear_table("clear-only write after ring reset");
+    check_registers("clear-only write", 1'b1);
+    probe_mode("mode kept after clear-only write");
+
+    // CLEAR reads 1 until the core has copied it.
+    ids.delete();
+    ids.push_back(ring_post_write(REG_CLEAR, 8'h01));
+    ids.push_back(ring_send({1'b0, 4'd0, 3'(REG_CLEAR)}, 8'h78));
+    foreach (ids[i])
+      ring_wait(ids[i]);
+    $display("CLEAR read right after its write: %h", ring_response[ids[1]]);
+    wait_commit("clear");
+    check_registers("ring end", 1'b1);
+  endtask
+
+  // Spread traffic with some stores, kept going for a while
+  task automatic push_background(input int mode, input int count);
+    push_spread_pairs(mode, count, 64, 25);
+  endtask
+
+  // 8. Core reset alone
+  task automatic run_reset_core();
+    int first_send;
+    int window;
+    bit [11:0] addr;
+    bit [31:0] data;
+    power_on();
+    fill_probes(0);
+
+    // Mid-traffic in mode 2, then a store in the first cycle that credits allow
+    commit_mode(2, "mode 2");
+    fill_spread(2, 8);
+    push_background(2, 400);
+    wait_cycles(150);
+    core_reset(CORE_RESET_MIN);
+    for (int p = 0; p < PORTS; p++)
+      seq_next[p] = 9'(rand32());
+    addr = stream_addr(2, 1, 3, 5);
+    data = rand32();
+    push_store(1, addr, data);
+    while (req_q[1].size() != 0)
+      @(posedge clk);
+    first_send = last_req_cycle;
+    $display("first request after core reset at %0d cycles after release", first_send - core_release_cycle);
+    push_background(2, 200);
+    wait_idle("after core reset");
+    check_registers("after core reset", 1'b1);
+
+    // The store went to its mode-2 word: read it back in mode 0 through another address.
+    commit_mode(0, "mode 0 after reset");
+    load_back('{addr_of(0, word_of(2, addr))}, "store after reset");
+    probe_mode("mode 0");
+
+    // Core reset in each core cycle of a configuration handshake; the mode then follows the shadow.
+    window = 48;
+    void'($value$plusargs("handshake_cycles=%d", window));
+    for (int offset = 0; offset < window; offset++) begin
+      int mode;
+      int id;
+      mode = 1 + offset % 2;
+      mode_set = mode_set | (4'b0001 << mode);
+      id = ring_post_write(REG_MODE, 8'(mode));
+      ring_wait(id);
+      wait_cycles(offset);
+      core_reset(CORE_RESET_MIN);
+      wait_ports_ready(600, "reset during handshake");
+      check_first_grant("reset during handshake");
+      wait_commit("reset during handshake");
+      mode_set = 4'b0001 << mode;
+      if (offset % 6 == 0)
+        check_registers("reset during handshake", 1'b1);
+      load_back('{probe_addrs[offset % 8]}, "mode after reset during handshake");
+    end
+    probe_mode("after handshake resets");
+    check_registers("reset_core end", 1'b1);
+  endtask
+
+  // 9. Ring reset alone
+  task automatic run_reset_ring();
+    int modes [3] = '{1, 2, 0};
+    int window;
+    power_on();
+    fill_probes(0);
+    commit_mode(1, "mode 1");
+
+    // Mid-traffic: the core keeps running and loses nothing.
+    push_background(1, 500);
+    wait_cycles(120);
+    ring_reset(RING_RESET_MIN);
+    wait_idle("ring reset in traffic");
+    check_registers("ring reset in traffic", 1'b1);
+    probe_mode("mode kept through ring reset");
+
+    // Ring reset in each ring cycle of a handshake, then at once a second write.
+    window = 8;
+    for (int offset = 0; offset < window; offset++) begin
+      int old_mode;
+      int new_mode;
+      int last_mode;
+      int id;
+      old_mode = modes[offset % 3];
+      new_mode = modes[(offset + 1) % 3];
+      last_mode = modes[(offset + 2) % 3];
+      commit_mode(old_mode, "old mode");
+      mode_set = (4'b0001 << old_mode) | (4'b0001 << new_mode);
+      id = ring_post_write(REG_MODE, 8'(new_mode));
+      ring_wait(id);
+      ring_cycles(offset);
+      ring_reset(RING_RESET_MIN);
+
+      // Odd offsets look at the core's mode before the second write: old or new.
+      if (offset % 2 == 1) begin
+        wait_cycles(40);
+        probe_mode("old or new mode after ring reset");
+      end
+      commit_mode(last_mode, "second write after ring reset");
+      load_back('{probe_addrs[offset], probe_addrs[(offset + 3) % 8]}, "second write after ring reset");
+      check_registers("handshake ring reset", 1'b1);
+    end
+  endtask
+
+  // The first probe tells which of the allowed modes the core applies; every other probe must agree.
+  task automatic settle_mode(input bit [3:0] allowed, input string what, output int mode);
+    int tx;
+    bit [31:0] value;
+    mode_set = 4'b0111;
+    tx = push_pair(0, alloc_tag(0, 0), probe_addrs[0]);
+    wait_pairs(300, what);
+    value = tx_pair_load[tx];
+    mode = -1;
+    for (int m = 0; m < 3; m++) begin
+      int w;
+      w = word_of(m, probe_addrs[0]);
+      if (allowed[m] && mode < 0)
+        for (int i = 0; i < mem_value[w].size(); i++)
+          if (mem_value[w][i] === value)
+            mode = m;
+    end
+
+    // Otherwise name the mode the core does apply and go on from there.
+    if (mode < 0) begin
+      for (int m = 0; m < 3; m++) begin
+        int w;
+        w = word_of(m, probe_addrs[0]);
+        if (mode < 0)
+          for (int i = 0; i < mem_value[w].size(); i++)
+            if (mem_value[w][i] === value)
+              mode = m;
+      end
+      fail($sformatf("%s: the core applies mode %0d, allowed %b", what, mode, allowed));
+      if (mode < 0)
+        mode = 0;
+    end
+    mode_set = 4'b0001 << mode;
+    probe_mode(what);
+  endtask
+
+  // 10. Both resets together at their minimum lengths, then traffic
+  task automatic run_reset_both();
+    int mode;
+    power_on();
+    fill_probes(0);
+    for (int round = 0; round < 4; round++) begin
+      int old_mode;
+      old_mode = 1 + round % 2;
+      commit_mode(old_mode, "mode before both resets");
+      push_background(old_mode, 300);
+      wait_cycles(60 + 13 * round);
+
+      // Asserted in the same ring cycle, or the ring reset two ring cycles ahead
+      if (round < 2)
+        fork
+          core_reset(CORE_RESET_MIN);
+          ring_reset(RING_RESET_MIN);
+        join
+      else
+        fork
+          ring_reset(RING_RESET_MIN);
+          begin
+            ring_cycles(2);
+            core_reset(CORE_RESET_MIN);
+          end
+        join
+      wait_commit("both resets");
+      wait_ports_ready(600, "both resets");
+      check_first_grant("both resets");
+      check_registers("both resets", 1'b1);
+      settle_mode(4'b0001, $sformatf("mode 0 after both resets from mode %0d", old_mode), mode);
+      push_background(0, 200);
+      wait_idle("traffic after both resets");
+    end
+    check_registers("reset_both end", 1'b1);
+  endtask
+
+  // 11. Full rate to the south slices only
+  task automatic run_south();
+    real mem_rate;
+    real opd_rate;
+    power_on();
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 128; k++)
+        push_store(p, stream_addr(0, p, 2 + (p + k) % 2, k / 2), rand32());
+    wait_idle("south fill");
+
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 1200; k++) begin
+        int slice;
+        slice = 2 + (p + k) % 2;
+        void'(push_pair(p, alloc_tag(p + 2, 2 + (p + k + 1) % 2), stream_addr(0, p, slice, rand_below(64))));
+      end
+    measure(100, 800, mem_rate, opd_rate);
+    wait_pairs(2000, "south");
+    $display("FIGURE south_mem_tokens_per_cycle %0.3f", mem_rate);
+    $display("FIGURE south_operand_tokens_per_cycle %0.3f", opd_rate);
+    if (mem_rate < 1.95 || opd_rate < 1.95)
+      fail($sformatf("two south slices take %0.3f memory and %0.3f operand tokens a cycle, expected 2.0", mem_rate, opd_rate));
+
+    // All four ports at once to the south slices
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 400; k++)
+        void'(push_pair(p, alloc_tag(rand_below(4), 2 + rand_below(2)), stream_addr(0, p, 2 + (p + k) % 2, rand_below(64))));
+    wait_pairs(3000, "south from four ports");
+    wait_idle("south");
+    check_registers("south", 1'b1);
+  endtask
