@@ -8,6 +8,60 @@ synth = "build/column/results/asap7/spm_column/base/1_synth.v"
 def = "build/column/results/asap7/spm_column/base/6_final.def"
 gds = "build/column/results/asap7/spm_column/base/6_final.gds"
 
+# Scan ports take 40% of the period on each side, in both modes
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+modes = ["shift"]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+modes = ["shift"]
+
+# Column and ring ports keep their functional budgets while the chains shift
+[[timing.port]]
+name = "p*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+modes = ["shift"]
+
+[[timing.port]]
+name = "ring_in*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+modes = ["shift"]
+
+[[timing.port]]
+name = "ring_out*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+modes = ["shift"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/spm_column.sdc"]
