@@ -1,6 +1,7 @@
 # Scratchpad column build
 
 include tools/tools.mk
+include tools/column.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -23,6 +24,7 @@ ci-early: slice-place synth-column
 
 # Murphi models of the ordering rules, outside CI
 model:
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	$(MAKE) -C model/murphi
 
 # Whole sign-off, slice first, then the top

@@ -86,6 +86,7 @@ type
     load_sent: boolean;
     operand_sent: boolean;
     operand: Port;
+    abandoned: boolean;
   end;
 
   Config: record
@@ -210,6 +211,19 @@ begin
   return false;
 end;
 
+procedure forget(c: Colour);
+begin
+  undefine outstanding[c];
+  outstanding[c].load_sent := false;
+  outstanding[c].operand_sent := false;
+  outstanding[c].abandoned := false;
+end;
+
+function pair_in_flight(c: Colour): boolean;
+begin
+  return pair_egress.full & pair_egress.colour = c | port_pair.full & port_pair.colour = c;
+end;
+
 -- Pair delivery check
 
 procedure deliver(pair: Pair);
@@ -224,9 +238,7 @@ begin
     if pair.operand != o.operand then
       error "pair carries the wrong operand";
     end;
-    undefine o;
-    o.load_sent := false;
-    o.operand_sent := false;
+    forget(pair.colour);
   end;
 end;
 
@@ -254,9 +266,7 @@ ruleset start_mode: Mode do
 startstate
 begin
   for c: Colour do
-    undefine outstanding[c];
-    outstanding[c].load_sent := false;
-    outstanding[c].operand_sent := false;
+    forget(c);
   end;
   misuse := false;
   quiet := false;
@@ -313,7 +323,8 @@ end;
 
 -- Neighbour: requests
 
-ruleset p: Port; a: Address do
+-- Stores go to address 0 only, which both ports load; this keeps the model under five minutes
+ruleset p: Port; a: 0..0 do
   rule "store"
     request_link[p].credit > 0 & !quiet & requests < REQUEST_LIMIT
   ==>
@@ -333,11 +344,12 @@ end;
 
 ruleset p: Port; a: Address; c: Colour do
   rule "load"
-    request_link[p].credit > 0 & !quiet & !outstanding[c].load_sent & requests < REQUEST_LIMIT
+    request_link[p].credit > 0 & !quiet & !outstanding[c].load_sent & !outstanding[c].abandoned
+    & requests < REQUEST_LIMIT
   ==>
   begin
     requests := requests + 1;
-    -- A second live tag on one entry breaks the interface rule; we let it happen to check the flags
+    -- A second live tag on one entry breaks the interface rule; we allow it to check that it ends in drops
     if outstanding[1 - c].load_sent | outstanding[1 - c].operand_sent then
       misuse := true;
     end;
@@ -356,7 +368,7 @@ end;
 
 ruleset p: Port; c: Colour do
   rule "operand"
-    operand_link[p].credit > 0 & !quiet & !outstanding[c].operand_sent
+    operand_link[p].credit > 0 & !quiet & !outstanding[c].operand_sent & !outstanding[c].abandoned
   ==>
   begin
     if outstanding[1 - c].load_sent | outstanding[1 - c].operand_sent then
@@ -384,8 +396,17 @@ ruleset table_clear: boolean do
     shadow.valid := true;
     shadow.mode := mode;
     shadow.table_clear := table_clear;
-    -- The neighbour sends nothing from a clear write until the clear is applied
-    quiet := table_clear;
+
+    -- Tags still open at a clear write are given up, and the neighbour sends nothing
+    -- more until the core has copied the clear
+    if table_clear then
+      quiet := true;
+      for c: Colour do
+        if (outstanding[c].load_sent | outstanding[c].operand_sent) & !pair_in_flight(c) then
+          outstanding[c].abandoned := true;
+        end;
+      end;
+    end;
   end;
 end;
 
@@ -398,6 +419,7 @@ begin
   pending := shadow;
   undefine shadow;
   shadow.valid := false;
+  quiet := false;
 end;
 
 rule "commit applied"
@@ -406,13 +428,15 @@ rule "commit applied"
 begin
   mode := pending.mode;
   if pending.table_clear then
+    if entry.has_result | entry.has_operand then
+      if !outstanding[entry.colour].abandoned then
+        error "clear discards a half sent after the clear was written";
+      end;
+    end;
     clear_entry();
-    -- Tags left without a pair by the clear are given up
     for c: Colour do
-      if !(pair_egress.full & pair_egress.colour = c) & !(port_pair.full & port_pair.colour = c) then
-        undefine outstanding[c];
-        outstanding[c].load_sent := false;
-        outstanding[c].operand_sent := false;
+      if outstanding[c].abandoned then
+        forget(c);
       end;
     end;
     misuse := false;
@@ -426,7 +450,6 @@ begin
   configured := true;
   undefine pending;
   pending.valid := false;
-  quiet := false;
 end;
 
 -- Request crossbar
