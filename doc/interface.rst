@@ -684,9 +684,13 @@ Configuration
        table's contents are left as they are. A pair already issued still leaves, and the DQ and
        the request path carry on.
    * - a clear with operands in flight
-     - The column must be idle when a clear is written. An operand in flight at the clear is
-       either discarded with the parked halves or parks after the clear, and which one is free.
-       Results cannot be in flight at a clear.
+     - The column must be idle when a clear is written, and the neighbour sends no request or
+       operand from the CLEAR write until a ring read of CLEAR returns 0. Idle means no request,
+       operand or result between the port queues and the table. Parked halves may remain, and
+       their tags are given up. A token sent between the write and the copy of the clear can
+       park and then be discarded, so its pair would never leave. An operand in flight at the
+       clear despite this rule is either discarded with the parked halves or parks after the
+       clear, and which one is free.
    * - a ring read during a commit
      - The read is answered at once with the values described under Registers, and the commit
        goes on unchanged.
@@ -732,7 +736,7 @@ ring.
        not yet copied are lost.
      - The core carries on in its mode and stays configured. The ring side stays in reset after
        ``ring_rst_n`` is released until it sees the synchronized acknowledge low. With the
-       acknowledge low, a header that arrives in the third ``ring_clk`` cycle after the release
+       acknowledge low, a header that arrives in the fourth ``ring_clk`` cycle after the release
        or later is taken. A commit that
        was being handed over is applied whole or not at all.
    * - both
