@@ -26,7 +26,7 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(SLICE_DONT_USE)" \
 	-o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth-slice synth-column slice-place slice-eqcheck slice-floorplan-check slice-ci clean-slice
+.PHONY: synth-slice synth-column slice-place slice-cts slice-route slice-final slice-views slice-picture slice-eqcheck slice-floorplan-check slice-ci clean-slice
 
 # Synthesis of both levels
 $(SYNTH_DIR)/slice/spm_slice.v: $(RTL_FILES) $(PROJECT_ROOT)/constraints/spm_slice.sdc $(PROJECT_ROOT)/tools/synth.tcl
@@ -45,7 +45,11 @@ synth-column: $(SYNTH_DIR)/column/spm_column.v
 # Slice flow through placement
 # The netlist and constraints are put where the flow looks for its own
 # synthesis result, and make is told they are up to date.
-$(SLICE_RESULTS)/3_place.def: $(SYNTH_DIR)/slice/spm_slice.v $(PROJECT_ROOT)/constraints/spm_slice.sdc $(wildcard $(PROJECT_ROOT)/flow/spm_slice/*)
+SLICE_HOOKS = $(PROJECT_ROOT)/flow/spm_slice
+SLICE_PLACE_FILES = $(addprefix $(SLICE_HOOKS)/,config.mk floorplan.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl \
+	floorplan_def.tcl scan_swap.tcl scan_stitch.tcl checks.tcl)
+
+$(SLICE_RESULTS)/3_place.def: $(SYNTH_DIR)/slice/spm_slice.v $(PROJECT_ROOT)/constraints/spm_slice.sdc $(SLICE_PLACE_FILES)
 	rm -rf $(SLICE_WORK)
 	mkdir -p $(SLICE_RESULTS)
 	cp $(SYNTH_DIR)/slice/spm_slice.v $(SLICE_RESULTS)/1_2_yosys.v
@@ -53,6 +57,46 @@ $(SLICE_RESULTS)/3_place.def: $(SYNTH_DIR)/slice/spm_slice.v $(PROJECT_ROOT)/con
 	$(SLICE_FLOW) place
 
 slice-place: $(SLICE_RESULTS)/3_place.def
+
+# Slice flow from the tree to the views
+# Each stage restarts from the database of the stage before it, so a change
+# to one stage's settings reruns that stage and those after it.
+SLICE_VIEWS = $(PROJECT_ROOT)/build/column/slice_views
+SLICE_VIEW_CORNERS = slow typical fast
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.def $(addprefix $(SLICE_HOOKS)/,clock.mk cts_pre.tcl cts_post.tcl)
+	$(SLICE_FLOW) do-cts
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(addprefix $(SLICE_HOOKS)/,route.mk route_access.tcl route_fill.tcl)
+	$(SLICE_FLOW) do-route
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(SLICE_HOOKS)/final_report.tcl
+	$(SLICE_FLOW) do-finish
+	$(SLICE_FLOW) do-gds
+	cat $(SLICE_WORK)/reports/asap7/spm_slice/base/6_final_slice.rpt
+
+# Views for the column, one corner a session, so that each view carries only
+# its own corner's delays.
+$(SLICE_VIEWS)/spm_slice.lef: $(SLICE_RESULTS)/6_final.gds $(SLICE_HOOKS)/views.tcl
+	mkdir -p $(SLICE_VIEWS)
+	for corner in $(SLICE_VIEW_CORNERS); do \
+		$(SLICE_FLOW) run CORNERS=$$corner SLICE_VIEWS=$(SLICE_VIEWS) RUN_SCRIPT=$(SLICE_HOOKS)/views.tcl \
+			RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	done
+
+# Picture of the routed slice
+# laypnr draws no picture, so openroad reads the final DEF for it.
+OPENROAD ?= $(shell command -v openroad)
+SLICE_PICTURE ?= $(SLICE_WORK)/slice.png
+
+slice-picture: $(SLICE_RESULTS)/6_final.gds $(SLICE_HOOKS)/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(SLICE_FLOW) run OPENROAD_EXE=$(OPENROAD) SLICE_PICTURE=$(SLICE_PICTURE) \
+		RUN_SCRIPT=$(SLICE_HOOKS)/picture.tcl RUN_LOG_NAME_STEM=7_picture
+
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-final: $(SLICE_RESULTS)/6_final.gds
+slice-views: $(SLICE_VIEWS)/spm_slice.lef
 
 clean-slice:
 	rm -rf $(SLICE_WORK)
@@ -84,3 +128,74 @@ slice-floorplan-check: $(SLICE_RESULTS)/3_place.def
 		--floorplan $(SLICE_RESULTS)/2_floorplan.def --placed $(SLICE_RESULTS)/3_place.def
 
 slice-ci: slice-place slice-floorplan-check slice-eqcheck
+
+# ---------------------------------------------------------------------------
+# Scan shift and four-state reset simulations
+# The benches are in tb/scan and tb/reset4. Cell models are a run-time copy of
+# the kit's, written by scripts/sim_cells.py with a short clock-to-output on
+# every flop, and the macros use the project's own models.
+DFT_WORK = $(PROJECT_ROOT)/build/dft
+DFT_THREADS = 3
+POPPY ?= poppy
+KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS = $(PROJECT_ROOT)/rtl/sim/fakeram7_256x32.sv $(PROJECT_ROOT)/rtl/sim/fakeregfile_128x64.sv
+GATE_SIM = $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(DFT_THREADS) --build-threads $(DFT_THREADS)
+COLUMN_RESULTS = $(PROJECT_ROOT)/build/column/results/asap7/spm_column/base
+
+# The column's layout holds the routed slice, so its netlist comes along.
+SLICE_GATES = $(SLICE_RESULTS)/6_final.v
+SLICE_SYNTH_GATES = $(SYNTH_DIR)/slice/spm_slice.v
+COLUMN_SYNTH_GATES = $(SYNTH_DIR)/column/spm_column.v $(SLICE_SYNTH_GATES)
+COLUMN_PLACED_GATES = $(COLUMN_RESULTS)/3_place.v $(SLICE_GATES)
+COLUMN_FINAL_GATES = $(COLUMN_RESULTS)/6_final.v $(SLICE_GATES)
+
+.PHONY: scan-slice scan-column reset4-slice reset4-column
+
+# $(1) run folder, $(2) design, $(3) chain count and clocks, $(4) netlists, $(5) defines
+define scan_shift
+	@for file in $(4); do test -f $$file || { echo "SCAN SHIFT FAIL: missing $$file"; exit 1; }; done
+	rm -rf $(1)
+	mkdir -p $(1)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/scan_chains.py --top $(2) $(addprefix --netlist ,$(4)) \
+		--models $(wildcard $(KIT_CELL_MODELS)/asap7sc7p5t_*.v) $(MACRO_MODELS) --chains $(3) \
+		--table $(1)/chains.txt --list $(1)/flops.txt > $(1)/chains.log; status=$$?; cat $(1)/chains.log; exit $$status
+	$(PYTHON) $(PROJECT_ROOT)/scripts/sim_cells.py --kit $(KIT_CELL_MODELS) --output $(1)/cells.v $(4)
+	cd $(1) && $(GATE_SIM) --top scan_shift_tb $(5) $(PROJECT_ROOT)/tb/scan/scan_shift_tb.sv cells.v $(4) \
+		$(MACRO_MODELS) +chains=chains.txt > shift.log 2>&1; status=$$?; \
+		grep -E '^chain [0-9]+ cycle|^chain [0-9]+:|SCAN SHIFT|ERROR|error' shift.log; \
+		test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' shift.log
+endef
+
+# $(1) run folder, $(2) bench, $(3) netlists
+define reset4
+	@for file in $(3); do test -f $$file || { echo "RESET4 FAIL: missing $$file"; exit 1; }; done
+	rm -rf $(1)
+	mkdir -p $(1)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/sim_cells.py --kit $(KIT_CELL_MODELS) --output $(1)/cells.v $(3)
+	cd $(1) && $(GATE_SIM) --top $(2) $(PROJECT_ROOT)/rtl/spm_pkg.sv $(PROJECT_ROOT)/tb/reset4/$(2).sv cells.v $(3) \
+		$(MACRO_MODELS) > reset4.log 2>&1; status=$$?; \
+		grep -E '^cycle|RESET4|ERROR|error' reset4.log; \
+		test $$status -eq 0 && grep -q '^RESET4 PASS' reset4.log
+endef
+
+scan-slice:
+	$(call scan_shift,$(DFT_WORK)/scan_slice_placed,spm_slice,4 --clock clk,$(SLICE_RESULTS)/3_place.v)
+	$(if $(wildcard $(SLICE_GATES)),$(call scan_shift,$(DFT_WORK)/scan_slice_final,spm_slice,4 --clock clk,$(SLICE_GATES)))
+
+scan-column:
+	$(call scan_shift,$(DFT_WORK)/scan_column_placed,spm_column,21 --clock clk --clock 20=ring_clk,$(COLUMN_PLACED_GATES),+define+SPM_COLUMN)
+	$(if $(wildcard $(COLUMN_RESULTS)/6_final.v),$(call scan_shift,$(DFT_WORK)/scan_column_final,spm_column,21 --clock clk --clock 20=ring_clk,$(COLUMN_FINAL_GATES),+define+SPM_COLUMN))
+
+reset4-slice:
+	$(call reset4,$(DFT_WORK)/reset4_slice_synth,reset4_slice_tb,$(SLICE_SYNTH_GATES))
+	$(call reset4,$(DFT_WORK)/reset4_slice_placed,reset4_slice_tb,$(SLICE_RESULTS)/3_place.v)
+	$(if $(wildcard $(SLICE_GATES)),$(call reset4,$(DFT_WORK)/reset4_slice_final,reset4_slice_tb,$(SLICE_GATES)))
+
+reset4-column:
+	$(call reset4,$(DFT_WORK)/reset4_column_synth,reset4_column_tb,$(COLUMN_SYNTH_GATES))
+	$(call reset4,$(DFT_WORK)/reset4_column_placed,reset4_column_tb,$(COLUMN_PLACED_GATES))
+	$(if $(wildcard $(COLUMN_RESULTS)/6_final.v),$(call reset4,$(DFT_WORK)/reset4_column_final,reset4_column_tb,$(COLUMN_FINAL_GATES)))
+
+# Both checks run ahead of each level's sign-off.
+signoff-slice: scan-slice reset4-slice
+signoff-column: scan-column reset4-column
