@@ -24,6 +24,15 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 # The SRAM views have no layout, so their cells stay empty in the merged GDS.
 export GDS_ALLOW_EMPTY = fake.*
 
+# Repair corners
+# Setup is repaired at SS and hold at both SS and FF. The SRAMs have one
+# view, which stands in both lists.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical list serves only the slice's timing view at TT.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Floorplan
 # The outline follows the netlist's area at this utilization, with the height
 # set from the width so that the column keeps its aspect ratio.
@@ -63,3 +72,7 @@ export SLICE_SDC = $(PROJECT_ROOT)/constraints/spm_slice.sdc
 export SLICE_SLVT_SHARE_MAX = 0.28
 export POST_PDN_TCL = $(SLICE_DIR)/floorplan_def.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/checks.tcl
+
+# Clock tree, routing and final stages
+include $(SLICE_DIR)/clock.mk
+include $(SLICE_DIR)/route.mk

@@ -1,0 +1,4 @@
+# Fill and decap cells ahead of detailed routing
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose

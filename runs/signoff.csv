@@ -1,0 +1,24 @@
+name,figure,value
+spm_slice,bench_load_pair_latency_cycles,11
+spm_slice,bench_mem_tokens_per_cycle,4
+spm_slice,bench_mixed10_mem_tokens_per_cycle,3.978
+spm_slice,bench_mixed10_operand_tokens_per_cycle,3.27
+spm_slice,bench_mixed50_mem_tokens_per_cycle,4
+spm_slice,bench_mixed50_operand_tokens_per_cycle,4
+spm_slice,bench_operand_tokens_per_cycle,4
+spm_slice,bench_random_mem_tokens_per_cycle,2.464
+spm_slice,bench_random_operand_tokens_per_cycle,2.358
+spm_slice,bench_south_mem_tokens_per_cycle,2
+spm_slice,bench_south_operand_tokens_per_cycle,2
+spm_slice,cell_area_um2,2337.49
+spm_slice,core_area_um2,6894.3
+spm_slice,die_area_um2,7084.42
+spm_slice,excepted_endpoints,0
+spm_slice,exceptions,2
+spm_slice,hold_slack_ns,0.010812
+spm_slice,period_ns,1.25
+spm_slice,power_mw,25.8825
+spm_slice,setup_slack_ns,0.139616
+spm_slice,synth_cells,10975
+spm_slice,timed_endpoints,14426
+spm_slice,wire_length_um,90724.6
