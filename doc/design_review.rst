@@ -86,7 +86,7 @@ First review
        it to only 37 to 39%, and 54% at that height breaks the aspect ratio.
      - serious
      - The outline is sized from the first synthesis at 54%, with the height tied to the width,
-       and the banks stand in columns of two. The first synthesis gave 10,152 cells at 24 DQ
+       and the banks stand in columns of two. The first synthesis (trial-1) gave 9,762 cells at 24 DQ
        entries, so the depth is set to its upper bound of 32, and the slice stays well under
        22,000 cells without padding.
      - first synthesis, the floorplan check in CI
@@ -157,3 +157,35 @@ Second review
      - Writes land in staging registers with a dirty flag and are copied to the shadow between
        handshakes. The clear bit is dropped only once it has been copied.
      - ``ring`` (writes in consecutive frames)
+
+Model checking
+==============
+
+The Murphi models of the ordering rules found two further cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 1
+     - A result and an operand with equal tags reached one empty entry in the same cycle while
+       the pair egress had no free slot. Had both parked, the entry would have held both halves
+       and no pair would ever have been issued.
+     - serious
+     - No change, because both already wait until a slot is free and then pair directly.
+     - ``pipeline.m``, ``tags`` (pair egress filled by withheld pair credits, both tokens for one
+       empty entry in one cycle, exactly one pair after the credits return)
+   * - 2
+     - The neighbour wrote CLEAR and sent an operand before the core had copied the clear. The
+       operand parked and was then discarded by the clear, so its load waited for ever.
+     - serious
+     - After a CLEAR write the neighbour sends no request or operand until a ring read of CLEAR
+       returns 0. Tokens sent after that wait behind the pending commit and are carried out
+       after the clear.
+     - ``messages.m``, ``ring`` (CLEAR polled until 0, then a load and its operand while the
+       commit waits on a DQ drain, one pair after the clear)

@@ -800,6 +800,9 @@ The block relies on the processing-element column above it for the following.
        never has more than 15 pair credits outstanding. A depth of 4 carries a pair on every
        cycle.
    * - The neighbour registers every incoming credit before using it.
+   * - The neighbour's registers at the ports are clocked at the same insertion from the fabric's
+       clock as the column's own port registers, so the port delays count from the mean clock
+       arrival at the registers on both sides.
    * - Each port's requests are sent in sequence order.
    * - Each live tag has its own (slice, entry), and both tokens of a pair carry identical tags.
    * - A table clear is written only while the column is idle.

@@ -18,7 +18,7 @@ Levels
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 34 18 18
+   :widths: 12 14 30 26 18
 
    * - level
      - module
@@ -28,25 +28,28 @@ Levels
    * - partition
      - ``spm_slice``
      - ``u_slice_0`` (NW), ``u_slice_1`` (NE), ``u_slice_2`` (SW), ``u_slice_3`` (SE)
-     - 22,000 each (estimate)
+     - 10,980 each as synthesized (run trial-1), 14,202 as routed (run slice-route-1)
      - 4 ``fakeram7_256x32``, 1 ``fakeregfile_128x64``
    * - top
      - ``spm_column``
      - one
-     - about 13,000 of its own
+     - 15,605 of its own as synthesized (run trial-1)
      - the slices' 20
 
-The slice is instantiated four times without parameter overrides, so the four copies are
-identical and one abstract serves all of them. Its one sizing parameter is the depth of the
-disambiguation queue (``DQ_DEPTH`` in the package), which may lie between 16 and 32. The rule is
-to choose the depth that brings the synthesized slice nearest to 22,000 cells. We started from 24
-entries, and the first synthesis gave 10,152 cells a slice at that depth (RVT cells at the slow
-corner, before scan insertion and placement). An entry costs roughly a hundred cells (43
-flip-flops, a 10-bit compare and its share of the forwarding mux), so the whole accepted range
-moves the slice by less than 2,000 cells. The rule therefore sets the depth to its upper bound,
-and ``DQ_DEPTH`` is 32. Even at that depth the slice stays well under the 22,000-cell estimate.
-We leave it there and do not pad the slice to reach the estimate. The depth limits the stores in
-flight, not the throughput.
+The slice is instantiated four times without parameter overrides, so the four copies are identical
+and one abstract serves all of them. Its one sizing parameter is the depth of the disambiguation
+queue (``DQ_DEPTH`` in the package), which may lie between 16 and 32. The rule is to choose the
+depth that brings the synthesized slice nearest to its planned size of 22,000 cells. Run trial-1
+synthesized the slice at the slow corner, before scan insertion and placement, and gave 9,762 cells
+(2,986 registers) at 24 entries and 10,980 cells (3,360 registers) at 32 entries. An entry
+therefore costs about 150 cells, of which about 47 are flip-flops, and the whole accepted range
+moves the slice by less than 2,500 cells. The rule sets the depth to its upper bound, and
+``DQ_DEPTH`` is 32. Even at that depth the slice is half its planned size. We leave it there and do
+not pad the slice to reach that size, because the depth limits the stores in flight and not the
+throughput.
+
+The top's own logic came out at 15,605 cells and 5,526 registers in the same run, against the
+13,000 cells of the plan and within the bound of 26,000 that sign-off holds it to.
 
 
 Pipeline
@@ -371,6 +374,9 @@ Clocks, resets and modes
 The two clocks are asynchronous. The modes are ``func`` and ``shift``. In ``shift``
 ``scan_en`` is 1 and both clocks run at 10 ns. Setup uncertainty is 40 ps and hold uncertainty
 10 ps in both modes, with 5% OCV. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF.
+The layout flow reads the same constraints in a third mode, ``flow``, which has the timing of
+``func`` but leaves ``scan_en`` free. Hold repair then also sees the shift paths from each flop to
+the scan input of the next, which sign-off checks in ``shift``.
 
 Every signal between the domains passes a two-flop synchronizer wrapper, except the shadow
 registers, which the core copies while the synchronized request holds them still. Those paths
@@ -408,42 +414,77 @@ Scan
 
 The design has 21 chains, four in each slice, four in the top's core domain and one in the ring
 domain. A chain stays within one clock domain and never ends on a synchronizer's first stage.
-Chains are stitched in the layout and come out on the south edge as ``scan_in`` and ``scan_out``.
-Shift runs at 100 MHz. The clock gates on the DQ and queue entries are ASAP7 integrated clock
-gates whose test enable is ``scan_en``. Our first estimate is about 3,000 flip-flops per slice
-(chains of about 750), about 5,000 in the top's core domain (chains of about 1,250) and about
-60 in the ring domain. The stitched netlist replaces these figures.
+Chains are stitched in the layout after a first global placement and come out on the south edge
+as ``scan_in`` and ``scan_out``. Shift runs at 100 MHz. The clock gates on the DQ and queue
+entries are ASAP7 integrated clock gates whose test enable is ``scan_en``.
+
+Every plain flop is replaced by its scan twin after the floorplan. ASAP7's scan flop has only an
+inverted output, so each stage drives the next one's scan input from QN and a chain inverts at
+every stage. The slice has 3,360 flops (run trial-1), stitched into four chains of 840. The top's
+netlist has 5,526 registers in its two domains (run trial-1). With about 60 in the ring domain,
+its four core chains come to about 1,370 flops each, and the stitched top gives their lengths.
 
 
 Floorplan
 =========
 
-The column's outline is about 1.7 times taller than wide. Its north edge abuts the
-processing-element column and carries the 770 port pins in that column's order, port 0 at the
-west and port 3 at the east, each port's three buses bit-interleaved. The pins are on M5 at about
-0.19 um, four tracks a pin. ``clk`` and ``rst_n`` sit at the centre of the north edge, between
-ports 1 and 2. Ring and scan pins are on the south edge.
+The column is 158.11 um wide and 262.44 um tall (run trial-1), 1.66 times taller than wide. Its
+north edge abuts the processing-element column and carries the 770 port pins in that column's
+order, port 0 at the west and port 3 at the east, each port's three buses bit-interleaved. The
+pins are on M5 at every fourth track (0.192 um), so they take 148 um of the edge. The 4.6 tracks
+a pin first assumed would need about 170 um, which is more than the column is wide. ``clk`` and
+``rst_n`` sit at the centre of the north edge, between ports 1 and 2. The 63 ring and scan pins
+are on the south edge, within the spine.
 
-A north strip of about 25 um holds the port queues and registers under their pins. The spine,
-about 36 um wide, runs from the strip to the south edge. It holds the crossbar registers, the
-clock trunk and, at its south end, the ring node and the scan ports. The slices sit two on each
-side of the spine, the east pair in R0 and the west pair in MY, so that every slice's pins face
-the spine. The plain channel between the north and south slice on each side is at most 10 um.
-Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+A north strip of 28.08 um holds the port queues and registers under their pins. The spine,
+36.07 um wide, runs from the strip to the south edge. It holds the crossbar registers, the clock
+trunk and, at its south end, the ring node and the scan ports. The slices sit two on each side of
+the spine, the east pair in R0 and the west pair in MY, so that every slice's pins face the
+spine. The plain channel between the north and south slice on each side is 2.16 um, against a
+limit of 10 um. Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
 
-The slice outline follows from synthesis. Its core area is chosen so that standard cells fill
-54% of the area outside the macros and their halos. The height is 1.7 times the width plus a
-constant, so that the column stays at 1.7. With a 25 um strip, a 36 um spine and a 5 um channel,
-a slice of width ``w`` gives a column ``2w + 36`` wide and ``2h + 30`` tall, so the slice height
-is ``h = 1.7 w + 15.6`` um. The plan's first estimate, made for 22,000 cells, is 57 by 113 um per
-slice and 150 by 256 um for the column. The synthesized slice is much smaller, so these figures
-are derived again by the same rule from the slice at 32 entries.
+The strip was planned at 25 um. The port logic and the spine registers beside each slice are
+held in placement regions, and a cell outside every region cannot enter one. At 25 um the queue
+pop logic and the crossbar arbiters, which belong to no single port, had no room between the port
+regions and the north slices, and the top's placed slack swung from +88 to -284 ps with the
+placement density. The strip is therefore 28.08 um, with a free band of 6.48 um below the port
+regions and one of 3.24 um along the north edge for the port buffers. It then gave +88 to +195 ps
+over densities of 0.55 to 0.70.
+
+Slice outline
+-------------
+
+The slice outline follows from synthesis by a fixed rule. Its core area is the cell area, plus
+the growth of every flop into its scan twin, plus the macros, divided by the utilization of 0.54.
+The height is tied to the width so that the column stays near 1.7. With a 36 um spine, a 25 um
+strip and a 10 um channel assumed, a slice of width ``W`` and height ``H`` gives a column
+``2W + 36`` wide and ``2H + 35`` tall, and ``2H + 35 = 1.7 (2W + 36)`` gives
+``H = 1.7 W + 13.1`` um. The width is rounded up to whole sites and the height to whole rows,
+and the die adds 0.54 um on every side.
+
+For the netlist of run trial-1 at 32 entries the rule reads ``(1,784 + 245 + 1,685) / 0.54 =
+6,878`` um2 (cells, scan growth and macros). That gives a core of 59.94 by 115.02 um and a die of
+61.02 by 116.10 um. Utilization is 54.8% at the floorplan and 56.1% once placed. These figures
+replace the first estimate of 57 by 113 um per slice and 150 by 256 um for the column.
+
+The slice is 1.9 times taller than wide, because the constant of the rule is large against a
+width of 60 um. That lets the column reach 1.66 around a spine of 36 um. It stays short of 1.7
+because the strip and channel as built take 30.24 um of height where the rule assumed 35 um.
+
+Inside the slice
+----------------
 
 Inside a slice the SRAMs have all their pins on one edge, on M4, and face the spine. The four
 banks stand in two short columns of two (each SRAM is 8.36 by 42 um) along the slice's outer
 edge. The tag table (8.36 by 33.6 um) stands nearest the spine-side band, which holds the
 ingress and egress queues and the tag-match logic. The DQ and the bank ports sit between. Every
 pin edge has a channel and halo with room for the hold buffers that the SRAM inputs need.
+
+The tag table's M4 obstruction stops 0.1 um short of its west edge, where the banks' covers the
+whole macro. In run slice-route-1 the router dropped vias from M5 onto the table's pins in that
+strip, and detailed routing ended with 328 violations against the table's own supply bars. An M5
+routing blockage 0.2 um wide along the table's west edge is therefore in place during routing,
+so that its pins are reached on M4 as the banks' pins are. It is removed before the final DEF.
 
 
 Clock plan
@@ -453,18 +494,64 @@ The clock enters at the north centre and runs down the spine as a trunk on the u
 Each slice's clock pin is tapped so that all four see the same latency. The SRAM clock pins hang
 on the register tree, not on a tree of their own.
 
+Slice tree
+----------
+
+The tree builder would give the six SRAM clock pins of a slice a tree of their own, clocked well
+ahead of the flops. They are taken off the clock net before the tree is built, and afterwards
+each gets its own buffer on an ungated leaf level of the register tree, fed like the leaf buffer
+nearest to it. In run slice-route-1 a first version took the nearest leaf of any kind and put two
+banks behind clock gates of the DQ, which would have clocked them only while one queue entry was
+enabled. Only leaves whose path up to the clock pin passes through buffers alone are used now.
+
+The tree is built with a skew bound of 30 ps. Run slice-route-1 measured these arrivals at the
+3,360 flops and six SRAM clock pins, midway between early and late.
+
+.. list-table:: Slice clock arrivals (run slice-route-1)
+   :header-rows: 1
+   :widths: 12 22 14 14 22
+
+   * - corner
+     - flops and SRAM pins
+     - mean
+     - window
+     - SRAM pins
+   * - SS
+     - 201.7 to 235.2 ps
+     - 208.1 ps
+     - 33.5 ps
+     - 223.4 to 235.2 ps
+   * - FF
+     - 104.4 to 125.1 ps
+     - 110.8 ps
+     - 20.8 ps
+     - 118.3 to 125.1 ps
+
+The SRAMs sit at the late end of the window, up to 27 ps after the mean of the flops. Sign-off
+reads a latency of 207 ps at SS, 19 ps of skew at the registers and 12 ps at the port registers.
+
+Budget
+------
+
+The partition's budget is a latency at its clock pin plus an internal window. The window is the
+same in all four placed contexts, because the four slices are one abstract, and the top meets the
+pin latency at each of them. Inside the slice the insertion is 208 ps at SS with a window of
+34 ps (measured). The top must therefore deliver each slice's clock pin at the mean latency of
+its own flops minus about 208 ps, with the four pins matched to within the skew that the slice's
+window leaves over. At FF the same rule holds with the slice's 111 ps and 21 ps.
+
 .. list-table:: Clock latency budget
    :header-rows: 1
    :widths: 46 27 27
 
    * - item
-     - target
+     - target or measured
      - limit
-   * - latency from the column's ``clk`` pin to each slice's clock pin
-     - 300 ps, within 15 ps in all four placements
+   * - insertion inside the slice, flops and SRAM clock pins, SS
+     - 208 ps, window of 34 ps (measured)
      -
-   * - insertion inside the slice, flops and SRAM clock pins
-     - 220 ps, window of 70 ps
+   * - latency from the column's ``clk`` pin to each slice's clock pin
+     - mean of the top's registers minus 208 ps
      -
    * - the top's own registers
      - 470 to 570 ps
@@ -476,11 +563,16 @@ on the register tree, not on a tree of their own.
      - 100 ps
      - 100 ps
 
-The partition's budget is the pair of the first two rows, a pin latency and an internal window,
-and it must hold in all four placed contexts. The south slices tap the trunk at its far end, so
-the north slices and the top's registers near the clock pin are padded to the same latency. The
-30 ps under the insertion limit cover the 5% OCV on a 570 ps path. Port registers of either level
-are kept within 30 ps of their mean arrival.
+For example, if the top's registers arrive at 520 ps on average, each slice clock pin is to be
+reached at about 312 ps, and the slice's flops and SRAM pins then arrive between 514 and 547 ps.
+Of the 100 ps of flat skew the slice takes 34 ps, and about 66 ps remain for the spread of the
+four pin arrivals and of the top's own registers around them. The south slices tap the trunk at
+its far end, so the north slices and the top's registers near the clock pin are padded to the
+same latency. The 30 ps under the insertion limit cover the 5% OCV on a 570 ps path. Port
+registers of either level are kept within 30 ps of their mean arrival.
+
+The top's tree figures come from the top's own run record. The top is being routed at the time
+of writing, so this plan gives no measured latency for it yet.
 
 
 Port budgets
@@ -493,43 +585,157 @@ port delays of the column do not add to the 600 ps insertion. At SS a column inp
 its register to the pin. Hold at the inputs needs only the spread of the port registers around
 their mean, at most 30 ps, plus the 10 ps hold uncertainty, not a delay as long as the insertion.
 
-The slice's budgets follow from the spine registers beside it. Every slice input is launched by
-a spine register a few microns away. Every slice output is driven from a register, and the
-spine still has to cross the crossbar to a register beside another slice or the port, so the
-outputs leave the slice early. Every figure counts from the mean clock arrival at the slice's
-port registers, with 1210 ps shared in each cycle.
+Slice
+-----
 
-.. list-table:: Slice port budgets (``func``)
+The slice's budgets follow from the spine registers beside it, and every minimum delay is 0.
+Every slice input is launched by a spine register a few microns from its pin. The spine side of
+such a path is a clock-to-output and a short wire, well under 100 ps, so 40% of the period
+(500 ps) leaves it ample room and the slice keeps 710 ps to its ingress queue. The credits
+``ro_credit`` and ``pr_credit`` also come from a spine register straight to the pin, but the
+slice uses them in their arrival cycle to load an egress register, so they get 25% (312.5 ps)
+and the slice keeps 897.5 ps for the counter, the egress mux and the register. Every slice output
+leaves a register, which needs little of the slice's 710 ps. The spine then has 500 ps from the
+pin for the bypass, the round robin and the mux across the spine into a register beside the
+destination. In run trial-1 the top's worst placed path was of this kind, the result crossbar's
+credit loop from a slice's egress pins into a spine input queue's counter, and it kept +228.6 ps.
+
+.. list-table:: Slice port budgets
    :header-rows: 1
-   :widths: 30 34 18 18
+   :widths: 34 30 12 12 12
 
    * - ports
      - outside the slice
-     - delay, max and min
-     - inside the slice
+     - ``func``
+     - ``shift``
+     - inside, ``func``
    * - ``rq_*``, ``op_*``, ``ri_*`` valid and token, ``cfg_clear``, ``rst_n``
-     - spine register beside the slice, short wire
-     - input 350 ps, 0
-     - 860 ps to the ingress queue
+     - spine register beside the slice
+     - input 500 ps
+     - input 4 ns
+     - 710 ps
    * - ``ro_credit``, ``pr_credit``
      - spine credit register beside the slice
-     - input 350 ps, 0
-     - 860 ps to the egress output register
+     - input 312.5 ps
+     - input 2.5 ns
+     - 897.5 ps
    * - ``ro_*``, ``pr_*`` valid and token
-     - bypass, round robin and mux across the spine into a register beside the destination
-     - output 950 ps, 0
-     - 260 ps from the egress register
+     - bypass, round robin and mux across the spine into a register
+     - output 500 ps
+     - output 4 ns
+     - 710 ps
    * - ``rq_credit``, ``op_credit``, ``ri_credit``
-     - crossbar arbiter beside the slice, then its mux into the spine register
-     - output 850 ps, 0
-     - 360 ps from the credit register
+     - crossbar arbiter beside the slice
+     - output 500 ps
+     - output 4 ns
+     - 710 ps
    * - ``dup_tag``, ``tag_mismatch``, ``busy``
      - spine register or synchronizer
-     - output 850 ps, 0
-     - 360 ps from the flag register
+     - output 500 ps
+     - output 4 ns
+     - 710 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - the top's scan path
+     - 500 ps
+     - 4 ns
+     - 710 ps
 
-In ``shift`` mode every slice port, the scan ports included, gets half of the 10 ns period on
-each side of the boundary.
+In ``shift`` the same shares apply to the 10 ns period.
+
+Top
+---
+
+.. list-table:: Column port budgets
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``pN_*``
+     - ``clk``
+     - 500 ps in and out
+     - 500 ps in and out
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 5 ns in and out
+     - 5 ns in and out
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``clk``
+     - 500 ps in and out
+     - 4 ns in and out
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - ``ring_clk``
+     - 4 ns in and out
+     - 4 ns in and out
+   * - ``rst_n``, ``ring_rst_n``
+     - own clock
+     - at most 1.25 ns to the synchronizer
+     - at most 1.25 ns to the synchronizer
+
+The scan ports take 40% of the period on each side, and the column and ring ports keep their
+functional budgets while the chains shift. The two resets reach only the first stage of their
+synchronizers, so they are bounded like a clock crossing, by one core period and with no hold
+check. ``scan_en`` is held by case analysis in both modes.
+
+
+Results
+=======
+
+Setup is at SS and hold at the worse of SS and FF, in ps. Placed figures use ideal clocks and
+wires estimated from placement. Paths into and out of the SRAMs rest on their typical-only views
+with a doubled derate, so their slacks are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 38 18 18
+
+   * - run
+     - level
+     - stage
+     - setup
+     - hold
+   * - trial-1
+     - slice
+     - placed
+     - +151.6
+     - +20.0
+   * - trial-1
+     - top
+     - placed
+     - +228.6
+     - -2.4, before hold repair
+   * - slice-route-1
+     - slice
+     - placed again, repair at SS and FF
+     - +119.7
+     - +5.1
+   * - slice-route-1
+     - slice
+     - sign-off, extracted
+     - +139.6
+     - +10.8
+
+Hold is repaired at SS and FF from placement on, with a margin of 15 ps in the slice. The routed
+slice of run slice-route-1 has no routing overflow and no DRC violations.
+
+.. list-table:: Routed slice (run slice-route-1)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - value
+     - limit
+   * - standard cells
+     - 14,202
+     -
+   * - hold buffers
+     - 6.8% of standard-cell area
+     - 10%
+   * - SLVT cells
+     - 0.1%
+     - 28%
 
 
 Power grid
@@ -540,7 +746,7 @@ adds M7 straps and an M8 and M9 mesh fed from bump points, with pad-width feed p
 straps. The 3% static drop per rail is shared out as 0.75% in the slice and 2.25% at the top,
 because the two drops add. The slice's current crosses at most half a slice on its straps,
 while the top's mesh carries the whole column from its feed points. At 0.7 V the shares are
-about 5 mV and 16 mV.
+about 5 mV and 16 mV. The routed slice of run slice-route-1 shows a static drop of 0.48%.
 
 Each active 256x32 SRAM is taken as 1.5 mW and each 128x64 as 2.5 mW, which is 8.5 mW of macro
 power per slice and 34 mW for the column. The standard cells add the power of the workload run.
