@@ -736,8 +736,9 @@ ring.
        not yet copied are lost.
      - The core carries on in its mode and stays configured. The ring side stays in reset after
        ``ring_rst_n`` is released until it sees the synchronized acknowledge low. With the
-       acknowledge low, a header that arrives in the fourth ``ring_clk`` cycle after the release
-       or later is taken. A commit that
+       acknowledge low, the node ignores every flit up to the third rising ``ring_clk`` edge
+       after ``ring_rst_n`` rises, and the first flit it samples at the fourth edge or later
+       starts a frame. The ring must therefore start no frame before that edge. A commit that
        was being handed over is applied whole or not at all.
    * - both
      - all of the above

@@ -133,8 +133,8 @@ class Column:
         if addr == REG_MODE:
             return (self.mode_written << 7) | self.staging_mode
         if addr == REG_CLEAR:
-            # The shadow keeps the clear bit of its last load.
-            return self.shadow[2]
+            # Commits are acknowledged at once here, so no clear is ever left waiting.
+            return 0
         if addr == REG_STATUS:
             seq = sum(bit << port for port, bit in enumerate(self.seq_error))
             return seq | (self.configured << 5)
@@ -574,17 +574,19 @@ def self_test():
     expect("core reset after ring reset", column.mode, 0)
     checks += 8
 
-    # CLEAR reads the shadow's clear bit, and a write of 0 changes nothing
+    # A write of 0 to CLEAR changes nothing, and CLEAR reads 0 once its commit is acknowledged
     column = Column()
-    column.ring_write(REG_CLEAR, 1)
-    expect("CLEAR after its commit", column.ring_read(REG_CLEAR), 1)
+    column.load(0, 0, make_tag(0, 3, 4, 0), 0x000)
     column.ring_write(REG_CLEAR, 0)
-    expect("CLEAR write of 0 ignored", column.ring_read(REG_CLEAR), 1)
+    expect("CLEAR write of 0 ignored", column.table.parked(), 1)
+    column.ring_write(REG_CLEAR, 1)
+    expect("CLEAR write clears", column.table.parked(), 0)
+    expect("CLEAR after its commit", column.ring_read(REG_CLEAR), 0)
     column.ring_write(REG_MODE, 1)
-    expect("CLEAR after a MODE commit", column.ring_read(REG_CLEAR), 0)
     column.both_resets()
     expect("both resets give mode 0", (column.mode, column.configured), (0, 1))
-    checks += 4
+    expect("MODE after both resets", column.ring_read(REG_MODE), 0x00)
+    checks += 5
 
     # Interleave through the column: a word written in mode 2 read back in mode 0
     column = Column()

@@ -178,6 +178,10 @@
   int        tx_next = 0;
   int        pairs_received = 0;
   int        owner [SLICES][ENTRIES];
+  bit        pair_log_on = 1'b0;
+  int        pair_log [PORTS][$];
+  bit        credit_log_on = 1'b0;
+  int        credit_log [PORTS][$];
 
   initial begin
     for (int s = 0; s < SLICES; s++)
@@ -313,6 +317,18 @@
   realtime core_release_time = 0;
   realtime first_credit_time = 0;
   bit first_credit_seen = 1'b1;
+
+  // Joint reset: the core is held until the ring reset has been low for its minimum length.
+  localparam real RING_PERIOD_NS = 10.0;
+  int core_wait_ring = -1;
+  int ring_resets_started = 0;
+  realtime ring_assert_time = 0;
+
+  function automatic bit core_may_release();
+    if (core_wait_ring < 0)
+      return 1'b1;
+    return ring_resets_started > core_wait_ring && $realtime - ring_assert_time >= RING_RESET_MIN * RING_PERIOD_NS;
+  endfunction
 
   initial begin
     for (int p = 0; p < PORTS; p++) begin
@@ -464,6 +480,8 @@
       fail($sformatf("port %0d pair tag %h load data %h, reference model %h", port, tag, token[63:32], tx_model_load[tx]));
     if (token[31:0] !== tx_opd_value[tx])
       fail($sformatf("port %0d pair tag %h operand %h, expected %h", port, tag, token[31:0], tx_opd_value[tx]));
+    if (pair_log_on)
+      pair_log[port].push_back(tx);
     tx_done[tx] = 1'b1;
     tx_pair_cycle[tx] = cycle;
     tx_pair_load[tx] = token[63:32];
@@ -492,7 +510,6 @@
       seq_first[p] = 1'b1;
     end
     mem_after_core_reset();
-    clear_read_known = 1'b0;
     seq_error_expected = 4'h0;
     dup_expected = 4'h0;
     mismatch_expected = 4'h0;
@@ -525,8 +542,10 @@
       core_assert_cycle = cycle;
       port_agent_reset();
       core_reset_effects();
-    end else if (core_reset_active && core_reset_length > 0 && cycle - core_assert_cycle >= core_reset_length) begin
+    end else if (core_reset_active && core_reset_length > 0 && cycle - core_assert_cycle >= core_reset_length &&
+                 core_may_release()) begin
       rst_n = 1'b1;
+      core_wait_ring = -1;
       core_reset_active = 1'b0;
       core_reset_length = 0;
       core_release_cycle = cycle;
@@ -568,6 +587,9 @@
         first_credit_seen = 1'b1;
         first_credit_time = $realtime;
       end
+
+      if (credit_log_on && req_credit[p] === 1'b1)
+        credit_log[p].push_back(cycle);
 
       // Credits are registered before use.
       req_count[p] += int'(req_credit_reg[p]);

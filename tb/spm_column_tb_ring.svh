@@ -6,6 +6,7 @@
     bit [7:0] header;
     bit [7:0] data;
     bit       lone;
+    int       at;
     int       id;
   } frame_t;
 
@@ -35,6 +36,15 @@
   bit ring_gap = 1'b0;
   int ring_resets_done = 0;
 
+  // Flits seen while a probe frame is out, whose fate is measured rather than expected
+  typedef struct {
+    int       ring_cycle;
+    bit [7:0] data;
+  } ring_flit_t;
+
+  int         ring_probe_from = -1;
+  int         ring_probe_until = -1;
+  ring_flit_t ring_probe_log [$];
 
   function automatic void ring_drop_all();
     foreach (ring_expect[i])
@@ -65,6 +75,8 @@
       ring_reset_length = ring_reset_request;
       ring_reset_request = 0;
       ring_assert_cycle = ring_cycle;
+      ring_assert_time = $realtime;
+      ring_resets_started++;
       ring_drop_all();
       ring_mode_value = 0;
       ring_mode_written = 1'b0;
@@ -89,16 +101,20 @@
       hop = ring_current.header[6:3];
       ring_in_valid = 1'b1;
       ring_in_data = ring_current.data;
-      ring_expect_flit(ring_current.data, hop == 0 && !ring_current.header[7], ring_current.id);
+      if (ring_current.at < 0)
+        ring_expect_flit(ring_current.data, hop == 0 && !ring_current.header[7], ring_current.id);
       ring_sending_data = 1'b0;
-    end else if (ring_frames.size() > 0 && !ring_gap && ring_cycle >= ring_release_cycle + RING_EXIT_CYCLES) begin
+    end else if (ring_frames.size() > 0 && !ring_gap && ring_frame_due(ring_frames[0])) begin
       bit [3:0] hop;
       ring_current = ring_frames.pop_front();
       hop = ring_current.header[6:3];
       ring_in_valid = 1'b1;
       ring_in_data = ring_current.header;
-      ring_expect_flit({ring_current.header[7], hop - 4'd1, ring_current.header[2:0]}, 1'b0,
-                       ring_current.lone ? ring_current.id : -1);
+      if (ring_current.at < 0)
+        ring_expect_flit({ring_current.header[7], hop - 4'd1, ring_current.header[2:0]}, 1'b0,
+                         ring_current.lone ? ring_current.id : -1);
+      else
+        ring_answered[ring_current.id] = 1'b1;
       ring_sending_data = !ring_current.lone;
       ring_gap = ring_current.lone;
     end else begin
@@ -107,6 +123,16 @@
       ring_in_data = 8'(rand32());
     end
   endtask
+
+  // A probe frame goes in its own ring cycle, every other one after the node's exit time.
+  function automatic bit ring_frame_due(input frame_t frame);
+    if (frame.at >= 0) begin
+      if (ring_cycle > frame.at)
+        fail($sformatf("ring probe due in ring cycle %0d missed", frame.at));
+      return ring_cycle >= frame.at;
+    end
+    return ring_cycle >= ring_release_cycle + RING_EXIT_CYCLES;
+  endfunction
 
   // Every flit leaves one ring cycle after it entered, nothing else leaves.
   task automatic ring_monitor();
@@ -119,6 +145,13 @@
       return;
     if ($isunknown(ring_out_valid)) begin
       fail("ring_out_valid unknown");
+      return;
+    end
+    if (ring_cycle >= ring_probe_from && ring_cycle <= ring_probe_until) begin
+      if (ring_out_valid === 1'b1)
+        ring_probe_log.push_back('{ring_cycle: ring_cycle, data: ring_out_data});
+      else if (ring_out_data !== 8'h00)
+        fail($sformatf("ring_out_data %h while ring_out_valid is low", ring_out_data));
       return;
     end
     while (ring_expect.size() > 0 && ring_expect[0].due < ring_cycle) begin
@@ -158,7 +191,7 @@
   // Frames
   function automatic int ring_send(input bit [7:0] header, input bit [7:0] data);
     frame_t frame;
-    frame = '{header: header, data: data, lone: 1'b0, id: ring_frame_next};
+    frame = '{header: header, data: data, lone: 1'b0, at: -1, id: ring_frame_next};
     ring_answered[ring_frame_next] = 1'b0;
     ring_lost[ring_frame_next] = 1'b0;
     ring_frame_next++;
@@ -191,19 +224,17 @@
     value = ring_response.exists(id) ? ring_response[id] : 8'hxx;
   endtask
 
-  // The shadow keeps the clear bit of its last load, so CLEAR reads back the last write's clear.
+  // CLEAR reads 1 from a clear's write until its commit is acknowledged, which only a settled commit settles.
   function automatic void note_ring_write(input int addr, input bit [7:0] value);
     if (addr == REG_MODE) begin
       ring_mode_value = value[1:0];
       ring_mode_written = 1'b1;
       shadow_mode = value[1:0];
       shadow_valid = 1'b1;
-      clear_read_value = 1'b0;
-      clear_read_known = 1'b1;
     end
     if (addr == REG_CLEAR && value[0]) begin
       clear_read_value = 1'b1;
-      clear_read_known = 1'b1;
+      clear_read_known = 1'b0;
     end
   endfunction
 
@@ -221,12 +252,49 @@
   endtask
 
   // Ring reset of a given length in ring cycles, then the node's exit time
-  task automatic ring_reset(input int length);
+  task automatic ring_reset_release(input int length);
     int done;
     done = ring_resets_done;
     ring_reset_request = length;
     while (ring_resets_done == done)
       @(posedge ring_clk);
+  endtask
+
+  task automatic ring_reset(input int length);
+    ring_reset_release(length);
+    ring_cycles(RING_EXIT_CYCLES);
+  endtask
+
+  // A MODE read whose header goes in ring cycle release + offset, the release cycle being the first
+  // with ring_rst_n high. Its data flit would pass as a foreign header, so a node still asleep at the
+  // header forwards it with count 14 and changes nothing.
+  task automatic ring_probe_after_reset(input int offset, output bit taken);
+    frame_t frame;
+    bit [7:0] expected;
+    ring_reset_release(RING_RESET_MIN);
+    frame = '{header: {1'b0, 4'd0, 3'(REG_MODE)}, data: 8'h7a, lone: 1'b0, at: ring_release_cycle + offset,
+              id: ring_frame_next};
+    ring_answered[ring_frame_next] = 1'b0;
+    ring_lost[ring_frame_next] = 1'b0;
+    ring_frame_next++;
+    ring_probe_log.delete();
+    ring_probe_from = frame.at + 1;
+    ring_probe_until = frame.at + 4;
+    ring_frames.push_back(frame);
+    while (ring_cycle <= ring_probe_until + 1)
+      @(posedge ring_clk);
+    ring_probe_from = -1;
+    ring_probe_until = -1;
+
+    expected = {ring_mode_written, 5'd0, 2'(ring_mode_value)};
+    taken = ring_probe_log.size() == 2 && ring_probe_log[0].ring_cycle == frame.at + 1 &&
+            ring_probe_log[0].data == 8'h78 && ring_probe_log[1].ring_cycle == frame.at + 2;
+    if (taken && ring_probe_log[1].data !== expected)
+      fail($sformatf("MODE read in ring cycle %0d after the release gives %h, expected %h", offset + 1,
+                     ring_probe_log[1].data, expected));
+    foreach (ring_probe_log[i])
+      $display("probe at ring cycle %0d after the release: flit %h out in ring cycle %0d", offset + 1,
+               ring_probe_log[i].data, ring_probe_log[i].ring_cycle - ring_release_cycle + 1);
     ring_cycles(RING_EXIT_CYCLES);
   endtask
 
@@ -249,6 +317,8 @@
     if (status[4] || !status[5])
       fail($sformatf("%s: configuration not applied, STATUS %h", what, status));
     ring_cycles(4);
+    clear_read_value = 1'b0;
+    clear_read_known = 1'b1;
   endtask
 
   // Every register against the reference state
@@ -262,7 +332,7 @@
       fail($sformatf("%s: MODE reads %h, expected %h", what, value, expected));
 
     ring_read(REG_CLEAR, value);
-    if (idle && clear_read_known && value !== {7'd0, clear_read_value})
+    if (value[7:1] !== 7'd0 || (clear_read_known && value[0] !== clear_read_value))
       fail($sformatf("%s: CLEAR reads %h, expected %h", what, value, {7'd0, clear_read_value}));
 
     ring_read(REG_STATUS, value);

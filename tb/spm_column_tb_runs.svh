@@ -129,8 +129,15 @@
       end
   endfunction
 
+  // A read right behind the write comes well before the acknowledge can cross back.
   task automatic clear_table(input string what);
-    ring_write(REG_CLEAR, 8'h01);
+    int ids [$];
+    ids.push_back(ring_post_write(REG_CLEAR, 8'h01));
+    ids.push_back(ring_send({1'b0, 4'd0, 3'(REG_CLEAR)}, 8'h78));
+    foreach (ids[i])
+      ring_wait(ids[i]);
+    if (ring_response[ids[1]] !== 8'h01)
+      fail($sformatf("%s: CLEAR reads %h right after its write, expected 01", what, ring_response[ids[1]]));
     wait_commit(what);
     cancel_parked();
   endtask
@@ -259,6 +266,133 @@
     $display("FIGURE operand_tokens_per_cycle %0.3f", opd_rate);
   endtask
 
+  // Isolated loads through every output of one crossbar at a time, each output seeing its inputs in a
+  // de Bruijn order, so that every input follows every previous winner once. A lone token must go
+  // straight through whatever the round-robin pointer, so each load takes exactly 11 cycles.
+  task automatic latency_sweep(inout int worst);
+    int de_bruijn [17] = '{0, 0, 1, 0, 2, 0, 3, 1, 1, 2, 1, 3, 2, 2, 3, 3, 0};
+    string names [4] = '{"request", "result", "pair", "operand"};
+    fill_spread(0, 4);
+    for (int crossbar = 0; crossbar < 4; crossbar++)
+      for (int k = 0; k < 17; k++)
+        for (int out_index = 0; out_index < 4; out_index++) begin
+          int input_index;
+          int port;
+          int opd_port;
+          int mem_slice;
+          int tag_slice;
+          int pair_port;
+          bit [11:0] tag;
+          int tx;
+          int latency;
+          input_index = de_bruijn[k];
+          case (crossbar)
+            0: begin
+              port = input_index;
+              mem_slice = out_index;
+              tag_slice = (out_index + k) % 4;
+              pair_port = port;
+              opd_port = port;
+            end
+            1: begin
+              mem_slice = input_index;
+              tag_slice = out_index;
+              port = (input_index + k) % 4;
+              pair_port = port;
+              opd_port = port;
+            end
+            2: begin
+              tag_slice = input_index;
+              pair_port = out_index;
+              port = out_index;
+              mem_slice = k % 4;
+              opd_port = port;
+            end
+            default: begin
+              opd_port = input_index;
+              tag_slice = out_index;
+              port = input_index;
+              mem_slice = k % 4;
+              pair_port = (out_index + k) % 4;
+            end
+          endcase
+          tag = alloc_tag(pair_port, tag_slice);
+          tx = new_tx(tag, rand32(), 1'b1);
+          push_operand(opd_port, tx, tag, tx_opd_value[tx]);
+          wait_cycles(16);
+          push_load(port, tx, tag, stream_addr(0, port, mem_slice, k % 4));
+          wait_pairs(100, $sformatf("isolated load, %s crossbar", names[crossbar]));
+          latency = (tx_pair_cycle[tx] < 0) ? 1000 : tx_pair_cycle[tx] - tx_load_cycle[tx];
+          if (latency != 11)
+            fail($sformatf("isolated load through %s crossbar output %0d from input %0d takes %0d cycles, expected 11",
+                           names[crossbar], out_index, input_index, latency));
+          if (latency > worst)
+            worst = latency;
+        end
+  endtask
+
+  // Round robin gives the input after the one served last the first turn. Input A is served alone
+  // twice at one output, then inputs A + 1 and A + 2 want that output in the same cycle, and A + 1
+  // must go first. The two loads carry tags of one slice and port wherever the crossbar allows, so
+  // their pairs keep the crossbar's order up to the port.
+  task automatic crossbar_order(input int crossbar);
+    string names [3] = '{"request", "result", "pair"};
+    for (int out_index = 0; out_index < 4; out_index++)
+      for (int first = 0; first < 4; first++) begin
+        int txs [2];
+        int base;
+        for (int n = 0; n < 4; n++) begin
+          int input_index;
+          int port;
+          int mem_slice;
+          int tag_slice;
+          int pair_port;
+          bit [11:0] tag;
+          int tx;
+          input_index = (n < 2) ? first : (first + n - 1) % 4;
+          case (crossbar)
+            0: begin
+              port = input_index;
+              mem_slice = out_index;
+              tag_slice = (out_index + 1) % 4;
+              pair_port = first;
+            end
+            1: begin
+              port = input_index;
+              mem_slice = input_index;
+              tag_slice = out_index;
+              pair_port = first;
+            end
+            default: begin
+              port = input_index;
+              mem_slice = input_index;
+              tag_slice = input_index;
+              pair_port = out_index;
+            end
+          endcase
+          tag = alloc_tag(pair_port, tag_slice);
+          tx = new_tx(tag, rand32(), 1'b1);
+          push_operand((port + 1) % 4, tx, tag, tx_opd_value[tx]);
+          if (n < 2) begin
+            wait_cycles(16);
+            push_load(port, tx, tag, stream_addr(0, port, mem_slice, n));
+            wait_pairs(100, $sformatf("%s crossbar order", names[crossbar]));
+          end else begin
+            if (n == 2)
+              base = cycle + 20;
+            txs[n - 2] = tx;
+            req_q[port].push_back('{tx: tx, store: 1'b0, merge: 1'b0, force_seq: 1'b0, seq: 9'd0, tag: tag,
+                                    addr: stream_addr(0, port, mem_slice, n), data: 32'd0, not_before: base});
+          end
+        end
+        wait_pairs(100, $sformatf("%s crossbar order", names[crossbar]));
+        if (!(tx_pair_cycle[txs[0]] < tx_pair_cycle[txs[1]]))
+          fail($sformatf("%s crossbar output %0d after input %0d: input %0d served at %0d, input %0d at %0d",
+                         names[crossbar], out_index, first, (first + 1) % 4, tx_pair_cycle[txs[0]],
+                         (first + 2) % 4, tx_pair_cycle[txs[1]]));
+      end
+  endtask
+
   // 2. Uncontended load whose operand already waits
   task automatic run_latency();
     int worst;
@@ -310,6 +444,9 @@
         worst = latency;
     end
 
+    latency_sweep(worst);
+    for (int crossbar = 0; crossbar < 3; crossbar++)
+      crossbar_order(crossbar);
     if (worst > 13)
       fail($sformatf("load to pair takes %0d cycles, the limit is 13", worst));
     $display("FIGURE load_pair_latency_cycles %0d", worst);
@@ -368,6 +505,57 @@
     check_registers("mixed", 1'b1);
   endtask
 
+  // Saturate one crossbar output from all four inputs, with every operand parked first. With each
+  // input always waiting, round robin serves them in strict rotation, so any four pairs in a row at
+  // the port come from four different inputs. The first and last pairs are left out while the
+  // queues fill and drain.
+  task automatic crossbar_fairness(input int output_index, input bit results);
+    localparam int COUNT = 120;
+    localparam int EDGE = 12;
+    int txs [COUNT];
+    int mem_slices [COUNT];
+    int source [COUNT];
+    int port;
+    int order [int];
+    string what;
+    what = $sformatf("%s crossbar output %0d", results ? "result" : "pair", output_index);
+    port = results ? (output_index + 1) % 4 : output_index;
+    for (int i = 0; i < COUNT; i++) begin
+      int p;
+      int k;
+      int tag_slice;
+      p = i % 4;
+      k = i / 4;
+      mem_slices[i] = (p + k) % 4;
+      tag_slice = results ? output_index : (p + k + 1) % 4;
+      txs[i] = new_tx(alloc_tag(port, tag_slice), rand32(), 1'b1);
+      source[i] = results ? mem_slices[i] : tag_slice;
+      order[txs[i]] = i;
+      push_operand(p, txs[i], tx_tag[txs[i]], tx_opd_value[txs[i]]);
+    end
+    while (!queues_empty())
+      @(posedge clk);
+    wait_cycles(30);
+
+    for (int i = 0; i < COUNT; i++)
+      push_load(i % 4, txs[i], tx_tag[txs[i]], stream_addr(0, i % 4, mem_slices[i], rand_below(64)));
+    pair_log[port].delete();
+    pair_log_on = 1'b1;
+    wait_pairs(2000, what);
+    pair_log_on = 1'b0;
+
+    for (int n = EDGE; n + 4 <= pair_log[port].size() - EDGE; n++) begin
+      bit [3:0] seen;
+      seen = '0;
+      for (int j = 0; j < 4; j++)
+        seen[source[order[pair_log[port][n + j]]]] = 1'b1;
+      if (seen != 4'hf) begin
+        fail($sformatf("%s: pairs %0d to %0d at port %0d come from inputs %b only", what, n, n + 3, port, seen));
+        break;
+      end
+    end
+  endtask
+
   // 4. Uniformly random destinations
   task automatic run_random();
     real mem_rate;
@@ -393,6 +581,12 @@
         void'(push_pair(p, alloc_tag(rand_below(4), rand_below(4)), stream_addr(0, p, rand_below(4), rand_below(64))));
     wait_pairs(4000, "random with slow pair consumers");
     pair_stall_pct = 0;
+
+    // Round robin at every output of the pair and result crossbars
+    for (int output_index = 0; output_index < 4; output_index++) begin
+      crossbar_fairness(output_index, 1'b0);
+      crossbar_fairness(output_index, 1'b1);
+    end
 
     wait_idle("random");
     check_registers("random", 1'b1);
@@ -448,18 +642,20 @@
     power_on();
     fill_spread(0, 16);
 
-    // Result and operand for one entry meeting around the same cycle pair directly.
+    // Result and operand for one entry meeting around the same cycle pair directly, in every slice.
     base = cycle + 20;
-    for (int d = 0; d < 10; d++) begin
+    for (int i = 0; i < 40; i++) begin
       bit [11:0] tag;
       int tx;
-      tag = make_tag(d % 4, (d + 1) % 4, 20 + d, 0);
+      int d;
+      d = i / 4;
+      tag = make_tag(i % 4, i % 4, 20 + i, d % 2);
       tx = new_tx(tag, rand32(), 1'b1);
       req_q[0].push_back('{tx: tx, store: 1'b0, merge: 1'b0, force_seq: 1'b0, seq: 9'd0, tag: tag,
-                          addr: stream_addr(0, 0, d % 4, d), data: 32'd0, not_before: base + 20 * d});
-      opd_q[1].push_back('{tx: tx, tag: tag, value: tx_opd_value[tx], not_before: base + 20 * d + d});
+                          addr: stream_addr(0, 0, (i + d) % 4, d), data: 32'd0, not_before: base + 20 * i});
+      opd_q[1].push_back('{tx: tx, tag: tag, value: tx_opd_value[tx], not_before: base + 20 * i + d});
     end
-    wait_pairs(600, "direct pairs");
+    wait_pairs(1200, "direct pairs");
 
     // Slice 1: a result and an operand for two empty entries park together, one in the write buffer,
     // then their partners follow at once; the entries are used again afterwards.
@@ -481,6 +677,32 @@
         req_q[3].push_back('{tx: tx_b, store: 1'b0, merge: 1'b0, force_seq: 1'b0, seq: 9'd0, tag: tag_b,
                             addr: stream_addr(0, 3, 0, d), data: 32'd0, not_before: base + d - 1});
         wait_pairs(200, "write buffer");
+      end
+
+    // Two operands wait in the write buffer while two results hold the write port, and a third
+    // result meets the second operand there.
+    for (int s = 0; s < SLICES; s++)
+      for (int d = 0; d < 8; d++) begin
+        bit [11:0] tags [4];
+        int txs_buffer [4];
+        base = cycle + 10;
+        for (int j = 0; j < 4; j++) begin
+          tags[j] = make_tag(j, s, 70 + j, d % 2);
+          txs_buffer[j] = new_tx(tags[j], rand32(), 1'b1);
+        end
+        for (int j = 0; j < 3; j++) begin
+          int which;
+          which = (j == 2) ? 3 : j;
+          req_q[2].push_back('{tx: txs_buffer[which], store: 1'b0, merge: 1'b0, force_seq: 1'b0, seq: 9'd0,
+                              tag: tags[which], addr: stream_addr(0, 2, j, d), data: 32'd0, not_before: base + j});
+        end
+        for (int j = 2; j < 4; j++)
+          opd_q[3].push_back('{tx: txs_buffer[j], tag: tags[j], value: tx_opd_value[txs_buffer[j]],
+                              not_before: base + d + j - 2});
+        for (int j = 0; j < 2; j++)
+          opd_q[3].push_back('{tx: txs_buffer[j], tag: tags[j], value: tx_opd_value[txs_buffer[j]], not_before: 0});
+        push_load(2, txs_buffer[2], tags[2], stream_addr(0, 2, 3, d));
+        wait_pairs(200, "second write buffer slot");
       end
 
     // Slice 2: two parked halves whose partners arrive together both want the read port.
@@ -513,6 +735,36 @@
     pair_stall_pct = 0;
     wait_idle("tags without flags");
     check_registers("tags without flags", 1'b1);
+
+    // One flag at a time, each slice's dup_tag and tag_mismatch: TAGS shows exactly those raised so far.
+    for (int k = 0; k < 8; k++) begin
+      int slice;
+      bit dup;
+      bit [11:0] tag;
+      bit [7:0] value;
+      int tx;
+      slice = (3 * k) % 4;
+      dup = (k % 2 == 0) ^ (k >= 4);
+      tag = make_tag(k % 4, slice, 120 + k, k % 2);
+      tx = new_tx(tag, rand32(), 1'b1);
+      push_operand(k % 4, tx, tag, tx_opd_value[tx]);
+      if (dup)
+        push_operand(k % 4, -1, tag, rand32());
+      else
+        req_q[k % 4].push_back('{tx: -1, store: 1'b0, merge: 1'b0, force_seq: 1'b0, seq: 9'd0, tag: tag ^ 12'h001,
+                                addr: stream_addr(0, k % 4, k % 4, k), data: 32'd0, not_before: 0});
+      wait_cycles(40);
+      push_load(k % 4, tx, tag, stream_addr(0, k % 4, (k + 1) % 4, k));
+      wait_pairs(200, "flag walk");
+      if (dup)
+        dup_expected[slice] = 1'b1;
+      else
+        mismatch_expected[slice] = 1'b1;
+      ring_cycles(4);
+      ring_read(REG_TAGS, value);
+      if (value !== {mismatch_expected, dup_expected})
+        fail($sformatf("flag walk step %0d: TAGS reads %h, expected %h", k, value, {mismatch_expected, dup_expected}));
+    end
 
     // Slice 3: result and operand of one entry with different colours around the same cycle.
     // Whichever parks, the other is dropped as a mismatch; a clear removes the parked half.
@@ -674,6 +926,29 @@
     end
     check_registers("switch under loads", 1'b1);
 
+    // A commit copied behind a full DQ waits until the DQ has drained and 4 more cycles have passed, and the
+    // port's request credits stop for all that time.
+    begin
+      int gap;
+      for (int k = 0; k < 400; k++)
+        push_store(0, stream_addr(1, 0, 2, k % 64), rand32());
+      wait_cycles(80);
+      credit_log[0].delete();
+      credit_log_on = 1'b1;
+      ring_write(REG_MODE, 8'h01);
+      wait_commit("commit behind a full DQ");
+      credit_log_on = 1'b0;
+      gap = 0;
+      for (int i = 1; i < credit_log[0].size(); i++)
+        if (credit_log[0][i] - credit_log[0][i - 1] > gap)
+          gap = credit_log[0][i] - credit_log[0][i - 1];
+      $display("request credits at port 0 paused %0d cycles for a commit behind a full DQ", gap);
+      if (gap < DQ_DEPTH + 4)
+        fail($sformatf("commit behind a full DQ paused the request credits for only %0d cycles, at least %0d expected",
+                       gap, DQ_DEPTH + 4));
+      wait_idle("commit behind a full DQ");
+    end
+
     // Mode 2, then a ring reset alone: MODE reads 0, the core keeps mode 2 through a clear-only write.
     commit_mode(2, "mode 2 before ring reset");
     probe_mode("mode 2 before ring reset");
@@ -683,14 +958,16 @@
     check_registers("clear-only write", 1'b1);
     probe_mode("mode kept after clear-only write");
 
-    // CLEAR reads 1 until the core has copied it.
+    // CLEAR reads 1 until the commit is acknowledged, and a write of 0 is ignored.
+    clear_table("clear");
     ids.delete();
-    ids.push_back(ring_post_write(REG_CLEAR, 8'h01));
+    ids.push_back(ring_post_write(REG_CLEAR, 8'hfe));
     ids.push_back(ring_send({1'b0, 4'd0, 3'(REG_CLEAR)}, 8'h78));
     foreach (ids[i])
       ring_wait(ids[i]);
-    $display("CLEAR read right after its write: %h", ring_response[ids[1]]);
-    wait_commit("clear");
+    if (ring_response[ids[1]] !== 8'h00)
+      fail($sformatf("CLEAR reads %h right after a write of fe, expected 00", ring_response[ids[1]]));
+    wait_commit("CLEAR write of 0");
     check_registers("ring end", 1'b1);
   endtask
 
@@ -760,6 +1037,7 @@
   task automatic run_reset_ring();
     int modes [3] = '{1, 2, 0};
     int window;
+    int first_taken;
     power_on();
     fill_probes(0);
     commit_mode(1, "mode 1");
@@ -798,6 +1076,24 @@
       load_back('{probe_addrs[offset], probe_addrs[(offset + 3) % 8]}, "second write after ring reset");
       check_registers("handshake ring reset", 1'b1);
     end
+
+    // First header after a ring reset with the acknowledge low: due at the fourth ring_clk edge.
+    first_taken = -1;
+    for (int offset = 2; offset < 8 && first_taken < 0; offset++) begin
+      bit taken;
+      ring_probe_after_reset(offset, taken);
+      if (taken)
+        first_taken = offset;
+    end
+    if (first_taken < 0)
+      fail("no header taken up to ring cycle 8 after the ring reset's release");
+    else begin
+      $display("first header taken in ring cycle %0d after the ring reset's release", first_taken + 1);
+      if (first_taken != 3)
+        fail($sformatf("first header after a ring reset taken in ring cycle %0d, expected the fourth", first_taken + 1));
+    end
+    check_registers("after the first header", 1'b1);
+    probe_mode("mode kept through the probes");
   endtask
 
   // The first probe tells which of the allowed modes the core applies; every other probe must agree.
@@ -836,39 +1132,70 @@
     probe_mode(what);
   endtask
 
-  // 10. Both resets together at their minimum lengths, then traffic
+  // 10. Both resets together, then traffic
+  // Rounds 0 to 3 hold the core until the ring reset has been low for its minimum length, as the
+  // specification asks: the core comes back in mode 0. Rounds 4 and 5 release the core at its own
+  // minimum, which lets it take a commit of the old shadow, so either mode is allowed there. With the
+  // core reset a ring cycle ahead, round 4 does come back in the old mode.
   task automatic run_reset_both();
     int mode;
     power_on();
     fill_probes(0);
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 6; round++) begin
       int old_mode;
+      bit [3:0] allowed;
+      string what;
       old_mode = 1 + round % 2;
       commit_mode(old_mode, "mode before both resets");
       push_background(old_mode, 300);
       wait_cycles(60 + 13 * round);
 
-      // Asserted in the same ring cycle, or the ring reset two ring cycles ahead
-      if (round < 2)
-        fork
-          core_reset(CORE_RESET_MIN);
-          ring_reset(RING_RESET_MIN);
-        join
-      else
-        fork
-          ring_reset(RING_RESET_MIN);
-          begin
-            ring_cycles(2);
+      @(posedge ring_clk);
+      core_wait_ring = (round < 4) ? ring_resets_started : -1;
+      case (round)
+        1: fork
             core_reset(CORE_RESET_MIN);
-          end
-        join
-      wait_commit("both resets");
-      wait_ports_ready(600, "both resets");
-      check_first_grant("both resets");
-      check_registers("both resets", 1'b1);
-      settle_mode(4'b0001, $sformatf("mode 0 after both resets from mode %0d", old_mode), mode);
-      push_background(0, 200);
-      wait_idle("traffic after both resets");
+            begin
+              ring_cycles(2);
+              ring_reset(RING_RESET_MIN);
+            end
+          join
+        2: fork
+            ring_reset(RING_RESET_MIN);
+            begin
+              ring_cycles(2);
+              core_reset(CORE_RESET_MIN);
+            end
+          join
+        3: fork
+            ring_reset(2 * RING_RESET_MIN);
+            core_reset(CORE_RESET_MIN);
+          join
+        4: fork
+            core_reset(CORE_RESET_MIN);
+            begin
+              ring_cycles(1);
+              ring_reset(RING_RESET_MIN);
+            end
+          join
+        default: fork
+            ring_reset(RING_RESET_MIN);
+            core_reset(CORE_RESET_MIN);
+          join
+      endcase
+      $display("both resets, round %0d: core held %0d cycles, released %0.1f ns after the ring reset was asserted",
+               round, core_release_cycle - core_assert_cycle, core_release_time - ring_assert_time);
+
+      what = $sformatf("both resets, round %0d from mode %0d", round, old_mode);
+      allowed = (round < 4) ? 4'b0001 : 4'b0001 | (4'b0001 << old_mode);
+      wait_commit(what);
+      wait_ports_ready(600, what);
+      check_first_grant(what);
+      check_registers(what, 1'b1);
+      settle_mode(allowed, what, mode);
+      $display("%s: the core applies mode %0d", what, mode);
+      push_background(mode, 200);
+      wait_idle(what);
     end
     check_registers("reset_both end", 1'b1);
   endtask
