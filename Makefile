@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/column.mk
+include flow/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8

@@ -1,0 +1,64 @@
+# Targets that sign-off does not measure, on the routed levels and the flat column
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_WORK ?= $(CHECKS_ROOT)/build/checks
+CHECKS_THREADS ?= 3
+PYTHON ?= python3
+SLICE_RESULTS ?= $(CHECKS_ROOT)/build/slice/results/asap7/spm_slice/base
+COLUMN_RESULTS ?= $(CHECKS_ROOT)/build/column/results/asap7/spm_column/base
+SLICE_VIEWS ?= $(CHECKS_ROOT)/build/column/slice_views
+
+# A limit can be replaced for a trial, e.g. CHECK_LIMITS=skew_ps=20.
+CHECK_LIMITS ?=
+CHECK_TARGETS = CHECK_THREADS=$(CHECKS_THREADS) $(PYTHON) $(CHECKS_ROOT)/scripts/check_targets.py \
+	$(addprefix --limit ,$(CHECK_LIMITS))
+
+# One SPEF a level serves both corners, since the kit has one set of RC rules.
+SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
+COLUMN_SPEF ?= $(COLUMN_RESULTS)/6_final.spef
+SLICE_INSTANCES = u_slice_0 u_slice_1 u_slice_2 u_slice_3
+CHECK_SLICE_SDC ?= $(CHECKS_ROOT)/constraints/spm_slice.sdc
+CHECK_COLUMN_SDC ?= $(CHECKS_ROOT)/constraints/spm_column.sdc
+
+.PHONY: targets-slice targets-column clock-slice clock-column flat-timing flat-timing-slice targets
+
+targets: targets-slice targets-column clock-slice clock-column flat-timing
+
+# Cell mix, utilization, layers and channels
+targets-slice:
+	$(CHECK_TARGETS) layout --level slice --out $(CHECKS_WORK)/targets_slice \
+		--floorplan $(SLICE_RESULTS)/2_floorplan.def --placed $(SLICE_RESULTS)/3_place.def \
+		--routed $(SLICE_RESULTS)/6_final.def
+
+targets-column:
+	$(CHECK_TARGETS) layout --level column --out $(CHECKS_WORK)/targets_column \
+		--lef $(SLICE_VIEWS)/spm_slice.lef --placed $(COLUMN_RESULTS)/3_place.def \
+		--routed $(COLUMN_RESULTS)/6_final.def
+
+# Clock insertion, skew and clock path slew of each level
+# The top reads the slice by its timing views and adds the slice's own
+# insertion range, from the logs of clock-slice, at each slice clock pin.
+# Those logs are read even where clock-slice failed, so it is no prerequisite.
+clock-slice:
+	$(CHECK_TARGETS) timing --level slice --out $(CHECKS_WORK)/clock_slice --top spm_slice \
+		--netlist $(SLICE_RESULTS)/6_final.v --spef $(SLICE_SPEF) --sdc $(CHECK_SLICE_SDC)
+
+clock-column:
+	$(CHECK_TARGETS) timing --level column --out $(CHECKS_WORK)/clock_column --top spm_column \
+		--netlist $(COLUMN_RESULTS)/6_final.v --spef $(COLUMN_SPEF) --sdc $(CHECK_COLUMN_SDC) \
+		--block-cell spm_slice --view $(SLICE_VIEWS)/spm_slice_@CORNER@.lib --slice-figures $(CHECKS_WORK)/clock_slice
+
+# Flat timing of both levels
+flat-timing:
+	$(CHECK_TARGETS) timing --level flat --slack --out $(CHECKS_WORK)/flat --top spm_column \
+		--netlist $(COLUMN_RESULTS)/6_final.v --netlist $(SLICE_RESULTS)/6_final.v --spef $(COLUMN_SPEF) \
+		$(foreach instance,$(SLICE_INSTANCES),--block $(instance)=$(SLICE_SPEF)) \
+		--sdc $(CHECK_COLUMN_SDC)
+
+# The same script on the slice alone, to try it before the top is routed
+flat-timing-slice:
+	$(CHECK_TARGETS) timing --level flat --slack --out $(CHECKS_WORK)/flat_slice --top spm_slice \
+		--netlist $(SLICE_RESULTS)/6_final.v --spef $(SLICE_SPEF) --sdc $(CHECK_SLICE_SDC)
+
+signoff-slice: targets-slice clock-slice
+signoff-column: targets-column clock-slice clock-column flat-timing
