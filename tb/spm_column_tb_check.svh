@@ -183,6 +183,9 @@
   bit        credit_log_on = 1'b0;
   int        credit_log [PORTS][$];
 
+  // A transaction that takes over an entry as soon as the pair before it has arrived
+  int        entry_next [int];
+
   initial begin
     for (int s = 0; s < SLICES; s++)
       for (int e = 0; e < ENTRIES; e++)
@@ -286,6 +289,7 @@
   int  pair_owed [PORTS];
   bit  pair_granted [PORTS];
   int  pair_stall_pct = 0;
+  bit  pair_withhold [PORTS];
   bit  next_req_valid [PORTS];
   bit [65:0] next_req_token [PORTS];
   bit  next_opd_valid [PORTS];
@@ -337,6 +341,7 @@
       opd_valid[p] = 1'b0;
       opd_token[p] = '0;
       pair_credit[p] = 1'b0;
+      pair_withhold[p] = 1'b0;
       seq_first[p] = 1'b1;
       seq_next[p] = 9'(rand32());
     end
@@ -354,10 +359,22 @@
   // Head of a queue may go once its entry holds no other live transaction.
   function automatic bit entry_free_for(input int tx, input bit [11:0] tag);
     int owning;
+    int key;
     if (tx < 0 || !tx_pair_expected[tx])
       return 1'b1;
     owning = owner[tag[9:8]][tag[7:1]];
-    return owning == -1 || owning == tx;
+    key = int'(tag[9:1]);
+    return owning == -1 || owning == tx || (entry_next.exists(key) && entry_next[key] == tx);
+  endfunction
+
+  // The successor counts as live from here on.
+  function automatic void follow_entry(input int tx);
+    int key;
+    key = int'(tx_tag[tx][9:1]);
+    if (entry_next.exists(key))
+      fail($sformatf("bench gave entry %h two successors", tx_tag[tx][9:1]));
+    entry_next[key] = tx;
+    live_count++;
   endfunction
 
   function automatic void claim_entry(input int tx);
@@ -365,7 +382,7 @@
     if (tx < 0 || !tx_pair_expected[tx])
       return;
     tag = tx_tag[tx];
-    if (owner[tag[9:8]][tag[7:1]] == -1) begin
+    if (owner[tag[9:8]][tag[7:1]] == -1 && !(entry_next.exists(int'(tag[9:1])) && entry_next[int'(tag[9:1])] == tx)) begin
       owner[tag[9:8]][tag[7:1]] = tx;
       live_count++;
     end
@@ -487,6 +504,10 @@
     tx_pair_load[tx] = token[63:32];
     owner[tag[9:8]][tag[7:1]] = -1;
     live_count--;
+    if (entry_next.exists(int'(tag[9:1]))) begin
+      owner[tag[9:8]][tag[7:1]] = entry_next[int'(tag[9:1])];
+      entry_next.delete(int'(tag[9:1]));
+    end
   endfunction
 
   // Core reset effects on the reference state
@@ -497,6 +518,9 @@
           tx_cancelled[owner[s][e]] = 1'b1;
           owner[s][e] = -1;
         end
+    foreach (entry_next[key])
+      tx_cancelled[entry_next[key]] = 1'b1;
+    entry_next.delete();
     live_count = 0;
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < req_q[p].size(); i++)
@@ -609,7 +633,7 @@
           pair_held[p]++;
         check_pair(p, pair_token[p]);
       end
-      if (pair_held[p] > 0 && (pair_stall_pct == 0 || rand_below(100) >= pair_stall_pct)) begin
+      if (pair_held[p] > 0 && !pair_withhold[p] && (pair_stall_pct == 0 || rand_below(100) >= pair_stall_pct)) begin
         pair_held[p]--;
         pair_owed[p]++;
       end

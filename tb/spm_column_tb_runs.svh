@@ -635,6 +635,84 @@
     check_registers("ordering", 1'b1);
   endtask
 
+  // Pairs from one slice to one port: each operand goes with its load and parks before the result.
+  task automatic pair_fill(input int port, input int slice, input int count);
+    for (int k = 0; k < count; k++)
+      void'(push_pair(k % 4, alloc_tag(port, slice), stream_addr(0, k % 4, k % 4, k % 16)));
+    while (!queues_empty())
+      @(posedge clk);
+    wait_cycles(60);
+  endtask
+
+  task automatic release_pairs(input int port, input string what);
+    pair_withhold[port] = 1'b0;
+    wait_pairs(400, what);
+  endtask
+
+  // With the port's pair credits withheld, 13 pairs from one slice fill the neighbour (4) and the column
+  // up to the slice's pair egress, and a fourteenth keeps its result at the head. The count was measured,
+  // because the output queue depth is not a port property, and fills of 12 and 14 guard it. An operand
+  // sent 4 cycles after its load meets the result at the heads in one cycle (a later operand makes the
+  // pair later by as much), and offsets 3 and 5 cover the cycles beside it.
+  localparam int EGRESS_FILL = 13;
+  localparam int MEET_OFFSET = 4;
+
+  // Result and operand of one empty entry with equal tags in one cycle, no pair slot free
+  task automatic meet_without_slot(input int slice, input int fill, input int offset);
+    bit [11:0] tag;
+    int tx;
+    int base;
+    pair_withhold[2] = 1'b1;
+    pair_fill(2, slice, fill);
+    tag = alloc_tag(2, slice);
+    tx = new_tx(tag, rand32(), 1'b1);
+    base = cycle + 4;
+    req_q[0].push_back('{tx: tx, store: 1'b0, merge: 1'b0, force_seq: 1'b0, seq: 9'd0, tag: tag,
+                        addr: stream_addr(0, 0, (slice + 1) % 4, offset), data: 32'd0, not_before: base});
+    opd_q[1].push_back('{tx: tx, tag: tag, value: tx_opd_value[tx], not_before: base + offset});
+    wait_cycles(40);
+    if (tx_done[tx])
+      fail($sformatf("slice %0d fill %0d: pair left while the port held no credit", slice, fill));
+    release_pairs(2, $sformatf("slice %0d, meeting with the pair egress full (fill %0d, offset %0d)",
+                               slice, fill, offset));
+  endtask
+
+  // The order of the pipeline model's counterexample, with two slots free: an operand parks, its result
+  // pairs, a result and an operand pair directly into the last slot, and a result and an operand for
+  // that same entry arrive together with no slot left.
+  task automatic meet_after_direct_pair(input int slice, input int fill);
+    bit [11:0] tag_parked;
+    bit [11:0] tag_direct;
+    int tx_parked;
+    int tx_direct;
+    int tx_again;
+    int base;
+    pair_withhold[2] = 1'b1;
+    pair_fill(2, slice, fill);
+    tag_parked = alloc_tag(2, slice);
+    tag_direct = alloc_tag(2, slice);
+    tx_parked = new_tx(tag_parked, rand32(), 1'b1);
+    tx_direct = new_tx(tag_direct, rand32(), 1'b1);
+    tx_again = new_tx(tag_direct, rand32(), 1'b1);
+    follow_entry(tx_again);
+    push_operand(3, tx_parked, tag_parked, tx_opd_value[tx_parked]);
+    wait_cycles(30);
+    base = cycle + 4;
+    req_q[0].push_back('{tx: tx_parked, store: 1'b0, merge: 1'b0, force_seq: 1'b0, seq: 9'd0, tag: tag_parked,
+                        addr: stream_addr(0, 0, slice, 1), data: 32'd0, not_before: base});
+    req_q[0].push_back('{tx: tx_direct, store: 1'b0, merge: 1'b0, force_seq: 1'b0, seq: 9'd0, tag: tag_direct,
+                        addr: stream_addr(0, 0, (slice + 1) % 4, 2), data: 32'd0, not_before: base + 2});
+    req_q[0].push_back('{tx: tx_again, store: 1'b0, merge: 1'b0, force_seq: 1'b0, seq: 9'd0, tag: tag_direct,
+                        addr: stream_addr(0, 0, (slice + 2) % 4, 3), data: 32'd0, not_before: base + 3});
+    opd_q[1].push_back('{tx: tx_direct, tag: tag_direct, value: tx_opd_value[tx_direct],
+                        not_before: base + 2 + MEET_OFFSET});
+    opd_q[1].push_back('{tx: tx_again, tag: tag_direct, value: tx_opd_value[tx_again],
+                        not_before: base + 3 + MEET_OFFSET});
+    wait_cycles(40);
+    release_pairs(2, $sformatf("slice %0d, direct pair into the last slot, then the same entry again (fill %0d)",
+                               slice, fill));
+  endtask
+
   // 6. Tag table: direct pairs, write buffer, read port, flags, clear
   task automatic run_tags();
     int txs [$];
@@ -733,6 +811,18 @@
     end
     wait_pairs(2000, "one port for two slices");
     pair_stall_pct = 0;
+
+    // A result and an operand for one empty entry meet while the pair egress is full: both wait,
+    // then pair once the port's credits return.
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int fill = EGRESS_FILL - 1; fill <= EGRESS_FILL + 1; fill++)
+        for (int offset = MEET_OFFSET - 1; offset <= MEET_OFFSET + 1; offset++)
+          meet_without_slot(slice, fill, offset);
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int fill = EGRESS_FILL - 3; fill <= EGRESS_FILL - 1; fill++)
+        meet_after_direct_pair(slice, fill);
+    ring_cycles(4);
+    check_registers("meetings with the pair egress full", 1'b0);
     wait_idle("tags without flags");
     check_registers("tags without flags", 1'b1);
 
@@ -948,6 +1038,57 @@
                        gap, DQ_DEPTH + 4));
       wait_idle("commit behind a full DQ");
     end
+
+    // Tokens after a clear. Ports 1 to 3 keep slice 2's DQ full up to the CLEAR write and send nothing
+    // more. Once a ring read of CLEAR gives 0, port 0 sends a load and its operand, which must make
+    // exactly one pair after the clear. The first 0 comes about 68 cycles after the write, while the
+    // stores in flight drain in about 50, so the commit has usually been applied by then.
+    for (int round = 0; round < 4; round++) begin
+      int id;
+      int polls;
+      int tx;
+      bit [11:0] tag;
+      for (int p = 1; p < PORTS; p++)
+        for (int k = 0; k < 200; k++)
+          push_store(p, stream_addr(1, p, 2, k % 64), rand32());
+      wait_cycles(100 + 3 * round);
+
+      // The stores stop as the write's header goes out, and reads follow back to back.
+      id = ring_post_write(REG_CLEAR, 8'h01);
+      while (!(ring_current.id == id && ring_sending_data))
+        @(posedge clk);
+      for (int p = 1; p < PORTS; p++)
+        req_q[p].delete();
+      ids.delete();
+      ids.push_back(ring_send({1'b0, 4'd0, 3'(REG_CLEAR)}, 8'h78));
+      ids.push_back(ring_send({1'b0, 4'd0, 3'(REG_CLEAR)}, 8'h78));
+      polls = 0;
+      value = 8'h01;
+      while (value !== 8'h00 && polls < 40) begin
+        while (!ring_answered[ids[0]])
+          @(posedge clk);
+        if (!ring_response.exists(ids[0]))
+          fail($sformatf("CLEAR poll %0d lost", polls));
+        else
+          value = ring_response[ids[0]];
+        void'(ids.pop_front());
+        ids.push_back(ring_send({1'b0, 4'd0, 3'(REG_CLEAR)}, 8'h78));
+        polls++;
+      end
+      if (value !== 8'h00)
+        fail($sformatf("CLEAR reads %h after %0d polls", value, polls));
+      cancel_parked();
+      tag = alloc_tag(0, round);
+      tx = new_tx(tag, rand32(), 1'b1);
+      push_operand(0, tx, tag, tx_opd_value[tx]);
+      push_load(0, tx, tag, stream_addr(1, 0, (round + 1) % 4, round));
+      wait_pairs(400, "load and operand after CLEAR reads 0");
+      wait_commit("load and operand after CLEAR reads 0");
+      $display("load after CLEAR read 0 in round %0d: %0d polls, pair after %0d cycles", round, polls,
+               tx_pair_cycle[tx] - tx_load_cycle[tx]);
+      wait_idle("load and operand after CLEAR reads 0");
+    end
+    check_registers("tokens after a clear", 1'b1);
 
     // Mode 2, then a ring reset alone: MODE reads 0, the core keeps mode 2 through a clear-only write.
     commit_mode(2, "mode 2 before ring reset");
