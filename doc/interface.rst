@@ -373,7 +373,9 @@ the pair leaves the slice one cycle later. A token whose partner is not there pa
 in the entry. The outcome of every other combination is given in the table under Special cases.
 
 At most one pair is issued by a slice in a cycle, and only against a reserved slot in the slice's
-pair egress queue. A tag is live from the moment its first half parks until its pair has left.
+pair egress queue. A tag is live from the moment its first half parks until its pair has been issued, so an entry
+may be used again while its pair is still on the way to the port. A direct pair never parks a
+half, so its tag is never live.
 The neighbour must give each live tag its own (slice, entry), and both tokens of a pair must
 carry identical tags.
 
@@ -685,8 +687,9 @@ Configuration
        the request path carry on.
    * - a clear with operands in flight
      - The column must be idle when a clear is written, and the neighbour sends no request or
-       operand from the CLEAR write until a ring read of CLEAR returns 0. Idle means no request,
-       operand or result between the port queues and the table. Parked halves may remain, and
+       operand from the CLEAR write until a ring read of CLEAR returns 0. Idle means no load,
+       operand or result between the port queues and the table. Stores may still be in flight,
+       because they never reach the table. Parked halves may remain, and
        their tags are given up. A token sent between the write and the copy of the clear can
        park and then be discarded, so its pair would never leave. An operand in flight at the
        clear despite this rule is either discarded with the parked halves or parks after the
