@@ -180,22 +180,19 @@ endef
 
 scan-slice:
 	$(call scan_shift,$(DFT_WORK)/scan_slice_placed,spm_slice,4 --clock clk,$(SLICE_RESULTS)/3_place.v)
-	$(if $(wildcard $(SLICE_GATES)),$(call scan_shift,$(DFT_WORK)/scan_slice_final,spm_slice,4 --clock clk,$(SLICE_GATES)))
+	$(call scan_shift,$(DFT_WORK)/scan_slice_final,spm_slice,4 --clock clk,$(SLICE_GATES))
 
 scan-column:
 	$(call scan_shift,$(DFT_WORK)/scan_column_placed,spm_column,21 --clock clk --clock 20=ring_clk,$(COLUMN_PLACED_GATES),+define+SPM_COLUMN)
-	$(if $(wildcard $(COLUMN_RESULTS)/6_final.v),$(call scan_shift,$(DFT_WORK)/scan_column_final,spm_column,21 --clock clk --clock 20=ring_clk,$(COLUMN_FINAL_GATES),+define+SPM_COLUMN))
+	$(call scan_shift,$(DFT_WORK)/scan_column_final,spm_column,21 --clock clk --clock 20=ring_clk,$(COLUMN_FINAL_GATES),+define+SPM_COLUMN)
 
 reset4-slice:
 	$(call reset4,$(DFT_WORK)/reset4_slice_synth,reset4_slice_tb,$(SLICE_SYNTH_GATES))
 	$(call reset4,$(DFT_WORK)/reset4_slice_placed,reset4_slice_tb,$(SLICE_RESULTS)/3_place.v)
-	$(if $(wildcard $(SLICE_GATES)),$(call reset4,$(DFT_WORK)/reset4_slice_final,reset4_slice_tb,$(SLICE_GATES)))
+	$(call reset4,$(DFT_WORK)/reset4_slice_final,reset4_slice_tb,$(SLICE_GATES))
 
 reset4-column:
 	$(call reset4,$(DFT_WORK)/reset4_column_synth,reset4_column_tb,$(COLUMN_SYNTH_GATES))
 	$(call reset4,$(DFT_WORK)/reset4_column_placed,reset4_column_tb,$(COLUMN_PLACED_GATES))
-	$(if $(wildcard $(COLUMN_RESULTS)/6_final.v),$(call reset4,$(DFT_WORK)/reset4_column_final,reset4_column_tb,$(COLUMN_FINAL_GATES)))
+	$(call reset4,$(DFT_WORK)/reset4_column_final,reset4_column_tb,$(COLUMN_FINAL_GATES))
 
-# Both checks run ahead of each level's sign-off.
-signoff-slice: scan-slice reset4-slice
-signoff-column: scan-column reset4-column
