@@ -59,6 +59,3 @@ flat-timing:
 flat-timing-slice:
 	$(CHECK_TARGETS) timing --level flat --slack --out $(CHECKS_WORK)/flat_slice --top spm_slice \
 		--netlist $(SLICE_RESULTS)/6_final.v --spef $(SLICE_SPEF) --sdc $(CHECK_SLICE_SDC)
-
-signoff-slice: targets-slice clock-slice
-signoff-column: targets-column clock-slice clock-column flat-timing
