@@ -32,13 +32,13 @@ COLUMN_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	column-flat column-from-cts column-from-grt column-from-route column-from-final clean-column
 
 # Placement, from the synthesized netlist
-# The netlist and the slice's views and GDS come from other targets, which
-# must not be set off from here, so they are only required to exist.
+# The slice's views and GDS come from the slice flow, which must not be set
+# off from here, so they are only required to exist.
 COLUMN_PLACE_FILES = $(addprefix $(COLUMN_HOOKS)/,config.mk pins.tcl slices.tcl floorplan.tcl pdn.tcl \
 	scan_stitch.tcl placed_def.tcl) $(PROJECT_ROOT)/flow/spm_slice/scan_swap.tcl $(PROJECT_ROOT)/tools/column.mk
 
-$(COLUMN_RESULTS)/3_place.def: $(COLUMN_SDC) $(COLUMN_PLACE_FILES)
-	@for file in $(COLUMN_NETLIST) $(SLICE_VIEWS)/spm_slice.lef $(SLICE_VIEWS)/spm_slice_slow.lib $(SLICE_VIEWS)/spm_slice_fast.lib; do \
+$(COLUMN_RESULTS)/3_place.def: $(COLUMN_NETLIST) $(COLUMN_SDC) $(COLUMN_PLACE_FILES)
+	@for file in $(SLICE_VIEWS)/spm_slice.lef $(SLICE_VIEWS)/spm_slice_slow.lib $(SLICE_VIEWS)/spm_slice_fast.lib; do \
 		test -f $$file || { echo "missing $$file"; exit 1; }; done
 	rm -rf $(COLUMN_WORK)/results $(COLUMN_WORK)/logs $(COLUMN_WORK)/objects $(COLUMN_WORK)/reports
 	mkdir -p $(COLUMN_RESULTS)
