@@ -1,20 +1,22 @@
 # Scratchpad column top level, modes func and shift (ps, fF)
 
-set mode func
+# Sign-off names the mode. The flow runs without one and leaves scan_en free,
+# so that shift paths get hold repair alongside the functional ones.
+set mode flow
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift}} {
+if {$mode ni {flow func shift}} {
   error "spm_column.sdc: unknown mode $mode"
 }
 
 # Clocks
-if {$mode eq "func"} {
-  set core_period 1250
-} else {
+if {$mode eq "shift"} {
   set core_period 10000
+} else {
+  set core_period 1250
 }
 set ring_period 10000
 
@@ -31,7 +33,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # scan_en selects the scan path of every scan flop and opens every clock gate
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-} else {
+} elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 

@@ -4,7 +4,7 @@ design = "designs/spm_column.json"
 patience = 3
 
 [files]
-synth = "build/column/results/asap7/spm_column/base/1_synth.v"
+synth = "build/column/results/asap7/spm_column/base/1_2_yosys.v"
 def = "build/column/results/asap7/spm_column/base/6_final.def"
 gds = "build/column/results/asap7/spm_column/base/6_final.gds"
 
@@ -90,6 +90,17 @@ model = ["rtl/sim/fakeregfile_128x64.sv"]
 scheme = "synchroniser"
 from = ["ring_rst_n", "rst_n"]
 reason = "asynchronous reset inputs, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_port_in.seq_error", "status_busy", "u_config.ack", "u_config.configured", "u_ring_node.req", "u_slice_*.dup_tag", "u_slice_*.tag_mismatch"]
+reason = "status flags into the ring node and the configuration handshake's request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.shadow_mode_valid", "u_ring_node.shadow_mode", "u_ring_node.shadow_clear"]
+to = ["u_config.pending_mode", "u_config.pending_mode_valid", "u_config.pending_clear"]
+reason = "the core copies the shadow configuration only after the synchronized request rises, and the shadow stays still while the request is up"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -51,6 +51,13 @@ export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
+# Scan
+# The top's own flops are swapped for scan flops after the floorplan, with the
+# slice's swap script, and stitched into chains 16 to 20 after a first global
+# placement. The slices' chains pass through as plain wires.
+export POST_FLOORPLAN_TCL = $(COLUMN_ROOT)/flow/spm_slice/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COLUMN_FLOW)/scan_stitch.tcl
+
 # Power grid
 export PDN_TCL = $(COLUMN_FLOW)/pdn.tcl
 export PRE_FINAL_REPORT_TCL = $(COLUMN_FLOW)/supply_rc.tcl
@@ -68,5 +75,33 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(COLUMN_FLOW)/placed_def.tcl
 
+# Clock tree
+# The four slice clock pins are sinks of the same tree as the top's flops. The
+# tree builder counts each slice's insertion from its Liberty view, so the pins
+# are clocked early by about that much. After the tree, each scan chain is
+# ordered again by clock leaf.
+export COLUMN_SDC = $(COLUMN_ROOT)/constraints/spm_column.sdc
+export PRE_CTS_TCL = $(COLUMN_FLOW)/cts_pre.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export POST_CTS_TCL = $(COLUMN_FLOW)/cts_post.tcl
+
 # Timing repair
+# The tree step's own repair would run before the port budgets move to the
+# tree's mean arrival, so the post-tree hook repairs instead.
+export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+
+# Routing
+# Fill and decap cells go in ahead of the router, so that no wire is drawn too
+# close to the decap cells' M1 afterwards.
+export PRE_DETAIL_ROUTE_TCL = $(COLUMN_ROOT)/flow/spm_slice/route_fill.tcl
+
+# Final stage
+# The slice's GDS is merged in. Its SRAM views have no layout, so their cells
+# stay empty.
+export SLICE_GDS ?= $(COLUMN_ROOT)/build/slice/results/asap7/spm_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+export POST_FINAL_REPORT_TCL = $(COLUMN_FLOW)/final_report.tcl
+export COLUMN_HOLD_AREA_MAX = 0.10
+export COLUMN_SLVT_SHARE_MAX = 0.28

@@ -1,0 +1,33 @@
+# Scan order by clock leaf, constraints again, tree report and repair after the tree
+
+source $::env(COLUMN_FLOW)/clock_report.tcl
+source $::env(COLUMN_FLOW)/scan_reorder.tcl
+
+# Constraints after the tree
+# Port delays now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+source $::env(COLUMN_SDC)
+estimate_parasitics -placement
+
+set report $::env(REPORTS_DIR)/4_cts_clock.rpt
+file delete $report
+set failures [column_clock_report $report]
+set out [open $report a]
+foreach corner $::env(CORNERS) {
+  puts $out [format "%-5s before repair: setup %s ps, hold %s ps" $corner \
+    [column_worst_slack $corner max] [column_worst_slack $corner min]]
+}
+close $out
+puts "Tree before repair:\n[exec cat $report]"
+foreach failure $failures {
+  puts "FAIL: $failure"
+}
+if {[llength $failures]} {
+  utl::error FLW 940 "[llength $failures] clock arrivals missing after the tree"
+}
+
+# Repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement

@@ -1,0 +1,15 @@
+# Picture of the routed top from its final DEF
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/6_final.def
+
+# Fill and decap cells and the supply mesh hide the logic, so only instances
+# and signal and clock routing show.
+save_image -width $::env(COLUMN_PICTURE_WIDTH) \
+  -display_option {Instances/Physical/* false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(COLUMN_PICTURE)
