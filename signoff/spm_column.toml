@@ -76,6 +76,7 @@ name = "spm_slice"
 lef = "build/column/slice_views/spm_slice.lef"
 gds = "build/slice/results/asap7/spm_slice/base/6_final.gds"
 lib = { slow = "build/column/slice_views/spm_slice_slow.lib", fast = "build/column/slice_views/spm_slice_fast.lib", typical = "build/column/slice_views/spm_slice_typical.lib" }
+report = "build/slice_signoff/report.json"
 
 # Memories inside the slice
 [[macro]]
