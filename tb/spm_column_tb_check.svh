@@ -311,6 +311,9 @@
   bit [3:0] dup_free = 4'h0;
   bit [3:0] mismatch_free = 4'h0;
 
+  // Set while no pair can exist, from a core reset until new loads go out
+  bit pair_quiet = 1'b0;
+
   // Core reset, driven by the cycle loop
   bit core_reset_active = 1'b1;
   int core_reset_request = 0;
@@ -626,6 +629,8 @@
         fail($sformatf("port %0d operand credits exceed the queue depth", p));
 
       // Pairs
+      if (pair_quiet && pair_valid[p] !== 1'b0)
+        fail($sformatf("port %0d pair valid is %b after a core reset, before any new load", p, pair_valid[p]));
       if (pair_valid[p] === 1'b1) begin
         if (pair_held[p] >= PAIR_DEPTH)
           fail($sformatf("port %0d pair sent without credit", p));

@@ -658,13 +658,13 @@
   localparam int MEET_OFFSET = 4;
 
   // Result and operand of one empty entry with equal tags in one cycle, no pair slot free
-  task automatic meet_without_slot(input int slice, input int fill, input int offset);
+  task automatic meet_without_slot(input int port, input int slice, input int fill, input int offset);
     bit [11:0] tag;
     int tx;
     int base;
-    pair_withhold[2] = 1'b1;
-    pair_fill(2, slice, fill);
-    tag = alloc_tag(2, slice);
+    pair_withhold[port] = 1'b1;
+    pair_fill(port, slice, fill);
+    tag = alloc_tag(port, slice);
     tx = new_tx(tag, rand32(), 1'b1);
     base = cycle + 4;
     req_q[0].push_back('{tx: tx, store: 1'b0, merge: 1'b0, force_seq: 1'b0, seq: 9'd0, tag: tag,
@@ -672,25 +672,25 @@
     opd_q[1].push_back('{tx: tx, tag: tag, value: tx_opd_value[tx], not_before: base + offset});
     wait_cycles(40);
     if (tx_done[tx])
-      fail($sformatf("slice %0d fill %0d: pair left while the port held no credit", slice, fill));
-    release_pairs(2, $sformatf("slice %0d, meeting with the pair egress full (fill %0d, offset %0d)",
-                               slice, fill, offset));
+      fail($sformatf("slice %0d fill %0d: pair left while port %0d held no credit", slice, fill, port));
+    release_pairs(port, $sformatf("slice %0d to port %0d, meeting with the pair egress full (fill %0d, offset %0d)",
+                                  slice, port, fill, offset));
   endtask
 
   // The order of the pipeline model's counterexample, with two slots free: an operand parks, its result
   // pairs, a result and an operand pair directly into the last slot, and a result and an operand for
   // that same entry arrive together with no slot left.
-  task automatic meet_after_direct_pair(input int slice, input int fill);
+  task automatic meet_after_direct_pair(input int port, input int slice, input int fill);
     bit [11:0] tag_parked;
     bit [11:0] tag_direct;
     int tx_parked;
     int tx_direct;
     int tx_again;
     int base;
-    pair_withhold[2] = 1'b1;
-    pair_fill(2, slice, fill);
-    tag_parked = alloc_tag(2, slice);
-    tag_direct = alloc_tag(2, slice);
+    pair_withhold[port] = 1'b1;
+    pair_fill(port, slice, fill);
+    tag_parked = alloc_tag(port, slice);
+    tag_direct = alloc_tag(port, slice);
     tx_parked = new_tx(tag_parked, rand32(), 1'b1);
     tx_direct = new_tx(tag_direct, rand32(), 1'b1);
     tx_again = new_tx(tag_direct, rand32(), 1'b1);
@@ -709,8 +709,8 @@
     opd_q[1].push_back('{tx: tx_again, tag: tag_direct, value: tx_opd_value[tx_again],
                         not_before: base + 3 + MEET_OFFSET});
     wait_cycles(40);
-    release_pairs(2, $sformatf("slice %0d, direct pair into the last slot, then the same entry again (fill %0d)",
-                               slice, fill));
+    release_pairs(port, $sformatf("slice %0d to port %0d, direct pair into the last slot, then the same entry again (fill %0d)",
+                                  slice, port, fill));
   endtask
 
   // 6. Tag table: direct pairs, write buffer, read port, flags, clear
@@ -813,14 +813,15 @@
     pair_stall_pct = 0;
 
     // A result and an operand for one empty entry meet while the pair egress is full: both wait,
-    // then pair once the port's credits return.
+    // then pair once the port's credits return. The withheld port turns with the slice, so every
+    // port's output queue is filled to its depth.
     for (int slice = 0; slice < SLICES; slice++)
       for (int fill = EGRESS_FILL - 1; fill <= EGRESS_FILL + 1; fill++)
         for (int offset = MEET_OFFSET - 1; offset <= MEET_OFFSET + 1; offset++)
-          meet_without_slot(slice, fill, offset);
+          meet_without_slot((slice + 2) % 4, slice, fill, offset);
     for (int slice = 0; slice < SLICES; slice++)
       for (int fill = EGRESS_FILL - 3; fill <= EGRESS_FILL - 1; fill++)
-        meet_after_direct_pair(slice, fill);
+        meet_after_direct_pair((slice + 3) % 4, slice, fill);
     ring_cycles(4);
     check_registers("meetings with the pair egress full", 1'b0);
     wait_idle("tags without flags");
@@ -880,6 +881,39 @@
     wait_ports_ready(400, "tags reset");
     wait_commit("tags reset");
     check_registers("tags after reset", 1'b1);
+
+    // Parked operand, then its result and a second operand with the same tag reach the heads together.
+    // Both heads are judged on the entry at the start of the cycle, so the result pairs with the parked
+    // value and the second operand is dropped with dup_tag. The entry must be empty afterwards.
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int offset = MEET_OFFSET; offset >= MEET_OFFSET - 1; offset--) begin
+        bit [11:0] tag;
+        bit [7:0] value;
+        int tx;
+        tag = make_tag(slice, slice, 124 + offset - MEET_OFFSET, offset % 2);
+        tx = new_tx(tag, rand32(), 1'b1);
+        push_operand(2, tx, tag, tx_opd_value[tx]);
+        wait_cycles(30);
+        base = cycle + 4;
+        req_q[0].push_back('{tx: tx, store: 1'b0, merge: 1'b0, force_seq: 1'b0, seq: 9'd0, tag: tag,
+                            addr: stream_addr(0, 0, (slice + 1) % 4, offset), data: 32'd0, not_before: base});
+        opd_q[1].push_back('{tx: -1, tag: tag, value: ~tx_opd_value[tx], not_before: base + offset});
+        wait_pairs(200, "result and duplicate operand at the heads");
+        wait_cycles(20);
+        dup_expected[slice] = 1'b1;
+        ring_cycles(4);
+        ring_read(REG_TAGS, value);
+        if (value !== {mismatch_expected, dup_expected})
+          fail($sformatf("slice %0d, duplicate operand %0d cycles after its load: TAGS reads %h, expected %h",
+                         slice, offset, value, {mismatch_expected, dup_expected}));
+        void'(push_pair(slice, tag, stream_addr(0, slice, slice, offset)));
+        wait_pairs(200, "entry after the duplicate");
+        ring_cycles(4);
+        ring_read(REG_TAGS, value);
+        if (value !== {mismatch_expected, dup_expected})
+          fail($sformatf("slice %0d, entry used again after a duplicate: TAGS reads %h, expected %h",
+                         slice, value, {mismatch_expected, dup_expected}));
+      end
 
     // Clear with the column idle: parked results vanish, their operands then park and meet new loads.
     txs.delete();
@@ -1149,6 +1183,33 @@
     commit_mode(0, "mode 0 after reset");
     load_back('{addr_of(0, word_of(2, addr))}, "store after reset");
     probe_mode("mode 0");
+
+    // Core reset in each cycle of a stream of pairs from slice 0. Every operand is parked first, so the
+    // slice issues a pair in nearly every cycle while the results come in. Once the reset has acted, no
+    // pair valid may rise before a new load has been sent.
+    for (int offset = 4; offset < 24; offset++) begin
+      int txs [$];
+      for (int k = 0; k < 16; k++) begin
+        bit [11:0] tag;
+        tag = alloc_tag(k % 4, 0);
+        txs.push_back(new_tx(tag, rand32(), 1'b1));
+        push_operand(k % 4, txs[k], tag, tx_opd_value[txs[k]]);
+      end
+      while (!queues_empty())
+        @(posedge clk);
+      wait_cycles(30);
+      foreach (txs[k])
+        push_load(k % 4, txs[k], tx_tag[txs[k]], stream_addr(0, k % 4, (k + k / 4) % 4, offset));
+      while (!tx_load_sent[txs[0]])
+        @(posedge clk);
+      wait_cycles(offset);
+      core_reset(CORE_RESET_MIN);
+      pair_quiet = 1'b1;
+      wait_ports_ready(600, "reset in a pair stream");
+      wait_cycles(40);
+      pair_quiet = 1'b0;
+    end
+    load_back('{probe_addrs[0]}, "after resets in a pair stream");
 
     // Core reset in each core cycle of a configuration handshake; the mode then follows the shadow.
     window = 48;
