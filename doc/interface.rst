@@ -611,7 +611,8 @@ Result and operand heads
 ------------------------
 
 Each head token is judged against its entry as the entry was at the start of the cycle, in the
-order of the rows below. A half waiting in the write buffer counts as waiting. In the table,
+order of the rows below. An entry never holds both halves, because the second half to arrive
+either pairs or is dropped. A half waiting in the write buffer counts as waiting. In the table,
 "own half" is the half of the same kind as the token, and "partner" is the other half.
 
 .. list-table::
@@ -717,7 +718,8 @@ reset one cycle after the spine. While the logic behind a port is in reset, the 
 transfer. Credits stay 0, incoming valids are ignored, and ``pN_pair_valid`` and
 ``ring_out_valid`` stay 0. During the first 2 clock edges of a reset the outputs can still show
 credits and valids from before it, on ``clk`` for the column ports and on ``ring_clk`` for the
-ring.
+ring. The same holds inside the column: a slice enters its reset a cycle after the spine, and in
+that cycle the spine, already in reset, ignores the slice's valids and credits.
 
 .. list-table::
    :header-rows: 1
