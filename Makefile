@@ -14,10 +14,10 @@ CI_OUT = build/ci
 # Checks on every landing
 ci: ci-function slice-ci ci-early
 
-# Testbench and mutants at both levels
+# Testbench, mutants and coverage at both levels
 ci-function:
-	$(SIGNOFF) run signoff/spm_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/slice_function
-	$(SIGNOFF) run signoff/spm_column.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/column_function
+	$(SIGNOFF) run signoff/spm_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/slice_function
+	$(SIGNOFF) run signoff/spm_column.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/column_function
 
 # Constraints and taps of both levels before routing
 ci-early: slice-place synth-column

@@ -751,6 +751,49 @@ about 5 mV and 16 mV. The routed slice of run slice-route-1 shows a static drop 
 Each active 256x32 SRAM is taken as 1.5 mW and each 128x64 as 2.5 mW, which is 8.5 mW of macro
 power per slice and 34 mW for the column. The standard cells add the power of the workload run.
 
+Bump plan
+---------
+
+The column is fed from a flip-chip bump array that lands on its M9 straps. The straps run north to
+south, 1.6 um wide, and alternate between VDD and VSS every 10.8 um, so each rail has a strap
+every 21.6 um. The pads are 16 um wide and stand in rows 25 um apart. The rows alternate between
+the rails, which gives each rail a row every 50 um. Within a row a pad is centred on every second
+strap of its rail (43.2 um apart), and the rail's next row takes the straps in between, so every
+strap has a pad every 100 um. Neighbouring pads of the two rails are 27.2 um apart, centre to
+centre. Ten rows fit the height, centred on it, with VSS at the south edge.
+
+.. list-table:: Bumps of each rail
+   :header-rows: 1
+   :widths: 10 40 40 10
+
+   * - rail
+     - rows (y, um)
+     - pad centres (x, um), row by row in turn
+     - bumps
+   * - VSS
+     - 18.72, 68.72, 118.72, 168.72, 218.72
+     - 5.4, 48.6, 91.8, 135.0 and 27.0, 70.2, 113.4, 156.6
+     - 20
+   * - VDD
+     - 43.72, 93.72, 143.72, 193.72, 243.72
+     - 16.2, 59.4, 102.6, 145.8 and 37.8, 81.0, 124.2
+     - 18
+
+M9 is thin (about 0.4 ohm a square), so a bump that is modelled as one point crowds its current
+into the strap right under its centre and reads far more drop than the real pad. Each pad
+therefore feeds its strap at five points, 4 um apart, from one pad edge to the other. The pads on the outer VSS straps reach 2.6 um past the west edge and 6.5 um past the east
+edge, which the chip's bump map must allow for. ``scripts/bump_sources.py`` writes these feed
+points from the routed DEF into the top's sign-off configuration.
+
+The top's drop is judged against 2.25% with these feed points and the slices' current included.
+The slice's own drop, up to 0.75%, comes on top of it at the slice's cells. With each slice
+drawing the power assumed above (8.5 mW of SRAMs and 3.8 mW of logic from run slice-route-1),
+the routed top of run column-route-1 reads 1.51% on VDD and 1.74% on VSS, both at the north
+edge. With the 25.9 mW of the slice's own run, whose SRAM power is the Liberty models' 22.1 mW,
+it reads 2.73% and 2.47%. The worst node is then where the analysis draws each slice's whole
+current at a single point, and the top's own cells see at most 1.93%. Both figures are estimates,
+because the slice enters only as a lumped load.
+
 
 Verification
 ============
