@@ -748,6 +748,38 @@ because the two drops add. The slice's current crosses at most half a slice on i
 while the top's mesh carries the whole column from its feed points. At 0.7 V the shares are
 about 5 mV and 16 mV. The routed slice of run slice-route-1 shows a static drop of 0.48%.
 
+.. list-table:: Top-level straps
+   :header-rows: 1
+   :widths: 12 18 18 18 34
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch per rail (um)
+     - joined to
+   * - M7
+     - north to south
+     - 0.544
+     - 10.8
+     - M2 rails, slice M6 pins, M8
+   * - M8
+     - east to west
+     - 1.6
+     - 10.8
+     - M7, M9
+   * - M9
+     - north to south
+     - 1.6
+     - 21.6
+     - M8, bumps
+
+M8 runs at half the M9 pitch. A slice draws about 37 mA from each rail, and it reaches the mesh
+through the M7 straps that cross its pins. With M8 at 21.6 um, that current ran up to 10.8 um
+along M7 (about 0.74 ohm per um) before it met an M8 strap of its rail, and M8 itself carried the
+column on half as many straps. At 10.8 um the M7 run is halved and the M7 to M8 and M8 to M9 vias
+are doubled, while M9 and the bump plan stay as they are. M8 carries no signals, so the denser
+straps cost no routing.
+
 Each active 256x32 SRAM is taken as 1.5 mW and each 128x64 as 2.5 mW, which is 8.5 mW of macro
 power per slice and 34 mW for the column. The standard cells add the power of the workload run.
 
@@ -787,12 +819,28 @@ points from the routed DEF into the top's sign-off configuration.
 
 The top's drop is judged against 2.25% with these feed points and the slices' current included.
 The slice's own drop, up to 0.75%, comes on top of it at the slice's cells. With each slice
-drawing the power assumed above (8.5 mW of SRAMs and 3.8 mW of logic from run slice-route-1),
-the routed top of run column-route-1 reads 1.51% on VDD and 1.74% on VSS, both at the north
-edge. With the 25.9 mW of the slice's own run, whose SRAM power is the Liberty models' 22.1 mW,
-it reads 2.73% and 2.47%. The worst node is then where the analysis draws each slice's whole
-current at a single point, and the top's own cells see at most 1.93%. Both figures are estimates,
-because the slice enters only as a lumped load.
+drawing the 25.9 mW of its own sign-off run, whose SRAM power is the Liberty models' 22.1 mW,
+the top draws 113.5 mW in all. The worst node on each rail is where the analysis draws a whole
+slice's current at a single point, near the middle of the slice.
+
+.. list-table:: Static drop of the top, each slice at 25.9 mW
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - M8 pitch per rail
+     - VDD
+     - VSS
+     - top's own cells, worst rail
+   * - 21.6 um
+     - 2.73% (19.1 mV)
+     - 2.47% (17.3 mV)
+     - 1.93%
+   * - 10.8 um
+     - 1.69% (11.8 mV)
+     - 1.72% (12.0 mV)
+     - 1.56%
+
+These figures are estimates, because the slice enters only as a lumped load.
 
 
 Verification
