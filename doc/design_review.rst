@@ -95,7 +95,9 @@ First review
        mesh needs.
      - minor
      - 0.75% in the slice and 2.25% at the top, with pad-width feed points on the M9 straps.
-     - the sign-off run, IR drop at both levels
+       With those feed points the top first read 2.73%, so its M8 straps now run at half the
+       M9 pitch.
+     - the sign-off run, IR drop at both levels (runs slice-route-1 and column-route-2)
    * - 12
      - The kit's behavioural SRAM models OR new data into the old word, and the two-port model has
        single-port pins.

@@ -16,4 +16,5 @@ column-route-1  column-1a  global route, stopped       +29.6      0    +10.5  7 
 column-route-1  column-1b  sign-off                    +140.9     0    +8.7   0         0    4,088.2
 column-route-1  column-1c  final report, stopped       +139.8     0    +8.5   --        --   4,158.9
 column-route-1  column-1d  sign-off                    +162.5     0    +10.0  0         0    3,984.7
+column-route-2  column-2a  sign-off, PASS              +78.8      0    +10.4  0         0    3,948.0
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========
