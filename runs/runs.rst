@@ -12,6 +12,7 @@ trial-1         slice-0    placement                   +151.6     0    +20.0  --
 trial-1         column-0   placement                   +228.6     0    -2.4   --        --   2,557.0
 slice-route-1   slice-1a   detailed route, not closed  +165.7     0    +15.0  0         328  2,339.9
 slice-route-1   slice-1b   sign-off                    +139.6     0    +10.8  0         0    2,337.5
+column-route-2  slice-1c   sign-off, PASS              +139.6     0    +10.8  0         0    2,337.5
 column-route-1  column-1a  global route, stopped       +29.6      0    +10.5  7         --   4,204.3
 column-route-1  column-1b  sign-off                    +140.9     0    +8.7   0         0    4,088.2
 column-route-1  column-1c  final report, stopped       +139.8     0    +8.5   --        --   4,158.9
