@@ -81,6 +81,17 @@ FF, func           +443.8        +7.8         252.0           35.2
 FF, shift          +970.1        +7.0         252.0           35.2
 =================  ============  ===========  ==============  ==========
 
+`make signoff` on a clean checkout then rebuilt both levels from the RTL to GDS in a
+build folder of its own, ran both whole sign-off runs and every own check, and
+ended with exit 0 after 30 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS spm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS spm_column: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SCAN SHIFT PASS: 21 chains, 4207 cycles
+   RESET4 PASS: 632 cycles, 8 pairs, STATUS 20
+
 Not checked: the DRC deck judged a sample of the die's windows (87 of 432 at
 the top, 36 of 84 in the slice), as sign-off always does. Every path through
 an SRAM rests on the kit's typical-only SRAM views, derated by 10%, so those

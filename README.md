@@ -11,7 +11,8 @@ token crossbars, the port queues and an 8-bit configuration ring on its own cloc
 <img src="runs/column-route-2.png" width="240" alt="Routed column: four slices around the spine, north strip at the top">
 
 Both levels ended their whole sign-off runs in **SIGNOFF PASS** (run column-route-2), and the
-project's own checks pass on the same layouts. The RTL is frozen at commit `33f2d5f`: from here on
+project's own checks pass on the same layouts. `make signoff` on a clean checkout of commit
+`91daa57` rebuilt both levels from RTL to GDS and ended the same way in 30 minutes. The RTL is frozen at commit `33f2d5f`: from here on
 an RTL change needs a reason from a report, a review or a failing test, named in its commit
 message.
 
@@ -62,8 +63,6 @@ takes 3.98 memory and 3.27 operand tokens a cycle, and with uniformly random des
   halves, which never happens after reset. One adds unused tag-table reads, one counts a port
   queue's four initial credits in another order, and one acts only in the cycle a slice enters
   reset.
-- `make signoff` from a clean checkout has not been run end to end in one go; every stage of it
-  has run, in the order it uses.
 
 ## Repository
 
