@@ -81,3 +81,9 @@ min = 4.0
 [[goal]]
 figure = "bench_load_pair_latency_cycles"
 max = 13
+
+# Outline at RTL freeze: four slice outlines, the spine, the channel between north and south
+# slices and the port strip, 158.11 x 262.44 um.
+[[goal]]
+figure = "die_area_um2"
+max = 41500
