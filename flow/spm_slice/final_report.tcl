@@ -1,34 +1,13 @@
 # Routed slice: timing by corner, clock window, cell mix
 
+source [file join [file dirname [info script]] .. final_report.tcl]
+
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set report $::env(REPORTS_DIR)/6_final_slice.rpt
-set failures {}
 
-# Parasitics by corner
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-
-# Slack by corner
+final_read_parasitics
 set out [open $report w]
-foreach corner $::env(CORNERS) {
-  foreach side {max min} {
-    sta::redirect_string_begin
-    report_checks -scene $corner -path_delay $side -digits 1
-    set text [sta::redirect_string_end]
-    if {![regexp {(-?[\d.]+)\s+slack} $text -> slack]} {
-      lappend failures "no $side slack at $corner"
-      set slack nan
-    }
-    puts $out [format "%-5s %-5s worst slack %s ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] $slack]
-  }
-}
-sta::redirect_string_begin
-report_tns -max -digits 1
-report_tns -min -digits 1
-set text [sta::redirect_string_end]
-puts -nonewline $out $text
+set failures [final_slack_table $out]
 
 # Clock window
 # Arrivals are midway between early and late, at the flops and the SRAM
@@ -70,43 +49,6 @@ foreach corner $::env(CORNERS) {
     [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]]
 }
 
-# Cell mix
-# Standard cells exclude macros, taps, fill and decap cells.
-set cells 0
-set area 0.0
-set slvt 0
-set hold_count 0
-set hold_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
-  set cell_area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-  incr cells
-  set area [expr {$area + $cell_area}]
-  if {[string match *_SL $name]} { incr slvt }
-  if {[string match hold* [$inst getName]]} {
-    incr hold_count
-    set hold_area [expr {$hold_area + $cell_area}]
-  }
-}
-set hold_share [expr {$hold_area / $area}]
-set slvt_share [expr {double($slvt) / $cells}]
-puts $out [format "standard cells %d, %.1f um2" $cells $area]
-puts $out [format "hold buffers %d, %.1f um2 (%.1f%% of cell area)" $hold_count $hold_area [expr {100 * $hold_share}]]
-puts $out [format "SLVT cells %d (%.1f%%)" $slvt [expr {100 * $slvt_share}]]
+lappend failures {*}[final_cell_mix $out $::env(SLICE_HOLD_AREA_MAX) $::env(SLICE_SLVT_SHARE_MAX)]
 close $out
-puts "Final slice report:\n[exec cat $report]"
-
-if {$hold_share > $::env(SLICE_HOLD_AREA_MAX)} {
-  lappend failures [format "hold buffers take %.1f%% of the cell area" [expr {100 * $hold_share}]]
-}
-if {$slvt_share > $::env(SLICE_SLVT_SHARE_MAX)} {
-  lappend failures [format "SLVT share %.1f%% is over the limit" [expr {100 * $slvt_share}]]
-}
-foreach failure $failures {
-  puts "FAIL: $failure"
-}
-if {[llength $failures]} {
-  utl::error FLW 980 "[llength $failures] final checks failed"
-}
+final_verdict $report "Final slice report" $failures
