@@ -58,7 +58,7 @@ $(COLUMN_RESULTS)/5_1_grt.odb: $(COLUMN_RESULTS)/4_cts.odb
 $(COLUMN_RESULTS)/5_route.odb: $(COLUMN_RESULTS)/5_1_grt.odb
 	$(COLUMN_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(COLUMN_RESULTS)/6_final.def: $(COLUMN_RESULTS)/5_route.odb $(addprefix $(COLUMN_HOOKS)/,supply_rc.tcl final_report.tcl clock_report.tcl)
+$(COLUMN_RESULTS)/6_final.def: $(COLUMN_RESULTS)/5_route.odb $(addprefix $(COLUMN_HOOKS)/,supply_rc.tcl final_report.tcl clock_report.tcl) $(PROJECT_ROOT)/flow/final_report.tcl
 	$(COLUMN_FLOW) do-finish
 	grep -E '^(Final|FAIL)' $(COLUMN_LOGS)/6_report.log
 

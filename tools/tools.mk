@@ -70,7 +70,7 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.def $(addprefix $(SLICE_HOO
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(addprefix $(SLICE_HOOKS)/,route.mk route_access.tcl route_fill.tcl)
 	$(SLICE_FLOW) do-route
 
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(SLICE_HOOKS)/final_report.tcl
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(SLICE_HOOKS)/final_report.tcl $(PROJECT_ROOT)/flow/final_report.tcl
 	$(SLICE_FLOW) do-finish
 	$(SLICE_FLOW) do-gds
 	cat $(SLICE_WORK)/reports/asap7/spm_slice/base/6_final_slice.rpt
