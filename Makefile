@@ -1,5 +1,6 @@
 # Scratchpad column build
 
+include flow/stamps.mk
 include tools/tools.mk
 include tools/column.mk
 include flow/checks.mk
@@ -71,4 +72,4 @@ handoff:
 	ls -l $(HANDOFF)/*
 
 clean:
-	rm -rf build/synth build/slice build/column build/ci build/signoff
+	rm -rf build/synth build/slice build/column build/ci build/signoff build/stamps

@@ -1,0 +1,19 @@
+# Content stamps
+# A stage depends on a stamp that holds the checksums of its inputs. The stamp
+# is rewritten only when a checksum changes, so a stage is redone when the
+# content of an input changes, not its date. A fresh checkout gives every file
+# a new date and rebuilds nothing that is still current.
+
+STAMPS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+STAMPS = $(STAMPS_ROOT)/build/stamps
+
+.PHONY: FORCE
+FORCE:
+
+# $(1) stamp name, $(2) input files
+define content_stamp
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@cd $(STAMPS_ROOT) && sha256sum $(patsubst $(STAMPS_ROOT)/%,%,$(2)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
