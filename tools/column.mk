@@ -37,7 +37,8 @@ COLUMN_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 COLUMN_PLACE_FILES = $(addprefix $(COLUMN_HOOKS)/,config.mk pins.tcl slices.tcl floorplan.tcl pdn.tcl \
 	scan_stitch.tcl placed_def.tcl) $(PROJECT_ROOT)/flow/spm_slice/scan_swap.tcl $(PROJECT_ROOT)/tools/column.mk
 
-$(COLUMN_RESULTS)/3_place.def: $(COLUMN_NETLIST) $(COLUMN_SDC) $(COLUMN_PLACE_FILES)
+$(eval $(call content_stamp,column_place,$(COLUMN_NETLIST) $(COLUMN_SDC) $(COLUMN_PLACE_FILES)))
+$(COLUMN_RESULTS)/3_place.def: $(STAMPS)/column_place.sha256
 	@for file in $(SLICE_VIEWS)/spm_slice.lef $(SLICE_VIEWS)/spm_slice_slow.lib $(SLICE_VIEWS)/spm_slice_fast.lib; do \
 		test -f $$file || { echo "missing $$file"; exit 1; }; done
 	rm -rf $(COLUMN_WORK)/results $(COLUMN_WORK)/logs $(COLUMN_WORK)/objects $(COLUMN_WORK)/reports
@@ -49,20 +50,25 @@ $(COLUMN_RESULTS)/3_place.def: $(COLUMN_NETLIST) $(COLUMN_SDC) $(COLUMN_PLACE_FI
 # Later stages
 # Each stage restarts from the database of the stage before it. The
 # column-from-* targets rerun one stage and the ones after it unconditionally.
-$(COLUMN_RESULTS)/4_cts.odb: $(COLUMN_RESULTS)/3_place.def $(addprefix $(COLUMN_HOOKS)/,cts_pre.tcl cts_post.tcl scan_reorder.tcl clock_report.tcl)
+$(eval $(call content_stamp,column_cts,$(COLUMN_RESULTS)/3_place.def $(addprefix $(COLUMN_HOOKS)/,cts_pre.tcl cts_post.tcl scan_reorder.tcl clock_report.tcl)))
+$(COLUMN_RESULTS)/4_cts.odb: $(STAMPS)/column_cts.sha256
 	$(COLUMN_FLOW) do-cts
 
-$(COLUMN_RESULTS)/5_1_grt.odb: $(COLUMN_RESULTS)/4_cts.odb
+$(eval $(call content_stamp,column_grt,$(COLUMN_RESULTS)/4_cts.odb))
+$(COLUMN_RESULTS)/5_1_grt.odb: $(STAMPS)/column_grt.sha256
 	$(COLUMN_FLOW) do-5_1_grt
 
-$(COLUMN_RESULTS)/5_route.odb: $(COLUMN_RESULTS)/5_1_grt.odb
+$(eval $(call content_stamp,column_route,$(COLUMN_RESULTS)/5_1_grt.odb))
+$(COLUMN_RESULTS)/5_route.odb: $(STAMPS)/column_route.sha256
 	$(COLUMN_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(COLUMN_RESULTS)/6_final.def: $(COLUMN_RESULTS)/5_route.odb $(addprefix $(COLUMN_HOOKS)/,supply_rc.tcl final_report.tcl clock_report.tcl) $(PROJECT_ROOT)/flow/final_report.tcl
+$(eval $(call content_stamp,column_final,$(COLUMN_RESULTS)/5_route.odb $(addprefix $(COLUMN_HOOKS)/,supply_rc.tcl final_report.tcl clock_report.tcl) $(PROJECT_ROOT)/flow/final_report.tcl))
+$(COLUMN_RESULTS)/6_final.def: $(STAMPS)/column_final.sha256
 	$(COLUMN_FLOW) do-finish
 	grep -E '^(Final|FAIL)' $(COLUMN_LOGS)/6_report.log
 
-$(COLUMN_RESULTS)/6_final.gds: $(COLUMN_RESULTS)/6_final.def
+$(eval $(call content_stamp,column_gds,$(COLUMN_RESULTS)/6_final.def))
+$(COLUMN_RESULTS)/6_final.gds: $(STAMPS)/column_gds.sha256
 	@test -f $(SLICE_RESULTS)/6_final.gds || { echo "missing $(SLICE_RESULTS)/6_final.gds"; exit 1; }
 	$(COLUMN_FLOW) do-gds
 

@@ -29,12 +29,14 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: synth-slice synth-column slice-place slice-cts slice-route slice-final slice-views slice-picture slice-eqcheck slice-floorplan-check slice-ci clean-slice
 
 # Synthesis of both levels
-$(SYNTH_DIR)/slice/spm_slice.v: $(RTL_FILES) $(PROJECT_ROOT)/constraints/spm_slice.sdc $(PROJECT_ROOT)/tools/synth.tcl
+$(eval $(call content_stamp,synth_slice,$(RTL_FILES) $(PROJECT_ROOT)/constraints/spm_slice.sdc $(PROJECT_ROOT)/tools/synth.tcl))
+$(SYNTH_DIR)/slice/spm_slice.v: $(STAMPS)/synth_slice.sha256
 	mkdir -p $(SYNTH_DIR)/slice
 	$(GATESYN) --run-record $(SYNTH_DIR)/slice/record.json $(PROJECT_ROOT)/tools/synth.tcl slice $(SYNTH_DIR)/slice $(THREADS) > $(SYNTH_DIR)/slice/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/slice/synth.log; exit 1)
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/slice/synth.log
 
-$(SYNTH_DIR)/column/spm_column.v: $(RTL_FILES) $(PROJECT_ROOT)/constraints/spm_column.sdc $(PROJECT_ROOT)/tools/synth.tcl
+$(eval $(call content_stamp,synth_column,$(RTL_FILES) $(PROJECT_ROOT)/constraints/spm_column.sdc $(PROJECT_ROOT)/tools/synth.tcl))
+$(SYNTH_DIR)/column/spm_column.v: $(STAMPS)/synth_column.sha256
 	mkdir -p $(SYNTH_DIR)/column
 	$(GATESYN) --run-record $(SYNTH_DIR)/column/record.json $(PROJECT_ROOT)/tools/synth.tcl column $(SYNTH_DIR)/column $(THREADS) > $(SYNTH_DIR)/column/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/column/synth.log; exit 1)
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/column/synth.log
@@ -49,7 +51,8 @@ SLICE_HOOKS = $(PROJECT_ROOT)/flow/spm_slice
 SLICE_PLACE_FILES = $(addprefix $(SLICE_HOOKS)/,config.mk floorplan.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl \
 	floorplan_def.tcl scan_swap.tcl scan_stitch.tcl checks.tcl)
 
-$(SLICE_RESULTS)/3_place.def: $(SYNTH_DIR)/slice/spm_slice.v $(PROJECT_ROOT)/constraints/spm_slice.sdc $(SLICE_PLACE_FILES)
+$(eval $(call content_stamp,slice_place,$(SYNTH_DIR)/slice/spm_slice.v $(PROJECT_ROOT)/constraints/spm_slice.sdc $(SLICE_PLACE_FILES)))
+$(SLICE_RESULTS)/3_place.def: $(STAMPS)/slice_place.sha256
 	rm -rf $(SLICE_WORK)
 	mkdir -p $(SLICE_RESULTS)
 	cp $(SYNTH_DIR)/slice/spm_slice.v $(SLICE_RESULTS)/1_2_yosys.v
@@ -64,20 +67,24 @@ slice-place: $(SLICE_RESULTS)/3_place.def
 SLICE_VIEWS = $(PROJECT_ROOT)/build/column/slice_views
 SLICE_VIEW_CORNERS = slow typical fast
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.def $(addprefix $(SLICE_HOOKS)/,clock.mk cts_pre.tcl cts_post.tcl)
+$(eval $(call content_stamp,slice_cts,$(SLICE_RESULTS)/3_place.def $(addprefix $(SLICE_HOOKS)/,clock.mk cts_pre.tcl cts_post.tcl)))
+$(SLICE_RESULTS)/4_cts.odb: $(STAMPS)/slice_cts.sha256
 	$(SLICE_FLOW) do-cts
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(addprefix $(SLICE_HOOKS)/,route.mk route_access.tcl route_fill.tcl)
+$(eval $(call content_stamp,slice_route,$(SLICE_RESULTS)/4_cts.odb $(addprefix $(SLICE_HOOKS)/,route.mk route_access.tcl route_fill.tcl)))
+$(SLICE_RESULTS)/5_route.odb: $(STAMPS)/slice_route.sha256
 	$(SLICE_FLOW) do-route
 
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(SLICE_HOOKS)/final_report.tcl $(PROJECT_ROOT)/flow/final_report.tcl
+$(eval $(call content_stamp,slice_final,$(SLICE_RESULTS)/5_route.odb $(SLICE_HOOKS)/final_report.tcl $(PROJECT_ROOT)/flow/final_report.tcl))
+$(SLICE_RESULTS)/6_final.gds: $(STAMPS)/slice_final.sha256
 	$(SLICE_FLOW) do-finish
 	$(SLICE_FLOW) do-gds
 	cat $(SLICE_WORK)/reports/asap7/spm_slice/base/6_final_slice.rpt
 
 # Views for the column, one corner a session, so that each view carries only
 # its own corner's delays.
-$(SLICE_VIEWS)/spm_slice.lef: $(SLICE_RESULTS)/6_final.gds $(SLICE_HOOKS)/views.tcl
+$(eval $(call content_stamp,slice_views,$(SLICE_RESULTS)/6_final.gds $(SLICE_HOOKS)/views.tcl))
+$(SLICE_VIEWS)/spm_slice.lef: $(STAMPS)/slice_views.sha256
 	mkdir -p $(SLICE_VIEWS)
 	for corner in $(SLICE_VIEW_CORNERS); do \
 		$(SLICE_FLOW) run CORNERS=$$corner SLICE_VIEWS=$(SLICE_VIEWS) RUN_SCRIPT=$(SLICE_HOOKS)/views.tcl \
