@@ -10,7 +10,7 @@ SIGNOFF_CORES ?= 8
 CI_OUT = build/ci
 
 .PHONY: ci ci-function ci-early model signoff signoff-slice signoff-column judge-slice judge-column \
-	signoff-run-slice signoff-run-column handoff clean
+	signoff-run-slice signoff-run-column release handoff clean
 
 # Checks on every landing
 ci: ci-function slice-ci ci-early
@@ -48,10 +48,17 @@ judge-slice: signoff-run-slice scan-slice reset4-slice targets-slice clock-slice
 judge-column: signoff-run-column scan-column reset4-column targets-column clock-column flat-timing
 
 signoff-run-slice:
-	$(SIGNOFF) run signoff/spm_slice.toml -j $(SIGNOFF_CORES) --out build/slice_signoff
+	$(SIGNOFF) run signoff/spm_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/slice_signoff
 
 signoff-run-column:
-	$(SIGNOFF) run signoff/spm_column.toml -j $(SIGNOFF_CORES) --out build/column_signoff
+	$(SIGNOFF) run signoff/spm_column.toml -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/column_signoff
+
+# The same with the release bars, under which an open item fails.
+# RECORD=1 also writes the run's figures to runs/signoff.csv.
+SIGNOFF_BARS = $(if $(RELEASE),--release) $(if $(RECORD),--record)
+
+release:
+	$(MAKE) signoff RELEASE=1
 
 # Hand-off views for chip integration
 HANDOFF = build/handoff
