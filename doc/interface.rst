@@ -370,7 +370,8 @@ and remembers the destination port and colour of the half that is waiting. In ev
 slice looks at the head of its result queue and the head of its operand queue. A token whose
 partner is waiting with the same port and colour pairs with it. The entry is then free again, and
 the pair leaves the slice one cycle later. A token whose partner is not there parks its own half
-in the entry. The outcome of every other combination is given in the table under Special cases.
+in the entry. The table is read only when a token pairs with a half waiting in the table. The
+outcome of every other combination is given in the table under Special cases.
 
 At most one pair is issued by a slice in a cycle, and only against a reserved slot in the slice's
 pair egress queue. A tag is live from the moment its first half parks until its pair has been issued, so an entry
@@ -719,7 +720,8 @@ transfer. Credits stay 0, incoming valids are ignored, and ``pN_pair_valid`` and
 ``ring_out_valid`` stay 0. During the first 2 clock edges of a reset the outputs can still show
 credits and valids from before it, on ``clk`` for the column ports and on ``ring_clk`` for the
 ring. The same holds inside the column: a slice enters its reset a cycle after the spine, and in
-that cycle the spine, already in reset, ignores the slice's valids and credits.
+that cycle the spine, already in reset, ignores the slice's valids and credits. A slice takes its
+``rst_n`` synchronously, so its valids and credits are low from the first clock edge of its reset.
 
 .. list-table::
    :header-rows: 1

@@ -383,6 +383,23 @@ module spm_column
     .scan_out(scan_out[15:12])
   );
 
+  // Slice links around a slice reset
+  // Every antecedent is false on the zeros that $past gives at the start, so nothing is judged before the first reset.
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_slice_link
+    assert property (@(posedge clk) $past(!slice_rst_n[slice]) |-> !(ro_valid[slice] || pr_valid[slice]))
+      else $error("slice %0d valid during its reset", slice);
+
+    for (genvar delay = 1; delay <= GRANT_DELAY; delay++) begin : g_grant_delay
+      assert property (@(posedge clk) $past(!slice_rst_n[slice], delay) |-> !(rq_credit[slice] || op_credit[slice] || ri_credit[slice]))
+        else $error("slice %0d credit before t0 + %0d", slice, GRANT_DELAY);
+    end
+
+    // A slice reset lasts at least 15 cycles, so a release that still holds 7 cycles later has held throughout.
+    assert property (@(posedge clk) $past(!slice_rst_n[slice], GRANT_DELAY + 1) && $past(slice_rst_n[slice], GRANT_DELAY) && $past(slice_rst_n[slice])
+                     |-> (rq_credit[slice] && op_credit[slice] && ri_credit[slice]))
+      else $error("slice %0d credits missing in t0 + %0d", slice, GRANT_DELAY);
+  end
+
   // Top-level chains are stitched in the layout
   assign scan_out[20:16] = '0;
   assign unused_top_scan = ^scan_in[20:16];

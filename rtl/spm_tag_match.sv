@@ -160,6 +160,10 @@ module spm_tag_match (
   assign table_read = (r_pair && !r_from_buffer) || o_pair;
   assign table_read_entry = r_pairable ? result_entry : operand_entry;
 
+  // Read only on a lookup
+  assert property (@(posedge clk) disable iff (!rst_n) table_read |-> (result_valid && r_partner) || (operand_valid && o_partner))
+    else $error("tag table read without a lookup");
+
   // Table write: result parking, then operand parking, then the buffer drain
   logic [1:0] buffer_remove;
   logic drain;

@@ -22,4 +22,8 @@ module spm_tag_table (
     .wmask_in(write_mask)
   );
 
+  // One entry is never read and written in a cycle
+  assert property (@(posedge clk) !(read_enable && write_enable && (read_entry == write_entry)))
+    else $error("tag table entry %0d read and written in one cycle", read_entry);
+
 endmodule
