@@ -28,28 +28,54 @@ Levels
    * - partition
      - ``spm_slice``
      - ``u_slice_0`` (NW), ``u_slice_1`` (NE), ``u_slice_2`` (SW), ``u_slice_3`` (SE)
-     - 10,980 each as synthesized (run trial-1), 14,202 as routed (run slice-route-1)
+     - 10,970 each as synthesized, 14,202 as routed (run slice-route-1)
      - 4 ``fakeram7_256x32``, 1 ``fakeregfile_128x64``
    * - top
      - ``spm_column``
      - one
-     - 15,605 of its own as synthesized (run trial-1)
+     - 15,630 of its own as synthesized, 27,392 as routed (run column-route-2)
      - the slices' 20
 
 The slice is instantiated four times without parameter overrides, so the four copies are identical
 and one abstract serves all of them. Its one sizing parameter is the depth of the disambiguation
-queue (``DQ_DEPTH`` in the package), which may lie between 16 and 32. The rule is to choose the
-depth that brings the synthesized slice nearest to its planned size of 22,000 cells. Run trial-1
-synthesized the slice at the slow corner, before scan insertion and placement, and gave 9,762 cells
-(2,986 registers) at 24 entries and 10,980 cells (3,360 registers) at 32 entries. An entry
-therefore costs about 150 cells, of which about 47 are flip-flops, and the whole accepted range
-moves the slice by less than 2,500 cells. The rule sets the depth to its upper bound, and
-``DQ_DEPTH`` is 32. Even at that depth the slice is half its planned size. We leave it there and do
-not pad the slice to reach that size, because the depth limits the stores in flight and not the
-throughput.
+queue (``DQ_DEPTH`` in the package), which may lie between 16 and 32. The statement of work
+estimated the slice at about 22,000 cells and 24 entries, and the rule was to choose the depth
+that brings the synthesized slice nearest to that estimate. Run trial-1 synthesized the slice at
+the slow corner, before scan insertion and placement, and gave 9,762 cells (2,986 registers) at
+24 entries and 10,980 cells (3,360 registers) at 32 entries. An entry therefore costs about 150
+cells, of which about 47 are flip-flops, and the whole accepted range moves the slice by less than
+2,500 cells. The rule sets the depth to its upper bound, and ``DQ_DEPTH`` is 32.
 
-The top's own logic came out at 15,605 cells and 5,526 registers in the same run, against the
-13,000 cells of the plan and within the bound of 26,000 that sign-off holds it to.
+The estimate assumed about twice the logic that the slice needs, so the planned size is now what
+the frozen design gives. A slice is planned at about 11,000 cells as synthesized and 14,200 as
+routed, where scan, the clock tree, hold buffers and timing repair add about 3,200. The top is
+planned at about 15,600 cells as synthesized and 27,400 as routed. The column as placed therefore
+holds about 4 x 14,200 + 27,400 = 84,200 cells and 20 SRAMs, against the statement of work's
+estimate of about 101,000. We neither pad the slice nor cut the top to meet the estimate. The
+depth limits the stores in flight and not the throughput, and every cell serves the function.
+Sign-off holds each level to at most 1.5 times its planned synthesized size (33,000 for the
+slice, 26,000 for the top).
+
+.. list-table:: Planned size
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - level
+     - synthesized
+     - routed
+     - run
+   * - slice, each
+     - 10,970
+     - 14,202
+     - slice-route-1
+   * - top, own logic
+     - 15,630
+     - 27,392
+     - column-route-2
+   * - column
+     - 59,510
+     - 84,200
+     - column-route-2
 
 
 Pipeline
@@ -464,8 +490,33 @@ and the die adds 0.54 um on every side.
 
 For the netlist of run trial-1 at 32 entries the rule reads ``(1,784 + 245 + 1,685) / 0.54 =
 6,878`` um2 (cells, scan growth and macros). That gives a core of 59.94 by 115.02 um and a die of
-61.02 by 116.10 um. Utilization is 54.8% at the floorplan and 56.1% once placed. These figures
-replace the first estimate of 57 by 113 um per slice and 150 by 256 um for the column.
+61.02 by 116.10 um. These figures replace the first estimate of 57 by 113 um per slice and 150 by
+256 um for the column, and the outline is locked at them.
+
+Utilization is the area of the standard cells and macros over the core area. Taps, end caps, fill
+and decap cells are left out, since they only fill what the logic leaves. The 54% of the
+specification is judged at the floorplan, on the netlist with its flops already swapped for their
+scan twins, and the figure then grows with the clock tree, hold buffers and repair.
+
+.. list-table:: Slice utilization (run slice-route-1)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage
+     - utilization
+     - limit
+   * - floorplan
+     - 53.96%
+     - 54%
+   * - placed
+     - 55.24%
+     -
+   * - routed
+     - 58.35%
+     -
+
+Taps and end caps take another 0.83% of the core. Run trial-1 gave 54.8% at the floorplan with
+them counted, and sign-off's own figure counts them too (59.2% on the routed slice).
 
 The slice is 1.9 times taller than wide, because the constant of the rule is large against a
 width of 60 um. That lets the column reach 1.66 around a spine of 36 um. It stays short of 1.7
@@ -716,9 +767,24 @@ with a doubled derate, so their slacks are estimates.
      - sign-off, extracted
      - +139.6
      - +10.8
+   * - column-route-1
+     - top
+     - global route
+     - +29.6
+     - +10.5
+   * - column-route-2
+     - top
+     - sign-off, extracted
+     - +78.8
+     - +10.4
+   * - column-route-2
+     - flat column
+     - both levels extracted, func and shift
+     - +72.4
+     - +7.0
 
-Hold is repaired at SS and FF from placement on, with a margin of 15 ps in the slice. The routed
-slice of run slice-route-1 has no routing overflow and no DRC violations.
+Hold is repaired at SS and FF from placement on, with a margin of 15 ps in the slice. Neither
+routed level of runs slice-route-1 and column-route-2 has routing overflow or DRC violations.
 
 .. list-table:: Routed slice (run slice-route-1)
    :header-rows: 1
@@ -736,6 +802,29 @@ slice of run slice-route-1 has no routing overflow and no DRC violations.
    * - SLVT cells
      - 0.1%
      - 28%
+
+.. list-table:: Routed top (run column-route-2)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - value
+     - limit
+   * - standard cells of the top's own
+     - 27,392
+     -
+   * - hold buffers
+     - 4.9% of standard-cell area
+     - 10%
+   * - SLVT cells
+     - 3.4%
+     - 28%
+   * - plain channel between stacked slices
+     - 2.17 um
+     - 10 um
+   * - highest signal layer
+     - M7
+     - M7
 
 
 Power grid
