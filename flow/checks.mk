@@ -38,7 +38,10 @@ targets-column:
 # Clock insertion, skew and clock path slew of each level
 # The top reads the slice by its timing views and adds the slice's own
 # insertion range, from the logs of clock-slice, at each slice clock pin.
-# Those logs are read even where clock-slice failed, so it is no prerequisite.
+# The flat run takes the slice's budget from the same logs. They are read even
+# where clock-slice failed, so it is no prerequisite.
+SLICE_CLOCK_FIGURES ?= $(CHECKS_WORK)/clock_slice
+
 clock-slice:
 	$(CHECK_TARGETS) timing --level slice --out $(CHECKS_WORK)/clock_slice --top spm_slice \
 		--netlist $(SLICE_RESULTS)/6_final.v --spef $(SLICE_SPEF) --sdc $(CHECK_SLICE_SDC)
@@ -46,14 +49,15 @@ clock-slice:
 clock-column:
 	$(CHECK_TARGETS) timing --level column --out $(CHECKS_WORK)/clock_column --top spm_column \
 		--netlist $(COLUMN_RESULTS)/6_final.v --spef $(COLUMN_SPEF) --sdc $(CHECK_COLUMN_SDC) \
-		--block-cell spm_slice --view $(SLICE_VIEWS)/spm_slice_@CORNER@.lib --slice-figures $(CHECKS_WORK)/clock_slice
+		--block-cell spm_slice --view $(SLICE_VIEWS)/spm_slice_@CORNER@.lib --slice-figures $(SLICE_CLOCK_FIGURES)
 
-# Flat timing of both levels
+# Flat timing of both levels, with the clock budget at each slice and the
+# worst paths between the slices and the spine
 flat-timing:
 	$(CHECK_TARGETS) timing --level flat --slack --out $(CHECKS_WORK)/flat --top spm_column \
 		--netlist $(COLUMN_RESULTS)/6_final.v --netlist $(SLICE_RESULTS)/6_final.v --spef $(COLUMN_SPEF) \
 		$(foreach instance,$(SLICE_INSTANCES),--block $(instance)=$(SLICE_SPEF)) \
-		--sdc $(CHECK_COLUMN_SDC)
+		--sdc $(CHECK_COLUMN_SDC) --slice-figures $(SLICE_CLOCK_FIGURES)
 
 # The same script on the slice alone, to try it before the top is routed
 flat-timing-slice:

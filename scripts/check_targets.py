@@ -2,6 +2,7 @@
 """Hold the routed levels and the flat column to the targets that sign-off leaves to the project."""
 import argparse
 import itertools
+import json
 import os
 import re
 import subprocess
@@ -23,6 +24,12 @@ LIMITS = {
     "skew_ps": ("<=", 100.0, "clock skew, ps"),
     "window_ps": ("<=", 70.0, "clock window inside the slice, ps"),
     "pin_spread_ps": ("<=", 15.0, "spread of the slice clock pin latencies, ps"),
+    # Unless given, the first three follow from the skew limit and the slice's own clock run.
+    "pin_tolerance_ps": ("<=", None, "slice clock pin latency off its budget, ps"),
+    "pin_match_ps": ("<=", None, "spread of the four slice clock pin latencies, ps"),
+    "slice_window_ps": ("<=", None, "clock window of a slice in place, ps"),
+    "slice_tolerance_ps": ("<=", 5.0, "slice insertion in place off the slice alone, ps"),
+    "cross_untimed": ("<=", 0, "untimed paths from one slice into another"),
     "clock_slew_over": ("<=", 0, "clock tree pins over the clock path slew limit"),
     "unclocked_sinks": ("<=", 0, "clock sinks without a rising clock edge"),
     "routed_nets": (">", 0, "routed signal nets"),
@@ -38,20 +45,34 @@ class CheckError(Exception):
 class Judge:
     def __init__(self, overrides):
         self.limits = dict(LIMITS)
+        self.given = set()
         for item in overrides:
             name, _, value = item.partition("=")
             if name not in self.limits or not value:
                 raise CheckError("unknown limit %s" % item)
             comparison, _, label = self.limits[name]
             self.limits[name] = (comparison, float(value), label)
+            self.given.add(name)
         self.failures = 0
 
-    def __call__(self, name, value, where=""):
-        comparison, limit, label = self.limits[name]
+    def limit(self, name, derived=None):
+        """The limit given for a trial, else the derived one, else the default."""
+        if name in self.given or derived is None:
+            value = self.limits[name][1]
+        else:
+            value = derived
+        if value is None:
+            raise CheckError("no limit for %s" % name)
+        return value
+
+    def __call__(self, name, value, where="", derived=None):
+        comparison, _, label = self.limits[name]
+        limit = self.limit(name, derived)
         passed = {"<": value < limit, "<=": value <= limit, ">=": value >= limit, ">": value > limit}[comparison]
         self.failures += not passed
         show(label + (" " + where if where else ""), value, "%s %s  %s" % (comparison, shown(name, limit),
                                                                            "pass" if passed else "FAIL"), name)
+        return passed
 
 
 def shown(name, value):
@@ -172,6 +193,17 @@ def timing(arguments, judge):
     inputs = arguments.netlist + [arguments.spef, arguments.sdc] + [block.partition("=")[2] for block in arguments.block]
     inputs += [view.replace("@CORNER@", corner) for view in arguments.view for corner in CORNERS]
     need(*inputs)
+    budget = arguments.level == "flat" and arguments.block
+    if budget:
+        if not arguments.slice_figures:
+            raise CheckError("--slice-figures is needed for the clock budget")
+        for name in BUDGET_FILES:
+            if os.path.exists(os.path.join(arguments.out, name)):
+                os.remove(os.path.join(arguments.out, name))
+        report = {"inputs": {"netlists": arguments.netlist, "spef": arguments.spef, "blocks": arguments.block,
+                             "sdc": arguments.sdc, "slice_figures": arguments.slice_figures},
+                  "units": "ps", "mode": "func", "budget": {}, "cross_paths": {}}
+        alone = {corner: slice_alone(arguments.slice_figures, corner) for corner in CORNERS}
     for corner, mode in itertools.product(CORNERS, MODES):
         name = "%s_%s" % (corner, mode)
         print("%s, %s mode" % (corner, mode))
@@ -206,6 +238,9 @@ def timing(arguments, judge):
         elif arguments.level == "flat":
             judge("insertion_max_ps", high, where)
             judge("skew_ps", high - low, where)
+            if budget and mode == "func":
+                report["budget"][corner] = clock_budget(arguments, judge, corner, alone[corner], figures, low, high)
+                report["cross_paths"][corner] = cross_paths(judge, corner, figures)
         else:
             if not pins:
                 raise CheckError("no clock pin of a partition in %s" % arguments.top)
@@ -225,6 +260,203 @@ def timing(arguments, judge):
             judge("skew_ps", high - low, "with the slice budget " + where)
         if "clock_slew_over" in figures:
             judge("clock_slew_over", number(figures, "clock_slew_over"), where)
+    if budget:
+        report["met"] = judge.failures == 0
+        write_budget(arguments.out, report)
+
+
+BUDGET_FILES = ["clock_budget.json", "clock_budget.txt"] + ["cross_paths_%s_func.rpt" % corner for corner in CORNERS]
+CORNER_NAMES = {"slow": "SS", "fast": "FF"}
+CROSS_KINDS = ("slice_to_slice", "slice_to_spine", "spine_to_slice")
+
+
+def values(figures, name, count):
+    """Rows of a figure that takes a name and count numbers."""
+    rows = {}
+    for words in figures.get(name, []):
+        if len(words) != count + 1:
+            raise CheckError("unparsed figure %s %s" % (name, " ".join(words)))
+        rows[words[0]] = [float(word) for word in words[1:]]
+    return rows
+
+
+def slice_alone(folder, corner):
+    """The slice's own insertion, counted from its clock pin, from the slice's clock run."""
+    log = os.path.join(folder, "%s_func.log" % corner)
+    figures = session_figures(log)
+    missing = [name for name in ("clock_entry_ps", "insertion_min_ps", "insertion_max_ps", "insertion_mean_ps")
+               if name not in figures]
+    if missing:
+        raise CheckError("no %s in %s, run clock-slice again" % (", ".join(missing), log))
+    entry = number(figures, "clock_entry_ps")
+    inner = {key: number(figures, "insertion_%s_ps" % key) - entry for key in ("min", "max", "mean")}
+    inner.update(window=inner["max"] - inner["min"], entry=entry, log=log)
+    return inner
+
+
+def clock_budget(arguments, judge, corner, inner, figures, low, high):
+    """Hold each slice in place to the budget that the slice run alone and the top's registers give."""
+    where = "(%s func)" % corner
+    sinks = values(figures, "sinks", 4)
+    entries = values(figures, "block_entry", 1)
+    instances = [block.partition("=")[0] for block in arguments.block]
+    missing = [name for name in ["top"] + instances if name not in sinks] + [name for name in instances
+                                                                            if name not in entries]
+    if missing:
+        raise CheckError("no clock figures for %s %s" % (", ".join(missing), where))
+
+    # Budget
+    # A slice pin off its budget by e moves the slice's sinks by e against
+    # the top's mean, so the flat skew stays within the slice window plus the
+    # top's spread plus 2e. That leaves e half of what the skew limit spares.
+    count, top_low, top_high, top_mean = sinks["top"]
+    top = {"registers": int(count), "min": top_low, "max": top_high, "mean": top_mean, "spread": top_high - top_low}
+    target = top_mean - inner["mean"]
+    skew_limit = judge.limit("skew_ps")
+    tolerance = judge.limit("pin_tolerance_ps", (skew_limit - inner["window"] - top["spread"]) / 2)
+    slice_tolerance = judge.limit("slice_tolerance_ps")
+    print("  slice alone, from its clock pin: %.1f to %.1f ps, mean %.1f, window %.1f (%s)"
+          % (inner["min"], inner["max"], inner["mean"], inner["window"], inner["log"]))
+    print("  top's own registers: %.1f to %.1f ps, mean %.1f, spread %.1f"
+          % (top_low, top_high, top_mean, top["spread"]))
+    print("  slice pin budget: %.1f ps, within %.1f ps" % (target, tolerance))
+    slices = {}
+    for instance in instances:
+        latency = entries[instance][0]
+        count, first, last, mean = sinks[instance]
+        result = {"pin_latency": latency, "pin_error": latency - target, "sinks": int(count), "min": first,
+                  "max": last, "mean": mean, "window": last - first, "window_limit": inner["window"] + slice_tolerance,
+                  "insertion_from_pin": mean - latency}
+        print("  %s: pin %.1f ps (%+.1f), sinks %.1f to %.1f, mean %.1f" % (instance, latency, latency - target,
+                                                                         first, last, mean))
+        result["pin_met"] = judge("pin_tolerance_ps", abs(latency - target), "%s %s" % (instance, where), tolerance)
+        result["window_met"] = judge("slice_window_ps", last - first, "%s %s" % (instance, where),
+                                     result["window_limit"])
+        result["insertion_met"] = judge("slice_tolerance_ps", abs(mean - latency - inner["mean"]),
+                                        "%s %s" % (instance, where))
+        slices[instance] = result
+    latencies = [entries[instance][0] for instance in instances]
+    match = {"spread": max(latencies) - min(latencies)}
+    match["limit"] = judge.limit("pin_match_ps", skew_limit - inner["window"])
+    match["met"] = judge("pin_match_ps", match["spread"], where, match["limit"])
+    flat = {"insertion": high, "insertion_limit": judge.limit("insertion_max_ps"), "skew": high - low,
+            "skew_limit": skew_limit}
+    flat["met"] = flat["insertion"] <= flat["insertion_limit"] and flat["skew"] <= skew_limit
+    met = flat["met"] and match["met"] and all(result["pin_met"] and result["window_met"] and result["insertion_met"]
+                                               for result in slices.values())
+    return {"slice_alone": inner, "top": top,
+            "pin_budget": {"latency": target, "tolerance": tolerance}, "slice_tolerance": slice_tolerance,
+            "slices": slices, "pin_match": match, "flat": flat, "met": met}
+
+
+def cross_paths(judge, corner, figures):
+    """The worst paths from slice to slice, slice to spine and spine to slice."""
+    check = {"slow": "setup", "fast": "hold"}[corner]
+    where = "(%s func)" % corner
+    found = {}
+    for words in figures.get("cross_paths", []):
+        if len(words) != 3 or words[0] not in CROSS_KINDS or words[1] != check:
+            raise CheckError("unparsed figure cross_paths %s" % " ".join(words))
+        found[words[0]] = int(words[2])
+    missing = [kind for kind in CROSS_KINDS if kind not in found]
+    if missing:
+        raise CheckError("no search for %s paths %s" % (", ".join(missing), where))
+    paths = {kind: None for kind in CROSS_KINDS}
+    for words in figures.get("cross", []):
+        if len(words) != 7 or words[0] not in CROSS_KINDS:
+            raise CheckError("unparsed figure cross %s" % " ".join(words))
+        paths[words[0]] = {"slack": float(words[2]), "launch": {"pin": words[3], "clock_arrival": float(words[4])},
+                           "capture": {"pin": words[5], "clock_arrival": float(words[6])}, "cells": []}
+    for words in figures.get("cross_step", []):
+        if len(words) != 6 or paths.get(words[0]) is None:
+            raise CheckError("unparsed figure cross_step %s" % " ".join(words))
+        instance = words[2].rpartition("/")[0]
+        paths[words[0]]["cells"].append({"pin": words[2], "instance": instance, "master": words[3],
+                                         "delay": float(words[4]), "arrival": float(words[5])})
+    for kind in CROSS_KINDS:
+        if found[kind] != (paths[kind] is not None) or (paths[kind] and not paths[kind]["cells"]):
+            raise CheckError("%s path of %s counted but not reported %s" % (check, kind, where))
+    untimed = values(figures, "cross_untimed", 1)
+    if "slice_to_slice" not in untimed:
+        raise CheckError("no search for untimed slice to slice paths %s" % where)
+
+    # A crossing the spine does not register would be a path from slice to
+    # slice. Between slice and spine a path must exist, or the search failed.
+    for kind in ("slice_to_spine", "spine_to_slice"):
+        if paths[kind] is None:
+            raise CheckError("no %s path %s %s" % (check, kind.replace("_", " "), where))
+    judge("cross_untimed", untimed["slice_to_slice"][0], where)
+    for kind in CROSS_KINDS:
+        if paths[kind]:
+            path = paths[kind]
+            judge(check + "_slack_ps", path["slack"], "%s %s" % (kind.replace("_", " "), where))
+            print("    launch %s at %.1f ps, capture %s at %.1f ps" % (path["launch"]["pin"],
+                  path["launch"]["clock_arrival"], path["capture"]["pin"], path["capture"]["clock_arrival"]))
+        else:
+            print("  no timed %s path %s" % (kind.replace("_", " "), where))
+    return {"check": check, "untimed_slice_to_slice": int(untimed["slice_to_slice"][0]), **paths}
+
+
+def rounded(item):
+    if isinstance(item, float):
+        return round(item, 2)
+    if isinstance(item, dict):
+        return {key: rounded(value) for key, value in item.items()}
+    if isinstance(item, list):
+        return [rounded(value) for value in item]
+    return item
+
+
+def write_budget(folder, report):
+    with open(os.path.join(folder, "clock_budget.json"), "w") as file:
+        json.dump(rounded(report), file, indent=1)
+        file.write("\n")
+    lines = ["Clock latency budget of the flat column, func mode",
+             "Late arrivals of the rising edge in ps, counted from the column's clk port.", ""]
+    for corner, budget in report["budget"].items():
+        inner, top, target = budget["slice_alone"], budget["top"], budget["pin_budget"]
+        lines += ["%s (%s)" % (CORNER_NAMES[corner], "met" if budget["met"] else "MISSED"),
+                  "  slice alone from its clock pin  %.1f to %.1f, mean %.1f, window %.1f"
+                  % (inner["min"], inner["max"], inner["mean"], inner["window"]),
+                  "  top's own registers (%d)      %.1f to %.1f, mean %.1f, spread %.1f"
+                  % (top["registers"], top["min"], top["max"], top["mean"], top["spread"]),
+                  "  slice pin budget                %.1f +- %.1f" % (target["latency"], target["tolerance"]), "",
+                  "  %-10s %8s %8s   %-16s %7s %8s   %9s %9s" % ("slice", "pin", "off", "sinks", "window", "limit",
+                                                                 "from pin", "alone"),
+                  ]
+        for instance, result in budget["slices"].items():
+            lines.append("  %-10s %8.1f %+8.1f   %6.1f to %6.1f %7.1f %8.1f   %9.1f %9.1f   %s"
+                         % (instance, result["pin_latency"], result["pin_error"], result["min"], result["max"],
+                            result["window"], result["window_limit"], result["insertion_from_pin"], inner["mean"],
+                            "met" if result["pin_met"] and result["window_met"] and result["insertion_met"]
+                            else "MISSED"))
+        match, flat = budget["pin_match"], budget["flat"]
+        lines += ["", "  four pins matched within %.1f (limit %.1f)" % (match["spread"], match["limit"]),
+                  "  flat insertion %.1f (limit %.1f), skew %.1f (limit %.1f)"
+                  % (flat["insertion"], flat["insertion_limit"], flat["skew"], flat["skew_limit"]), ""]
+    with open(os.path.join(folder, "clock_budget.txt"), "w") as file:
+        file.write("\n".join(lines))
+    for corner, paths in report["cross_paths"].items():
+        lines = ["Worst %s paths between the slices and the spine, %s, func mode (ps)" % (paths["check"],
+                                                                                        CORNER_NAMES[corner]),
+                 "Clock arrivals are those of the check (%s), before uncertainty and reconvergence pessimism."
+                 % {"setup": "late launch, early capture", "hold": "early launch, late capture"}[paths["check"]], ""]
+        for kind in CROSS_KINDS:
+            title = kind.replace("_", " ")
+            path = paths[kind]
+            if path is None:
+                lines += ["%s: no timed path, and %d untimed paths into another slice"
+                          % (title, paths["untimed_slice_to_slice"]), ""]
+                continue
+            lines += ["%s: slack %+.1f" % (title, path["slack"]),
+                      "  launch clock  %7.1f  %s" % (path["launch"]["clock_arrival"], path["launch"]["pin"]),
+                      "  capture clock %7.1f  %s" % (path["capture"]["clock_arrival"], path["capture"]["pin"]),
+                      "  %7s %7s  %s" % ("delay", "time", "pin (master)")]
+            lines += ["  %7.1f %7.1f  %s (%s)" % (cell["delay"], cell["arrival"], cell["pin"], cell["master"])
+                      for cell in path["cells"]]
+            lines.append("")
+        with open(os.path.join(folder, "cross_paths_%s_func.rpt" % corner), "w") as file:
+            file.write("\n".join(lines))
 
 
 def session_figures(log):

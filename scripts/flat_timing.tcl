@@ -160,6 +160,57 @@ foreach pin $block_pins {
   puts [format "figure pin_latency_%s_ps %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 
+# Clock entry and mean arrival
+# The entry is the late arrival at the cells that a clock pin drives. A
+# slice's own insertion is counted from there, alone and in place, because the
+# timer keeps no arrival at a hierarchical pin.
+proc clock_entry {net_name} {
+  set nets [get_nets -quiet $net_name]
+  if {![llength $nets]} {
+    error "no clock net $net_name"
+  }
+  set times {}
+  foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
+    if {![get_property $pin is_hierarchical]} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![llength $times]} {
+    error "clock net $net_name drives no cell"
+  }
+  return [tcl::mathfunc::max {*}$times]
+}
+set times [lmap item $arrivals { lindex $item 0 }]
+puts [format "figure insertion_mean_ps %.2f" [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+puts [format "figure clock_entry_ps %.2f" [clock_entry $clock_name]]
+
+# Sinks of each block read flat and of the top
+set groups [dict create]
+foreach item $arrivals {
+  lassign $item time name
+  set group top
+  foreach instance [dict keys $block_spefs] {
+    if {[string match $instance/* $name]} {
+      set group $instance
+      break
+    }
+  }
+  dict lappend groups $group $time
+}
+if {[llength $block_spefs]} {
+  foreach group [concat top [dict keys $block_spefs]] {
+    if {![dict exists $groups $group]} {
+      error "no clock sink in $group"
+    }
+    set times [dict get $groups $group]
+    puts [format "figure sinks %s %d %.2f %.2f %.2f" $group [llength $times] [tcl::mathfunc::min {*}$times] \
+              [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
+  foreach instance [dict keys $block_spefs] {
+    puts [format "figure block_entry %s %.2f" $instance [clock_entry $instance/$clock_name]]
+  }
+}
+
 # Clock path slew limit
 # The written SDC gives every -clock_path limit in the session's units.
 set written $report.sdc
@@ -210,4 +261,105 @@ if {![dict size $limits]} {
   puts $out [join $slew_faults \n]
   close $out
 }
+
+# Paths between the blocks and the top
+# Setup is searched at SS and hold at FF, in func mode only. A search frees
+# the paths of the one before and the timer crashes on them, so each result is
+# copied out before the next search or arrival query.
+proc worst_path {from to side} {
+  set worst {}
+  foreach end [find_timing_paths -from $from -to $to -path_delay $side -group_path_count 1] {
+    if {[$end is_unconstrained]} continue
+    set slack [get_property $end slack]
+    if {[llength $worst] && $slack >= [dict get $worst slack]} continue
+    set points [lmap point [get_property $end points] { list [get_property $point pin] [get_property $point arrival] }]
+    set worst [dict create slack $slack start [get_property $end startpoint] capture [[$end target_clk_path] pin] \
+                   capture_time [sta::time_sta_ui [$end target_clk_delay]] points $points from $from to $to]
+  }
+  return $worst
+}
+
+proc report_path {kind check side path report} {
+  set start [dict get $path start]
+  set launch {}
+  foreach pin [get_pins -of_objects [get_cells -of_objects $start] -filter "direction == input"] {
+    if {[sta::is_clock $pin] && [llength [get_timing_edges -from $pin -to $start]]} {
+      lappend launch $pin
+    }
+  }
+  if {[llength $launch] != 1} {
+    error "no single launching clock pin for [get_full_name $start]"
+  }
+  set launch_time [get_property $launch [dict get {max arrival_max_rise min arrival_min_rise} $side]]
+  puts [format "figure cross %s %s %.2f %s %.2f %s %.2f" $kind $check [dict get $path slack] [get_full_name $launch] \
+            $launch_time [get_full_name [dict get $path capture]] [dict get $path capture_time]]
+  set previous $launch_time
+  set points [dict get $path points]
+  foreach point $points {
+    lassign $point pin arrival
+    if {[get_property $pin direction] eq "input" && $point ne [lindex $points end]} continue
+    puts [format "figure cross_step %s %s %s %s %.2f %.2f" $kind $check [get_full_name $pin] \
+              [get_property [get_cells -of_objects $pin] ref_name] [expr {$arrival - $previous}] $arrival]
+    set previous $arrival
+  }
+  report_checks -from [dict get $path from] -to [dict get $path to] -path_delay $side \
+      -format full_clock_expanded -digits 1 >> $report
+}
+
+if {$mode eq "func" && [llength $block_spefs]} {
+  set side [dict get {slow max fast min} $corner]
+  set check [dict get {max setup min hold} $side]
+  set registers [dict create]
+  foreach cell [all_registers -clock $clock_name -edge_triggered -cells] {
+    set group top
+    foreach instance [dict keys $block_spefs] {
+      if {[string match $instance/* [get_full_name $cell]]} {
+        set group $instance
+        break
+      }
+    }
+    dict lappend registers $group $cell
+  }
+  foreach group [concat top [dict keys $block_spefs]] {
+    if {![dict exists $registers $group]} {
+      error "no register on $clock_name in $group"
+    }
+  }
+
+  # Block to block, each destination with every other block as source
+  set worst {}
+  set untimed 0
+  foreach instance [dict keys $block_spefs] {
+    set others {}
+    foreach other [dict keys $block_spefs] {
+      if {$other ne $instance} {
+        lappend others {*}[dict get $registers $other]
+      }
+    }
+    set path [worst_path $others [dict get $registers $instance] $side]
+    if {[llength $path] && (![llength $worst] || [dict get $path slack] < [dict get $worst slack])} {
+      set worst $path
+    }
+    set inputs [get_pins $instance/* -filter "direction == input"]
+    foreach end [find_timing_paths -from $others -through $inputs -path_delay max -unconstrained -group_path_count 1] {
+      incr untimed [$end is_unconstrained]
+    }
+  }
+  puts "figure cross_untimed slice_to_slice $untimed"
+  puts "figure cross_paths slice_to_slice $check [expr {[llength $worst] ? 1 : 0}]"
+  if {[llength $worst]} {
+    report_path slice_to_slice $check $side $worst $report
+  }
+
+  # Block to top and top to block
+  set inside [concat {*}[lmap instance [dict keys $block_spefs] { dict get $registers $instance }]]
+  foreach {kind from to} [list slice_to_spine $inside [dict get $registers top] spine_to_slice [dict get $registers top] $inside] {
+    set path [worst_path $from $to $side]
+    puts "figure cross_paths $kind $check [expr {[llength $path] ? 1 : 0}]"
+    if {[llength $path]} {
+      report_path $kind $check $side $path $report
+    }
+  }
+}
+
 puts "figure complete 1"
