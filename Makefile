@@ -4,6 +4,7 @@ include flow/stamps.mk
 include tools/tools.mk
 include tools/column.mk
 include flow/checks.mk
+include tools/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -61,22 +62,175 @@ release:
 	$(MAKE) signoff RELEASE=1
 
 # Hand-off views for chip integration
-HANDOFF = build/handoff
+# Every view is made from the layouts that the last sign-off run of each level
+# judged, and the manifest records their checksums beside the commit.
+HANDOFF = $(PROJECT_ROOT)/build/handoff
+HANDOFF_REPORTS = $(HANDOFF)/reports
+SLICE_SIGNOFF_REPORT ?= $(PROJECT_ROOT)/build/slice_signoff/report.json
+COLUMN_SIGNOFF_REPORT ?= $(PROJECT_ROOT)/build/column_signoff/report.json
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
+HANDOFF_TIMING = HANDOFF_THREADS=$(HANDOFF_THREADS) $(PYTHON) $(PROJECT_ROOT)/scripts/handoff_timing.py
+HANDOFF_TIMING_FILES = $(PROJECT_ROOT)/scripts/handoff_timing.py $(PROJECT_ROOT)/scripts/handoff_timing.tcl
+corner_name = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
-handoff:
-	test -f $(SLICE_RESULTS)/6_final.gds && test -f $(COLUMN_RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF)/spm_slice $(HANDOFF)/spm_column
-	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/spm_slice/spm_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/spm_slice/spm_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/spm_slice/spm_slice.spef
-	cp $(SLICE_VIEWS)/spm_slice.lef $(SLICE_VIEWS)/spm_slice_slow.lib $(SLICE_VIEWS)/spm_slice_typical.lib \
-		$(SLICE_VIEWS)/spm_slice_fast.lib $(HANDOFF)/spm_slice/
-	cp constraints/spm_slice.sdc $(HANDOFF)/spm_slice/
-	cp $(COLUMN_RESULTS)/6_final.gds $(HANDOFF)/spm_column/spm_column.gds
-	cp $(COLUMN_RESULTS)/6_final.v $(HANDOFF)/spm_column/spm_column.v
-	cp $(COLUMN_RESULTS)/6_final.spef $(HANDOFF)/spm_column/spm_column.spef
-	cp constraints/spm_column.sdc $(HANDOFF)/spm_column/
-	ls -l $(HANDOFF)/*
+.PHONY: handoff-sdc-check FORCE
+
+# Scripts and constraints behind the views
+HANDOFF_CHECKS = $(addprefix $(PROJECT_ROOT)/scripts/,check_gds.py check_abstract.py check_liberty.py) \
+	$(PROJECT_ROOT)/signoff/spm_column.toml
+$(eval $(call content_stamp,handoff_checks,$(HANDOFF_CHECKS)))
+$(eval $(call content_stamp,handoff_slice_sdc,$(PROJECT_ROOT)/constraints/spm_slice.sdc $(HANDOFF_TIMING_FILES)))
+$(eval $(call content_stamp,handoff_column_sdc,$(PROJECT_ROOT)/constraints/spm_column.sdc $(HANDOFF_TIMING_FILES)))
+$(eval $(call content_stamp,handoff_budgets,$(PROJECT_ROOT)/scripts/handoff_budgets.py))
+
+# Sign-off of both levels
+# The record holds the checksums of every layout file and slice view that the
+# hand-off reads. It is rewritten only when one of them or a verdict changes,
+# and the views depend on it rather than on the files' dates.
+HANDOFF_LEVELS = --level spm_slice=$(SLICE_SIGNOFF_REPORT):$(SLICE_RESULTS) \
+	--level spm_column=$(COLUMN_SIGNOFF_REPORT):$(COLUMN_RESULTS) \
+	$(foreach view,spm_slice.lef spm_slice_slow.lib spm_slice_typical.lib spm_slice_fast.lib,--judged $(SLICE_VIEWS)/$(view)=spm_column)
+
+$(HANDOFF_SIGNED): FORCE
+	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_manifest.py verify $(HANDOFF_LEVELS) --output $@
+
+# Layout, netlists and parasitics
+# The column's GDS already holds the routed slice in its four places, which
+# the check compares with the slice's own GDS before the copy.
+$(HANDOFF)/spm_slice/spm_slice.gds: $(HANDOFF_SIGNED) $(STAMPS)/handoff_checks.sha256
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_gds.py $(SLICE_RESULTS)/6_final.gds --top spm_slice
+	mkdir -p $(@D) && cp $(SLICE_RESULTS)/6_final.gds $@
+
+$(HANDOFF)/spm_column/spm_column.gds: $(HANDOFF_SIGNED) $(STAMPS)/handoff_checks.sha256
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_gds.py $(COLUMN_RESULTS)/6_final.gds --top spm_column \
+		--block spm_slice=$(SLICE_RESULTS)/6_final.gds:4
+	mkdir -p $(@D) && cp $(COLUMN_RESULTS)/6_final.gds $@
+
+$(HANDOFF)/spm_slice/spm_slice.v: $(HANDOFF_SIGNED)
+	mkdir -p $(@D) && cp $(SLICE_RESULTS)/6_final.v $@
+
+$(HANDOFF)/spm_column/spm_column.v: $(HANDOFF_SIGNED)
+	mkdir -p $(@D) && cp $(COLUMN_RESULTS)/6_final.v $@
+
+# The kit has one set of RC rules, so each corner's SPEF is the one extraction.
+$(HANDOFF)/spm_slice/spm_slice_%.spef: $(HANDOFF_SIGNED)
+	mkdir -p $(@D) && cp $(SLICE_RESULTS)/6_final.spef $@
+
+$(HANDOFF)/spm_column/spm_column_%.spef: $(HANDOFF_SIGNED)
+	mkdir -p $(@D) && cp $(COLUMN_RESULTS)/6_final.spef $@
+
+# Abstracts
+# The slice's is the one that the column was built and signed off with.
+$(HANDOFF)/spm_slice/spm_slice.lef: $(HANDOFF_SIGNED) $(STAMPS)/handoff_checks.sha256
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_abstract.py --lef $(SLICE_VIEWS)/spm_slice.lef --def $(SLICE_RESULTS)/6_final.def --macro spm_slice \
+		--supply VDD=M6 --supply VSS=M6
+	mkdir -p $(@D) && cp $(SLICE_VIEWS)/spm_slice.lef $@
+
+$(HANDOFF)/spm_column/spm_column.lef: $(COLUMN_VIEWS)/spm_column.lef $(HANDOFF_SIGNED) $(STAMPS)/handoff_checks.sha256
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_abstract.py --lef $< --def $(COLUMN_RESULTS)/6_final.def --macro spm_column \
+		--supply VDD=M9 --supply VSS=M9 --feed-points $(PROJECT_ROOT)/signoff/spm_column.toml
+	mkdir -p $(@D) && cp $< $@
+
+# Liberty, one corner a file
+define handoff_liberty
+$(HANDOFF)/spm_slice/spm_slice_$(1).lib: $(HANDOFF_SIGNED) $(STAMPS)/handoff_checks.sha256
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_liberty.py $(SLICE_VIEWS)/spm_slice_$(call corner_name,$(1)).lib --cell spm_slice --lef $(SLICE_VIEWS)/spm_slice.lef \
+		--corner $(1) --clock clk
+	mkdir -p $$(@D) && cp $(SLICE_VIEWS)/spm_slice_$(call corner_name,$(1)).lib $$@
+
+$(HANDOFF)/spm_column/spm_column_$(1).lib: $(COLUMN_VIEWS)/spm_column_$(call corner_name,$(1)).lib $(COLUMN_VIEWS)/spm_column.lef \
+		$(HANDOFF_SIGNED) $(STAMPS)/handoff_checks.sha256
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_liberty.py $$< --cell spm_column --lef $(COLUMN_VIEWS)/spm_column.lef \
+		--corner $(1) --clock clk --clock ring_clk
+	mkdir -p $$(@D) && cp $$< $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(corner))))
+
+# Constraints with every value resolved
+# Each mode is written by a slow-corner session of the routed level with its
+# own constraints, so the port delays keep the reference register chosen there.
+SLICE_TIMING_INPUTS = --top spm_slice --netlist $(SLICE_RESULTS)/6_final.v --spef $(SLICE_RESULTS)/6_final.spef \
+	--sdc $(PROJECT_ROOT)/constraints/spm_slice.sdc
+COLUMN_TIMING_INPUTS = --top spm_column --netlist $(COLUMN_RESULTS)/6_final.v --spef $(COLUMN_RESULTS)/6_final.spef \
+	--view $(SLICE_VIEWS)/spm_slice_@CORNER@.lib --sdc $(PROJECT_ROOT)/constraints/spm_column.sdc
+
+$(HANDOFF)/spm_slice/spm_slice_%.sdc: $(HANDOFF_SIGNED) $(STAMPS)/handoff_slice_sdc.sha256
+	mkdir -p $(@D)
+	$(HANDOFF_TIMING) write $(SLICE_TIMING_INPUTS) --mode $* --output $@ --work $(HANDOFF_WORK)/sdc
+
+$(HANDOFF)/spm_column/spm_column_%.sdc: $(HANDOFF_SIGNED) $(STAMPS)/handoff_column_sdc.sha256
+	mkdir -p $(@D)
+	$(HANDOFF_TIMING) write $(COLUMN_TIMING_INPUTS) --mode $* --output $@ --work $(HANDOFF_WORK)/sdc
+
+# Hand-off SDC against the own constraints
+# Worst setup and hold at SS and FF in both modes must agree within 1 ps. The
+# hand-off sessions also write each level's timing reports.
+$(HANDOFF_REPORTS)/spm_slice_sdc_check.json: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/spm_slice/spm_slice_$(mode).sdc) \
+		$(HANDOFF_SIGNED) $(STAMPS)/handoff_slice_sdc.sha256
+	$(HANDOFF_TIMING) check $(SLICE_TIMING_INPUTS) --handoff-sdc $(HANDOFF)/spm_slice/spm_slice_@MODE@.sdc \
+		--work $(HANDOFF_WORK)/sdc_check --reports $(HANDOFF_REPORTS) || { rm -f $@; exit 1; }
+
+$(HANDOFF_REPORTS)/spm_column_sdc_check.json: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/spm_column/spm_column_$(mode).sdc) \
+		$(HANDOFF_SIGNED) $(STAMPS)/handoff_column_sdc.sha256
+	$(HANDOFF_TIMING) check $(COLUMN_TIMING_INPUTS) --handoff-sdc $(HANDOFF)/spm_column/spm_column_@MODE@.sdc \
+		--work $(HANDOFF_WORK)/sdc_check --reports $(HANDOFF_REPORTS) || { rm -f $@; exit 1; }
+
+HANDOFF_TIMING_REPORTS = $(foreach level,spm_slice spm_column,$(foreach corner,SS FF,$(foreach mode,$(HANDOFF_MODES),\
+	$(HANDOFF_REPORTS)/$(level)_$(corner)_$(mode).rpt)))
+
+$(HANDOFF_REPORTS)/spm_slice_%.rpt: $(HANDOFF_REPORTS)/spm_slice_sdc_check.json
+	@test -s $@ || { echo "missing $@, which the SDC check writes"; rm -f $<; exit 1; }
+
+$(HANDOFF_REPORTS)/spm_column_%.rpt: $(HANDOFF_REPORTS)/spm_column_sdc_check.json
+	@test -s $@ || { echo "missing $@, which the SDC check writes"; rm -f $<; exit 1; }
+
+handoff-sdc-check: $(HANDOFF_REPORTS)/spm_slice_sdc_check.json $(HANDOFF_REPORTS)/spm_column_sdc_check.json
+
+# Flat timing and clock reports
+# These come from flat-timing, which must have run on the present layouts.
+HANDOFF_FLAT_REPORTS = $(foreach corner,SS FF,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/flat_$(corner)_$(mode).rpt)) \
+	$(HANDOFF_REPORTS)/clock_budget.txt $(HANDOFF_REPORTS)/clock_budget.json
+HANDOFF_FETCH = $(PYTHON) $(PROJECT_ROOT)/scripts/handoff_manifest.py fetch \
+	--newer-than $(COLUMN_RESULTS)/6_final.def --newer-than $(SLICE_RESULTS)/6_final.def --hint "run make flat-timing"
+
+$(HANDOFF_REPORTS)/flat_SS_%.rpt: FORCE
+	$(HANDOFF_FETCH) --source $(CHECKS_WORK)/flat/slow_$*.rpt --output $@
+
+$(HANDOFF_REPORTS)/flat_FF_%.rpt: FORCE
+	$(HANDOFF_FETCH) --source $(CHECKS_WORK)/flat/fast_$*.rpt --output $@
+
+$(HANDOFF_REPORTS)/clock_budget.%: FORCE
+	$(HANDOFF_FETCH) --source $(CHECKS_WORK)/flat/clock_budget.$* --output $@
+
+# Budgets
+# The slice's own insertion comes from the clock-slice logs, which must be
+# newer than the slice's layout.
+$(HANDOFF_WORK)/clock_slice/%_func.log: FORCE
+	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_manifest.py fetch --newer-than $(SLICE_RESULTS)/6_final.def \
+		--hint "run make clock-slice" --source $(CHECKS_WORK)/clock_slice/$*_func.log --output $@
+
+$(HANDOFF)/budgets.json: $(foreach level,spm_slice spm_column,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc)) \
+		$(HANDOFF_WORK)/clock_slice/slow_func.log $(HANDOFF_WORK)/clock_slice/fast_func.log \
+		$(HANDOFF_REPORTS)/clock_budget.json $(STAMPS)/handoff_budgets.sha256
+	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_budgets.py \
+		$(foreach level,spm_slice spm_column,$(foreach mode,$(HANDOFF_MODES),--sdc $(level):$(mode)=$(HANDOFF)/$(level)/$(level)_$(mode).sdc)) \
+		--slice-figures $(HANDOFF_WORK)/clock_slice --clock-budget $(HANDOFF_REPORTS)/clock_budget.json --output $@
+
+# Manifest
+HANDOFF_VIEWS = $(foreach level,spm_slice spm_column,$(level)/$(level).gds $(level)/$(level).v $(level)/$(level).lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).lib $(level)/$(level)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(level)/$(level)_$(mode).sdc)) \
+	$(patsubst $(HANDOFF)/%,%,$(HANDOFF_TIMING_REPORTS) $(HANDOFF_FLAT_REPORTS)) \
+	reports/spm_slice_sdc_check.json reports/spm_column_sdc_check.json budgets.json
+
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_manifest.py write $(HANDOFF_LEVELS) --root $(HANDOFF) \
+		$(addprefix --expect ,$(HANDOFF_VIEWS)) --output $(HANDOFF)/MANIFEST.json \
+		--note "Liberty views are written from the routed layouts with propagated clocks, no source latency and no driving cells" \
+		--note "SDC port delays count from the clock arrival at the -reference_pin register, chosen at SS"
+
+FORCE:
 
 clean:
 	rm -rf build/synth build/slice build/column build/ci build/signoff build/stamps
