@@ -77,9 +77,14 @@ export POST_DETAIL_PLACE_TCL = $(COLUMN_FLOW)/placed_def.tcl
 
 # Clock tree
 # The four slice clock pins are sinks of the same tree as the top's flops. The
-# tree builder counts each slice's insertion from its Liberty view, so the pins
-# are clocked early by about that much. After the tree, each scan chain is
-# ordered again by clock leaf.
+# tree builder counts each slice's insertion from its Liberty view, which is
+# about 40 ps short of the real one at SS, so after the tree each slice pin is
+# delayed until it arrives the slice's own mean insertion ahead of the mean of
+# the top's flops. That insertion is the late mean at SS of the slice's flops
+# and SRAM clock pins from its clock pin, from make clock-slice on the routed
+# slice (run slice-route-1). After the tree, each scan chain is ordered again
+# by clock leaf.
+export SLICE_SINK_INSERTION_PS = 213.2
 export COLUMN_SDC = $(COLUMN_ROOT)/constraints/spm_column.sdc
 export PRE_CTS_TCL = $(COLUMN_FLOW)/cts_pre.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30

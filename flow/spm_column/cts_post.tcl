@@ -9,6 +9,10 @@ set ::clock_tree_built 1
 source $::env(COLUMN_SDC)
 estimate_parasitics -placement
 
+# Slice clock pins
+source $::env(COLUMN_FLOW)/slice_clock.tcl
+column_delay_slice_pins slow $::env(SLICE_SINK_INSERTION_PS) BUFx4_ASAP7_75t_R
+
 set report $::env(REPORTS_DIR)/4_cts_clock.rpt
 file delete $report
 set failures [column_clock_report $report]
