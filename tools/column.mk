@@ -50,7 +50,7 @@ $(COLUMN_RESULTS)/3_place.def: $(STAMPS)/column_place.sha256
 # Later stages
 # Each stage restarts from the database of the stage before it. The
 # column-from-* targets rerun one stage and the ones after it unconditionally.
-$(eval $(call content_stamp,column_cts,$(COLUMN_RESULTS)/3_place.def $(addprefix $(COLUMN_HOOKS)/,cts_pre.tcl cts_post.tcl scan_reorder.tcl clock_report.tcl)))
+$(eval $(call content_stamp,column_cts,$(COLUMN_RESULTS)/3_place.def $(addprefix $(COLUMN_HOOKS)/,cts_pre.tcl cts_post.tcl scan_reorder.tcl clock_report.tcl slice_clock.tcl)))
 $(COLUMN_RESULTS)/4_cts.odb: $(STAMPS)/column_cts.sha256
 	$(COLUMN_FLOW) do-cts
 
