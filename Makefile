@@ -55,8 +55,9 @@ signoff-run-column:
 	$(SIGNOFF) run signoff/spm_column.toml -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/column_signoff
 
 # The same with the release bars, under which an open item fails.
-# RECORD=1 also writes the run's figures to runs/signoff.csv.
-SIGNOFF_BARS = $(if $(RELEASE),--release) $(if $(RECORD),--record)
+# A release compares its figures with runs/signoff.csv, which make signoff
+# RECORD=1 writes beforehand.
+SIGNOFF_BARS = $(if $(RELEASE),--release,$(if $(RECORD),--record))
 
 release:
 	$(MAKE) signoff RELEASE=1
