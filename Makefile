@@ -11,7 +11,7 @@ SIGNOFF_CORES ?= 8
 CI_OUT = build/ci
 
 .PHONY: ci ci-function ci-early model signoff signoff-slice signoff-column judge-slice judge-column \
-	signoff-run-slice signoff-run-column release handoff clean
+	signoff-run-slice signoff-run-column column-floorplan-check release handoff clean
 
 # Checks on every landing
 ci: ci-function slice-ci ci-early
@@ -46,7 +46,12 @@ signoff-column:
 	$(MAKE) -k judge-column
 
 judge-slice: signoff-run-slice scan-slice reset4-slice targets-slice clock-slice
-judge-column: signoff-run-column scan-column reset4-column targets-column clock-column flat-timing
+judge-column: signoff-run-column column-floorplan-check scan-column reset4-column targets-column clock-column flat-timing
+
+# Top outline, slice placement, pins and regions
+column-floorplan-check:
+	$(PYTHON) scripts/check_top_floorplan.py --config flow/spm_column/config.mk \
+		--slice-lef $(SLICE_VIEWS)/spm_slice.lef --def $(COLUMN_RESULTS)/3_place.def
 
 signoff-run-slice:
 	$(SIGNOFF) run signoff/spm_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/slice_signoff
