@@ -3,7 +3,8 @@ Runs
 
 Slacks are in ps, setup at SS and hold at the worse of SS and FF. Area is
 that of the standard cells without taps, fill and decap cells. A run that
-stopped in detailed routing gives the slacks of its global route.
+stopped in detailed routing gives the slacks of its global route. Flat timing
+rows give the column's own cell area and the slacks of both levels together.
 
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========
 Run             Id         Stage reached               Setup WNS  TNS  Hold   Overflow  DRC  Area um2
@@ -18,4 +19,8 @@ column-route-1  column-1b  sign-off                    +140.9     0    +8.7   0 
 column-route-1  column-1c  final report, stopped       +139.8     0    +8.5   --        --   4,158.9
 column-route-1  column-1d  sign-off                    +162.5     0    +10.0  0         0    3,984.7
 column-route-2  column-2a  sign-off, PASS              +78.8      0    +10.4  0         0    3,948.0
+flat-clock-1    column-2a  flat timing, budget missed  +72.4      0    +7.0   --        --   3,948.0
+column-route-3  slice-1d   sign-off, PASS              +139.6     0    +10.8  0         0    2,337.5
+column-route-3  column-3a  sign-off, PASS              +155.4     0    +10.6  0         0    3,933.6
+column-route-3  column-3a  flat timing, budget met     +142.8     0    +9.3   --        --   3,933.6
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========

@@ -10,19 +10,19 @@ spm_column,bench_random_mem_tokens_per_cycle,2.464
 spm_column,bench_random_operand_tokens_per_cycle,2.358
 spm_column,bench_south_mem_tokens_per_cycle,2
 spm_column,bench_south_operand_tokens_per_cycle,2
-spm_column,cell_area_um2,3948.03
+spm_column,cell_area_um2,3933.63
 spm_column,core_area_um2,41494.9
 spm_column,die_area_um2,41494.9
 spm_column,excepted_endpoints,88
 spm_column,exceptions,12
-spm_column,hold_slack_ns,0.010423
+spm_column,hold_slack_ns,0.010608
 spm_column,max_delays_ns,1.25
 spm_column,period_ns,1.25
-spm_column,power_mw,113.537
-spm_column,setup_slack_ns,0.078756
+spm_column,power_mw,113.483
+spm_column,setup_slack_ns,0.155357
 spm_column,synth_cells,15630
 spm_column,timed_endpoints,24180
-spm_column,wire_length_um,267175
+spm_column,wire_length_um,267029
 spm_slice,bench_load_pair_latency_cycles,11
 spm_slice,bench_mem_tokens_per_cycle,4
 spm_slice,bench_mixed10_mem_tokens_per_cycle,3.978
