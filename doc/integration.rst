@@ -3,117 +3,143 @@ Scratchpad column integration notes
 ===================================
 
 The scratchpad column ``spm_column`` is a hard block of 158.11 by 262.44 um in ASAP7, placed once
-under each column of processing elements and clocked at 800 MHz. It holds four copies of one
-hardened partition, the bank slice ``spm_slice`` (61.02 by 116.10 um), around a spine that the
-top level implements with its own logic. The slices are placed two on each side of the spine,
-``u_slice_0`` (NW) and ``u_slice_2`` (SW) in MY, ``u_slice_1`` (NE) and ``u_slice_3`` (SE) in R0,
-so that every slice's pins face the spine. This page lists what is handed over and what the chip
-has to provide around the block.
+under each of the accelerator's 16 columns of processing elements and clocked at 800 MHz. It holds
+four copies of one hardened partition, the bank slice ``spm_slice`` (61.02 by 116.10 um), around
+a spine that the top level implements with its own logic. These notes give what the chip team
+needs to place, clock, power, reset and test the block. Every figure names the run that made it,
+and the runs are recorded in ``runs/``.
 
 
-Hand-over
-=========
+Placement and abutment
+======================
 
-Every item is built from a clean checkout by the make target in the table. Files go under
-``build/``, which is never committed.
+The column is drawn for the orientation R0 with its north edge against the processing-element
+column. All 770 port pins are on that edge, and the ring and scan pins are on the south edge,
+which faces the next scratchpad column's ring neighbour. The east and west edges carry no pins.
+Inside, the slices stand two on each side of a 36.07 um spine, ``u_slice_0`` (north-west) and
+``u_slice_2`` (south-west) in MY, ``u_slice_1`` (north-east) and ``u_slice_3`` (south-east) in
+R0, so that every slice's pins face the spine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 22 34
+   :widths: 20 30 50
 
-   * - item
-     - level
-     - make target
-     - file
-   * - synthesized netlist
-     - slice, column
-     - ``synth-slice``, ``synth-column``
-     - ``build/synth/slice/spm_slice.v``, ``build/synth/column/spm_column.v``
-   * - routed netlist, SPEF, GDS
-     - slice
-     - ``slice-final``
-     - ``6_final.v``, ``6_final.spef``, ``6_final.gds`` in
-       ``build/slice/results/asap7/spm_slice/base``
-   * - LEF abstract, Liberty for slow, typical and fast
-     - slice
-     - ``slice-views``
-     - ``spm_slice.lef``, ``spm_slice_slow.lib``, ``spm_slice_typical.lib``,
-       ``spm_slice_fast.lib`` in ``build/column/slice_views``
-   * - routed netlist and SPEF
-     - column
-     - ``column-final``
-     - ``6_final.v``, ``6_final.spef`` in ``build/column/results/asap7/spm_column/base``
-   * - GDS with the slices merged
-     - column
-     - ``column-gds``
-     - ``6_final.gds`` in the same folder
-   * - constraints
-     - slice, column
+   * - edge
+     - neighbour
+     - pins
+   * - north
+     - processing-element column
+     - ports 0 to 3 from west to east, ``clk`` and ``rst_n`` between ports 1 and 2
+   * - south
+     - ring neighbour, scan and test
+     - scan chains, ``scan_en``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+   * - east, west
+     - other blocks or the die
      - none
-     - ``constraints/spm_slice.sdc``, ``constraints/spm_column.sdc``
 
-Each level has one constraint file for both modes. The mode is taken from the Tcl variable
-``SIGNOFF_MODE`` or the environment variable of the same name, ``func`` or ``shift``. Without
-either the file gives the layout's ``flow`` mode, which times ``func`` with ``scan_en`` left free.
-The port delays count from the mean clock arrival at the port registers and are computed by the
-procedure ``at_mean_arrival`` of the sign-off installation, which must therefore be present
-wherever the constraints are read.
+The block uses M1 to M7 for signals and M8 and M9 for power only. The chip may route over it on
+M8 and M9 only where it keeps clear of the block's straps, and its own grid must land on them.
 
-The slice's Liberty views are written from the routed slice with propagated clocks and no source
-latency, so their arcs count from the slice's clock pin and include its own tree. The SRAMs have
-typical views only, so at the slow and fast corners every path into or out of an SRAM is an
-estimate.
+North pins
+----------
+
+The 770 north pins are on M5 at every fourth track (0.192 um), centred on the edge. Port 0 is
+at the west and port 3 at the east. Each port begins at its west end with its six single pins
+(``req_valid``, ``req_credit``, ``opd_valid``, ``opd_credit``, ``pair_valid``, ``pair_credit``)
+and continues with its three token buses interleaved bit by bit from bit 0. Port 0's token pins
+therefore start with ``p0_req_token[0]``, ``p0_opd_token[0]``, ``p0_pair_token[0]``,
+``p0_req_token[1]``. The operand bus ends at bit 43 and the request bus at bit 65, and the pair
+bus runs on alone to bit 75. This is the processing-element column's own order, so its pins meet
+the column's without crossing.
+
+South pins
+----------
+
+The 63 south pins are on M5 at every tenth track (0.48 um), within the spine. From west to east
+they are the scan chains of the west slices (chains 0 to 3 and 8 to 11), the top's core chains
+(16 to 19), ``scan_en``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
+``ring_out_valid``, ``ring_out_data``, chain 20, and the chains of the east slices (4 to 7 and
+12 to 15). Each chain has its ``scan_in`` bit just west of its ``scan_out`` bit, and bus bits run
+from bit 0 eastward. The ring runs from one column's ``ring_out_*`` to the next column's
+``ring_in_*``, so the ring pins of neighbouring columns should face each other or be joined by a
+short chip-level route within the 5 ns budget below.
+
+Slice pins
+----------
+
+The slice is handed over as well, for reuse and for reading the column's timing. All 288 of its
+signal pins are on M4 on its west edge as drawn, spread evenly over the core height. From north
+to south they are ``rq_``, ``op_`` and ``ri_``, then ``clk``, then ``ro_`` and ``pr_``, then
+``cfg_clear``, ``dup_tag``, ``tag_mismatch`` and ``busy``, and at the south end ``rst_n``,
+``scan_en``, ``scan_in`` and ``scan_out``.
 
 
 Clock
 =====
 
-The clock enters at ``clk`` in the middle of the north edge and runs down the spine. Each slice
-has its clock pin on its spine-facing edge, near the middle of its height. All four slices are
-the same abstract, so the tree inside each is the same in all four placed contexts.
+The core clock enters at ``clk`` in the middle of the north edge and runs down the spine as one
+tree for the top's flops and the four slice clock pins. The chip delivers ``clk`` at the pin with
+its own latency, and everything below is counted from the pin. ``ring_clk`` enters on the south
+edge and drives only the ring node's 58 flops. It is asynchronous to ``clk``, and every crossing
+is synchronized inside the column.
 
-.. list-table:: Clock inside the slice (run slice-route-1)
+The partition's budget is a latency at its clock pin plus the window of its own tree behind it.
+The slice's tree is the same in all four placed contexts, so its window is one figure. The pin
+latency is set so that the slice's sinks arrive, on average, with the top's own flops: the mean
+of the top's flops less the slice's own mean insertion. Each pin may lie within X of it, where
+X = (100 - W - T) / 2 for a slice window W and a spread T of the top's flops, so that the flat
+skew stays within 100 ps whatever the four pins do. The table gives the budget and the measured
+figures at the four slices, as late arrivals from the column's ``clk`` port in ``func`` mode.
+
+.. list-table:: Clock latency budget and the four slices (run column-route-3)
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 40 30 30
 
-   * - corner
-     - mean insertion
-     - window over flops and SRAM pins
-     - SRAM clock pins
-   * - SS
-     - 208 ps
-     - 34 ps
-     - 223 to 235 ps
-   * - FF
-     - 111 ps
-     - 21 ps
-     - 118 to 125 ps
+   * - figure
+     - SS
+     - FF
+   * - slice alone, from its clock pin
+     - 205.6 to 241.2 ps, mean 213.2, window 35.6
+     - 105.9 to 128.3 ps, mean 113.1, window 22.4
+   * - top's own flops (5,468)
+     - 441.7 to 462.0 ps, mean 451.8
+     - 231.1 to 252.0 ps, mean 242.3
+   * - pin latency budget
+     - 238.7 +- 22.0 ps
+     - 129.2 +- 28.4 ps
+   * - pin latency, ``u_slice_0`` to ``u_slice_3``
+     - 232.9, 232.9, 235.3, 235.6 ps
+     - 127.2, 127.3, 129.8, 130.1 ps
+   * - window of each slice in place
+     - 35.6 ps (at most 40.6)
+     - 22.4 ps (at most 27.4)
+   * - flat insertion from ``clk``
+     - 474.3 ps (at most 600)
+     - 257.7 ps (at most 600)
+   * - flat skew over every core flop and SRAM clock pin
+     - 38.2 ps (at most 100)
+     - 26.6 ps (at most 100)
 
-The partition's budget is this insertion and window behind the latency at its clock pin. The top
-must deliver each slice's clock pin at the mean latency of the top's own flops minus about
-208 ps at SS (111 ps at FF). The flat skew over every core flop and SRAM clock pin is at most
-100 ps, and the slice's window takes 34 ps of it, so the spread of the four pin arrivals and of
-the top's flops around them must fit in the remaining 66 ps. The insertion from ``clk`` to any
-sink is at most 600 ps, and the plan aims at 470 to 570 ps to leave room for OCV.
+The chip may add latency ahead of the ``clk`` pin, but no skew between the column's sinks, since
+the whole tree is inside the block. The processing-element column's port registers must be
+clocked at the column's mean insertion (about 450 ps at SS and 240 ps at FF after the pin),
+because the 500 ps port budgets count from the mean arrival on both sides of the abutment. The
+column's timing views count their arcs from ``clk`` and include this tree, so a chip-level run
+with the views sees the same figures.
 
-In the four contexts this works out as follows.
-
-- The north slices sit about 118 um closer to the clock pin than the south slices, which tap the
-  trunk at its far end. The north taps are padded to the latency of the south taps.
-- The west pair is mirrored (MY). Mirroring moves the clock pin to the slice's east edge but
-  leaves its internal tree unchanged, so every tap sees the same load.
-- The top's flops near the clock pin are padded to the same mean latency as the slice sinks.
-
-``make clock-column`` measures the top's tree and adds the slice's own insertion range, measured
-on the slice alone, at each slice clock pin. ``make flat-timing`` times the routed top with the
-routed slice netlist and its SPEF in all four places.
+Every crossing between the slices passes a spine register, so results that cross from one side
+to the other span two trees at a time, never three. The worst of these paths at SS is a result
+from ``u_slice_3`` into the result crossbar (+149.7 ps of setup), and at FF a pair token from
+``u_slice_0`` into the pair crossbar (+45.7 ps of hold).
 
 
 Port budgets
 ============
 
 Every budget counts from the mean clock arrival at the registers behind the port, and every
-minimum delay is 0. The SS setup uncertainty of 40 ps is charged inside.
+minimum delay is 0. The processing-element column balances its own tree to the column's
+insertion, so the 500 ps budgets on each side of the abutment add up to one period less the
+setup uncertainty, and neither side needs to know the other's insertion.
 
 .. list-table:: Column ports
    :header-rows: 1
@@ -168,51 +194,33 @@ ports with 4 fF, and every input is driven by a ``BUFx2_ASAP7_75t_R``.
      - 500 ps
      - 4 ns
 
-The slice's budgets matter only to the top, which drives every slice input from a register a few
-microns away and captures every slice output in the spine.
-
-
-Pins
-====
-
-Column
-------
-
-The 770 north pins are on M5 at every fourth track (0.192 um), centred on the edge. Port 0 is
-at the west and port 3 at the east, and ``clk`` and ``rst_n`` sit between ports 1 and 2. Each
-port begins at its west end with its six single pins (``req_valid``, ``req_credit``,
-``opd_valid``, ``opd_credit``, ``pair_valid``, ``pair_credit``) and continues with its three
-token buses interleaved bit by bit from bit 0. Port 0's token pins therefore start with
-``p0_req_token[0]``, ``p0_opd_token[0]``, ``p0_pair_token[0]``, ``p0_req_token[1]``. The operand
-bus ends at bit 43 and the request bus at bit 65, and the pair bus runs on alone to bit 75.
-
-The 63 south pins are on M5 at every tenth track (0.48 um), within the spine. From west to east
-they are the scan chains of the west slices (chains 0 to 3 and 8 to 11), the top's core chains
-(16 to 19), ``scan_en``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
-``ring_out_valid``, ``ring_out_data``, chain 20, and the chains of the east slices (4 to 7 and
-12 to 15). Each chain has its ``scan_in`` bit just west of its ``scan_out`` bit, and bus bits run
-from bit 0 eastward.
-
-Slice
------
-
-All 288 signal pins of the slice are on M4 on its west edge as drawn, spread evenly over the core
-height. From north to south they are ``rq_``, ``op_`` and ``ri_``, then ``clk``, then ``ro_`` and
-``pr_``, then ``cfg_clear``, ``dup_tag``, ``tag_mismatch`` and ``busy``, and at the south end
-``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``. Within a link the credit comes first, then
-the valid, then the token from its top bit down.
+The slice's budgets matter only to the column, which drives every slice input from a register a
+few microns away and captures every slice output in the spine. The same budgets stand in the
+hand-off's budget file with their mode and reference.
 
 
 Power
 =====
 
-The slice's supply pins are its M6 straps (0.288 um on a 5.4 um pitch). The top's M7 straps cross
-them and connect by vias. The column's supply pins are its M9 straps (1.6 um on a 21.6 um pitch),
-on which the bumps land, with feed points as wide as a pad. M8 and M9 carry power only.
+The column's supply pins are its M9 straps, 1.6 um wide, north to south, alternating between VDD
+and VSS every 10.8 um, so each rail has a strap every 21.6 um. Below them M8 runs east to west at
+10.8 um per rail and M7 north to south at 10.8 um, down to the slices' M6 straps (0.288 um on a
+5.4 um pitch) and the top's M1 and M2 rails. The chip's bumps land on the M9 straps.
 
-The 3% static drop per rail is split between the levels, because their drops add. The slice may
-lose 0.75% and the top 2.25%. The routed slice shows 0.48% (run slice-route-1). The analysis
-takes 1.5 mW for each active 256x32 SRAM and 2.5 mW for each 128x64.
+The drop figures assume this bump plan. The pads are 16 um wide in rows 25 um apart that
+alternate between the rails, so each rail has a row every 50 um. In a row a pad sits on every
+second strap of its rail, and the rail's next row takes the straps in between. Ten rows fit the
+height, with VSS at the south edge. Each pad feeds its strap at five points 4 um apart across its
+width, because M9 is thin (about 0.4 ohm a square) and a single point would crowd the current.
+The pads on the outer VSS straps reach 2.6 um past the west edge and 6.5 um past the east edge,
+which the chip's bump map must allow for. ``scripts/bump_sources.py`` writes these feed points
+from the routed layout.
+
+The static drop limit of 3% per rail is shared between the levels, because their drops add: 2.25%
+at the top and 0.75% in the slice. With each active 256x32 SRAM at 1.5 mW and each 128x64 at
+2.5 mW, and the standard cells at the power of the sustained workload, the top reads 1.72% on
+VSS and 1.69% on VDD with 113.5 mW in all (run column-route-2) and the slice 0.48% (run
+slice-route-1). The chip's grid above the bumps and its package come on top of the 3%.
 
 
 Resets
@@ -223,36 +231,45 @@ The chip drives them at any time, and each reaches only the first stage of its s
 within 1.25 ns. ``rst_n`` must be held for at least 16 ``clk`` cycles and ``ring_rst_n`` for at
 least 4 ``ring_clk`` cycles, with the clock running. Whenever both domains are reset together, as
 at power-on, ``rst_n`` must not be released before ``ring_rst_n`` has been low for its minimum
-length. The reasons and the behaviour of each reset alone are given in the interface description
-(Scratchpad column interface, section Resets).
+length. ``rst_n`` also resets the processing-element column's port logic, and the two releases
+must lie within 4 cycles of each other. The behaviour of each reset alone is given in the
+interface description (Scratchpad column interface, section Resets).
 
 
 Scan
 ====
 
-The column has 21 chains, and each stays within one clock domain.
+The column has 21 chains, and each stays within one clock domain. Shift runs at 100 MHz on both
+clocks with ``scan_en`` high, which also opens every clock gate. ASAP7's scan flop has only an
+inverted output, so every stage inverts. The slice and ring chains have an even length and
+return what was shifted in, while the top's core chains have an odd length and return its
+complement.
 
-.. list-table::
+.. list-table:: Scan chains (run column-route-2)
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 26 34 14 26
 
    * - ``scan_in``, ``scan_out`` bits
      - chains
+     - flops each
      - shift clock
    * - ``[4s+3:4s]``
-     - the four chains of slice ``s``, 840 flops each
+     - the four chains of slice ``s``
+     - 840
      - ``clk``
    * - ``[19:16]``
      - the top's core domain
+     - 1,367
      - ``clk``
    * - ``[20]``
      - the ring domain
+     - 58
      - ``ring_clk``
 
-Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also opens every clock gate.
-ASAP7's scan flop has only an inverted output, so every stage of a chain inverts, and the
-patterns must allow for it. The lengths of the top's chains are fixed when the top is stitched
-and are given in its run record.
+``scan_en`` is a static control: each mode holds it by case analysis, so the chip must let it
+settle before the first shift edge and again before capture. The chain count, lengths and
+inversions above are checked by a shift simulation of every chain on the final netlist
+(``make scan-column``).
 
 
 Neighbour
@@ -260,21 +277,68 @@ Neighbour
 
 The column relies on the processing-element column above it for the reset, credit, ordering,
 tag and clear rules listed in the interface description (Scratchpad column interface, section
-Neighbour). The neighbour's port logic must take the same ``rst_n``, and its tree must be
-balanced to the column's insertion, since the 500 ps port budgets count from the mean arrival on
-both sides.
+Neighbour). Its port logic must take the same ``rst_n``, and its tree must be balanced to the
+column's insertion.
 
 
-Status
-======
+Hand-over
+=========
 
-The column is not signed off.
+``make handoff`` collects the views of both levels into ``build/handoff`` from the layouts that
+the last ``make signoff`` or ``make release`` judged. It refuses a layout whose checksum differs
+from what the sign-off report of its level records, or a report whose verdict is not PASS, and it
+fails on any missing or empty view. ``MANIFEST.json`` lists every file with its size and sha256,
+the commit and whether the work tree was clean, each level's sign-off verdict, and the checksums
+of the final database, DEF, GDS, netlist and SPEF of each level.
 
-- The slice's sign-off is open on one testbench run. The column testbench's ring-reset test
-  fails in the ring node, which lies outside the slice, and coverage, mutants and gate-level
-  simulation of the slice wait on it. Every check on the slice's layout passed.
-- The top's layout is in progress. It has been placed (run trial-1) and is being routed, so its
-  tree, its hold repair, its scan chains and the flat timing across both levels are not yet
-  measured.
-- The DRC deck ran on 36 of the slice die's 84 windows.
-- Sign-off does not hold the slice's Liberty views to its layout.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file (``NAME`` is ``spm_column`` or ``spm_slice``)
+     - contents
+   * - ``NAME/NAME.gds``
+     - final layout; the column's holds the routed slice in its four places
+   * - ``NAME/NAME.lef``
+     - abstract with every signal pin, the supply pins (the column's M9 straps, the slice's M6
+       straps) and obstructions over the layers the block uses
+   * - ``NAME/NAME_SS.lib``, ``_TT``, ``_FF``
+     - timing model at each corner, arcs counted from ``clk`` with the block's tree included;
+       the column's includes the slices
+   * - ``NAME/NAME.v``
+     - final netlist
+   * - ``NAME/NAME_SS.spef``, ``_TT``, ``_FF``
+     - parasitics; the kit has one set of RC rules, so the three files are one extraction
+   * - ``NAME/NAME_func.sdc``, ``_shift``
+     - constraints of one mode with every value resolved, readable by any timing tool
+   * - ``budgets.json``
+     - the partition's clock latency budget at SS and FF, and the port budgets of both levels
+       with their mode, clock and reference
+   * - ``reports/``
+     - for each level, corner and mode the summary and the ten worst setup and hold paths; the
+       flat run of both levels at SS and FF; the clock budget (``clock_budget.txt``); the paths
+       between slices and spine
+   * - ``MANIFEST.json``
+     - the list above with sizes, checksums, commit and runs
+
+The resolved SDCs are checked in a plain ``sta`` session against the level's own constraints: the
+worst setup and hold slack at SS and FF in both modes must agree within 1 ps. Their port delays
+keep a ``-reference_pin`` on the register nearest the mean clock arrival, which the timing tool
+resolves with the netlist and parasitics. The column's timing views time the reset and crossing
+inputs to a full cycle, because the timing model leaves out the SDC's 1.25 ns bounds on them.
+
+
+Caveats
+=======
+
+- The SRAM macros have typical timing views only. Paths into and out of them carry a 10% derate
+  at every corner, against 5% elsewhere, and their slacks are estimates. Their power is the
+  specification's 1.5 and 2.5 mW plus what the views state, so the drop figures are estimates
+  too.
+- The DRC deck judges a sample of each die's 10 um windows, as sign-off does: 87 of 432 windows
+  of the column and 36 of 84 of the slice in each run. Three further draws of the slice (seeds
+  2 to 4 of ``signoff run --only drc --seed``) found nothing beyond the stock rules either.
+- The drop analysis at the top draws each slice's current onto its M6 straps along one line
+  through the slice's middle, so the top's figure is pessimistic near the slices and the slice's
+  own figure is added on top.
+- The kit has one set of RC rules, so one extraction serves the slow, typical and fast views.

@@ -585,45 +585,56 @@ Budget
 ------
 
 The partition's budget is a latency at its clock pin plus an internal window. The window is the
-same in all four placed contexts, because the four slices are one abstract, and the top meets the
-pin latency at each of them. Inside the slice the insertion is 208 ps at SS with a window of
-34 ps (measured). The top must therefore deliver each slice's clock pin at the mean latency of
-its own flops minus about 208 ps, with the four pins matched to within the skew that the slice's
-window leaves over. At FF the same rule holds with the slice's 111 ps and 21 ps.
+same in all four placed contexts, because the four slices are one abstract. The top meets the pin
+latency at each of them, and sets it so that the slice's sinks arrive on average with its own
+flops: the mean of the top's flops less the slice's own mean insertion. A pin may lie within X
+of that latency, where X = (100 - W - T) / 2 for a slice window W and a spread T of the top's
+flops. A pin that is e off moves its slice's sinks by e, so the flat skew stays within
+W + T + 2X = 100 ps however the four pins fall. The four pins must also match within 100 - W.
 
-.. list-table:: Clock latency budget
+All figures are late arrivals at SS in ``func`` mode, counted from the column's ``clk`` port,
+and the slice's own figures are counted from its clock pin. The flat run measures them in each
+placed slice, and the same table at FF is in the run record.
+
+.. list-table:: Clock latency budget at SS (run column-route-3)
    :header-rows: 1
    :widths: 46 27 27
 
    * - item
-     - target or measured
-     - limit
-   * - insertion inside the slice, flops and SRAM clock pins, SS
-     - 208 ps, window of 34 ps (measured)
+     - measured
+     - budget or limit
+   * - insertion inside the slice alone, flops and SRAM clock pins
+     - 205.6 to 241.2 ps, mean 213.2
      -
-   * - latency from the column's ``clk`` pin to each slice's clock pin
-     - mean of the top's registers minus 208 ps
+   * - window inside the slice, in each of the four places
+     - 35.6 ps
+     - at most 40.6 ps
+   * - the top's own flops
+     - 441.7 to 462.0 ps, mean 451.8
      -
-   * - the top's own registers
-     - 470 to 570 ps
-     -
+   * - latency at the four slice clock pins
+     - 232.9 to 235.6 ps
+     - 238.7 +- 22.0 ps
+   * - spread of the four pin latencies
+     - 2.8 ps
+     - at most 64.4 ps
    * - insertion from the column's ``clk`` pin, flat
-     - 470 to 570 ps
+     - 474.3 ps
      - 600 ps
    * - skew across every core flop and SRAM clock pin, flat
-     - 100 ps
+     - 38.2 ps
      - 100 ps
 
-For example, if the top's registers arrive at 520 ps on average, each slice clock pin is to be
-reached at about 312 ps, and the slice's flops and SRAM pins then arrive between 514 and 547 ps.
-Of the 100 ps of flat skew the slice takes 34 ps, and about 66 ps remain for the spread of the
-four pin arrivals and of the top's own registers around them. The south slices tap the trunk at
-its far end, so the north slices and the top's registers near the clock pin are padded to the
-same latency. The 30 ps under the insertion limit cover the 5% OCV on a 570 ps path. Port
-registers of either level are kept within 30 ps of their mean arrival.
+At FF the budget is 129.2 +- 28.4 ps and the pins arrive at 127.2 to 130.1 ps, with a flat skew
+of 26.6 ps. The south slices tap the trunk at its far end, and the four pins still match within
+3 ps, because the trunk's buffers are balanced to the slice pins as to any other sink.
 
-The top's tree figures come from the top's own run record. The top is being routed at the time
-of writing, so this plan gives no measured latency for it yet.
+The tree builder balances a slice pin against the insertion that the slice's timing view states,
+which is about 40 ps short of the slice's real mean insertion at SS. In run column-route-2 the
+pins therefore arrived about 40 ps early and missed this budget (run flat-clock-1), although the
+flat skew of 61 ps stayed within its limit. The top's post-tree hook now delays each slice pin by
+buffers on its own leaf net until it meets the budget (run column-route-3), and timing repair
+follows on the final tree.
 
 
 Port budgets
