@@ -219,7 +219,7 @@ from the routed layout.
 The static drop limit of 3% per rail is shared between the levels, because their drops add: 2.25%
 at the top and 0.75% in the slice. With each active 256x32 SRAM at 1.5 mW and each 128x64 at
 2.5 mW, and the standard cells at the power of the sustained workload, the top reads 1.72% on
-VSS and 1.69% on VDD with 113.5 mW in all (run column-route-2) and the slice 0.48% (run
+VSS and 1.69% on VDD with 113.5 mW in all (run column-route-3) and the slice 0.48% (run
 slice-route-1). The chip's grid above the bumps and its package come on top of the 3%.
 
 
@@ -245,7 +245,7 @@ inverted output, so every stage inverts. The slice and ring chains have an even 
 return what was shifted in, while the top's core chains have an odd length and return its
 complement.
 
-.. list-table:: Scan chains (run column-route-2)
+.. list-table:: Scan chains (run column-route-3)
    :header-rows: 1
    :widths: 26 34 14 26
 

@@ -33,7 +33,7 @@ Levels
    * - top
      - ``spm_column``
      - one
-     - 15,630 of its own as synthesized, 27,392 as routed (run column-route-2)
+     - 15,630 of its own as synthesized, 27,128 as routed (run column-route-3)
      - the slices' 20
 
 The slice is instantiated four times without parameter overrides, so the four copies are identical
@@ -49,12 +49,12 @@ cells, of which about 47 are flip-flops, and the whole accepted range moves the 
 The estimate assumed about twice the logic that the slice needs, so the planned size is now what
 the frozen design gives. A slice is planned at about 11,000 cells as synthesized and 14,200 as
 routed, where scan, the clock tree, hold buffers and timing repair add about 3,200. The top is
-planned at about 15,600 cells as synthesized and 27,400 as routed. The column as placed therefore
-holds about 4 x 14,200 + 27,400 = 84,200 cells and 20 SRAMs, against the statement of work's
+planned at about 15,600 cells as synthesized and 27,100 as routed. The column as placed therefore
+holds about 4 x 14,200 + 27,100 = 83,900 cells and 20 SRAMs, against the statement of work's
 estimate of about 101,000. We neither pad the slice nor cut the top to meet the estimate. The
 depth limits the stores in flight and not the throughput, and every cell serves the function.
-Sign-off holds each level to at most 1.5 times its planned synthesized size (33,000 for the
-slice, 26,000 for the top).
+The limits set each level's cell figure at twice its planned size (22,000 for the slice, 26,000
+for the top), and sign-off holds each synthesized netlist to 1.5 times that figure.
 
 .. list-table:: Planned size
    :header-rows: 1
@@ -70,12 +70,12 @@ slice, 26,000 for the top).
      - slice-route-1
    * - top, own logic
      - 15,630
-     - 27,392
-     - column-route-2
+     - 27,128
+     - column-route-3
    * - column
      - 59,510
-     - 84,200
-     - column-route-2
+     - 83,936
+     - column-route-3
 
 
 Pipeline
@@ -793,9 +793,19 @@ with a doubled derate, so their slacks are estimates.
      - both levels extracted, func and shift
      - +72.4
      - +7.0
+   * - column-route-3
+     - top
+     - sign-off, extracted, slice pins on their budget
+     - +155.4
+     - +10.6
+   * - column-route-3
+     - flat column
+     - both levels extracted, func and shift
+     - +142.8
+     - +9.3
 
 Hold is repaired at SS and FF from placement on, with a margin of 15 ps in the slice. Neither
-routed level of runs slice-route-1 and column-route-2 has routing overflow or DRC violations.
+routed level of runs slice-route-1 and column-route-3 has routing overflow or DRC violations.
 
 .. list-table:: Routed slice (run slice-route-1)
    :header-rows: 1
@@ -814,7 +824,7 @@ routed level of runs slice-route-1 and column-route-2 has routing overflow or DR
      - 0.1%
      - 28%
 
-.. list-table:: Routed top (run column-route-2)
+.. list-table:: Routed top (run column-route-3)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -822,13 +832,13 @@ routed level of runs slice-route-1 and column-route-2 has routing overflow or DR
      - value
      - limit
    * - standard cells of the top's own
-     - 27,392
+     - 27,128
      -
    * - hold buffers
-     - 4.9% of standard-cell area
+     - 4.4% of standard-cell area
      - 10%
    * - SLVT cells
-     - 3.4%
+     - 4.4%
      - 28%
    * - plain channel between stacked slices
      - 2.17 um
