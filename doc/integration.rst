@@ -14,8 +14,8 @@ Placement and abutment
 ======================
 
 The column is drawn for the orientation R0 with its north edge against the processing-element
-column. All 770 port pins are on that edge, and the ring and scan pins are on the south edge,
-which faces the next scratchpad column's ring neighbour. The east and west edges carry no pins.
+column. The four ports, with ``clk`` and ``rst_n``, are on that edge (770 pins), and the ring,
+scan and test pins are on the south edge. The east and west edges carry no pins.
 Inside, the slices stand two on each side of a 36.07 um spine, ``u_slice_0`` (north-west) and
 ``u_slice_2`` (south-west) in MY, ``u_slice_1`` (north-east) and ``u_slice_3`` (south-east) in
 R0, so that every slice's pins face the spine.
@@ -31,7 +31,7 @@ R0, so that every slice's pins face the spine.
      - processing-element column
      - ports 0 to 3 from west to east, ``clk`` and ``rst_n`` between ports 1 and 2
    * - south
-     - ring neighbour, scan and test
+     - chip-level ring and test wiring
      - scan chains, ``scan_en``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
    * - east, west
      - other blocks or the die
@@ -61,8 +61,7 @@ they are the scan chains of the west slices (chains 0 to 3 and 8 to 11), the top
 ``ring_out_valid``, ``ring_out_data``, chain 20, and the chains of the east slices (4 to 7 and
 12 to 15). Each chain has its ``scan_in`` bit just west of its ``scan_out`` bit, and bus bits run
 from bit 0 eastward. The ring runs from one column's ``ring_out_*`` to the next column's
-``ring_in_*``, so the ring pins of neighbouring columns should face each other or be joined by a
-short chip-level route within the 5 ns budget below.
+``ring_in_*`` through chip-level wiring, within the 5 ns budget below.
 
 Slice pins
 ----------
@@ -138,8 +137,9 @@ Port budgets
 
 Every budget counts from the mean clock arrival at the registers behind the port, and every
 minimum delay is 0. The processing-element column balances its own tree to the column's
-insertion, so the 500 ps budgets on each side of the abutment add up to one period less the
-setup uncertainty, and neither side needs to know the other's insertion.
+insertion, so an input's 500 ps belong to the neighbour's register and wire, and the column keeps
+1250 - 500 - 40 = 710 ps at SS from the mean arrival to its own register. An output has the same
+710 ps from its register to the pin, and the neighbour gets 500 ps from the pin.
 
 .. list-table:: Column ports
    :header-rows: 1
