@@ -67,7 +67,7 @@ def session(settings, log, timeout=1800):
 def level_settings(arguments, corner):
     return {"HANDOFF_CORNER": corner, "HANDOFF_TOP": arguments.top, "HANDOFF_NETLISTS": " ".join(arguments.netlist),
             "HANDOFF_SPEF": arguments.spef,
-            "HANDOFF_VIEWS": " ".join(view.replace("@CORNER@", corner) for view in arguments.view)}
+            "HANDOFF_VIEWS": " ".join(arguments.view)}
 
 
 def level_inputs(arguments):
@@ -129,13 +129,13 @@ def write_sdc(arguments):
     name = "%s_%s" % (arguments.top, arguments.mode)
     written = os.path.join(arguments.work, name + ".written.sdc")
     settings = dict(level_settings(arguments, "slow"), HANDOFF_SDC=arguments.sdc, HANDOFF_MODE=arguments.mode,
-                    HANDOFF_WRITE_SDC=written)
+                    HANDOFF_WRITE_SDC=written, HANDOFF_CORNERS=" ".join(CORNERS))
     if os.path.exists(written):
         os.remove(written)
     session(settings, os.path.join(arguments.work, name + ".write.log"))
     need(written)
     body = open(written).read()
-    header = ("# %s constraints, mode %s, as the slow-corner timing session of the routed level holds them\n"
+    header = ("# %s constraints, mode %s, as a timing session of the routed level at SS and FF holds them\n"
               "# Port delays count from the clock arrival at the -reference_pin register.\n"
               "set_units -time ps -capacitance fF\n" % (arguments.top, arguments.mode))
     temporary = arguments.output + ".part"
