@@ -234,7 +234,7 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_manifest.py write $(HANDOFF_LEVELS) --root $(HANDOFF) \
 		$(addprefix --expect ,$(HANDOFF_VIEWS)) --output $(HANDOFF)/MANIFEST.json \
 		--note "Liberty views are written from the routed layouts with propagated clocks, no source latency and no driving cells" \
-		--note "SDC port delays count from the clock arrival at the -reference_pin register, chosen at SS"
+		--note "SDC port delays count from the clock arrival at the -reference_pin register, chosen near the mean arrival at both SS and FF"
 
 FORCE:
 
