@@ -23,4 +23,7 @@ flat-clock-1    column-2a  flat timing, budget missed  +72.4      0    +7.0   --
 column-route-3  slice-1d   sign-off, PASS              +139.6     0    +10.8  0         0    2,337.5
 column-route-3  column-3a  sign-off, PASS              +155.4     0    +10.6  0         0    3,933.6
 column-route-3  column-3a  flat timing, budget met     +142.8     0    +9.3   --        --   3,933.6
+release-1.0     slice-1e   release sign-off, PASS      +139.6     0    +10.8  0         0    2,337.5
+release-1.0     column-3b  release sign-off, PASS      +155.4     0    +10.6  0         0    3,933.6
+release-1.0     column-3b  flat timing, budget met     +142.8     0    +9.3   --        --   3,933.6
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========

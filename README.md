@@ -8,13 +8,13 @@ token. Four copies of one hardened bank slice (`spm_slice`: four 256x32 SRAM ban
 two-port tag table and a 32-entry disambiguation queue) sit around a spine that holds four 4x4
 token crossbars, the port queues and an 8-bit configuration ring on its own clock.
 
-<img src="runs/column-route-2.png" width="240" alt="Routed column: four slices around the spine, north strip at the top">
+<img src="runs/column-route-3.png" width="240" alt="Routed column: four slices around the spine, north strip at the top">
 
-Both levels ended their whole sign-off runs in **SIGNOFF PASS** (run column-route-2), and the
-project's own checks pass on the same layouts. `make signoff` on a clean checkout of commit
-`91daa57` rebuilt both levels from RTL to GDS and ended the same way in 30 minutes. The RTL is frozen at commit `33f2d5f`: from here on
-an RTL change needs a reason from a report, a review or a failing test, named in its commit
-message.
+Release 1.0 is signed off. `make release` on a clean checkout of commit `f4ed7e2` rebuilt both
+levels from RTL to GDS and ended in **SIGNOFF PASS** at both levels under the release bars, with
+every own check passing, in 40 minutes (run release-1.0). `make handoff` then built the
+hand-off views from those layouts. The RTL is frozen at commit `33f2d5f`; since then only
+assertions were added to it, and both synthesized netlists are unchanged.
 
 ## Targets
 
@@ -23,46 +23,83 @@ kit's typical-only SRAM views, derated by 10%, so they are estimates.
 
 | Target | Limit | Slice | Column | Run |
 |---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | slack >= 0 at 1.25 ns | +139.6 ps | +78.8 ps; flat +72.4 ps | slice-route-1, column-route-2 |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +38.5 / +10.8 ps | +37.0 / +10.4 ps; flat +17.5 / +7.0 ps | slice-route-1, column-route-2 |
-| Shift mode (both clocks at 100 MHz), setup at SS | slack >= 0 | +5,389.6 ps | +682.8 ps | slice-route-1, column-route-2 |
-| Ring clock 100 MHz, asynchronous | crossings bounded at 1.25 ns | | constrained and passing | column-route-2 |
-| Insertion from the block pin, flat | <= 600 ps | 207 ps at the slice pin | 463.7 ps | column-route-2 |
-| Skew over core flops and SRAM clock pins, flat | <= 100 ps | 34 ps window inside | 61.0 ps | column-route-2 |
-| Hold buffers | < 10% of cell area | 6.8% | 4.9% | slice-route-1, column-route-2 |
-| SLVT cells | <= 28% | 0.1% | 3.4% | slice-route-1, column-route-2 |
-| Starting utilization, partition | 54% | 54.8% | | trial-1 |
-| Plain channels between partitions | <= 10 um | | 2.17 um | column-route-2 |
-| Routing layers | slice M1-M6, top M1-M7 | M6 | M7 | slice-route-1, column-route-2 |
-| Static IR drop per rail | 0.75% slice, 2.25% top | 0.48% | 1.72% | slice-route-1, column-route-2 |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | slack >= 0 at 1.25 ns | +139.6 ps | +155.4 ps; flat +142.8 ps | release-1.0 |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +38.5 / +10.8 ps | +42.7 / +10.6 ps; flat +43.4 / +9.3 ps | release-1.0 |
+| Shift mode (both clocks at 100 MHz), setup at SS | slack >= 0 | +5,389.6 ps | +712.6 ps | release-1.0 |
+| Ring clock 100 MHz, asynchronous | crossings bounded at 1.25 ns | | constrained and passing | release-1.0 |
+| Insertion from the block pin, flat | <= 600 ps | | 474.3 ps | release-1.0 |
+| Skew over core flops and SRAM clock pins, flat | <= 100 ps | 35.6 ps window inside | 38.2 ps | release-1.0 |
+| Partition clock budget at each placed slice, SS | pin 238.7 +- 22.0 ps, window <= 40.6 ps | | pins 232.9 to 235.6 ps, window 35.6 ps | release-1.0 |
+| Hold buffers | < 10% of cell area | 6.8% | 4.4% | release-1.0 |
+| SLVT cells | <= 28% | 0.1% | 4.4% | release-1.0 |
+| Starting utilization, partition (cells and macros over the core) | 54% | 53.96% at the floorplan; 55.24% placed, 58.35% routed | | release-1.0 |
+| Plain channels between partitions | <= 10 um | | 2.17 um | release-1.0 |
+| Routing layers | slice M1-M6, top M1-M7 | M6 | M7 | release-1.0 |
+| Static IR drop per rail | 0.75% slice, 2.25% top | 0.48% | 1.72% | release-1.0 |
 | Memory tokens a cycle, spread workload | >= 4.0 | | 4.000 | bench, workload run |
 | Operand tokens a cycle, spread workload | >= 4.0 | | 4.000 | bench, workload run |
 | Uncontended load to pair | <= 13 cycles | | 11 | bench, latency run |
-| Synthesized cells | <= 1.5 x 44,000 slice, 26,000 top | 10,975 | 15,630 | slice-route-1, column-route-2 |
+| Synthesized cells | <= 1.5 x the limits' 22,000 (slice) and 26,000 (top) | 10,975 | 15,630 | release-1.0 |
 
-The column as placed holds 4 x 14,202 + 27,392 = 84,200 cells and 20 SRAMs, against the statement
-of work's estimate of about 101,000. The slice stays well under its planned 22,000 cells with the
-disambiguation queue at its upper bound of 32 entries, and the top's own logic is 20% over its
-planned 13,000. Nothing was added or cut to meet the estimate.
+## Size
+
+The column as placed holds 4 x 14,202 + 27,128 = 83,936 cells and 20 SRAMs, against the
+statement of work's estimate of about 101,000. With the disambiguation queue at its upper bound of
+32 entries a slice synthesizes to about 11,000 cells, half the estimate of 22,000, and the plan's
+sizes are now those of the frozen design (doc/plan.rst, Levels). Nothing was added or cut to meet
+the estimate.
 
 Two rates are measured without a limit: with 10% of results ahead of their operands the column
 takes 3.98 memory and 3.27 operand tokens a cycle, and with uniformly random destinations 2.46 and
 2.36, the head-of-line blocking of first-in first-out input queues.
 
-## What is open
+## Release 1.0
+
+The figures above come from the `make release` run on commit `f4ed7e2` (runs/release-1.0.rst).
+`make handoff`, run after it in the same checkout, writes into `build/handoff`:
+
+| View | Slice | Column |
+|---|---|---|
+| GDS | `spm_slice.gds` | `spm_column.gds`, the four slices merged |
+| LEF abstract | `spm_slice.lef` | `spm_column.lef`, with the M9 supply straps |
+| Liberty, SS, TT and FF | `spm_slice_SS.lib` ... | `spm_column_SS.lib` ..., the slices included |
+| Netlist, SPEF for each corner | `spm_slice.v`, `spm_slice_SS.spef` ... | `spm_column.v`, `spm_column_SS.spef` ... |
+| SDC, `func` and `shift`, every value resolved | `spm_slice_func.sdc` ... | `spm_column_func.sdc` ... |
+
+Beside them are `budgets.json` (the partition's clock latency budget and the port budgets),
+`reports/` (timing by level, corner and mode, the flat run, the clock budget) and `MANIFEST.json`
+(size and checksum of every file, the commit, each level's verdict and database checksums). The
+integration notes (doc/integration.rst) explain how to place, clock, power, reset and test the
+column.
+
+To rebuild the release: `make release`, then `make handoff`, from a clean checkout with the tools
+below. `make release` is `make signoff` with the release bars, under which an open item fails.
+
+## What is closed and what is open
+
+Closed: sign-off of both levels under the release bars, every own check (scan shift through all
+chains, four-state reset, cell mix, utilization, layers, channel, clock insertion and skew, the
+clock budget at each slice, flat timing), the hand-off views with their own checks, and the
+findings of the reviews of the plan (doc/design_review.rst).
+
+Open:
 
 - The DRC deck judges a sample of each die's windows (87 of 432 at the top, 36 of 84 in the
-  slice), as sign-off always does.
-- The drop analysis draws each slice's current at one line of its M6 straps, so the top's 1.72% is
-  pessimistic near the slices. The slice's power includes the SRAM views' own figures on top of the
-  specification's 1.5 and 2.5 mW.
-- Nine mutants survive across both levels, above the bars (slice 28 of 30 and 19 of 20, column
-  26 of 30 and 18 of 20), and no port can show any of them. Three move a receiver's first credit
-  grant earlier, which the first configuration commit hides. Two remove the guard against a write
-  into a full queue, which the credit protocol never makes. One needs a tag entry holding both
-  halves, which never happens after reset. One adds unused tag-table reads, one counts a port
-  queue's four initial credits in another order, and one acts only in the cycle a slice enters
-  reset.
+  slice), as sign-off always does. Three more draws of the slice (seeds 2 to 4) found nothing beyond
+  the stock rules; the top's extra draws ran on an earlier layout only.
+- The drop analysis draws each slice's current at one line of its M6 straps, so the top's drop is
+  pessimistic near the slices. The SRAM power includes the views' own figures on top of the
+  specification's 1.5 and 2.5 mW, so power and drop are estimates.
+- Mutants: the slice's run catches 30 of 30 and 20 of 20. The column's run catches 26 of 30 and
+  18 of 20, above the bars, and six survive. The column's own run reads the design without its
+  assertions, and the bench cannot see inside the design, so the assertions that catch the
+  slice's survivors cannot act there. Two survivors move a slice's first credit grant earlier,
+  which the first configuration commit hides at the column's ports. One reads the tag table in
+  idle cycles, which changes no output. Two remove the guard against a write into a full queue,
+  which the credit protocol never makes, and one counts a port queue's four initial credits in
+  another order with the same result.
+- The column's timing views hold the reset and crossing inputs to a full cycle, because the
+  timing model leaves out the SDC's 1.25 ns bounds on them.
 
 ## Repository
 
@@ -74,7 +111,7 @@ takes 3.98 memory and 3.27 operand tokens a cycle, and with uniformly random des
 | `doc/` | the specification (`plan.rst`, `interface.rst`), the design review and the integration notes |
 | `constraints/` | the SDC of each level, modes `func` and `shift` |
 | `flow/` | floorplan, grid, scan, clock tree, routing and check scripts and flow settings |
-| `scripts/` | the project's own checks of the targets that sign-off does not measure |
+| `scripts/` | the project's own checks of the targets that sign-off does not measure, and the hand-off scripts |
 | `signoff/` | sign-off configurations and the locked limits |
 | `tools/` | everything that names the team's synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -82,14 +119,16 @@ takes 3.98 memory and 3.27 operand tokens a cycle, and with uniformly random des
 ## Building
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts
-with its ASAP7 platform, OpenROAD, Verilator and the tools listed in `tools/README.rst`. `make model`
-installs the Debian package `rumur` if it is missing.
+with its ASAP7 platform, OpenROAD, Verilator, KLayout and the tools listed in `tools/README.rst`.
+`make model` installs the Debian package `rumur` if it is missing.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage at both levels, the slice flow through placement with its equivalence and floorplan checks, and the early sign-off runs of both levels |
-| `make signoff` | each level from synthesis to GDS, then its whole sign-off run and the own checks |
-| `make handoff` | collects GDS, netlist, SPEF, SDC and the slice's LEF and Liberty views in `build/handoff` |
+| `make signoff` | each level from synthesis to GDS, then its whole sign-off run and the own checks; `RECORD=1` writes the figures to `runs/signoff.csv` |
+| `make release` | `make signoff` with the release bars |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, from the signed-off layouts |
 | `make model` | the Murphi models, outside CI |
 
-`build/` holds everything that is built. It may be a link to a folder elsewhere.
+`build/` holds everything that is built. It may be a link to a folder elsewhere. A stage is redone
+when the content of one of its inputs changes.
