@@ -82,10 +82,10 @@ Level       Corner  Mode   Setup, own   Hand-off     Hold shift
 ==========  ======  =====  ===========  ===========  ==========
 slice       SS      func   +137.993     +137.590     -0.412
 slice       FF      func   +390.571     +390.075     -0.504
-slice       SS/FF   shift  +5389.969    +5389.969    0.000
+slice       SS      shift  +5389.969    +5389.969    0.000
 column      SS      func   +149.168     +149.168     +0.045
 column      FF      func   +435.039     +434.979     -0.113
-column      SS/FF   shift  +710.865     +710.865     -0.113
+column      SS      shift  +710.865     +710.865     -0.113
 ==========  ======  =====  ===========  ===========  ==========
 
 The last column is the hand-off hold slack less the own one. The largest
