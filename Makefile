@@ -5,6 +5,7 @@ include tools/tools.mk
 include tools/column.mk
 include flow/checks.mk
 include tools/handoff.mk
+include flow/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -84,7 +85,7 @@ corner_name = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
 # Scripts and constraints behind the views
 HANDOFF_CHECKS = $(addprefix $(PROJECT_ROOT)/scripts/,check_gds.py check_abstract.py check_liberty.py) \
-	$(PROJECT_ROOT)/signoff/spm_column.toml
+	$(PROJECT_ROOT)/signoff/spm_column.shared.toml
 $(eval $(call content_stamp,handoff_checks,$(HANDOFF_CHECKS)))
 $(eval $(call content_stamp,handoff_slice_sdc,$(PROJECT_ROOT)/constraints/spm_slice.sdc $(HANDOFF_TIMING_FILES)))
 $(eval $(call content_stamp,handoff_column_sdc,$(PROJECT_ROOT)/constraints/spm_column.sdc $(HANDOFF_TIMING_FILES)))
@@ -135,7 +136,7 @@ $(HANDOFF)/spm_slice/spm_slice.lef: $(HANDOFF_SIGNED) $(STAMPS)/handoff_checks.s
 
 $(HANDOFF)/spm_column/spm_column.lef: $(COLUMN_VIEWS)/spm_column.lef $(HANDOFF_SIGNED) $(STAMPS)/handoff_checks.sha256
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_abstract.py --lef $< --def $(COLUMN_RESULTS)/6_final.def --macro spm_column \
-		--supply VDD=M9 --supply VSS=M9 --feed-points $(PROJECT_ROOT)/signoff/spm_column.toml
+		--supply VDD=M9 --supply VSS=M9 --feed-points $(PROJECT_ROOT)/signoff/spm_column.shared.toml
 	mkdir -p $(@D) && cp $< $@
 
 # Liberty, one corner a file

@@ -270,13 +270,20 @@ in the core. The local address selects bank ``local[9:8]`` and row ``local[7:0]`
      - ``addr[11:10]``
      - ``addr[9:0]``
      - one slice per kiloword
-   * - 3
-     - as mode 0
-     - as mode 0
-     - reserved
+   * - 3 (release 1.1)
+     - ``addr[5:4]``
+     - ``{addr[11:6], addr[3:0]}``
+     - sixteen to a slice
 
 For example, address ``0x406`` goes to slice 2 at local address ``0x101`` in mode 0, to slice 1
-at ``0x102`` in mode 1 and to slice 1 at ``0x006`` in mode 2.
+at ``0x102`` in mode 1, to slice 1 at ``0x006`` in mode 2 and to slice 0 at ``0x106`` in mode 3.
+In mode 3 the bank is ``addr[11:10]`` and the row ``{addr[9:6], addr[3:0]}``.
+
+Mode 3 came with release 1.1 (ECO 1). Release 1.0 reserved it and routed every request made in
+mode 3 exactly as in mode 0; a neighbour that wrote 3 to MODE under release 1.0 finds its words
+at other places under release 1.1. The MODE register, its fields, the commit and every rule of a
+mode change hold for mode 3 as for the other modes (see Configuration); mode 3 has no case of its
+own.
 
 
 Normal operation
@@ -423,8 +430,10 @@ go to four different slices, the four operands name four different slices, the r
 follow name four different slices and the pairs go to four different ports. In addition every
 operand reaches its entry no later than its load's result. An example is port ``p`` sending, in
 cycle ``c``, a load of address ``4k + ((p + c) mod 4)`` in mode 0 with tag port ``p`` and tag
-slice ``(p + c) mod 4``, and its operand in the same cycle. Under spread traffic the column
-accepts 4.0 requests and 4.0 operands per cycle. The rate is the number of tokens accepted at
+slice ``(p + c) mod 4``, and its operand in the same cycle. In mode 3 the same holds with
+addresses ``64k + 16((p + c) mod 4) + j``, whose slice is ``(p + c) mod 4`` for any ``j`` from 0
+to 15. Under spread traffic the column accepts 4.0 requests and 4.0 operands per cycle, in every
+mode. The rate is the number of tokens accepted at
 the four ports divided by the cycles from the first to the last accepted token, over a run of at
 least 1,000 cycles. With uniformly random destinations, head-of-line blocking at the crossbar
 inputs limits each crossbar output to about 65% of a token a cycle. That rate and the rate with
@@ -681,7 +690,11 @@ Configuration
      - Every request uses exactly one mode. The requests of one port switch to the new mode once,
        in sequence order. Requests that reach the port pins around the write can use either
        mode. Words are not moved, so a word written under one mode is found at another address
-       under a different mode.
+       under a different mode. This holds for changes into and out of mode 3 as for the others:
+       only addresses whose bits ``[1:0]``, ``[3:2]`` and ``[5:4]`` are equal keep their slice and
+       local address between modes 0 and 3. The disambiguation queue compares local addresses
+       within a slice, so a load returns the youngest earlier store to the same slice and local
+       address, whichever mode each of them used.
    * - a slice in the cycle in which it sees ``cfg_clear``
      - Tag match takes no token from either head and raises no flag in that cycle. Every
        presence bit, every stored port and colour and the write buffer are cleared, and the
