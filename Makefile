@@ -6,6 +6,7 @@ include tools/column.mk
 include flow/checks.mk
 include tools/handoff.mk
 include flow/eco.mk
+include tools/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8

@@ -1,7 +1,10 @@
-# Synthesis of one level: gatesyn tools/synth.tcl LEVEL OUT_DIR THREADS
-lassign $argv level out_dir threads
+# Synthesis of one level: gatesyn tools/synth.tcl LEVEL OUT_DIR THREADS [SOURCE_ROOT]
+lassign $argv level out_dir threads source_root
 if {$threads eq ""} { set threads 6 }
 set root [file normalize [file join [file dirname [info script]] ..]]
+
+# An ECO reads its patched copy of rtl/ and constraints/ instead
+if {$source_root ne ""} { set root [file normalize $source_root] }
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir
 
