@@ -55,8 +55,11 @@
       "build/eco/tree/tb"
     ],
     "data": [
-      "tests/cases"
+      "build/eco/tree/tests/cases"
     ],
+    "defines": {
+      "SPM_CASES": "\"build/eco/tree/tests/cases\""
+    },
     "seconds": 40,
     "plusargs": [
       "+test=workload",
