@@ -19,9 +19,10 @@ CI_OUT = build/ci
 ci: ci-function slice-ci ci-early
 
 # Testbench, mutants and coverage at both levels
-ci-function:
+ci-function: eco-tree
 	$(SIGNOFF) run signoff/spm_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/slice_function
 	$(SIGNOFF) run signoff/spm_column.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/column_function
+	$(SIGNOFF) run signoff/spm_column_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/column_eco_function
 
 # Constraints and taps of both levels before routing
 ci-early: slice-place synth-column
@@ -33,10 +34,10 @@ model:
 	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	$(MAKE) -C model/murphi
 
-# Whole sign-off, slice first, then the top
+# Whole sign-off, slice first, then the top and ECO 1 on it
 # Each level is built from synthesis to GDS first. The sign-off run and the
 # own checks then all run, with -k, so that one failure hides no other.
-signoff: signoff-slice signoff-column
+signoff: signoff-slice signoff-column signoff-column-eco
 
 signoff-slice:
 	$(MAKE) slice-final slice-views

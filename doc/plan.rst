@@ -998,3 +998,84 @@ own simulation models with the pins of the LEF.
      - both resets at their minimum length from a random start state and at every offset
    * - ``south``
      - full-rate traffic to the south slices only, the longest spine hops
+
+
+ECO 1: interleave mode 3
+========================
+
+Release 1.1 gives mode 3 its own mapping, in which 16 consecutive words go to one slice (see the
+interface description, Interleave modes). It is made as a functional ECO on release 1.0's routed
+column. The slices, the outline, the pins and the clock tree stay as they were.
+
+Change in the RTL
+-----------------
+
+Each port's request path takes its slice and local address from the mode as the head leaves the
+port queue (``spm_port_in``). The patch ``eco/0001-mode3-rtl.patch`` selects ``addr[5:4]`` and
+``{addr[11:6], addr[3:0]}`` there when the mode is 3 and keeps the package's mapping for modes 0
+to 2. The package itself is not touched, because the slice reads it and would have to be judged
+again. The mode register, the commit, the hold on the port queues during a commit and every rule
+on a mode change stay as they are, so mode 3 follows them exactly as the other modes do.
+
+Change in the layout
+--------------------
+
+The released mapping treats mode 3 as mode 0, which takes slice ``addr[1:0]`` and local address
+``addr[11:2]``. Fed with ``{addr[11:6], addr[3:0], addr[5:4]}``, mode 0's mapping gives mode 3's
+result. So the ECO leaves the mapping logic alone and rotates address bits 0 to 5 of each port's
+head register in front of it whenever the mode is 3. Bit ``j`` takes bit ``(j + 4) mod 6`` in
+mode 3. Each select is an AO22 of the bit, the rotated bit, mode 3 and its complement.
+
+Each head address bit reaches the mapping through buffers and inverters that also feed the scan
+chain. The ECO stage (``flow/spm_column/eco.tcl``) walks each bit's tree from the flop and cuts
+every branch that leads only to logic off the last net that still leads to a scan input. The
+select goes into that cut, beside the net's driver, and its rotated input is the net of the
+other bit's tree with the same polarity that passes nearest, leaving out delay cells. The scan
+path keeps its cells and wires. The mode register sits in the spine's centre and its flops have
+only a weak QN output, while the selects sit beside the ports. Each mode flop therefore gets two
+BUFx12f beside it, one for the west ports and one for the east ports, and each port decodes mode
+3 with a NOR2 and its complement with an OR2 beside its selects.
+
+.. list-table:: Cells of ECO 1 (run eco-1)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - cells
+     - count
+     - place
+   * - BUFx12f, mode buffers
+     - 4
+     - beside the mode register
+   * - NOR2x2 and OR2x4, decode
+     - 8
+     - beside each port's selects
+   * - AO22x2, selects
+     - 25
+     - beside the head register of each port
+   * - total
+     - 37
+     -
+
+Every new cell is SLVT, because the mode's path to the ports is the one that the ECO lengthens
+most. The first try, with RVT cells and one buffer a mode flop for all four ports, missed setup by
+3 ps in the flow's own timing, and a decode in the spine's centre missed by 23 to 61 ps. The
+ECO's 37 SLVT cells add 0.1 points to the column's SLVT share.
+
+Each new cell is placed by hand on the run of abutting fill and decap cells nearest to its target
+that is wide enough, in the nearest rows first. Those cells are removed, the new cell is put at
+the start of the run, and the rest of the run is filled again. Every start cell is locked while
+the edited nets are routed, so none moves, and only the new and edited nets are routed again.
+Timing repair was not needed.
+
+What the ECO keeps
+------------------
+
+The ECO's sign-off configuration (``signoff/spm_column_eco.toml``) compares the final layout with
+release 1.0's routed column and keeps the ports, pin shapes, pin order, outline, clock tree and
+the place of every start cell. The netlist and its logic change by the ECO's nature. The base
+layers change where new cells take fill sites, and the wires of every routing layer change where
+edited nets are routed again, so neither is kept. Its goals bound the ECO by the plan above:
+at most 40 cells added, none removed, resized or moved, and at most 90 nets routed again (the 37
+new nets, the 25 cut nets, the 25 nets that gain a rotated load and the two mode nets, less the
+overlap). The new run ``mode3`` must measure 4.0 requests and 4.0 operands a cycle under spread
+traffic in mode 3.

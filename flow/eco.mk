@@ -26,3 +26,50 @@ $(ECO_TREE)/.applied: $(STAMPS)/eco_tree.sha256
 	touch $@
 
 eco-tree: $(ECO_TREE)/.applied
+
+# ECO 1's sign-off and own checks
+# The ECO's layout is judged as release 1.0's is: the sign-off run, scan shift
+# through every chain, four-state reset, the targets, the clocks, the top's
+# floorplan and flat timing with the clock budget at all four slices. The
+# ECO adds cells only after routing, so the targets read release 1.0's placed
+# layout beside the ECO's routed one.
+CHECKS_ECO = $(ECO_ROOT)/build/checks_eco
+ECO_FINAL_GATES = $(ECO_RESULTS)/6_final.v $(SLICE_GATES)
+
+.PHONY: signoff-column-eco judge-column-eco signoff-run-column-eco column-eco-floorplan-check \
+	scan-column-eco reset4-column-eco targets-column-eco clock-column-eco flat-timing-eco
+
+signoff-column-eco:
+	$(MAKE) eco-tree synth-column-eco
+	$(MAKE) column-eco-gds
+	$(MAKE) -k judge-column-eco
+
+judge-column-eco: signoff-run-column-eco column-eco-floorplan-check scan-column-eco reset4-column-eco \
+	targets-column-eco clock-column-eco flat-timing-eco
+
+signoff-run-column-eco:
+	$(SIGNOFF) run signoff/spm_column_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/column_eco_signoff
+
+column-eco-floorplan-check:
+	$(PYTHON) $(ECO_ROOT)/scripts/check_top_floorplan.py --config $(COLUMN_CONFIG) \
+		--slice-lef $(SLICE_VIEWS)/spm_slice.lef --def $(ECO_RESULTS)/6_final.def
+
+scan-column-eco:
+	$(call scan_shift,$(DFT_WORK)/scan_column_eco_final,spm_column,21 --clock clk --clock 20=ring_clk,$(ECO_FINAL_GATES),+define+SPM_COLUMN)
+
+reset4-column-eco:
+	$(call reset4,$(DFT_WORK)/reset4_column_eco_synth,reset4_column_tb,$(ECO_NETLIST) $(SLICE_SYNTH_GATES))
+	$(call reset4,$(DFT_WORK)/reset4_column_eco_final,reset4_column_tb,$(ECO_FINAL_GATES))
+
+targets-column-eco:
+	$(CHECK_TARGETS) layout --level column --out $(CHECKS_ECO)/targets_column \
+		--lef $(SLICE_VIEWS)/spm_slice.lef --placed $(COLUMN_RESULTS)/3_place.def \
+		--routed $(ECO_RESULTS)/6_final.def
+
+clock-column-eco:
+	$(MAKE) --no-print-directory clock-column COLUMN_RESULTS=$(ECO_RESULTS) CHECKS_WORK=$(CHECKS_ECO) \
+		SLICE_CLOCK_FIGURES=$(SLICE_CLOCK_FIGURES)
+
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing COLUMN_RESULTS=$(ECO_RESULTS) CHECKS_WORK=$(CHECKS_ECO) \
+		SLICE_CLOCK_FIGURES=$(SLICE_CLOCK_FIGURES)

@@ -12,10 +12,41 @@ gds = "build/column_eco/results/asap7/spm_column/base/6_final.gds"
 
 # What the ECO keeps of release 1.0's routed column
 # The outline, pins, ports and clock tree are kept whole, and no start cell is
-# moved. The ECO's cells take the place of fill and decap cells, which are
-# removed and, where a run was wider than the new cell, filled again.
+# moved or removed. Logic and netlist change by the ECO's nature. The base
+# layers and the wires of each layer change where the new cells take fill
+# sites and where the edited nets are routed again.
 [frozen]
 start = "build/column/results/asap7/spm_column/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*", "ECO1_FILL_*"]
-reason = "fill and decap cells carry no logic; the ECO's cells replace some of them"
+reason = "logic, netlist, base layers and wires change with the new cells; doc/plan.rst (ECO 1) gives each"
+
+# ECO 1's plan: 4 mode buffers, 4 decodes of two gates and at most 28 selects;
+# new nets, nets that lose or gain a pin and the two mode nets
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 90
+
+# Sustained spread workload in mode 3
+[[goal]]
+figure = "bench_mode3_mem_tokens_per_cycle"
+min = 4.0
+
+[[goal]]
+figure = "bench_mode3_operand_tokens_per_cycle"
+min = 4.0

@@ -148,6 +148,8 @@ proc inst_point {inst} {
 }
 
 # Room for the new cells
+# New nets are named after the cell that drives them, with _y added, since
+# a netlist may not give a net and a cell the same name.
 # Each new cell is placed by hand, legal from the start, and is locked while
 # the edit is routed. It takes the run of abutting fill and decap cells nearest to its
 # target point that is wide enough, in the nearest rows first. Those fill cells
@@ -242,7 +244,7 @@ foreach bit {0 1} {
   set flop [find_inst "u_config.mode\[$bit\]\$_DFFE_PP_"]
   foreach side {west east} {
     set name "eco_mode3_mode${bit}_$side"
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_y]
     set buffer [odb::dbInst_create $block $buffer_master $name]
     [$buffer findITerm A] connect [output_net $flop QN]
     [$buffer findITerm Y] connect $net
@@ -302,8 +304,8 @@ for {set port 0} {$port < 4} {incr port} {
   set places {}
   foreach group $groups { lappend places [lindex $group 4] }
   set side [expr {$port < 2 ? "west" : "east"}]
-  set select_net [odb::dbNet_create $block "eco_mode3_port${port}_select"]
-  set select_n_net [odb::dbNet_create $block "eco_mode3_port${port}_select_n"]
+  set select_net [odb::dbNet_create $block "eco_mode3_port${port}_select_y"]
+  set select_n_net [odb::dbNet_create $block "eco_mode3_port${port}_select_n_y"]
   set select [odb::dbInst_create $block $select_master "eco_mode3_port${port}_select"]
   set select_n [odb::dbInst_create $block $select_n_master "eco_mode3_port${port}_select_n"]
   foreach inst [list $select $select_n] output [list $select_net $select_n_net] {
@@ -320,7 +322,7 @@ for {set port 0} {$port < 4} {incr port} {
     lassign $group bit net polarity rotated place pins
     set name "eco_mode3_port${port}_addr${bit}_$index"
     incr index
-    set out [odb::dbNet_create $block $name]
+    set out [odb::dbNet_create $block ${name}_y]
     set mux [odb::dbInst_create $block $mux_master $name]
     foreach pin $pins {
       $pin disconnect
