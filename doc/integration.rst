@@ -213,7 +213,9 @@ second strap of its rail, and the rail's next row takes the straps in between. T
 height, with VSS at the south edge. Each pad feeds its strap at five points 4 um apart across its
 width, because M9 is thin (about 0.4 ohm a square) and a single point would crowd the current.
 The pads on the outer VSS straps reach 2.6 um past the west edge and 6.5 um past the east edge,
-which the chip's bump map must allow for. ``scripts/bump_sources.py`` writes these feed points
+which the chip's bump map must allow for. The M9 straps themselves end 9 nm past the north and
+south edges, and the abstract's shapes reach up to 27 nm past them, so the processing-element
+column that abuts the north edge must keep its own M9 at least 27 nm clear of the edge. ``scripts/bump_sources.py`` writes these feed points
 from the routed layout.
 
 The static drop limit of 3% per rail is shared between the levels, because their drops add: 2.25%
@@ -342,3 +344,14 @@ Caveats
   through the slice's middle, so the top's figure is pessimistic near the slices and the slice's
   own figure is added on top.
 - The kit has one set of RC rules, so one extraction serves the slow, typical and fast views.
+
+
+Release 1.1
+===========
+
+Release 1.1 (ECO 1) gives interleave mode 3 its own mapping. The ports, pin shapes, pin order,
+outline and clock tree are those of release 1.0, and the sign-off run of the ECO keeps them by its
+frozen table (run eco-1). The column gains 37 cells, so its GDS, netlist, SPEF and timing views
+change, and the slice's views do not. Software that wrote mode 3 under release 1.0 got mode 0's
+mapping and now gets the new one. Release 1.1's views have not been handed over yet.
+

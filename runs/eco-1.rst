@@ -1,0 +1,90 @@
+ECO 1: interleave mode 3 on the routed column
+=============================================
+
+This run made ECO 1 on release 1.0's routed column: each port's head address bits 0 to 5 are
+rotated ahead of the released mapping whenever the mode is 3 (doc/plan.rst, ECO 1). The stage
+(``make column-eco-gds``) reads release 1.0's ``6_final.odb``, adds the cells, routes the edited
+nets, and hands the database to the flow's own final stage and GDS merge, with the four slices
+merged as before. The slices were not touched.
+
+.. image:: eco-1.png
+   :width: 320
+
+The picture shows the column with its routing left out and each of the ECO's 37 cells marked by a
+hatched box: four groups in the port strip, one beside each port's head register, and the four
+mode buffers beside the mode register below the strip.
+
+Change
+------
+
+The ECO stage walks each head address bit from its flop through the buffers and inverters that
+the release's repair put there, and cuts every branch that leads only to logic off the last net
+that still reaches a scan input. 25 such cuts were found over the four ports (one or two for each
+bit). Each gets an AO22x2 select whose rotated input is the nearest net of the other bit's tree
+with the same polarity. Each port decodes mode 3 with a NOR2x2 and an OR2x4 beside its selects,
+fed by one of four BUFx12f beside the mode register. All new cells are SLVT.
+
+.. code-block:: text
+
+   start cells locked: 73636
+   port 0 bit 0: eco_mode3_port0_addr0_0, 2 pins moved from net1754 (polarity 0), rotated input _01728_
+   port 0 bit 2: eco_mode3_port0_addr2_2, 1 pins moved from _01726_ (polarity 0), rotated input _01724_
+   ...
+   cells added: 37, loads moved: 32
+   follow_edits: overflow 0.0 edges 0 violations 0 setup 60.98 hold 11.18 tns 0.0
+   wiring faults: 0
+
+Sign-off's frozen check on the ECO layout against release 1.0's final DEF:
+
+============================  =====  =====
+Figure                        goal   eco-1
+============================  =====  =====
+cells_added                   <= 40  37
+cells_removed                 0      0
+cells_resized                 0      0
+cells_moved                   0      0
+nets_rerouted                 <= 90  73
+============================  =====  =====
+
+Ports, pin shapes, pin order, outline, clock tree and the place of every start cell were kept.
+The new cells took 41 fill and decap cells' sites, and what was left of those runs was filled
+again (``ECO1_FILL_*``).
+
+Timing
+------
+
+Worst paths through the ECO's cells, from the flow's own extraction, in ps. Before is the worst
+path through the head address flops on release 1.0's layout.
+
+================================  =============  ============
+Figure                            before         eco-1
+================================  =============  ============
+setup at SS, worst through cells  +157.0         +52.7
+hold at FF, worst through cells   +19.1          +77.2
+column setup at SS (flow)         +155.4         +52.7
+column hold at FF (flow)          +10.6          +10.8
+================================  =============  ============
+
+The worst setup path now starts at the mode register, passes the ECO's buffer, decode and select,
+and runs through the request crossbar's arbitration into port 1's request queue. Earlier trials
+of this run show why the cells are what they are: selects in the spine's centre with a decode
+there missed setup by 61 ps, because their rotated inputs had to come from the ports; RVT cells
+with one buffer a mode flop for all four ports missed by 3 to 23 ps, because the mode's QN output
+is weak and the wire to the ports is long. No timing repair was needed.
+
+Checks
+------
+
+* Sign-off of the ECO layout, ``--only logic,timing,layout,decks,levels``: equivalence with the
+  patched RTL's synthesized netlist, the RTL check, structure, crossings, frozen, placement, grid,
+  macros, routing, parasitics, corners, slack, electrical, SDC, constraints, exceptions, power and
+  drop passed. DRC, LVS, clocks and levels had not ended when this record was written.
+* The ECO bench (``+test=mode3`` beside release 1.0's eleven runs) passes on the patched RTL and
+  prints 4.0 requests and 4.0 operands a cycle for the mode 3 spread workload.
+* Scan shift through all 21 chains on the ECO's final netlist: pass (``make scan-column-eco``).
+
+Not run in this record: four-state reset, targets, clock and flat timing on the ECO layout, the
+whole ``make signoff`` and ``make release`` on a clean checkout, extra DRC draws, the hand-off of
+release 1.1. Release 1.0's ordering run reads words through mode 3 as if it were mode 0, so it
+fails on the ECO's RTL by design; the ECO's bench carries the same run with the case file
+regenerated from the revised model.

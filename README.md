@@ -75,6 +75,26 @@ column.
 To rebuild the release: `make release`, then `make handoff`, from a clean checkout with the tools
 below. `make release` is `make signoff` with the release bars, under which an open item fails.
 
+## Release 1.1 (ECO 1, not yet cut)
+
+Release 1.1 gives interleave mode 3 its own mapping (16 consecutive words to one slice, see
+doc/interface.rst, Interleave modes), made as a functional ECO on release 1.0's routed column
+(doc/plan.rst, ECO 1). The RTL and test changes are patches in `eco/`, applied to a copy under
+`build/eco/tree` by `make eco-tree`. Release 1.0's RTL, bench and scripts are unchanged, and
+`make signoff` builds and judges release 1.0 and then the ECO (`signoff/spm_column_eco.toml`) with
+the same own checks.
+
+For the chip team: the pins, pin order, outline, abstract's pins and the clock tree are the same
+as release 1.0's; 37 cells are added in the port strip and beside the mode register, so the GDS,
+netlist, SPEF and timing views of the column change. The slice is unchanged.
+
+State at commit of this section (run eco-1, runs/eco-1.rst): the ECO stage adds 37 cells on fill
+sites, moves and removes no start cell and routes 73 nets again; sign-off of the ECO layout
+passes every check that was run (equivalence with the patched RTL's netlist, the frozen table,
+timing, routing, power, drop); the ECO bench passes its twelve runs, and the scan shift through all
+21 chains passes on the ECO's netlist. Not yet done: a whole `make release` on a clean checkout
+with the ECO included, the hand-off of release 1.1's views, and the record of release 1.1.
+
 ## What is closed and what is open
 
 Closed: sign-off of both levels under the release bars, every own check (scan shift through all
@@ -86,7 +106,12 @@ Open:
 
 - The DRC deck judges a sample of each die's windows (87 of 432 at the top, 36 of 84 in the
   slice), as sign-off always does. Three more draws of the slice (seeds 2 to 4) found nothing beyond
-  the stock rules; the top's extra draws ran on an earlier layout only.
+  the stock rules; the top's extra draws ran on the layout of column-route-2 only, not yet on
+  release 1.0's or the ECO's.
+- The column's M9 supply straps end 9 nm past the north and south die edges, so the abstract's
+  shapes reach up to 27 nm past the outline there. The north edge abuts the processing-element
+  column, whose grid must allow for it (doc/integration.rst, Power). The abstract check only
+  prints these shapes; it does not yet fail on a shape that is not listed.
 - The drop analysis draws each slice's current at one line of its M6 straps, so the top's drop is
   pessimistic near the slices. The SRAM power includes the views' own figures on top of the
   specification's 1.5 and 2.5 mW, so power and drop are estimates.
@@ -95,8 +120,13 @@ Open:
   assertions, and the bench cannot see inside the design, so the assertions that catch the
   slice's survivors cannot act there. Two survivors move a slice's first credit grant earlier,
   which the first configuration commit hides at the column's ports. One reads the tag table in
-  idle cycles, which changes no output. Two remove the guard against a write into a full queue,
-  which the credit protocol never makes, and one counts a port queue's four initial credits in
+  idle cycles, which changes no output. Two remove the guard against a write into a full queue.
+  Neither queue takes tokens from the column's ports: one is a slice's request ingress queue
+  (`u_slice_1.u_request_queue`), fed only by the request crossbar, which sends only against that
+  queue's credits, and the other is the pair crossbar's input queue from slice 3
+  (`u_pair_xbar.g_input[3]`), fed only by the slice, which sends only against its credits. So no
+  token sent at a port can reach either guard, and a bench run at the ports cannot kill them.
+  One counts a port queue's four initial credits in
   another order with the same result.
 - The column's timing views hold the reset and crossing inputs to a full cycle, because the
   timing model leaves out the SDC's 1.25 ns bounds on them.
