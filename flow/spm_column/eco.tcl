@@ -225,6 +225,17 @@ foreach inst [$block getInsts] {
 }
 puts $report "start cells locked: [llength $locked]"
 
+# Timing before the edit, through the head address flops
+read_spef $::env(ECO_START_SPEF)
+set head_pins {}
+for {set port 0} {$port < 4} {incr port} {
+  for {set bit 32} {$bit < 38} {incr bit} {
+    lappend head_pins [get_pins "g_port\\\[$port\\\].u_port_in.u_request_queue.head_token\\\[$bit\\\]\\\$_DFF_P_/QN"]
+  }
+}
+report_checks -through $head_pins -path_delay max -corner slow -fields {slew cap fanout} > $::env(ECO_TIMING)_before_SS.rpt
+report_checks -through $head_pins -path_delay min -corner fast -fields {slew cap fanout} > $::env(ECO_TIMING)_before_FF.rpt
+
 # Open the incremental session before any edit
 follow_edits
 
