@@ -26,4 +26,5 @@ column-route-3  column-3a  flat timing, budget met     +142.8     0    +9.3   --
 release-1.0     slice-1e   release sign-off, PASS      +139.6     0    +10.8  0         0    2,337.5
 release-1.0     column-3b  release sign-off, PASS      +155.4     0    +10.6  0         0    3,933.6
 release-1.0     column-3b  flat timing, budget met     +142.8     0    +9.3   --        --   3,933.6
+eco-1           eco-1a     ECO, sign-off in part       +52.7      0    +10.8  0         --   --
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========
