@@ -78,16 +78,31 @@ is weak and the wire to the ports is long. No timing repair was needed.
 Checks
 ------
 
-* Sign-off of the ECO layout, ``--only logic,timing,layout,decks,levels``: equivalence with the
-  patched RTL's synthesized netlist, the RTL check, structure, crossings, frozen, placement, grid,
-  macros, routing, parasitics, corners, slack, electrical, SDC, constraints, exceptions, power and
-  drop passed. DRC, LVS, clocks and levels had not ended when this record was written.
+* Sign-off of the ECO layout, ``--only logic,timing,layout,decks,levels`` (``SIGNOFF PARTIAL``, 23
+  passed, antenna not applicable): equivalence with the patched RTL's synthesized netlist, the RTL
+  check, structure, crossings, frozen, placement, grid, macros, routing, parasitics, corners,
+  slack, clocks, electrical, SDC, constraints, exceptions, power, drop, DRC (87 of 432 windows),
+  LVS and levels all passed. Its figures: setup +69.6 ps at SS, hold +10.6 ps, 15,466 cells
+  synthesized from the patched RTL, 3,939.4 um2 of cells, 113.5 mW.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 90 s
+   PASS  equiv        6 of 6 items passed, 93 s
+   PASS  slack        36 of 36 items passed, 98 s
+   PASS  drc ...
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PARTIAL spm_column_eco (not signed off): 23 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, goals, faults, record
+
 * The ECO bench (``+test=mode3`` beside release 1.0's eleven runs) passes on the patched RTL and
   prints 4.0 requests and 4.0 operands a cycle for the mode 3 spread workload.
-* Scan shift through all 21 chains on the ECO's final netlist: pass (``make scan-column-eco``).
+* Own checks on the ECO layout: scan shift through all 21 chains, four-state reset on the ECO's
+  synthesized and final netlists, and the targets (hold buffers 4.40% of cell area, SLVT 4.54% of
+  cells, channel 2.17 um, top layer M7) pass.
 
-Not run in this record: four-state reset, targets, clock and flat timing on the ECO layout, the
-whole ``make signoff`` and ``make release`` on a clean checkout, extra DRC draws, the hand-off of
-release 1.1. Release 1.0's ordering run reads words through mode 3 as if it were mode 0, so it
+Not run in this record: the ECO's function checks inside sign-off (bench, coverage, mutants and
+gate simulation there), its goals and record, the clock and flat timing checks with the clock
+budget on the ECO layout, the whole ``make signoff`` and ``make release`` on a clean checkout,
+extra DRC draws, and the hand-off of release 1.1. Release 1.0's ordering run reads words through mode 3 as if it were mode 0, so it
 fails on the ECO's RTL by design; the ECO's bench carries the same run with the case file
 regenerated from the revised model.

@@ -88,12 +88,14 @@ For the chip team: the pins, pin order, outline, abstract's pins and the clock t
 as release 1.0's; 37 cells are added in the port strip and beside the mode register, so the GDS,
 netlist, SPEF and timing views of the column change. The slice is unchanged.
 
-State at commit of this section (run eco-1, runs/eco-1.rst): the ECO stage adds 37 cells on fill
-sites, moves and removes no start cell and routes 73 nets again; sign-off of the ECO layout
-passes every check that was run (equivalence with the patched RTL's netlist, the frozen table,
-timing, routing, power, drop); the ECO bench passes its twelve runs, and the scan shift through all
-21 chains passes on the ECO's netlist. Not yet done: a whole `make release` on a clean checkout
-with the ECO included, the hand-off of release 1.1's views, and the record of release 1.1.
+State (run eco-1, runs/eco-1.rst): the ECO stage adds 37 cells on fill sites, moves and removes
+no start cell and routes 73 nets again. Sign-off of the ECO layout without its function and
+project groups passes all 23 checks run (equivalence with the patched RTL's netlist, the frozen
+table, setup +69.6 ps at SS and hold +10.6 ps, DRC, LVS, drop and the levels). The ECO bench
+passes its twelve runs, with 4.0 and 4.0 tokens a cycle in mode 3, and scan shift, four-state reset
+and the targets pass on the ECO's layout. Not yet done: a whole `make release` on a clean checkout
+with the ECO included, the flat timing and clock checks on the ECO layout, the hand-off of release
+1.1's views, and the record of release 1.1.
 
 ## What is closed and what is open
 
