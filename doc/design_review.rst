@@ -191,3 +191,185 @@ The Murphi models of the ordering rules found two further cases.
        after the clear.
      - ``messages.m``, ``ring`` (CLEAR polled until 0, then a load and its operand while the
        commit waits on a DQ drain, one pair after the clear)
+
+ECO 1 review
+============
+
+ECO 1 was reviewed on its plan, its RTL patch, the ECO stage's layout and its sign-off
+configuration, by working the cases below through release 1.0's routed column and the ECO's
+layout. Timing figures come from sign-off's own extraction unless the flow's is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 1
+     - A switch from mode 0 to mode 3 with loads and stores of every port in flight. Port 0 stores
+       ``0x406`` (sequence 20), and the store leaves its queue before the core copies the commit,
+       so it goes in mode 0 to slice 2, local ``0x101``. Port 0's load of ``0x406`` (sequence 21)
+       reaches the pins while the queues are held.
+     - none
+     - No change, because the rule holds. The commit is applied only after the store has left the
+       DQ for bank 1 and four quiet cycles have passed, and the mode changes at the end of the
+       apply cycle, in which the queues are still held. The load therefore leaves in mode 3 for
+       slice 0, local ``0x106``, and returns that word's old value. Each port queue is first in,
+       first out, so each port switches once and in sequence order. The neighbour finds the
+       store at ``0x421`` in mode 3.
+     - ``mode3`` part switch (mode 0 to 3, 64 requests a port, three loads to two stores),
+       ``ring``
+   * - 2
+     - A switch out of mode 3 to modes 0, 1 and 2. A store of ``0x406`` in mode 3 goes to slice 0,
+       local ``0x106``. A load of ``0x406`` after the switch reads slice 2 at ``0x101`` in mode 0,
+       slice 1 at ``0x102`` in mode 1 and slice 1 at ``0x006`` in mode 2.
+     - none
+     - No change. The switch takes the same hold and drain as any other. The stored word is found
+       at ``0x418`` in mode 0, ``0x412`` in mode 1 and ``0x106`` in mode 2, as the reference model
+       and the testbench both compute.
+     - ``mode3`` parts switch (3 to 1, 3 to 2 and 3 to 0) and map (edge words written in mode 3,
+       read in modes 0 and 2)
+   * - 3
+     - The hold on the port queues starts one cycle after the copy. When no commit is waiting,
+       the pending flag is still low in the cycle in which the core copies one, so a crossbar can
+       take a head in the old mode, while the interface description (Configuration ring, Commit)
+       says the crossbars take nothing from that cycle on.
+     - minor
+     - The design is right, because a head taken in that cycle is counted in flight and the commit
+       waits for it. The sentence in Commit is changed to say that the crossbars take nothing from
+       the cycle after the copy until the commit is applied.
+     - ``mode3`` part switch, ``ring``, ``reset_core``
+   * - 4
+     - The interface description (Configuration, a mode change with requests in flight) says that
+       a load returns the youngest earlier store to its slice and local address whichever mode
+       each used. This reads as if a load in the new mode could be forwarded a DQ store of the old
+       mode.
+     - minor
+     - DQ stores count as in flight, so every DQ has written its stores to the banks before a new
+       mode is applied, and such a load reads the store from its bank. The outcome is the same.
+       The sentence is changed to say that the DQs are empty when the new mode takes effect.
+     - ``mode3`` parts switch (both words of every store read back) and dq
+   * - 5
+     - The ECO layout rotates bits 0 to 5 of each port's head address as ``{addr[3:0],
+       addr[5:4]}`` into release 1.0's mapping, which takes mode 3 as mode 0.
+     - none
+     - No change. A script of the review finds that the rotation gives mode 3's slice and local
+       address for all 4096 addresses and leaves modes 0 to 2 as they were (a rotation the other
+       way gives 3,840 mismatches). In the final netlist each of the 25 selects takes its rotated
+       input from the flop of bit (j + 4) mod 6 and its own input from bit j, through the same
+       number of inverters, and no logic load of those bits bypasses a select.
+     - sign-off checks ``rtl`` and ``equiv`` (325 outputs and 5,526 registers proved equal to the
+       patched RTL), ``mode3`` part map
+   * - 6
+     - The mode flops have only a QN output, and the selects need mode 3 and its complement.
+     - none
+     - No change. Through the non-inverting BUFx12f, the NOR2 of the two QN outputs is the AND of
+       both mode bits, so it is high in mode 3 and in no other mode, and the OR2 is its
+       complement. The NOR2 drives A1 beside the rotated bit on A2, and the OR2 drives B1 beside
+       the bit's own net on B2. Every cut net and rotated input has the polarity of QN.
+     - sign-off checks ``rtl`` and ``equiv``, ``mode3`` part switch
+   * - 7
+     - The design plan (ECO 1, Change in the layout) says that the scan path keeps its cells and
+       wires. The cut nets and the rotated inputs are scan-path nets, and 32 of them gain a select
+       input and were routed again.
+     - minor
+     - Every one of the 5,526 scan inputs is driven through the same cells from the same flop as in
+       release 1.0, so the chains are unchanged. The plan is changed to say that the scan path
+       keeps its cells and connections. Shift timing still passes, with hold at FF at +10.6 ps as
+       in release 1.0.
+     - sign-off check ``slack`` (mode ``shift``), scan shift through all 21 chains of the ECO's
+       final netlist
+   * - 8
+     - Setup at SS from the mode register through a buffer, decode and select into the mapping and
+       the request crossbar's arbitration, ending in port 1's queue pointers and head clock gate.
+     - none
+     - No change. The path went from +189.7 ps in release 1.0 to +69.6 ps and is now the column's
+       worst (release 1.0's worst was +155.4 ps elsewhere). Port by port, paths from the head
+       address flops through the selects went from between +176.3 and +198.5 ps to between
+       +139.4 and +166.8 ps. The flow's own extraction gives +52.7 ps for the worst path, so
+       the margin holds with either extraction.
+     - sign-off check ``slack`` (setup in ``func`` at SS), eco-1
+   * - 9
+     - Hold at FF through the new logic.
+     - none
+     - No change. The selects add delay, so hold from the head address flops to the request
+       crossbar's token registers rose from +72.9 to +80.9 ps, and from the mode flops from +29.9
+       to +52.5 ps. The column's worst hold at FF stays +10.6 ps, on the ring's scan input.
+     - sign-off check ``slack`` (hold in ``func`` at FF)
+   * - 10
+     - The before and after timing in eco-1 sets the worst head address path before (+157.0 ps)
+       against a mode register path after (+52.7 ps). The ECO stage now reports before the edit
+       through the head address flops only, and it has not run since that report was added.
+     - minor
+     - The ECO stage's before reports also go through the mode flops' QN, the stage is run again,
+       and eco-1 gives each path group before and after, from both extractions.
+     - eco-1
+   * - 11
+     - The ``[frozen]`` table of the ECO's sign-off configuration keeps ports, pins, pin order,
+       outline, clock tree and placement, and leaves out logic, netlist, base layers and layers.
+     - none
+     - No change, because each reason holds. The six kept items show no change. Logic and netlist
+       change by the ECO's nature, the base layers change where 41 fill and decap cells gave way
+       and were filled again, and the layers change on the 73 nets routed again. The supply straps
+       fall under layers and are not compared, but the grid, IR drop, DRC and LVS checks pass on
+       the ECO layout.
+     - sign-off checks ``frozen``, ``grid``, ``ir``, ``drc`` and ``lvs``
+   * - 12
+     - The goals allow 40 cells added, none removed, resized or moved, and 90 nets routed again.
+       The design plan (ECO 1, Change in the layout) says that only the new and edited nets are
+       routed again.
+     - minor
+     - The goals follow from the plan, and the layout gives 37, 0, 0, 0 and 73. The cell figures
+       leave out fill and decap cells, which the plan relies on, since 41 of them were removed.
+       The edited nets number 71 (37 new, 32 cut or rotated, the two mode nets). The router moved
+       two more that the ECO does not touch (``net5971`` and ``net8776``, outputs of two slew
+       buffers), so the plan and eco-1 name them.
+     - sign-off checks ``goals`` and ``frozen``, eco-1
+   * - 13
+     - Release 1.0's ordering run writes 3 to MODE and reads words as if mode 3 were mode 0. On the
+       ECO's RTL it fails at cycle 1971, where port 0's pair with tag ``0x20a`` carries
+       ``0x00000000`` instead of ``0x3e9b768f``. The other ten runs of release 1.0's testbench pass
+       unchanged.
+     - minor
+     - The rule that every run of release 1.0's testbench still passes on the ECO's RTL cannot hold
+       for a step that checks the mapping the ECO changes on purpose. The step is kept and its
+       vectors are regenerated from the model with mode 3's own mapping, which changes lines 1735
+       to 1819 of the case file and nothing else. The revised run fails on release 1.0's RTL at
+       the same cycle, so the step checks mode 3's new mapping. The design plan (ECO 1) states the
+       rule with this one exception, and eco-1 quotes the failing line.
+     - ``ordering``, ``mode3`` part map, eco-1
+   * - 14
+     - The interface description (Interleave modes) says that release 1.0 reserved mode 3 and
+       routed it as mode 0.
+     - none
+     - No change, because release 1.0's RTL takes mode 3 through the default branch of both
+       mapping functions, and its testbench and model mapped mode 3 to mode 0. A MODE read gives
+       the staged mode in both releases, so the neighbour cannot tell them apart, and the
+       interface warns that words written in mode 3 under release 1.0 are found elsewhere.
+     - ``ordering``, ``ring``
+   * - 15
+     - Spread traffic in mode 3 (Latency and throughput) uses addresses 64k + 16((p + c) mod 4) + j
+       with tag slice (p + c) mod 4.
+     - none
+     - No change. Each such address lies in slice (p + c) mod 4 for every j, so the four ports meet
+       four slices in every cycle and each slice takes one request a cycle. The ``mode3`` run
+       sends 1,200 loads a port in that pattern and measures 4.0 requests and 4.0 operands a
+       cycle over 1,200 cycles.
+     - ``mode3`` part spread, sign-off check ``goals`` (both mode 3 rates)
+   * - 16
+     - Run eco-1 built the ECO stage at 8 threads, and the router's wires depend on the thread
+       count, while a full sign-off or release builds the stage at the default of 5.
+     - minor
+     - Release 1.1 would be rebuilt with other wires than those signed off. The ECO stage's thread
+       count is pinned to that of the recorded run, or eco-1 is made again at the default. The
+       stage runs again in any case, because its script changed after eco-1.
+     - eco-1, sign-off check ``rebuilt``
+   * - 17
+     - The ``[frozen]`` reason of the ECO's sign-off configuration and run eco-1 cite the design
+       plan by its file name.
+     - minor
+     - Both cite the design plan, ECO 1, by title.
+     - none, because style is not checked

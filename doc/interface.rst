@@ -692,9 +692,8 @@ Configuration
        mode. Words are not moved, so a word written under one mode is found at another address
        under a different mode. This holds for changes into and out of mode 3 as for the others:
        only addresses whose bits ``[1:0]``, ``[3:2]`` and ``[5:4]`` are equal keep their slice and
-       local address between modes 0 and 3. The disambiguation queue compares local addresses
-       within a slice, so a load returns the youngest earlier store to the same slice and local
-       address, whichever mode each of them used.
+       local address between modes 0 and 3. A load after the change finds every earlier store to
+       the same slice and local address, whichever mode the store used.
    * - a slice in the cycle in which it sees ``cfg_clear``
      - Tag match takes no token from either head and raises no flag in that cycle. Every
        presence bit, every stored port and colour and the write buffer are cleared, and the

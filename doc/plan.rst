@@ -1031,7 +1031,7 @@ chain. The ECO stage (``flow/spm_column/eco.tcl``) walks each bit's tree from th
 every branch that leads only to logic off the last net that still leads to a scan input. The
 select goes into that cut, beside the net's driver, and its rotated input is the net of the
 other bit's tree with the same polarity that passes nearest, leaving out delay cells. The scan
-path keeps its cells and wires. The mode register sits in the spine's centre and its flops have
+path keeps its cells and connections, though nets that gain a select's input are routed again. The mode register sits in the spine's centre and its flops have
 only a weak QN output, while the selects sit beside the ports. Each mode flop therefore gets two
 BUFx12f beside it, one for the west ports and one for the east ports, and each port decodes mode
 3 with a NOR2 and its complement with an OR2 beside its selects.
@@ -1064,7 +1064,8 @@ ECO's 37 SLVT cells add 0.1 points to the column's SLVT share.
 Each new cell is placed by hand on the run of abutting fill and decap cells nearest to its target
 that is wide enough, in the nearest rows first. Those cells are removed, the new cell is put at
 the start of the run, and the rest of the run is filled again. Every start cell is locked while
-the edited nets are routed, so none moves, and only the new and edited nets are routed again.
+the edited nets are routed, so none moves. Only the new and edited nets are routed again, apart
+from two neighbouring nets that the router moved (run eco-1).
 Timing repair was not needed.
 
 What the ECO keeps
@@ -1078,4 +1079,6 @@ edited nets are routed again, so neither is kept. Its goals bound the ECO by the
 at most 40 cells added, none removed, resized or moved, and at most 90 nets routed again (the 37
 new nets, the 25 cut nets, the 25 nets that gain a rotated load and the two mode nets, less the
 overlap). The new run ``mode3`` must measure 4.0 requests and 4.0 operands a cycle under spread
-traffic in mode 3.
+traffic in mode 3. Every run of release 1.0's bench passes on the ECO's RTL but ``ordering``, whose
+step that reads words through mode 3 as mode 0 checks the behaviour that the ECO changes. The
+ECO's bench keeps that step with its case regenerated from the revised model.

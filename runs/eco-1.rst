@@ -50,23 +50,31 @@ nets_rerouted                 <= 90  73
 ============================  =====  =====
 
 Ports, pin shapes, pin order, outline, clock tree and the place of every start cell were kept.
+Of the 73 nets routed again, 71 are the edited ones; the router also moved two neighbouring nets
+(``net5971`` and ``net8776``). Every scan input is driven as in release 1.0, but 32 nets of the
+scan path gained a select's input and were routed again.
 The new cells took 41 fill and decap cells' sites, and what was left of those runs was filled
 again (``ECO1_FILL_*``).
 
 Timing
 ------
 
-Worst paths through the ECO's cells, from the flow's own extraction, in ps. Before is the worst
-path through the head address flops on release 1.0's layout.
+Worst paths of the logic that the ECO touches, in ps, like with like. The sign-off columns come
+from sign-off's extraction of release 1.0's layout (column-route-3) and of this one; the flow
+columns from the ECO stage's own reports.
 
-================================  =============  ============
-Figure                            before         eco-1
-================================  =============  ============
-setup at SS, worst through cells  +157.0         +52.7
-hold at FF, worst through cells   +19.1          +77.2
-column setup at SS (flow)         +155.4         +52.7
-column hold at FF (flow)          +10.6          +10.8
-================================  =============  ============
+==================================================  =============  ============  ======  ======
+Path                                                sign-off 1.0   sign-off ECO  flow    flow
+                                                                                 before  ECO
+==================================================  =============  ============  ======  ======
+mode flops to port 1's queue, setup at SS           +189.7         +69.6         --      +52.7
+head address flops through the selects, setup SS    +176.3         +139.4        +157.0  --
+hold at FF through the new logic                    +72.9          +80.9         +19.1   +77.2
+column worst hold at FF                             +10.6          +10.6         +10.6   +10.8
+==================================================  =============  ============  ======  ======
+
+The flow's "before" report covers paths through the head address flops only, and its worst hold
+there is a scan path (QN to the next flop's SI), which the ECO does not touch.
 
 The worst setup path now starts at the mode register, passes the ECO's buffer, decode and select,
 and runs through the request crossbar's arbitration into port 1's request queue. Earlier trials

@@ -18,7 +18,7 @@ gds = "build/column_eco/results/asap7/spm_column/base/6_final.gds"
 [frozen]
 start = "build/column/results/asap7/spm_column/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "logic, netlist, base layers and wires change with the new cells; doc/plan.rst (ECO 1) gives each"
+reason = "logic, netlist, base layers and wires change with the new cells; the design plan (ECO 1) gives each"
 
 # ECO 1's plan: 4 mode buffers, 4 decodes of two gates and at most 28 selects;
 # new nets, nets that lose or gain a pin and the two mode nets
