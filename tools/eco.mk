@@ -8,10 +8,12 @@ ECO_LOGS = $(ECO_WORK)/logs/asap7/spm_column/base
 ECO_REPORTS = $(ECO_WORK)/reports/asap7/spm_column/base
 
 # The ECO's layout is finished and streamed by the same flow as release 1.0's,
-# in a work folder of its own.
+# in a work folder of its own. The router's wires follow its thread count, so
+# the count is pinned at that of run eco-1.
+ECO_THREADS = 8
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(COLUMN_CONFIG) WORK_HOME=$(ECO_WORK) \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(COLUMN_THREADS) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(ECO_THREADS) \
 	SYNTH_NETLIST_FILES=$(ECO_NETLIST) \
 	DONT_USE_CELLS="$(COLUMN_DONT_USE)"
 
