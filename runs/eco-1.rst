@@ -5,10 +5,9 @@ This run made ECO 1 on release 1.0's routed column: each port's head address bit
 rotated ahead of the released mapping whenever the mode is 3 (doc/plan.rst, ECO 1). The stage
 (``make column-eco-gds``) reads release 1.0's ``6_final.odb``, adds the cells, routes the edited
 nets, and hands the database to the flow's own final stage and GDS merge, with the four slices
-merged as before. The slices were not touched. It ran with ``COLUMN_THREADS=8``; the router's
-result depends on the thread count, and a run of the same stage at 4 threads gave wires that
-differ on a few nets and a worst setup slack of +52.6 ps. ``make signoff`` runs it at the
-default of 5.
+merged as before. The slices were not touched. It ran at 8 threads. The router's result depends on the thread count, and a run of the same
+stage at 4 threads gave wires that differ on a few nets and a worst setup slack of +52.6 ps, so
+the ECO stage's count is pinned at 8 (``tools/eco.mk``).
 
 .. image:: eco-1.png
    :width: 320
