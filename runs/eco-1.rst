@@ -104,12 +104,16 @@ Checks
 * The ECO bench (``+test=mode3`` beside release 1.0's eleven runs) passes on the patched RTL and
   prints 4.0 requests and 4.0 operands a cycle for the mode 3 spread workload.
 * Own checks on the ECO layout: scan shift through all 21 chains, four-state reset on the ECO's
-  synthesized and final netlists, and the targets (hold buffers 4.40% of cell area, SLVT 4.54% of
-  cells, channel 2.17 um, top layer M7) pass.
+  synthesized and final netlists, the targets (hold buffers 4.40% of cell area, SLVT 4.54% of
+  cells, channel 2.17 um, top layer M7), the top's clocks and flat timing with the clock budget
+  pass. Flat, both levels together: setup +57.4 ps at SS, hold +10.3 ps at FF, insertion 474.3 ps
+  and skew 38.2 ps at SS, each slice clock pin 3.1 to 5.8 ps off its budget of 238.7 +- 22.0 ps.
+* The bench's new run was seen to fail on release 1.0's RTL in each of its four parts (map,
+  switch, dq, spread; spread reached 2.47 tokens a cycle there) and passes on the ECO's RTL.
 
-Not run in this record: the ECO's function checks inside sign-off (bench, coverage, mutants and
-gate simulation there), its goals and record, the clock and flat timing checks with the clock
-budget on the ECO layout, the whole ``make signoff`` and ``make release`` on a clean checkout,
+Not run in this record: the ECO's gate simulation inside sign-off, its goals and record (the
+ECO's bench, mutants and coverage ran in CI: 26 of 30 and 18 of 20, the six survivors of release
+1.0), the whole ``make signoff`` and ``make release`` on a clean checkout,
 extra DRC draws, and the hand-off of release 1.1. Release 1.0's ordering run reads words through mode 3 as if it were mode 0, so it
 fails on the ECO's RTL by design; the ECO's bench carries the same run with the case file
 regenerated from the revised model.

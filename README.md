@@ -92,10 +92,11 @@ State (run eco-1, runs/eco-1.rst): the ECO stage adds 37 cells on fill sites, mo
 no start cell and routes 73 nets again. Sign-off of the ECO layout without its function and
 project groups passes all 23 checks run (equivalence with the patched RTL's netlist, the frozen
 table, setup +69.6 ps at SS and hold +10.6 ps, DRC, LVS, drop and the levels). The ECO bench
-passes its twelve runs, with 4.0 and 4.0 tokens a cycle in mode 3, and scan shift, four-state reset
-and the targets pass on the ECO's layout. Not yet done: a whole `make release` on a clean checkout
-with the ECO included, the flat timing and clock checks on the ECO layout, the hand-off of release
-1.1's views, and the record of release 1.1.
+passes its twelve runs, with 4.0 and 4.0 tokens a cycle in mode 3, and scan shift, four-state reset,
+the targets, the clocks and flat timing with the clock budget at all four slices pass on the ECO's
+layout (flat setup +57.4 ps, hold +10.3 ps). Not yet done: a whole `make release` on a clean
+checkout with the ECO included, the hand-off of release 1.1's views, and the record of release
+1.1.
 
 ## What is closed and what is open
 
