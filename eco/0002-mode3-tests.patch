@@ -211,7 +211,7 @@ dq and spread), gives mode 3 its own mapping in the model and regenerates the ca
 +    mode3_filled = 1'b1;
 +  endtask
 +
-+  // A word's single known value, or fail
++  // A word that holds one known value
 +  function automatic bit word_known(input int w);
 +    return !mem_unknown[w] && mem_value[w].size() == 1;
 +  endfunction
