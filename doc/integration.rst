@@ -214,8 +214,10 @@ height, with VSS at the south edge. Each pad feeds its strap at five points 4 um
 width, because M9 is thin (about 0.4 ohm a square) and a single point would crowd the current.
 The pads on the outer VSS straps reach 2.6 um past the west edge and 6.5 um past the east edge,
 which the chip's bump map must allow for. The M9 straps themselves end 9 nm past the north and
-south edges, and the abstract's shapes reach up to 27 nm past them, so the processing-element
-column that abuts the north edge must keep its own M9 at least 27 nm clear of the edge. ``scripts/bump_sources.py`` writes these feed points
+south edges. VSS via stacks from the edge rails up to M7 reach 27 nm past both edges, the VSS
+M1 and M2 rails 9 nm, and GCut 22 nm in the GDS, so the abstract's obstructions on M1 to M9 reach
+27 nm past. The processing-element column that abuts the north edge must allow for these shapes;
+abutment DRC has not been run. ``scripts/bump_sources.py`` writes these feed points
 from the routed layout.
 
 The static drop limit of 3% per rail is shared between the levels, because their drops add: 2.25%

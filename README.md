@@ -111,8 +111,9 @@ Open:
   slice), as sign-off always does. Three more draws of the slice (seeds 2 to 4) found nothing beyond
   the stock rules; the top's extra draws ran on the layout of column-route-2 only, not yet on
   release 1.0's or the ECO's.
-- The column's M9 supply straps end 9 nm past the north and south die edges, so the abstract's
-  shapes reach up to 27 nm past the outline there. The north edge abuts the processing-element
+- The column's M9 supply straps end 9 nm past the north and south die edges, and VSS via stacks
+  up to M7 reach 27 nm past them (GCut 22 nm), so the abstract's shapes reach up to 27 nm past the
+  outline there. The north edge abuts the processing-element
   column, whose grid must allow for it (doc/integration.rst, Power). The abstract check only
   prints these shapes; it does not yet fail on a shape that is not listed.
 - The drop analysis draws each slice's current at one line of its M6 straps, so the top's drop is
