@@ -4,7 +4,6 @@ include flow/stamps.mk
 include tools/tools.mk
 include tools/column.mk
 include flow/checks.mk
-include tools/handoff.mk
 include flow/eco.mk
 include tools/eco.mk
 
@@ -73,10 +72,38 @@ release:
 # Hand-off views for chip integration
 # Every view is made from the layouts that the last sign-off run of each level
 # judged, and the manifest records their checksums beside the commit.
-HANDOFF = $(PROJECT_ROOT)/build/handoff
+# HANDOFF_RELEASE picks the release, 1.1 unless given. Each release has output
+# and work folders of its own, so building one leaves the other as it was.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_ROOT ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_WORK_ROOT ?= $(PROJECT_ROOT)/build/handoff_work
+HANDOFF = $(HANDOFF_ROOT)/$(HANDOFF_RELEASE)
 HANDOFF_REPORTS = $(HANDOFF)/reports
+
+# Column layout, sign-off report and own checks of each release
+# ECO 1 changed the column only. The slice was not judged again, so its views
+# in release 1.1 must equal those of release 1.0.
+HANDOFF_COLUMN_RESULTS_1.0 = $(COLUMN_RESULTS)
+HANDOFF_COLUMN_REPORT_1.0 = $(PROJECT_ROOT)/build/column_signoff/report.json
+HANDOFF_CHECKS_WORK_1.0 = $(CHECKS_WORK)
+HANDOFF_FLAT_TARGET_1.0 = flat-timing
+HANDOFF_COLUMN_RESULTS_1.1 = $(ECO_RESULTS)
+HANDOFF_COLUMN_REPORT_1.1 = $(PROJECT_ROOT)/build/column_eco_signoff/report.json
+HANDOFF_CHECKS_WORK_1.1 = $(CHECKS_ECO)
+HANDOFF_FLAT_TARGET_1.1 = flat-timing-eco
+HANDOFF_CHANGE_1.1 = ECO 1: interleave mode 3
+HANDOFF_UNCHANGED_1.1 = spm_slice=$(HANDOFF_ROOT)/1.0/MANIFEST.json
+
+ifeq ($(HANDOFF_COLUMN_RESULTS_$(HANDOFF_RELEASE)),)
+$(error HANDOFF_RELEASE must be 1.0 or 1.1, not $(HANDOFF_RELEASE))
+endif
+HANDOFF_COLUMN_RESULTS = $(HANDOFF_COLUMN_RESULTS_$(HANDOFF_RELEASE))
+HANDOFF_CHECKS_WORK ?= $(HANDOFF_CHECKS_WORK_$(HANDOFF_RELEASE))
 SLICE_SIGNOFF_REPORT ?= $(PROJECT_ROOT)/build/slice_signoff/report.json
-COLUMN_SIGNOFF_REPORT ?= $(PROJECT_ROOT)/build/column_signoff/report.json
+COLUMN_SIGNOFF_REPORT ?= $(HANDOFF_COLUMN_REPORT_$(HANDOFF_RELEASE))
+
+include tools/handoff.mk
+
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_TIMING = HANDOFF_THREADS=$(HANDOFF_THREADS) $(PYTHON) $(PROJECT_ROOT)/scripts/handoff_timing.py
@@ -98,7 +125,7 @@ $(eval $(call content_stamp,handoff_budgets,$(PROJECT_ROOT)/scripts/handoff_budg
 # hand-off reads. It is rewritten only when one of them or a verdict changes,
 # and the views depend on it rather than on the files' dates.
 HANDOFF_LEVELS = --level spm_slice=$(SLICE_SIGNOFF_REPORT):$(SLICE_RESULTS) \
-	--level spm_column=$(COLUMN_SIGNOFF_REPORT):$(COLUMN_RESULTS) \
+	--level spm_column=$(COLUMN_SIGNOFF_REPORT):$(HANDOFF_COLUMN_RESULTS) \
 	$(foreach view,spm_slice.lef spm_slice_slow.lib spm_slice_typical.lib spm_slice_fast.lib,--judged $(SLICE_VIEWS)/$(view)=spm_column)
 
 $(HANDOFF_SIGNED): FORCE
@@ -112,22 +139,22 @@ $(HANDOFF)/spm_slice/spm_slice.gds: $(HANDOFF_SIGNED) $(STAMPS)/handoff_checks.s
 	mkdir -p $(@D) && cp $(SLICE_RESULTS)/6_final.gds $@
 
 $(HANDOFF)/spm_column/spm_column.gds: $(HANDOFF_SIGNED) $(STAMPS)/handoff_checks.sha256
-	$(PYTHON) $(PROJECT_ROOT)/scripts/check_gds.py $(COLUMN_RESULTS)/6_final.gds --top spm_column \
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_gds.py $(HANDOFF_COLUMN_RESULTS)/6_final.gds --top spm_column \
 		--block spm_slice=$(SLICE_RESULTS)/6_final.gds:4
-	mkdir -p $(@D) && cp $(COLUMN_RESULTS)/6_final.gds $@
+	mkdir -p $(@D) && cp $(HANDOFF_COLUMN_RESULTS)/6_final.gds $@
 
 $(HANDOFF)/spm_slice/spm_slice.v: $(HANDOFF_SIGNED)
 	mkdir -p $(@D) && cp $(SLICE_RESULTS)/6_final.v $@
 
 $(HANDOFF)/spm_column/spm_column.v: $(HANDOFF_SIGNED)
-	mkdir -p $(@D) && cp $(COLUMN_RESULTS)/6_final.v $@
+	mkdir -p $(@D) && cp $(HANDOFF_COLUMN_RESULTS)/6_final.v $@
 
 # The kit has one set of RC rules, so each corner's SPEF is the one extraction.
 $(HANDOFF)/spm_slice/spm_slice_%.spef: $(HANDOFF_SIGNED)
 	mkdir -p $(@D) && cp $(SLICE_RESULTS)/6_final.spef $@
 
 $(HANDOFF)/spm_column/spm_column_%.spef: $(HANDOFF_SIGNED)
-	mkdir -p $(@D) && cp $(COLUMN_RESULTS)/6_final.spef $@
+	mkdir -p $(@D) && cp $(HANDOFF_COLUMN_RESULTS)/6_final.spef $@
 
 # Abstracts
 # The slice's is the one that the column was built and signed off with.
@@ -136,9 +163,19 @@ $(HANDOFF)/spm_slice/spm_slice.lef: $(HANDOFF_SIGNED) $(STAMPS)/handoff_checks.s
 		--supply VDD=M6 --supply VSS=M6
 	mkdir -p $(@D) && cp $(SLICE_VIEWS)/spm_slice.lef $@
 
+# Shapes past the outline
+# The M9 straps end 9 nm past the north and south edges, and the top row's M1
+# and M2 ground rails 9 nm past the north edge. The ground via stacks from the
+# edge rails up to M7 reach 27 nm past both edges, so the obstructions of every
+# layer do too. The processing-element column abuts the north edge, so any
+# other shape past the outline fails.
+COLUMN_PAST_OUTLINE = M9:VDD:N,S:0.009 M9:VSS:N,S:0.009 M1,M2:VSS:N:0.009 \
+	M1,M2,M3,M4,M5,M6,M7,M8,M9,LVTN,LVTP,RVTN,RVTP,SLVTN,SLVTP:OBS:N,S:0.027
+
 $(HANDOFF)/spm_column/spm_column.lef: $(COLUMN_VIEWS)/spm_column.lef $(HANDOFF_SIGNED) $(STAMPS)/handoff_checks.sha256
-	$(PYTHON) $(PROJECT_ROOT)/scripts/check_abstract.py --lef $< --def $(COLUMN_RESULTS)/6_final.def --macro spm_column \
-		--supply VDD=M9 --supply VSS=M9 --feed-points $(PROJECT_ROOT)/signoff/spm_column.shared.toml
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_abstract.py --lef $< --def $(HANDOFF_COLUMN_RESULTS)/6_final.def --macro spm_column \
+		--supply VDD=M9 --supply VSS=M9 --feed-points $(PROJECT_ROOT)/signoff/spm_column.shared.toml \
+		$(addprefix --allow-past-outline ,$(COLUMN_PAST_OUTLINE))
 	mkdir -p $(@D) && cp $< $@
 
 # Liberty, one corner a file
@@ -161,7 +198,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(corner))))
 # own constraints, so the port delays keep the reference register chosen there.
 SLICE_TIMING_INPUTS = --top spm_slice --netlist $(SLICE_RESULTS)/6_final.v --spef $(SLICE_RESULTS)/6_final.spef \
 	--sdc $(PROJECT_ROOT)/constraints/spm_slice.sdc
-COLUMN_TIMING_INPUTS = --top spm_column --netlist $(COLUMN_RESULTS)/6_final.v --spef $(COLUMN_RESULTS)/6_final.spef \
+COLUMN_TIMING_INPUTS = --top spm_column --netlist $(HANDOFF_COLUMN_RESULTS)/6_final.v --spef $(HANDOFF_COLUMN_RESULTS)/6_final.spef \
 	--view $(SLICE_VIEWS)/spm_slice_@CORNER@.lib --sdc $(PROJECT_ROOT)/constraints/spm_column.sdc
 
 $(HANDOFF)/spm_slice/spm_slice_%.sdc: $(HANDOFF_SIGNED) $(STAMPS)/handoff_slice_sdc.sha256
@@ -197,20 +234,22 @@ $(HANDOFF_REPORTS)/spm_column_%.rpt: $(HANDOFF_REPORTS)/spm_column_sdc_check.jso
 handoff-sdc-check: $(HANDOFF_REPORTS)/spm_slice_sdc_check.json $(HANDOFF_REPORTS)/spm_column_sdc_check.json
 
 # Flat timing and clock reports
-# These come from flat-timing, which must have run on the present layouts.
+# These come from the release's flat timing run, which must have run on the
+# present layouts.
 HANDOFF_FLAT_REPORTS = $(foreach corner,SS FF,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/flat_$(corner)_$(mode).rpt)) \
 	$(HANDOFF_REPORTS)/clock_budget.txt $(HANDOFF_REPORTS)/clock_budget.json
 HANDOFF_FETCH = $(PYTHON) $(PROJECT_ROOT)/scripts/handoff_manifest.py fetch \
-	--newer-than $(COLUMN_RESULTS)/6_final.def --newer-than $(SLICE_RESULTS)/6_final.def --hint "run make flat-timing"
+	--newer-than $(HANDOFF_COLUMN_RESULTS)/6_final.def --newer-than $(SLICE_RESULTS)/6_final.def \
+	--hint "run make $(HANDOFF_FLAT_TARGET_$(HANDOFF_RELEASE))"
 
 $(HANDOFF_REPORTS)/flat_SS_%.rpt: FORCE
-	$(HANDOFF_FETCH) --source $(CHECKS_WORK)/flat/slow_$*.rpt --output $@
+	$(HANDOFF_FETCH) --source $(HANDOFF_CHECKS_WORK)/flat/slow_$*.rpt --output $@
 
 $(HANDOFF_REPORTS)/flat_FF_%.rpt: FORCE
-	$(HANDOFF_FETCH) --source $(CHECKS_WORK)/flat/fast_$*.rpt --output $@
+	$(HANDOFF_FETCH) --source $(HANDOFF_CHECKS_WORK)/flat/fast_$*.rpt --output $@
 
 $(HANDOFF_REPORTS)/clock_budget.%: FORCE
-	$(HANDOFF_FETCH) --source $(CHECKS_WORK)/flat/clock_budget.$* --output $@
+	$(HANDOFF_FETCH) --source $(HANDOFF_CHECKS_WORK)/flat/clock_budget.$* --output $@
 
 # Budgets
 # The slice's own insertion comes from the clock-slice logs, which must be
@@ -236,6 +275,7 @@ HANDOFF_VIEWS = $(foreach level,spm_slice spm_column,$(level)/$(level).gds $(lev
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_manifest.py write $(HANDOFF_LEVELS) --root $(HANDOFF) \
 		$(addprefix --expect ,$(HANDOFF_VIEWS)) --output $(HANDOFF)/MANIFEST.json \
+		--release $(HANDOFF_RELEASE) --change "$(HANDOFF_CHANGE_$(HANDOFF_RELEASE))" $(addprefix --unchanged ,$(HANDOFF_UNCHANGED_$(HANDOFF_RELEASE))) \
 		--note "Liberty views are written from the routed layouts with propagated clocks, no source latency and no driving cells" \
 		--note "SDC port delays count from the clock arrival at the -reference_pin register, chosen near the mean arrival at both SS and FF"
 

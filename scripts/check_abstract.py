@@ -153,6 +153,27 @@ def inside(x, y, box):
     return box[0] <= x <= box[2] and box[1] <= y <= box[3]
 
 
+EDGES = ("N", "S", "E", "W")
+
+
+def allowance(text):
+    """LAYER[,LAYER]:NET:EDGE[,EDGE]:MAX_UM, with OBS as the net of obstructions."""
+    fields = text.split(":")
+    if len(fields) != 4 or not all(fields):
+        raise CheckError("allowance %s is not LAYER:NET:EDGE:MAX_UM" % text)
+    layers, net, edges, reach = fields
+    edges = edges.split(",")
+    if not set(edges) <= set(EDGES):
+        raise CheckError("allowance %s: edges are N, S, E or W" % text)
+    return {(layer, net, edge): float(reach) for layer in layers.split(",") for edge in edges}
+
+
+def past_outline(box, size):
+    """How far a shape reaches past each edge of the outline, in um."""
+    reach = {"N": box[3] - size[1], "S": -box[1], "E": box[2] - size[0], "W": -box[0]}
+    return {edge: round(value, 3) for edge, value in reach.items() if round(value, 3) > 0}
+
+
 def feed_points(path):
     with open(path, "rb") as file:
         sources = tomllib.load(file).get("power", {}).get("sources", {})
@@ -169,7 +190,12 @@ def main():
     parser.add_argument("--supply", action="append", required=True, metavar="NET=LAYER",
                         help="supply pin that the grid above connects to, and its layer")
     parser.add_argument("--feed-points", help="TOML with [power] sources on the supply pins")
+    parser.add_argument("--allow-past-outline", action="append", default=[], metavar="LAYER:NET:EDGE:MAX_UM",
+                        help="shapes of a net (OBS for obstructions) that may reach past an edge, and how far")
     arguments = parser.parse_args()
+    allowed = {}
+    for text in arguments.allow_past_outline:
+        allowed.update(allowance(text))
 
     (width, height), def_pins, used = read_def(arguments.def_file)
     size, lef_pins, obstructions = read_lef(arguments.lef, arguments.macro)
@@ -242,16 +268,30 @@ def main():
             faults.append("the obstruction on %s leaves part of the outline free" % layer)
     print("layers used by the block: %s, each obstructed over the whole outline unless listed below"
           % " ".join(metals))
+
+    # Shapes past the outline
+    # A neighbour abuts each edge, so a shape may reach past it only where an
+    # allowance names its layer, net and edge.
+    shapes = [(layer, "OBS", box) for layer, boxes in obstructions.items() for box in boxes]
+    shapes += [(layer, name, box) for name, pin in lef_pins.items() for layer, box in pin["shapes"]]
     overhang = {}
-    for layer, boxes in list(obstructions.items()) + [(layer, [box]) for pin in lef_pins.values()
-                                                        for layer, box in pin["shapes"]]:
-        for box in boxes:
-            reach = max(-box[0], -box[1], box[2] - size[0], box[3] - size[1])
-            if reach > 0:
-                overhang[layer] = max(overhang.get(layer, 0), reach)
-    if overhang:
-        print("shapes reach past the outline by up to %.3f um, on %s"
-              % (max(overhang.values()), " ".join(sorted(overhang))))
+    for layer, net, box in shapes:
+        for edge, reach in past_outline(box, size).items():
+            count, worst = overhang.get((layer, net, edge), (0, 0.0))
+            overhang[(layer, net, edge)] = (count + 1, max(worst, reach))
+    groups = collections.defaultdict(list)
+    for (layer, net, edge), (count, worst) in overhang.items():
+        groups[(net, edge, worst, allowed.get((layer, net, edge)))].append("%s (%d)" % (layer, count))
+    if not groups:
+        print("no shape reaches past the outline")
+    for (net, edge, worst, limit), layers in sorted(groups.items(), key=lambda item: item[0][:3]):
+        judgement = "no allowance" if limit is None else "%.3f um allowed" % limit
+        print("past the %s edge by %.3f um, %s: %s on %s" % (edge, worst, judgement, net, " ".join(sorted(layers))))
+        if limit is None or worst > limit + 1e-6:
+            faults.append("%s shapes on %s reach %.3f um past the %s edge, %s"
+                          % (net, " ".join(sorted(layers)), worst, edge, judgement))
+    for key in sorted(set(allowed) - set(overhang)):
+        print("allowance %s:%s:%s is not used" % key)
 
     for fault in faults[:40]:
         print("FAIL: " + fault)

@@ -120,6 +120,32 @@ def fetch(arguments):
 
 # Manifest
 
+def level_files(files, level):
+    return {entry["path"]: entry["sha256"] for entry in files
+            if entry["path"].startswith(level + "/") or entry["path"].startswith("reports/%s_" % level)}
+
+
+def unchanged(files, items):
+    """A level that was not judged again must hand off exactly the files of the release before."""
+    notes = []
+    for item in items:
+        level, _, other_path = item.partition("=")
+        if not os.path.isfile(other_path):
+            raise CheckError("missing %s: hand off the release it lists first" % other_path)
+        other = json.load(open(other_path))
+        ours = level_files(files, level)
+        theirs = level_files(other.get("files", []), level)
+        if not ours or not theirs:
+            raise CheckError("no %s files in %s or in this hand-off" % (level, other_path))
+        differ = sorted(path for path in set(ours) | set(theirs) if ours.get(path) != theirs.get(path))
+        if differ:
+            raise CheckError("%s files differ from release %s (%s): %s"
+                             % (level, other.get("release", "?"), relative(other_path), " ".join(differ)))
+        notes.append("%s: all %d files equal those of release %s (%s)"
+                     % (level, len(ours), other.get("release", "?"), relative(other_path)))
+    return notes
+
+
 def git_state():
     def git(*words):
         result = subprocess.run(["git", "--no-optional-locks", "-C", ROOT] + list(words),
@@ -154,10 +180,10 @@ def write_manifest(arguments):
     files.sort(key=lambda entry: entry["path"])
     listed = {entry["path"] for entry in files}
     extra = sorted(listed - set(arguments.expect))
+    notes = unchanged(files, arguments.unchanged)
 
     # Parasitics
     # The kit has one set of RC rules, so each corner's SPEF is the same extraction.
-    notes = []
     for level in sorted(runs):
         spefs = [entry for entry in files if entry["path"].startswith(level + "/") and entry["path"].endswith(".spef")]
         if len({entry["sha256"] for entry in spefs}) == 1 and len(spefs) > 1:
@@ -166,17 +192,21 @@ def write_manifest(arguments):
         elif spefs:
             notes.append("%s: the SPEF files differ by corner" % level)
     commit, changed = git_state()
-    manifest = {"commit": commit, "work_tree_clean": not changed, "changed_files": changed,
-                "runs": runs, "files": files, "notes": notes + arguments.note}
+    manifest = {"release": arguments.release}
+    if arguments.change:
+        manifest["change"] = arguments.change
+    manifest.update({"commit": commit, "work_tree_clean": not changed, "changed_files": changed,
+                     "runs": runs, "files": files, "notes": notes + arguments.note})
     if extra:
         manifest["unlisted_files"] = extra
     with open(arguments.output, "w") as file:
         json.dump(manifest, file, indent=1)
         file.write("\n")
     total = sum(entry["size"] for entry in files)
-    print("%s: %d files, %.1f MB, commit %s%s" % (manifest_name, len(files), total / 1e6, commit[:12],
-                                                  "" if not changed else ", work tree not clean (%d files)"
-                                                  % len(changed)))
+    print("%s: release %s%s, %d files, %.1f MB, commit %s%s" % (
+        manifest_name, arguments.release, ", " + arguments.change if arguments.change else "",
+        len(files), total / 1e6, commit[:12],
+        "" if not changed else ", work tree not clean (%d files)" % len(changed)))
     for entry in files:
         print("  %-44s %11d  %s" % (entry["path"], entry["size"], entry["sha256"][:16]))
     if extra:
@@ -197,6 +227,10 @@ def main():
     parser.add_argument("--root", help="hand-off folder")
     parser.add_argument("--expect", action="append", default=[], help="view that must be present")
     parser.add_argument("--note", action="append", default=[], help="note for the manifest")
+    parser.add_argument("--release", help="release of the hand-off")
+    parser.add_argument("--change", help="change that the release brings, such as an ECO")
+    parser.add_argument("--unchanged", action="append", default=[], metavar="LEVEL=MANIFEST",
+                        help="level whose files must equal those in the manifest of another release")
     arguments = parser.parse_args()
     if arguments.action == "fetch":
         if not arguments.source:
@@ -208,8 +242,8 @@ def main():
     if arguments.action == "verify":
         verify(arguments)
     else:
-        if not arguments.root or not arguments.expect:
-            raise CheckError("--root and --expect are needed")
+        if not arguments.root or not arguments.expect or not arguments.release:
+            raise CheckError("--root, --expect and --release are needed")
         write_manifest(arguments)
     return 0
 

@@ -123,6 +123,23 @@ def check_sdc(path):
     return commands
 
 
+def library_derates_sorted(lines):
+    """Each run of derates on library cells in one fixed order.
+
+    The session writes them in an order that changes from run to run, which
+    would change the checksum of an SDC whose constraints are the same."""
+    result = []
+    run = []
+    for line in lines + [""]:
+        if line.startswith("set_timing_derate ") and "[get_lib_cells " in line:
+            run.append(line)
+            continue
+        result += sorted(run)
+        run = []
+        result.append(line)
+    return result[:-1]
+
+
 def write_sdc(arguments):
     need(arguments.sdc, *level_inputs(arguments))
     os.makedirs(arguments.work, exist_ok=True)
@@ -134,7 +151,7 @@ def write_sdc(arguments):
         os.remove(written)
     session(settings, os.path.join(arguments.work, name + ".write.log"))
     need(written)
-    body = open(written).read()
+    body = "".join(library_derates_sorted(open(written).read().splitlines(keepends=True)))
     header = ("# %s constraints, mode %s, as a timing session of the routed level at SS and FF holds them\n"
               "# Port delays count from the clock arrival at the -reference_pin register.\n"
               "set_units -time ps -capacitance fF\n" % (arguments.top, arguments.mode))
