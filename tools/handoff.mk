@@ -1,7 +1,8 @@
 # Column views for the hand-off, written by laypnr; included by the top Makefile
+# after the release is chosen
 
 HANDOFF_THREADS ?= 4
-HANDOFF_WORK = $(PROJECT_ROOT)/build/handoff_work
+HANDOFF_WORK = $(HANDOFF_WORK_ROOT)/$(HANDOFF_RELEASE)
 COLUMN_VIEWS = $(HANDOFF_WORK)/column_views
 HANDOFF_SIGNED = $(HANDOFF_WORK)/signed_off.json
 
@@ -21,7 +22,7 @@ $(COLUMN_VIEWS)/spm_column_%.lib: $(HANDOFF_SIGNED) $(STAMPS)/handoff_column_vie
 	mkdir -p $(COLUMN_VIEWS)
 	rm -f $@
 	$(COLUMN_VIEW_FLOW) run CORNERS=$* TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/spm_slice_typical.lib' \
-		VIEW_DATABASE=$(COLUMN_RESULTS)/6_final.odb VIEW_SPEF=$(COLUMN_RESULTS)/6_final.spef VIEW_DIR=$(COLUMN_VIEWS) \
+		VIEW_DATABASE=$(HANDOFF_COLUMN_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF_COLUMN_RESULTS)/6_final.spef VIEW_DIR=$(COLUMN_VIEWS) \
 		RUN_SCRIPT=$(COLUMN_HOOKS)/views.tcl RUN_LOG_NAME_STEM=views_$* > $(COLUMN_VIEWS)/views_$*.log 2>&1 \
 		|| { tail -20 $(COLUMN_VIEWS)/views_$*.log; exit 1; }
 	grep -E 'WARNING|Column view written' $(COLUMN_VIEWS)/views_$*.log
