@@ -236,6 +236,14 @@ for {set port 0} {$port < 4} {incr port} {
 report_checks -through $head_pins -path_delay max -corner slow -fields {slew cap fanout} > $::env(ECO_TIMING)_before_SS.rpt
 report_checks -through $head_pins -path_delay min -corner fast -fields {slew cap fanout} > $::env(ECO_TIMING)_before_FF.rpt
 
+# and from the mode register's flops, whose QN the ECO's decode will load
+set mode_pins {}
+for {set bit 0} {$bit < 2} {incr bit} {
+  lappend mode_pins [get_pins "u_config.mode\\\[$bit\\\]\\\$_DFFE_PP_/QN"]
+}
+report_checks -from $mode_pins -path_delay max -corner slow -fields {slew cap fanout} > $::env(ECO_TIMING)_before_mode_SS.rpt
+report_checks -from $mode_pins -path_delay min -corner fast -fields {slew cap fanout} > $::env(ECO_TIMING)_before_mode_FF.rpt
+
 # Open the incremental session before any edit
 follow_edits
 
