@@ -542,9 +542,10 @@ The core applies the copied commit once nothing has been in flight for 4 consecu
 flight are requests, DQ stores and results that have not reached the tag table. The core counts the
 heads and output registers of the request crossbar, the input pins, input queues and output
 registers of the result crossbar, and any slice with ``busy`` high. Parked halves, operands and
-pairs are not in flight, so a commit never waits on a pair. From the cycle in which the core copies
-a commit to the cycle in which it applies it, the crossbars take nothing from the port request and
-operand queues. A commit copied while an earlier one is still waiting is merged into it. A mode
+pairs are not in flight, so a commit never waits on a pair. From the cycle after the one in which
+the core copies a commit to the cycle in which it applies it, the crossbars take nothing from the
+port request and operand queues. A head taken in the copy cycle itself leaves in the old mode and
+counts as in flight, so the commit waits for it. A commit copied while an earlier one is still waiting is merged into it. A mode
 marked written replaces the waiting mode, and the two clear bits are ORed. To apply a commit the
 core takes the new mode if the commit marks its mode as written, pulses ``cfg_clear`` to every
 slice if the commit carries a clear, and marks itself configured.

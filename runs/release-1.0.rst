@@ -39,6 +39,21 @@ Step                      Elapsed
 ``make handoff``          8 min
 ========================  ===========
 
+Checksums of the final layouts
+------------------------------
+
+The manifest of this run's hand-off records the SHA-256 of each level's final
+files. A later rebuild of release 1.0 is compared with these:
+
+==========  ==========================================================================
+File        SHA-256
+==========  ==========================================================================
+slice DEF   ``de8808711abb59d6e83ac9f18b3c70dc5283ee0c6e2d11737cf91d2108c25319``
+slice ODB   ``7c757ebbeeaf505c67ffb298aefc3af8d6966a36f390b6d7ac509eec88af5e5b``
+column DEF  ``5f6f0bc5cb3150428d2e9f5ff1f2363db3f89015868d7fcec5d0cddc2d499c7d``
+column ODB  ``336ecabdda65ed5b4eb63ccdb75a7a047eab66c953da798ebfe0b4034775da90``
+==========  ==========================================================================
+
 Figures against the targets
 ---------------------------
 
