@@ -288,12 +288,15 @@ column's insertion.
 Hand-over
 =========
 
-``make handoff`` collects the views of both levels into ``build/handoff`` from the layouts that
-the last ``make signoff`` or ``make release`` judged. It refuses a layout whose checksum differs
-from what the sign-off report of its level records, or a report whose verdict is not PASS, and it
-fails on any missing or empty view. ``MANIFEST.json`` lists every file with its size and sha256,
-the commit and whether the work tree was clean, each level's sign-off verdict, and the checksums
-of the final database, DEF, GDS, netlist and SPEF of each level.
+``make handoff HANDOFF_RELEASE=1.0`` collects the views of both levels of release 1.0 into
+``build/handoff/1.0``, and ``make handoff`` those of release 1.1 into ``build/handoff/1.1``, from
+the layouts that the last ``make signoff`` or ``make release`` judged; release 1.1's column views
+come from the ECO's layout. It refuses a layout whose checksum differs from what the sign-off report
+of its level records, or a report whose verdict is not PASS, and it fails on any missing or empty
+view. Release 1.1 is built after 1.0, and fails if any of the slice's files differs from release
+1.0's. ``MANIFEST.json`` names the release and its change, and lists every file with its size and
+sha256, the commit and whether the work tree was clean, each level's sign-off verdict, and the
+checksums of the final database, DEF, GDS, netlist and SPEF of each level.
 
 .. list-table::
    :header-rows: 1
