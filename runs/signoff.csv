@@ -23,6 +23,32 @@ spm_column,setup_slack_ns,0.155357
 spm_column,synth_cells,15630
 spm_column,timed_endpoints,24180
 spm_column,wire_length_um,267029
+spm_column_eco,bench_load_pair_latency_cycles,11
+spm_column_eco,bench_mem_tokens_per_cycle,4
+spm_column_eco,bench_mixed10_mem_tokens_per_cycle,3.978
+spm_column_eco,bench_mixed10_operand_tokens_per_cycle,3.27
+spm_column_eco,bench_mixed50_mem_tokens_per_cycle,4
+spm_column_eco,bench_mixed50_operand_tokens_per_cycle,4
+spm_column_eco,bench_mode3_mem_tokens_per_cycle,4
+spm_column_eco,bench_mode3_operand_tokens_per_cycle,4
+spm_column_eco,bench_operand_tokens_per_cycle,4
+spm_column_eco,bench_random_mem_tokens_per_cycle,2.464
+spm_column_eco,bench_random_operand_tokens_per_cycle,2.358
+spm_column_eco,bench_south_mem_tokens_per_cycle,2
+spm_column_eco,bench_south_operand_tokens_per_cycle,2
+spm_column_eco,cell_area_um2,3939.37
+spm_column_eco,core_area_um2,41494.9
+spm_column_eco,die_area_um2,41494.9
+spm_column_eco,excepted_endpoints,88
+spm_column_eco,exceptions,12
+spm_column_eco,hold_slack_ns,0.010608
+spm_column_eco,max_delays_ns,1.25
+spm_column_eco,period_ns,1.25
+spm_column_eco,power_mw,113.5
+spm_column_eco,setup_slack_ns,0.069544
+spm_column_eco,synth_cells,15466
+spm_column_eco,timed_endpoints,24180
+spm_column_eco,wire_length_um,267753
 spm_slice,bench_load_pair_latency_cycles,11
 spm_slice,bench_mem_tokens_per_cycle,4
 spm_slice,bench_mixed10_mem_tokens_per_cycle,3.978
