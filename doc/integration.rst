@@ -355,8 +355,17 @@ Release 1.1
 ===========
 
 Release 1.1 (ECO 1) gives interleave mode 3 its own mapping. The ports, pin shapes, pin order,
-outline and clock tree are those of release 1.0, and the sign-off run of the ECO keeps them by its
-frozen table (run eco-1). The column gains 37 cells, so its GDS, netlist, SPEF and timing views
-change, and the slice's views do not. Software that wrote mode 3 under release 1.0 got mode 0's
-mapping and now gets the new one. Release 1.1's views have not been handed over yet.
+outline and clock tree are those of release 1.0, and the ECO's sign-off run keeps them by its
+frozen table (run release-1.1). The column gains 37 cells, so its GDS, netlist, SPEF, Liberty views
+and resolved SDCs change; the slice's views do not, and the hand-off checks that each of its files
+equals release 1.0's. Software that wrote mode 3 under release 1.0 got mode 0's mapping and now
+gets the new one.
 
+What changes for the chip's timing: the column's worst setup slack at SS falls from +155.4 to
++69.5 ps, on a path inside the column (mode register to port 1's request queue), and flat setup
+from +142.8 to +57.3 ps; hold, the clock insertion, skew and the slice clock pins' budgets are as
+in release 1.0 (run release-1.1). The column's abstract and its ``func`` SDC are the same files as
+in release 1.0. The port budgets keep their values; in ``shift`` mode they refer to another
+register near the mean clock arrival (``g_port[2].u_port_out.credit_seen``), and the measured
+slice clock pin latencies in ``budgets.json`` differ by 0.01 ps. The shapes that reach past the
+north and south edges (section Power) are the same in both releases.

@@ -1065,8 +1065,11 @@ Each new cell is placed by hand on the run of abutting fill and decap cells near
 that is wide enough, in the nearest rows first. Those cells are removed, the new cell is put at
 the start of the run, and the rest of the run is filled again. Every start cell is locked while
 the edited nets are routed, so none moves. Only the new and edited nets are routed again, apart
-from two neighbouring nets that the router moved (run eco-1).
-Timing repair was not needed.
+from a few neighbouring nets that the router moved: 73 nets were routed again in run eco-1, and
+79 in release 1.1's layout, whose stage script only gained timing reports (run release-1.1).
+Timing repair was not needed. In release 1.1's sign-off the column's worst setup slack is +69.5 ps
+at SS, on the path from the mode register through the decode and a select into port 1's request
+queue (+155.4 ps in release 1.0), and its hold slack at FF is +10.6 ps as before.
 
 What the ECO keeps
 ------------------

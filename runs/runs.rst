@@ -27,4 +27,8 @@ release-1.0     slice-1e   release sign-off, PASS      +139.6     0    +10.8  0 
 release-1.0     column-3b  release sign-off, PASS      +155.4     0    +10.6  0         0    3,933.6
 release-1.0     column-3b  flat timing, budget met     +142.8     0    +9.3   --        --   3,933.6
 eco-1           eco-1a     ECO, sign-off in part       +52.7      0    +10.8  0         --   --
+release-1.1     slice-1f   release sign-off, PASS      +139.6     0    +10.8  0         0    2,337.5
+release-1.1     column-3c  release sign-off, PASS      +155.4     0    +10.6  0         0    3,933.6
+release-1.1     eco-1b     release sign-off, PASS      +69.5      0    +10.6  0         0    3,939.4
+release-1.1     eco-1b     flat timing, budget met     +57.3      0    +10.3  --        --   3,939.4
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========

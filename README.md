@@ -10,6 +10,11 @@ token crossbars, the port queues and an 8-bit configuration ring on its own cloc
 
 <img src="runs/column-route-3.png" width="240" alt="Routed column: four slices around the spine, north strip at the top">
 
+Release 1.1 (ECO 1: interleave mode 3) is signed off, on release 1.0's routed column: `make
+release` on a clean checkout of commit `60c885f` ended in **SIGNOFF PASS** for the slice, release
+1.0's column and the ECO's column under the release bars (run release-1.1, section Release 1.1
+below).
+
 Release 1.0 is signed off. `make release` on a clean checkout of commit `f4ed7e2` rebuilt both
 levels from RTL to GDS and ended in **SIGNOFF PASS** at both levels under the release bars, with
 every own check passing, in 40 minutes (run release-1.0). `make handoff` then built the
@@ -18,7 +23,8 @@ assertions were added to it, and both synthesized netlists are unchanged.
 
 ## Targets
 
-Each measured figure names the run record in `runs/` that made it. Paths through an SRAM rest on the
+Each measured figure names the run record in `runs/` that made it. The table gives release 1.0;
+release 1.1 changes only the column's figures that section Release 1.1 lists. Paths through an SRAM rest on the
 kit's typical-only SRAM views, derated by 10%, so they are estimates.
 
 | Target | Limit | Slice | Column | Run |
@@ -56,7 +62,8 @@ takes 3.98 memory and 3.27 operand tokens a cycle, and with uniformly random des
 ## Release 1.0
 
 The figures above come from the `make release` run on commit `f4ed7e2` (runs/release-1.0.rst).
-`make handoff`, run after it in the same checkout, writes into `build/handoff`:
+`make handoff HANDOFF_RELEASE=1.0`, run after it in the same checkout, writes into
+`build/handoff/1.0` (release 1.1's go to `build/handoff/1.1`):
 
 | View | Slice | Column |
 |---|---|---|
@@ -72,10 +79,10 @@ Beside them are `budgets.json` (the partition's clock latency budget and the por
 integration notes (doc/integration.rst) explain how to place, clock, power, reset and test the
 column.
 
-To rebuild the release: `make release`, then `make handoff`, from a clean checkout with the tools
-below. `make release` is `make signoff` with the release bars, under which an open item fails.
+To rebuild the releases: `make release`, then `make handoff HANDOFF_RELEASE=1.0` and `make
+handoff`, from a clean checkout with the tools below. `make release` is `make signoff` with the release bars, under which an open item fails.
 
-## Release 1.1 (ECO 1, not yet cut)
+## Release 1.1 (ECO 1)
 
 Release 1.1 gives interleave mode 3 its own mapping (16 consecutive words to one slice, see
 doc/interface.rst, Interleave modes), made as a functional ECO on release 1.0's routed column
@@ -84,38 +91,55 @@ doc/interface.rst, Interleave modes), made as a functional ECO on release 1.0's 
 `make signoff` builds and judges release 1.0 and then the ECO (`signoff/spm_column_eco.toml`) with
 the same own checks.
 
-For the chip team: the pins, pin order, outline, abstract's pins and the clock tree are the same
-as release 1.0's; 37 cells are added in the port strip and beside the mode register, so the GDS,
-netlist, SPEF and timing views of the column change. The slice is unchanged.
+Release 1.1 is signed off. `make release` on a clean checkout of commit `60c885f` rebuilt release
+1.0 to the checksums of its final DEFs and databases, made the ECO on it, and ended in **SIGNOFF
+PASS** for the slice, the column of release 1.0 and the ECO's column under the release bars, with
+every own check passing on each layout, in 78 minutes (run release-1.1). The ECO added 37 cells on
+fill sites, removed, resized and moved none, and routed 79 nets again; its frozen table kept the
+ports, pins, pin order, outline, clock tree and the place of every start cell.
 
-State (run eco-1, runs/eco-1.rst): the ECO stage adds 37 cells on fill sites, moves and removes
-no start cell and routes 73 nets again. Sign-off of the ECO layout without its function and
-project groups passes all 23 checks run (equivalence with the patched RTL's netlist, the frozen
-table, setup +69.6 ps at SS and hold +10.6 ps, DRC, LVS, drop and the levels). The ECO bench
-passes its twelve runs, with 4.0 and 4.0 tokens a cycle in mode 3, and scan shift, four-state reset,
-the targets, the clocks and flat timing with the clock budget at all four slices pass on the ECO's
-layout (flat setup +57.4 ps, hold +10.3 ps). Not yet done: a whole `make release` on a clean
-checkout with the ECO included, the hand-off of release 1.1's views, and the record of release
-1.1.
+| Column figure | Limit | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Setup at SS, `func` | slack >= 0 | +155.4 ps | +69.5 ps |
+| Hold at SS and FF | slack >= 0 | +42.7 / +10.6 ps | +42.7 / +10.6 ps |
+| Flat setup at SS, hold at FF | slack >= 0 | +142.8 / +9.3 ps | +57.3 / +10.3 ps |
+| Flat insertion and skew at SS | <= 600 ps, <= 100 ps | 474.3 ps, 38.2 ps | 474.3 ps, 38.2 ps |
+| SLVT cells | <= 28% | 4.4% | 4.5% |
+| Static IR drop | 2.25% | 1.72% | 1.72% |
+| Mode 3 spread, memory and operand tokens a cycle | >= 4.0 | (mode 3 was mode 0) | 4.000 and 4.000 |
+
+The worst setup path of release 1.1 runs from the mode register through the ECO's decode and
+selects into port 1's request queue. The slice and every other figure of the targets table are
+release 1.0's.
+
+For the chip team: the pins, pin order, outline and clock tree are those of release 1.0, and the
+column's abstract and `func` SDC are the same files; the GDS, netlist, SPEF, Liberty views and
+`shift` SDC of the column change (the `shift` port delays keep their values but refer to another
+register). The
+slice is unchanged, and the hand-off checks that each of its files equals release 1.0's.
+`make handoff` now builds release 1.1 into `build/handoff/1.1`; `make handoff HANDOFF_RELEASE=1.0`
+builds release 1.0 into `build/handoff/1.0` (doc/integration.rst, Hand-over and Release 1.1).
 
 ## What is closed and what is open
 
-Closed: sign-off of both levels under the release bars, every own check (scan shift through all
-chains, four-state reset, cell mix, utilization, layers, channel, clock insertion and skew, the
-clock budget at each slice, flat timing), the hand-off views with their own checks, and the
-findings of the reviews of the plan (doc/design_review.rst).
+Closed: sign-off of both levels and of the ECO's column under the release bars, every own check on
+each layout (scan shift through all chains, four-state reset, cell mix, utilization, layers,
+channel, clock insertion and skew, the clock budget at each slice, flat timing), the hand-off views
+of both releases with their own checks, and the findings of the reviews of the plan and of the
+ECO's plan (doc/design_review.rst).
 
 Open:
 
 - The DRC deck judges a sample of each die's windows (87 of 432 at the top, 36 of 84 in the
   slice), as sign-off always does. Three more draws of the slice (seeds 2 to 4) found nothing beyond
-  the stock rules; the top's extra draws ran on the layout of column-route-2 only, not yet on
-  release 1.0's or the ECO's.
+  the stock rules. Three more draws of the release 1.1 column (seeds 2 to 4) found no violation
+  either (run release-1.1); release 1.0's column had extra draws only on the layout of
+  column-route-2. No abutment DRC with the processing-element column was run.
 - The column's M9 supply straps end 9 nm past the north and south die edges, and VSS via stacks
   up to M7 reach 27 nm past them (GCut 22 nm), so the abstract's shapes reach up to 27 nm past the
-  outline there. The north edge abuts the processing-element
-  column, whose grid must allow for it (doc/integration.rst, Power). The abstract check only
-  prints these shapes; it does not yet fail on a shape that is not listed.
+  outline there, in both releases. The north edge abuts the processing-element column, whose grid
+  must allow for it (doc/integration.rst, Power). The abstract check lists these shapes with their
+  reach and fails on any other shape past the outline.
 - The drop analysis draws each slice's current at one line of its M6 straps, so the top's drop is
   pessimistic near the slices. The SRAM power includes the views' own figures on top of the
   specification's 1.5 and 2.5 mW, so power and drop are estimates.
@@ -161,7 +185,7 @@ with its ASAP7 platform, OpenROAD, Verilator, KLayout and the tools listed in `t
 | `make ci` | the test command: bench, mutants and coverage at both levels, the slice flow through placement with its equivalence and floorplan checks, and the early sign-off runs of both levels |
 | `make signoff` | each level from synthesis to GDS, then its whole sign-off run and the own checks; `RECORD=1` writes the figures to `runs/signoff.csv` |
 | `make release` | `make signoff` with the release bars |
-| `make handoff` | the hand-off views of both levels in `build/handoff`, from the signed-off layouts |
+| `make handoff` | the hand-off views of both levels of release 1.1 in `build/handoff/1.1`, from the signed-off layouts; `HANDOFF_RELEASE=1.0` for release 1.0 |
 | `make model` | the Murphi models, outside CI |
 
 `build/` holds everything that is built. It may be a link to a folder elsewhere. A stage is redone
