@@ -304,9 +304,10 @@ layout. Timing figures come from sign-off's own extraction unless the flow's is 
        against a mode register path after (+52.7 ps). The ECO stage now reports before the edit
        through the head address flops only, and it has not run since that report was added.
      - minor
-     - The ECO stage's before reports also go through the mode flops' QN, the stage is run again,
-       and eco-1 gives each path group before and after, from both extractions.
-     - eco-1
+     - The ECO stage's before reports also start at the mode flops' QN (setup +168.3 ps at SS,
+       hold +30.0 ps at FF in the flow's extraction), and the stage was run again with them.
+       eco-1 gives each path group before and after, from both extractions.
+     - eco-1, release-1.1 (the ECO stage's reports)
    * - 11
      - The ``[frozen]`` table of the ECO's sign-off configuration keeps ports, pins, pin order,
        outline, clock tree and placement, and leaves out logic, netlist, base layers and layers.

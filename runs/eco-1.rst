@@ -66,14 +66,16 @@ columns from the ECO stage's own reports.
 Path                                                sign-off 1.0   sign-off ECO  flow    flow
                                                                                  before  ECO
 ==================================================  =============  ============  ======  ======
-mode flops to port 1's queue, setup at SS           +189.7         +69.6         --      +52.7
+mode flops to port 1's queue, setup at SS           +189.7         +69.6         +168.3  +52.7
 head address flops through the selects, setup SS    +176.3         +139.4        +157.0  --
 hold at FF through the new logic                    +72.9          +80.9         +19.1   +77.2
 column worst hold at FF                             +10.6          +10.6         +10.6   +10.8
 ==================================================  =============  ============  ======  ======
 
-The flow's "before" report covers paths through the head address flops only, and its worst hold
-there is a scan path (QN to the next flop's SI), which the ECO does not touch.
+The flow's "before" report of this run covered paths through the head address flops only, and its
+worst hold there is a scan path (QN to the next flop's SI), which the ECO does not touch. The
+stage later gained a "before" report from the mode register's flops, on the same start database:
+setup +168.3 ps at SS and hold +30.0 ps at FF (run release-1.1, in the flow's extraction).
 
 The worst setup path now starts at the mode register, passes the ECO's buffer, decode and select,
 and runs through the request crossbar's arbitration into port 1's request queue. Earlier trials
