@@ -80,7 +80,8 @@ integration notes (doc/integration.rst) explain how to place, clock, power, rese
 column.
 
 To rebuild the releases: `make release`, then `make handoff HANDOFF_RELEASE=1.0` and `make
-handoff`, from a clean checkout with the tools below. `make release` is `make signoff` with the release bars, under which an open item fails.
+handoff`, from a clean checkout with the tools below. `make release` is `make signoff` with the
+release bars, under which an open item fails.
 
 ## Release 1.1 (ECO 1)
 
@@ -115,8 +116,8 @@ release 1.0's.
 For the chip team: the pins, pin order, outline and clock tree are those of release 1.0, and the
 column's abstract and `func` SDC are the same files; the GDS, netlist, SPEF, Liberty views and
 `shift` SDC of the column change (the `shift` port delays keep their values but refer to another
-register). The
-slice is unchanged, and the hand-off checks that each of its files equals release 1.0's.
+register). The slice is unchanged, and the hand-off checks that each of its files equals release
+1.0's.
 `make handoff` now builds release 1.1 into `build/handoff/1.1`; `make handoff HANDOFF_RELEASE=1.0`
 builds release 1.0 into `build/handoff/1.0` (doc/integration.rst, Hand-over and Release 1.1).
 
