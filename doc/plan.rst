@@ -1085,3 +1085,262 @@ overlap). The new run ``mode3`` must measure 4.0 requests and 4.0 operands a cyc
 traffic in mode 3. Every run of release 1.0's bench passes on the ECO's RTL but ``ordering``, whose
 step that reads words through mode 3 as mode 0 checks the behaviour that the ECO changes. The
 ECO's bench keeps that step with its case regenerated from the revised model.
+
+
+900 MHz grade
+=============
+
+The 900 MHz grade runs ``clk`` at 1.111 ns and becomes release 2.0. It has release 1.1's
+function, so the column is synthesized from the released RTL with ECO 1's patches (``make
+eco-tree``), and both levels are synthesized, placed, clocked and routed afresh. The column drops
+into release 1.1's place with the same outline, ports, pin shapes and pin order, and the slice
+keeps release 1.0's outline and pins. The RTL, its parameters and the testbench stay as they are,
+so timing is closed in the layout alone. No grade run exists yet, and every figure at 1.111 ns in
+this section is an estimate from the 800 MHz reports.
+
+Limiting paths
+--------------
+
+The period shrinks by 139 ps, while the uncertainty (40 ps for setup, 10 ps for hold) and the 5%
+derate stay. A path between two registers therefore loses 139 ps of setup slack. A slice port
+path loses less, because the slice's port delays are shares of the period. A path from a link
+input loses 83.4 ps and one from a credit input 104.3 ps. The column's ``pN_`` ports keep their
+500 ps outside, so their paths lose the whole 139 ps. Hold does not depend on the period. The
+estimates take the cells and wires of the 800 MHz layouts as they are.
+
+.. list-table:: Limiting setup paths at SS, ``func`` mode (ps)
+   :header-rows: 1
+   :widths: 6 50 20 12 12
+
+   * - no.
+     - path
+     - run
+     - 1.25 ns
+     - 1.111 ns
+   * - 1
+     - ``cfg_clear`` to ``u_tag_match.meta[58][0]``
+     - slice-route-1
+     - +139.6
+     - +56.2
+   * - 2
+     - ``u_operand_queue.head_token[35]`` to the tag table's ``wdata_in[4]``
+     - slice-route-1
+     - +160.3
+     - +21.3
+   * - 3
+     - ``u_operand_queue.head_token[35]`` to the enable of ``u_result_queue.u_head_gate``
+     - slice-route-1
+     - +161.5
+     - +22.5
+   * - 4
+     - ``u_request_queue.head_token[39]`` to bank 2's ``ce_in``
+     - slice-route-1
+     - +188.6
+     - +49.6
+   * - 5
+     - ``u_config.mode[1]`` through ECO 1's buffer, decode and select to
+       ``g_port[1].u_port_in.u_request_queue.ring_count[0]``
+     - release-1.1
+     - +69.5
+     - -69.5
+   * - 6
+     - ``p0_req_valid`` to the slot 2 clock gate of ``g_port[0]``'s request queue
+     - column-route-3
+     - +155.4
+     - +16.4
+   * - 7
+     - ``u_slice_3/ro_token[40]`` to ``u_result_xbar.g_output[3].token[39]``
+     - column-route-3
+     - +157.7
+     - +18.7
+   * - 8
+     - path 2 in ``u_slice_2``, flat
+     - column-route-3
+     - +142.8
+     - +3.8
+
+The slice's worst path (no. 1) would keep only +0.6 ps if it lost the whole 139 ps, but it starts
+at ``cfg_clear``, whose 40% budget shrinks with the period. The slice is then limited by its
+internal paths 2 and 3 at about +21 ps. Path 7 is the top's worst path away from the mode
+register, and it keeps +10.7 ps in the flat run (+149.7 ps in run column-route-3).
+
+As laid out in release 1.1, 117 endpoints at the top would fail, all of them on mode paths that
+ECO 1 lengthened, and path 5 would fall to -81.7 ps in the flat run (+57.3 ps at 1.25 ns). The
+fresh synthesis of the patched RTL folds the mode 3 decode into the mapping, so these paths
+should again look like release 1.0's, where the same path kept +189.7 ps (run eco-1). The
+synthesis reports of the 800 MHz build (``build/synth``) put the patched RTL's worst mode path
+5.7 ps behind the released RTL's, both by ideal wires. Path 5 is therefore expected at about
++45 ps.
+
+Paths 3, 5 and 7 lie in single-cycle steps of the credit loops (Queue depths). Path 3 is the pop
+at ``t + 2`` of the slice ingress loop, because the operand head's tag decides whether the result
+head pairs or parks in that cycle. Path 5 is step ``t + 1`` of the port request queue loop. The
+mode picks the head's slice, the request crossbar arbitrates on it, and the grant pops port 1's
+queue. Path 7 is the bypass of the spine input queue loop, which has no spare cycle. Path 1 ends
+in the tag-match flops that hold the waiting half's port and colour, which are read, compared
+and written in the same cycle. Path 6 is the write at ``t``, straight from the pins. None of them
+can take a register without a change to the RTL.
+
+Paths 2, 4 and 8 end at an SRAM, path 2 at the tag table (``fakeregfile_128x64``) and path 4 at a
+bank (``fakeram7_256x32``). Both macros have typical views only. The doubled cell derate in
+``constraints/spm_slice.sdc`` widens their read arcs, while the setup times at their inputs come
+from the typical view as they stand, so these slacks are the least certain of the table. The
+read side is far from limiting, at +768.5 ps into the pair egress register (run slice-route-1).
+
+Levers
+------
+
+We apply the levers in order of cost, and threshold-voltage swaps come first. R, L and SL cells
+of one function share a footprint, so a swap moves nothing. In the kit's SS tables a ``BUFx2``,
+``AND2x2`` or ``AO22x2`` at a mid-table load is a fifth to a quarter faster in L than in R, and
+over a third faster in SL. The cost is leakage. At TT an SL cell leaks about 10 nW and an R cell
+about 0.15 nW (power reports of runs slice-route-1 and release-1.1). The SLVT share may reach 28%
+of cells at each level, against 0.1% in the slice (run slice-route-1) and 4.5% at the top (run
+release-1.1). The data path of path 5 in release 1.1 holds 16 R cells with 599 ps and 7 L cells
+with 253 ps. Swapping them to SL would gain about 250 ps on paper, far more than the 69.5 ps it
+lacks as laid out.
+
+Sizing and buffering in repair come next. They add placed area but do not touch the starting
+utilization, which is judged on the synthesized netlist. Faster cells also shorten the hold
+paths that share them, so hold is repaired at SS and FF after every setup step, and hold buffers
+must stay under 10% of the cell area (6.8% in the slice and 4.4% at the top, runs slice-route-1
+and release-1.1).
+
+The clock comes third. The partition budget is derived as in Clock plan (Budget), from the
+grade's slice alone and the top's registers. ``make clock-slice`` on the grade's routed slice
+gives the slice's own mean insertion, which the column's post-tree hook aims at
+(``GRADE_SLICE_SINK_INSERTION_900`` in ``flow/grades.mk``, 213.2 ps at SS in run slice-route-1).
+The flat skew limit of 100 ps and the insertion limit of 600 ps do not change with the period.
+With release 1.1's figures, W = 35.6 ps and T = 20.3 ps give X = 22.0 ps, and the pin budget is
+238.7 +- 22.0 ps at SS. The four pins lay 3.1 to 5.8 ps off it (run release-1.1). Every ps of
+useful skew that widens W or T takes half a ps from X, so both levels together can spend about
+30 ps of skew before pins placed like release 1.1's would fall outside.
+
+Only path 5 justifies useful skew in these reports. Its start flop ``u_config.mode[1]`` is
+clocked at 463.8 ps in release 1.1's sign-off, at the late end of the top's registers (441.7 to
+462.1 ps in its flat run). Clocking both mode flops about 20 ps earlier gains as much on every
+mode path and leaves T as it is. Their own inputs kept +227.5 ps at SS, about +88 ps at
+1.111 ns (run release-1.1). The slice needs no skew by these estimates, and its SRAMs already sit
+at the late end of its window, which helps the write paths.
+
+Synthesis mapping is the last lever. The synthesized slice may not grow in area, because its
+starting utilization was 53.96% of the 54% allowed (run slice-route-1), which leaves about
+2.8 um2. Synthesis at 1.111 ns must therefore keep the slice's area, and a faster mapping is
+tried only for a path that the other levers cannot close. Synthesis's own slacks use ideal clocks
+and fan-out wire estimates before any repair (-406.2 ps for the slice at 1.25 ns against
++139.6 ps routed, ``build/synth``), so they rank paths but do not predict them.
+
+Budgets
+-------
+
+.. list-table:: Port budgets at 1.111 ns, ``func`` mode
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - outside
+     - inside, less 40 ps
+     - inside at 1.25 ns
+   * - slice link inputs, ``cfg_clear``, ``rst_n``, every slice output, slice scan ports
+     - 444.4 ps (40%)
+     - 626.6 ps
+     - 710 ps
+   * - ``ro_credit``, ``pr_credit``
+     - 277.8 ps (25%)
+     - 793.3 ps
+     - 897.5 ps
+   * - ``pN_*``
+     - 500 ps
+     - 571 ps
+     - 710 ps
+   * - column ``scan_in[19:0]``, ``scan_out[19:0]``
+     - 444.4 ps (40%)
+     - 626.6 ps
+     - 710 ps
+
+The column ports keep 611 ps of the period inside instead of 750. The ring ports and every
+``shift`` budget stay as they are. Every crossing between ``clk`` and ``ring_clk``, the copy of
+the shadow configuration and both reset inputs are bounded at one core period by
+``set_max_delay`` in ``constraints/spm_column.sdc``, which reads the grade's period, so the bound
+becomes 1.111 ns. The worst of them, ``u_slice_0``'s ``dup_tag`` into the ring node's status
+synchronizer, kept +712.6 ps in run release-1.1, about +573.6 ps at the grade.
+
+Power rises by 9/8 with the clock, as the limits' SRAM figures do (1.69 mW per 256x32 and
+2.82 mW per 128x64). The drop was judged at the Liberty models' SRAM power, which is higher
+(22.1 mW per slice against 8.5 mW stated, run slice-route-1), and we scale that. The slice drew
+25.9 mW with 0.65 mW of leakage (2.5%), nearly all of it in the SRAMs, and a drop of 0.48%
+(run slice-route-1). The top's own cells drew 10.0 mW of the column's 113.5 mW, with 15.6 uW of
+leakage (0.16%), 11.3 uW of it in SLVT cells, and the top's drop was 1.72% (run release-1.1).
+SLVT at 28% of cells adds about 0.04 mW of leakage per slice and 0.07 mW at the top. The grade
+then draws about 29.1 mW per slice and 127.6 mW for the column, and the drops come to about
+0.53% in the slice and 1.93% at the top, against 0.75% and 2.25%.
+
+Targets
+-------
+
+.. list-table:: Targets of the grade
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - limit
+     - 800 MHz, slice and top
+   * - setup at SS, hold at SS and FF, each level, ``func`` and ``shift``
+     - >= 0
+     - +139.6 / +10.8 and +69.5 / +10.6 ps, worst hold at FF (release-1.1)
+   * - flat setup and hold at SS and FF, both modes
+     - >= 0
+     - +57.3 / +10.3 ps (release-1.1)
+   * - flat skew over core flops and SRAM clock pins, flat insertion
+     - <= 100 ps, <= 600 ps
+     - 38.2 and 474.3 ps at SS (release-1.1)
+   * - slice clock pins
+     - within the partition budget at all four slices, SS and FF
+     - met (release-1.1)
+   * - port budgets
+     - as in the table above, per partition
+     -
+   * - crossings and reset inputs
+     - ``set_max_delay`` 1.111 ns
+     - +712.6 ps at 1.25 ns (release-1.1)
+   * - hold buffers
+     - < 10% of cell area
+     - 6.8% and 4.4% (release-1.1)
+   * - SLVT cells
+     - <= 28% of cells
+     - 0.1% and 4.5% (release-1.1)
+   * - slice utilization at the floorplan
+     - <= 54%
+     - 53.96% (slice-route-1)
+   * - plain channel between stacked slices
+     - <= 10 um
+     - 2.17 um (release-1.1)
+   * - static IR drop
+     - 0.75% in the slice, 2.25% at the top
+     - 0.48% and 1.72% (release-1.1)
+   * - die area, with the outline, ports, pins and pin order kept
+     - 7,085 um2 and 41,500 um2
+     - 7,084.4 and 41,494.9 um2 (release-1.1)
+   * - memory and operand tokens a cycle, modes 0 and 3
+     - >= 4.0
+     - 4.0 (release-1.1)
+   * - load to pair
+     - <= 13 cycles
+     - 11 (release-1.1)
+
+Runs
+----
+
+Run grade-slice-1 builds the slice with ``GRADE=900``. It synthesizes at 1.111 ns and floorplans
+on release 1.0's outline and pins (``GRADE_SLICE_DIE_900``), and the floorplan stops if the
+netlist starts above 54%. Placement, the tree and routing follow, then the slice's sign-off
+(``signoff/spm_slice_900.toml``) and ``make clock-slice``. Run grade-column-1 then builds the
+column on the grade's slice views. The patched RTL is synthesized and placed inside release
+1.1's outline and pins, the tree delays each slice pin to the measured insertion, and repair and
+routing follow. It ends with the column's sign-off (``signoff/spm_column_900.toml``) and ``make
+flat-timing GRADE=900``.
+
+Each idea is judged on the placed database first and then at global route, before any detailed
+route or sign-off. A path that does not close gets at most three attempts, each founded on a
+report that shows why it should help. After the third it is recorded as pending in its run
+record, with its best figure and the run that gave it.
