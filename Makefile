@@ -1,5 +1,6 @@
 # Scratchpad column build
 
+include flow/grades.mk
 include flow/stamps.mk
 include tools/tools.mk
 include tools/column.mk
@@ -11,11 +12,16 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CI_OUT = build/ci
 
-.PHONY: ci ci-function ci-early model signoff signoff-slice signoff-column judge-slice judge-column \
-	signoff-run-slice signoff-run-column column-floorplan-check release handoff clean
+.PHONY: ci ci-function ci-early ci-grade model signoff signoff-slice signoff-column judge-slice judge-column \
+	signoff-run-slice signoff-run-column column-floorplan-check release handoff clean \
+	signoff-1.0 signoff-1.1 signoff-2.0 release-1.0 release-1.1 release-2.0
 
 # Checks on every landing
-ci: ci-function slice-ci ci-early
+# The 900 MHz grade judges the same sources as the 800 MHz one, so its bench,
+# mutants and coverage are not run twice; CI takes its slice through
+# placement with the equivalence and floorplan checks, and both of its
+# configurations with --early.
+ci: ci-function slice-ci ci-early ci-grade
 
 # Testbench, mutants and coverage at both levels
 ci-function: eco-tree
@@ -25,18 +31,35 @@ ci-function: eco-tree
 
 # Constraints and taps of both levels before routing
 ci-early: slice-place synth-column
-	$(SIGNOFF) run signoff/spm_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE_RESULTS)/3_place.def
-	$(SIGNOFF) run signoff/spm_column.toml -j $(SIGNOFF_CORES) --early $(SYNTH_DIR)/column/spm_column.v
+	$(SIGNOFF) run $(SLICE_CONFIG_TOML) -j $(SIGNOFF_CORES) --early $(SLICE_RESULTS)/3_place.def
+	$(SIGNOFF) run $(COLUMN_CONFIG_TOML) -j $(SIGNOFF_CORES) --early $(SYNTH_DIR)/column/spm_column.v
 
 # Murphi models of the ordering rules, outside CI
 model:
 	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	$(MAKE) -C model/murphi
 
-# Whole sign-off, slice first, then the top and ECO 1 on it
-# Each level is built from synthesis to GDS first. The sign-off run and the
-# own checks then all run, with -k, so that one failure hides no other.
-signoff: signoff-slice signoff-column signoff-column-eco
+# The 900 MHz grade's slice through placement, and its constraints and taps
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=900 slice-ci ci-early
+
+# Whole sign-off of every release
+# Release 1.0 (slice first, then the top), release 1.1 (ECO 1 on release
+# 1.0's column) and release 2.0 (the 900 MHz grade, whose frozen tables read
+# the layouts of the two before it). Each level is built from synthesis to
+# GDS first. The sign-off run and the own checks then all run, with -k, so
+# that one failure hides no other. Each release can also be built and judged
+# alone, once those it reads exist.
+signoff: signoff-1.0 signoff-1.1 signoff-2.0
+
+signoff-1.0:
+	$(MAKE) --no-print-directory GRADE=800 signoff-slice signoff-column
+
+signoff-1.1:
+	$(MAKE) --no-print-directory GRADE=800 signoff-column-eco
+
+signoff-2.0:
+	$(MAKE) --no-print-directory GRADE=900 signoff-slice signoff-column
 
 signoff-slice:
 	$(MAKE) slice-final slice-views
@@ -56,10 +79,10 @@ column-floorplan-check:
 		--slice-lef $(SLICE_VIEWS)/spm_slice.lef --def $(COLUMN_RESULTS)/3_place.def
 
 signoff-run-slice:
-	$(SIGNOFF) run signoff/spm_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/slice_signoff
+	$(SIGNOFF) run $(SLICE_CONFIG_TOML) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out $(BUILD)/slice_signoff
 
 signoff-run-column:
-	$(SIGNOFF) run signoff/spm_column.toml -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/column_signoff
+	$(SIGNOFF) run $(COLUMN_CONFIG_TOML) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out $(BUILD)/column_signoff
 
 # The same with the release bars, under which an open item fails.
 # A release compares its figures with runs/signoff.csv, which make signoff
@@ -69,12 +92,16 @@ SIGNOFF_BARS = $(if $(RELEASE),--release,$(if $(RECORD),--record))
 release:
 	$(MAKE) signoff RELEASE=1
 
+release-1.0 release-1.1 release-2.0: release-%:
+	$(MAKE) signoff-$* RELEASE=1
+
 # Hand-off views for chip integration
 # Every view is made from the layouts that the last sign-off run of each level
 # judged, and the manifest records their checksums beside the commit.
-# HANDOFF_RELEASE picks the release, 1.1 unless given. Each release has output
-# and work folders of its own, so building one leaves the other as it was.
-HANDOFF_RELEASE ?= 1.1
+# HANDOFF_RELEASE picks the release, 1.1 unless given; 2.0 picks the 900 MHz
+# grade's build folders (flow/grades.mk). Each release has output and work
+# folders of its own, so building one leaves the others as they were.
+HANDOFF_RELEASE ?= $(if $(filter 900,$(GRADE)),2.0,1.1)
 HANDOFF_ROOT ?= $(PROJECT_ROOT)/build/handoff
 HANDOFF_WORK_ROOT ?= $(PROJECT_ROOT)/build/handoff_work
 HANDOFF = $(HANDOFF_ROOT)/$(HANDOFF_RELEASE)
@@ -84,7 +111,7 @@ HANDOFF_REPORTS = $(HANDOFF)/reports
 # ECO 1 changed the column only. The slice was not judged again, so its views
 # in release 1.1 must equal those of release 1.0.
 HANDOFF_COLUMN_RESULTS_1.0 = $(COLUMN_RESULTS)
-HANDOFF_COLUMN_REPORT_1.0 = $(PROJECT_ROOT)/build/column_signoff/report.json
+HANDOFF_COLUMN_REPORT_1.0 = $(BUILD)/column_signoff/report.json
 HANDOFF_CHECKS_WORK_1.0 = $(CHECKS_WORK)
 HANDOFF_FLAT_TARGET_1.0 = flat-timing
 HANDOFF_COLUMN_RESULTS_1.1 = $(ECO_RESULTS)
@@ -93,13 +120,25 @@ HANDOFF_CHECKS_WORK_1.1 = $(CHECKS_ECO)
 HANDOFF_FLAT_TARGET_1.1 = flat-timing-eco
 HANDOFF_CHANGE_1.1 = ECO 1: interleave mode 3
 HANDOFF_UNCHANGED_1.1 = spm_slice=$(HANDOFF_ROOT)/1.0/MANIFEST.json
+# Release 2.0 is the 900 MHz grade, laid out afresh at both levels. It drops
+# into release 1.1's place, so its column abstract must have release 1.1's
+# outline and pins.
+HANDOFF_COLUMN_RESULTS_2.0 = $(COLUMN_RESULTS)
+HANDOFF_COLUMN_REPORT_2.0 = $(BUILD)/column_signoff/report.json
+HANDOFF_CHECKS_WORK_2.0 = $(CHECKS_WORK)
+HANDOFF_FLAT_TARGET_2.0 = flat-timing GRADE=900
+HANDOFF_CHANGE_2.0 = 900 MHz grade: release 1.1's function with both levels laid out afresh at 1.111 ns
+HANDOFF_PINS_LIKE_2.0 = $(HANDOFF_ROOT)/1.1/spm_column/spm_column.lef
 
 ifeq ($(HANDOFF_COLUMN_RESULTS_$(HANDOFF_RELEASE)),)
-$(error HANDOFF_RELEASE must be 1.0 or 1.1, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE must be 1.0, 1.1 or 2.0, not $(HANDOFF_RELEASE))
+endif
+ifneq ($(filter 2.0-800 1.0-900 1.1-900,$(HANDOFF_RELEASE)-$(GRADE)),)
+$(error release $(HANDOFF_RELEASE) is not of the $(GRADE) MHz grade; leave GRADE out)
 endif
 HANDOFF_COLUMN_RESULTS = $(HANDOFF_COLUMN_RESULTS_$(HANDOFF_RELEASE))
 HANDOFF_CHECKS_WORK ?= $(HANDOFF_CHECKS_WORK_$(HANDOFF_RELEASE))
-SLICE_SIGNOFF_REPORT ?= $(PROJECT_ROOT)/build/slice_signoff/report.json
+SLICE_SIGNOFF_REPORT ?= $(BUILD)/slice_signoff/report.json
 COLUMN_SIGNOFF_REPORT ?= $(HANDOFF_COLUMN_REPORT_$(HANDOFF_RELEASE))
 
 include tools/handoff.mk
@@ -175,7 +214,7 @@ COLUMN_PAST_OUTLINE = M9:VDD:N,S:0.009 M9:VSS:N,S:0.009 M1,M2:VSS:N:0.009 \
 $(HANDOFF)/spm_column/spm_column.lef: $(COLUMN_VIEWS)/spm_column.lef $(HANDOFF_SIGNED) $(STAMPS)/handoff_checks.sha256
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_abstract.py --lef $< --def $(HANDOFF_COLUMN_RESULTS)/6_final.def --macro spm_column \
 		--supply VDD=M9 --supply VSS=M9 --feed-points $(PROJECT_ROOT)/signoff/spm_column.shared.toml \
-		$(addprefix --allow-past-outline ,$(COLUMN_PAST_OUTLINE))
+		$(addprefix --allow-past-outline ,$(COLUMN_PAST_OUTLINE)) $(addprefix --pins-like ,$(HANDOFF_PINS_LIKE_$(HANDOFF_RELEASE)))
 	mkdir -p $(@D) && cp $< $@
 
 # Liberty, one corner a file

@@ -13,10 +13,19 @@ if {$mode ni {flow func shift}} {
 }
 
 # Clocks
+# The core period is the speed grade's, from constraints/grade_*.sdc, which
+# sign-off reads ahead of this file; the flow has it in the environment.
+if {[info exists ::spm_clk_period]} {
+  set grade_period $::spm_clk_period
+} elseif {[info exists ::env(SPM_CLK_PERIOD)]} {
+  set grade_period $::env(SPM_CLK_PERIOD)
+} else {
+  error "spm_column.sdc: no core clock period; read a grade file first or set SPM_CLK_PERIOD"
+}
 if {$mode eq "shift"} {
   set core_period 10000
 } else {
-  set core_period 1250
+  set core_period $grade_period
 }
 set ring_period 10000
 
@@ -120,11 +129,11 @@ set ring_reset_stage [first_stage_inputs u_ring_reset]
 
 # Clock crossings
 # A synchronized signal only has to settle within one core period, so each
-# crossing is bounded at 1250 ps of data path, with no hold check between the
-# unrelated clocks.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_side_stages
+# crossing is bounded at the grade's core period of data path, with no hold
+# check between the unrelated clocks.
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks ring_clk] -to $core_side_stages
 set_false_path -hold -from [get_clocks ring_clk] -to $core_side_stages
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $ring_side_stages
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to $ring_side_stages
 set_false_path -hold -from [get_clocks clk] -to $ring_side_stages
 
 # Shadow configuration
@@ -132,7 +141,7 @@ set_false_path -hold -from [get_clocks clk] -to $ring_side_stages
 # request, and the shadow stays still while the request is up. The copy is
 # bounded like a synchronizer input, with no hold check.
 set pending_inputs [get_pins u_config*pending_*/D]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to $pending_inputs
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks ring_clk] -to $pending_inputs
 set_false_path -hold -from [get_clocks ring_clk] -to $pending_inputs
 
 # Asynchronous resets
@@ -141,7 +150,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to $pending_inputs
 # their own clock edge and are bounded like a crossing.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stage
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stage
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_stage
-set_max_delay 1250 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_stage
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_stage
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_stage

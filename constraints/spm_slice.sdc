@@ -15,7 +15,16 @@ if {$sdc_mode ni {flow func shift}} {
 }
 
 # Core clock
-set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : 1250.0}]
+# The period is the speed grade's, from constraints/grade_*.sdc, which
+# sign-off reads ahead of this file; the flow has it in the environment.
+if {[info exists ::spm_clk_period]} {
+  set grade_period $::spm_clk_period
+} elseif {[info exists ::env(SPM_CLK_PERIOD)]} {
+  set grade_period $::env(SPM_CLK_PERIOD)
+} else {
+  error "spm_slice.sdc: no core clock period; read a grade file first or set SPM_CLK_PERIOD"
+}
+set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : double($grade_period)}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]

@@ -87,6 +87,7 @@
   "flow": {
     "config": "flow/spm_column/config.mk",
     "sdc": [
+      "constraints/grade_800.sdc",
       "constraints/spm_column.sdc"
     ]
   },

@@ -72,6 +72,7 @@
   "flow": {
     "config": "flow/spm_slice/config.mk",
     "sdc": [
+      "constraints/grade_800.sdc",
       "constraints/spm_slice.sdc"
     ]
   },

@@ -1,12 +1,12 @@
 # Targets that sign-off does not measure, on the routed levels and the flat column
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-CHECKS_WORK ?= $(CHECKS_ROOT)/build/checks
+CHECKS_WORK ?= $(BUILD)/checks
 CHECKS_THREADS ?= 3
 PYTHON ?= python3
-SLICE_RESULTS ?= $(CHECKS_ROOT)/build/slice/results/asap7/spm_slice/base
-COLUMN_RESULTS ?= $(CHECKS_ROOT)/build/column/results/asap7/spm_column/base
-SLICE_VIEWS ?= $(CHECKS_ROOT)/build/column/slice_views
+SLICE_RESULTS ?= $(BUILD)/slice/results/asap7/spm_slice/base
+COLUMN_RESULTS ?= $(BUILD)/column/results/asap7/spm_column/base
+SLICE_VIEWS ?= $(BUILD)/column/slice_views
 
 # A limit can be replaced for a trial, e.g. CHECK_LIMITS=skew_ps=20.
 CHECK_LIMITS ?=

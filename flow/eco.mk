@@ -4,7 +4,7 @@
 # changed; the ECO's configuration reads the copy.
 
 ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-ECO_TREE = $(ECO_ROOT)/build/eco/tree
+ECO_TREE = $(BUILD)/eco/tree
 ECO_PATCHES = $(sort $(wildcard $(ECO_ROOT)/eco/*.patch))
 ECO_COPIED = rtl tb model tests constraints
 ECO_TREE_SOURCES = $(wildcard $(ECO_ROOT)/rtl/*.sv $(ECO_ROOT)/rtl/sim/*.sv $(ECO_ROOT)/tb/*.sv $(ECO_ROOT)/tb/*.svh \

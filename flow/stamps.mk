@@ -5,7 +5,7 @@
 # a new date and rebuilds nothing that is still current.
 
 STAMPS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-STAMPS = $(STAMPS_ROOT)/build/stamps
+STAMPS = $(BUILD)/stamps
 
 .PHONY: FORCE
 FORCE:

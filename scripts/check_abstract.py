@@ -182,6 +182,33 @@ def feed_points(path):
     return {net: [(layer, float(x), float(y)) for layer, x, y in points] for net, points in sources.items()}
 
 
+def compare_pins(path, macro, size, pins):
+    """Outline and pins against an earlier release's abstract of the same macro."""
+    faults = []
+    earlier_size, earlier_pins, _ = read_lef(path, macro)
+    if size != earlier_size:
+        faults.append("SIZE %s by %s, %s has %s by %s" % (size[0], size[1], path, earlier_size[0], earlier_size[1]))
+    if list(pins) != list(earlier_pins):
+        missing = sorted(set(earlier_pins) - set(pins))
+        added = sorted(set(pins) - set(earlier_pins))
+        faults.append("pins differ from %s in names or order (missing %s, added %s)" % (path, missing[:5], added[:5]))
+    same = 0
+    for name in earlier_pins:
+        if name not in pins:
+            continue
+        ours, theirs = pins[name], earlier_pins[name]
+        for key in ("direction", "use"):
+            if ours[key] != theirs[key]:
+                faults.append("pin %s is %s here and %s in %s" % (name, ours[key], theirs[key], path))
+        if sorted(ours["shapes"]) != sorted(theirs["shapes"]):
+            faults.append("pin %s: shapes %s here, %s in %s" % (name, ours["shapes"][:2], theirs["shapes"][:2], path))
+        else:
+            same += 1
+    print("pins like %s: %d of %d pins with equal shapes, SIZE %s" % (path, same, len(earlier_pins),
+                                                                      "equal" if size == earlier_size else "differs"))
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
@@ -192,6 +219,9 @@ def main():
     parser.add_argument("--feed-points", help="TOML with [power] sources on the supply pins")
     parser.add_argument("--allow-past-outline", action="append", default=[], metavar="LAYER:NET:EDGE:MAX_UM",
                         help="shapes of a net (OBS for obstructions) that may reach past an edge, and how far")
+    parser.add_argument("--pins-like", metavar="LEF",
+                        help="an earlier release's abstract whose SIZE, signal pins (names, directions, shapes, "
+                             "order) and supply pins this one must repeat")
     arguments = parser.parse_args()
     allowed = {}
     for text in arguments.allow_past_outline:
@@ -292,6 +322,10 @@ def main():
                           % (net, " ".join(sorted(layers)), worst, edge, judgement))
     for key in sorted(set(allowed) - set(overhang)):
         print("allowance %s:%s:%s is not used" % key)
+
+    # Drop-in for an earlier release
+    if arguments.pins_like:
+        faults += compare_pins(arguments.pins_like, arguments.macro, size, lef_pins)
 
     for fault in faults[:40]:
         print("FAIL: " + fault)

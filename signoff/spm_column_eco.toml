@@ -5,6 +5,11 @@ include = ["signoff/spm_column.limits.toml", "signoff/spm_column.shared.toml"]
 design = "designs/spm_column_eco.json"
 patience = 3
 
+# Speed grade 800 MHz
+[vars]
+grade = "800"
+build = "build"
+
 [files]
 synth = "build/synth/column_eco/spm_column.v"
 def = "build/column_eco/results/asap7/spm_column/base/6_final.def"

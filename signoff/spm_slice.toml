@@ -27,13 +27,14 @@ output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
 
+# The grade's file gives the core clock period.
 [[mode]]
 name = "func"
-sdc = ["constraints/spm_slice.sdc"]
+sdc = ["constraints/grade_800.sdc", "constraints/spm_slice.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/spm_slice.sdc"]
+sdc = ["constraints/grade_800.sdc", "constraints/spm_slice.sdc"]
 
 # Scratchpad banks; the kit's model ORs writes into the old word, so the project's own model is used
 [[macro]]

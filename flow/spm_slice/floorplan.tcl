@@ -45,6 +45,22 @@ set height [expr {ceil(($slope * $width + $extra) / $row_height) * $row_height}]
 set margin $::env(SLICE_CORE_MARGIN)
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
+
+# A given die
+# A drop-in grade keeps an earlier release's die. The netlist must then fit
+# it at the utilization target, or the floorplan stops here.
+if {[info exists ::env(SLICE_DIE)] && [string trim $::env(SLICE_DIE)] ne ""} {
+  lassign $::env(SLICE_DIE) die_width die_height
+  set width [expr {$die_width - 2 * $margin}]
+  set height [expr {$die_height - 2 * $margin}]
+  set start_utilization [expr {($cell_area + $scan_growth + $macro_area) / ($width * $height)}]
+  puts [format "Slice die given: %.3f x %.3f um, starting utilization %.2f%% against %.2f%%" \
+    $die_width $die_height [expr {100.0 * $start_utilization}] [expr {100.0 * $utilization}]]
+  if {$start_utilization > $utilization} {
+    utl::error FLW 972 [format "the netlist needs %.2f%% of the given die, above the target of %.2f%%" \
+      [expr {100.0 * $start_utilization}] [expr {100.0 * $utilization}]]
+  }
+}
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 

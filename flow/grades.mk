@@ -1,0 +1,69 @@
+# Speed grades
+# GRADE picks the core clock period, the design descriptions and the build
+# folders: 800 (releases 1.0 and 1.1, the default) or 900 (release 2.0). The
+# period is written once, in constraints/grade_GRADE.sdc, which sign-off reads
+# ahead of each level's constraints; the flow and the checks get the same
+# value in SPM_CLK_PERIOD. Every script and constraint file serves both.
+
+GRADES_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+# Release 2.0 is the 900 MHz grade, so its hand-off picks the grade.
+ifeq ($(HANDOFF_RELEASE),2.0)
+GRADE ?= 900
+endif
+GRADE ?= 800
+GRADES = 800 900
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES), not $(GRADE))
+endif
+
+GRADE_SDC = $(GRADES_ROOT)/constraints/grade_$(GRADE).sdc
+SPM_CLK_PERIOD := $(shell awk '$$1 == "set" && $$2 == "::spm_clk_period" { print $$3 }' $(GRADE_SDC))
+ifeq ($(SPM_CLK_PERIOD),)
+$(error no core clock period in $(GRADE_SDC))
+endif
+export SPM_CLK_PERIOD
+
+# Build folders: the 800 MHz grade keeps the folders of releases 1.0 and 1.1.
+GRADE_BUILD_800 = $(GRADES_ROOT)/build
+GRADE_BUILD_900 = $(GRADES_ROOT)/build/g900
+BUILD = $(GRADE_BUILD_$(GRADE))
+
+
+# Sign-off configurations and design descriptions
+GRADE_SUFFIX_800 =
+GRADE_SUFFIX_900 = _900
+GRADE_SUFFIX = $(GRADE_SUFFIX_$(GRADE))
+SLICE_CONFIG_TOML = signoff/spm_slice$(GRADE_SUFFIX).toml
+COLUMN_CONFIG_TOML = signoff/spm_column$(GRADE_SUFFIX).toml
+SLICE_DESIGN_JSON = $(GRADES_ROOT)/designs/spm_slice$(GRADE_SUFFIX).json
+COLUMN_DESIGN_JSON = $(GRADES_ROOT)/designs/spm_column$(GRADE_SUFFIX).json
+
+# Column sources
+# The 900 MHz grade has release 1.1's function: the column is synthesized from
+# the patched copy that ECO 1 builds (empty: the released rtl/).
+GRADE_COLUMN_SOURCES_800 =
+GRADE_COLUMN_SOURCES_900 = $(GRADE_BUILD_900)/eco/tree
+
+# Slice outline
+# The 900 MHz grade drops into release 1.1's floorplan, so its slice keeps
+# release 1.0's die (run release-1.0, 2_floorplan.def) rather than sizing one
+# from its own netlist; the floorplan stops if the netlist then starts above
+# the utilization target. Empty: sized from the netlist.
+GRADE_SLICE_DIE_800 =
+GRADE_SLICE_DIE_900 = 61.020 116.100
+
+# Slice clock pin insertion
+# The column's tree delays each slice clock pin to the slice's own mean
+# insertion (see flow/spm_column/config.mk). The 900 MHz grade's slice has a
+# tree of its own, so its figure is measured again by make clock-slice on the
+# grade's routed slice. Empty: the value in the column's flow settings.
+GRADE_SLICE_SINK_INSERTION_800 =
+GRADE_SLICE_SINK_INSERTION_900 =
+
+# Settings above that reach the flow, in a file rewritten only when one of
+# them changes, so that the stages that read them are redone then.
+GRADE_SETTINGS = $(BUILD)/grade_settings.txt
+GRADE_SETTINGS_TEXT = grade $(GRADE): period $(SPM_CLK_PERIOD) ps; column sources $(notdir $(GRADE_COLUMN_SOURCES_$(GRADE))); \
+	slice die $(GRADE_SLICE_DIE_$(GRADE)); slice sink insertion $(GRADE_SLICE_SINK_INSERTION_$(GRADE))
+$(shell mkdir -p $(BUILD) && echo '$(GRADE_SETTINGS_TEXT)' > $(GRADE_SETTINGS).new && \
+	{ cmp -s $(GRADE_SETTINGS).new $(GRADE_SETTINGS) && rm -f $(GRADE_SETTINGS).new || mv $(GRADE_SETTINGS).new $(GRADE_SETTINGS); })
