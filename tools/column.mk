@@ -1,7 +1,7 @@
 # Top-level flow recipes; included by the top Makefile
 
 COLUMN_THREADS ?= 5
-COLUMN_WORK = $(PROJECT_ROOT)/build/column
+COLUMN_WORK = $(BUILD)/column
 COLUMN_RESULTS = $(COLUMN_WORK)/results/asap7/spm_column/base
 COLUMN_LOGS = $(COLUMN_WORK)/logs/asap7/spm_column/base
 COLUMN_REPORTS = $(COLUMN_WORK)/reports/asap7/spm_column/base
@@ -25,7 +25,8 @@ COLUMN_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(COLUMN_CONFIG) WORK_HOME=$(COLUMN_WORK) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(COLUMN_THREADS) \
 	SYNTH_NETLIST_FILES=$(COLUMN_NETLIST) \
-	DONT_USE_CELLS="$(COLUMN_DONT_USE)" \
+	DONT_USE_CELLS="$(COLUMN_DONT_USE)" COLUMN_BUILD=$(COLUMN_WORK) SLICE_GDS=$(SLICE_RESULTS)/6_final.gds \
+	$(if $(GRADE_SLICE_SINK_INSERTION_$(GRADE)),SLICE_SINK_INSERTION_PS=$(GRADE_SLICE_SINK_INSERTION_$(GRADE))) \
 	-o $(COLUMN_RESULTS)/1_2_yosys.v -o $(COLUMN_RESULTS)/1_2_yosys.sdc
 
 .PHONY: column-place column-cts column-grt column-route column-final column-gds column-picture \
@@ -37,7 +38,7 @@ COLUMN_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 COLUMN_PLACE_FILES = $(addprefix $(COLUMN_HOOKS)/,config.mk pins.tcl slices.tcl floorplan.tcl pdn.tcl \
 	scan_stitch.tcl placed_def.tcl) $(PROJECT_ROOT)/flow/spm_slice/scan_swap.tcl $(PROJECT_ROOT)/tools/column.mk
 
-$(eval $(call content_stamp,column_place,$(COLUMN_NETLIST) $(COLUMN_SDC) $(COLUMN_PLACE_FILES)))
+$(eval $(call content_stamp,column_place,$(COLUMN_NETLIST) $(COLUMN_SDC) $(COLUMN_PLACE_FILES) $(GRADE_SETTINGS)))
 $(COLUMN_RESULTS)/3_place.def: $(STAMPS)/column_place.sha256
 	@for file in $(SLICE_VIEWS)/spm_slice.lef $(SLICE_VIEWS)/spm_slice_slow.lib $(SLICE_VIEWS)/spm_slice_fast.lib; do \
 		test -f $$file || { echo "missing $$file"; exit 1; }; done
@@ -50,7 +51,7 @@ $(COLUMN_RESULTS)/3_place.def: $(STAMPS)/column_place.sha256
 # Later stages
 # Each stage restarts from the database of the stage before it. The
 # column-from-* targets rerun one stage and the ones after it unconditionally.
-$(eval $(call content_stamp,column_cts,$(COLUMN_RESULTS)/3_place.def $(addprefix $(COLUMN_HOOKS)/,cts_pre.tcl cts_post.tcl scan_reorder.tcl clock_report.tcl slice_clock.tcl)))
+$(eval $(call content_stamp,column_cts,$(COLUMN_RESULTS)/3_place.def $(addprefix $(COLUMN_HOOKS)/,cts_pre.tcl cts_post.tcl scan_reorder.tcl clock_report.tcl slice_clock.tcl) $(GRADE_SETTINGS)))
 $(COLUMN_RESULTS)/4_cts.odb: $(STAMPS)/column_cts.sha256
 	$(COLUMN_FLOW) do-cts
 

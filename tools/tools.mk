@@ -9,8 +9,9 @@ LAYPNR ?= $(shell command -v laypnr)
 EQCHECK ?= eqcheck
 PYTHON ?= python3
 
-SYNTH_DIR = $(PROJECT_ROOT)/build/synth
-SLICE_WORK = $(PROJECT_ROOT)/build/slice
+# Build folders are the grade's (flow/grades.mk).
+SYNTH_DIR = $(BUILD)/synth
+SLICE_WORK = $(BUILD)/slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/spm_slice/base
 SLICE_CONFIG = $(PROJECT_ROOT)/flow/spm_slice/config.mk
 RTL_FILES = $(wildcard $(PROJECT_ROOT)/rtl/*.sv)
@@ -23,22 +24,25 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/slice/spm_slice.v \
-	DONT_USE_CELLS="$(SLICE_DONT_USE)" \
+	DONT_USE_CELLS="$(SLICE_DONT_USE)" SLICE_DIE="$(GRADE_SLICE_DIE_$(GRADE))" \
 	-o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth-slice synth-column slice-place slice-cts slice-route slice-final slice-views slice-picture slice-eqcheck slice-floorplan-check slice-ci clean-slice
 
 # Synthesis of both levels
-$(eval $(call content_stamp,synth_slice,$(RTL_FILES) $(PROJECT_ROOT)/constraints/spm_slice.sdc $(PROJECT_ROOT)/tools/synth.tcl))
+$(eval $(call content_stamp,synth_slice,$(RTL_FILES) $(PROJECT_ROOT)/constraints/spm_slice.sdc $(PROJECT_ROOT)/tools/synth.tcl $(GRADE_SETTINGS)))
 $(SYNTH_DIR)/slice/spm_slice.v: $(STAMPS)/synth_slice.sha256
 	mkdir -p $(SYNTH_DIR)/slice
 	$(GATESYN) --run-record $(SYNTH_DIR)/slice/record.json $(PROJECT_ROOT)/tools/synth.tcl slice $(SYNTH_DIR)/slice $(THREADS) > $(SYNTH_DIR)/slice/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/slice/synth.log; exit 1)
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/slice/synth.log
 
-$(eval $(call content_stamp,synth_column,$(RTL_FILES) $(PROJECT_ROOT)/constraints/spm_column.sdc $(PROJECT_ROOT)/tools/synth.tcl))
+# The grade may read the column from ECO 1's patched copy (flow/grades.mk).
+COLUMN_SOURCES = $(GRADE_COLUMN_SOURCES_$(GRADE))
+$(eval $(call content_stamp,synth_column,$(RTL_FILES) $(PROJECT_ROOT)/constraints/spm_column.sdc $(PROJECT_ROOT)/tools/synth.tcl \
+	$(GRADE_SETTINGS) $(if $(COLUMN_SOURCES),$(COLUMN_SOURCES)/.applied)))
 $(SYNTH_DIR)/column/spm_column.v: $(STAMPS)/synth_column.sha256
 	mkdir -p $(SYNTH_DIR)/column
-	$(GATESYN) --run-record $(SYNTH_DIR)/column/record.json $(PROJECT_ROOT)/tools/synth.tcl column $(SYNTH_DIR)/column $(THREADS) > $(SYNTH_DIR)/column/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/column/synth.log; exit 1)
+	$(GATESYN) --run-record $(SYNTH_DIR)/column/record.json $(PROJECT_ROOT)/tools/synth.tcl column $(SYNTH_DIR)/column $(THREADS) $(COLUMN_SOURCES) > $(SYNTH_DIR)/column/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/column/synth.log; exit 1)
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/column/synth.log
 
 synth-slice: $(SYNTH_DIR)/slice/spm_slice.v
@@ -51,7 +55,7 @@ SLICE_HOOKS = $(PROJECT_ROOT)/flow/spm_slice
 SLICE_PLACE_FILES = $(addprefix $(SLICE_HOOKS)/,config.mk floorplan.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl \
 	floorplan_def.tcl scan_swap.tcl scan_stitch.tcl checks.tcl)
 
-$(eval $(call content_stamp,slice_place,$(SYNTH_DIR)/slice/spm_slice.v $(PROJECT_ROOT)/constraints/spm_slice.sdc $(SLICE_PLACE_FILES)))
+$(eval $(call content_stamp,slice_place,$(SYNTH_DIR)/slice/spm_slice.v $(PROJECT_ROOT)/constraints/spm_slice.sdc $(SLICE_PLACE_FILES) $(GRADE_SETTINGS)))
 $(SLICE_RESULTS)/3_place.def: $(STAMPS)/slice_place.sha256
 	rm -rf $(SLICE_WORK)
 	mkdir -p $(SLICE_RESULTS)
@@ -64,7 +68,7 @@ slice-place: $(SLICE_RESULTS)/3_place.def
 # Slice flow from the tree to the views
 # Each stage restarts from the database of the stage before it, so a change
 # to one stage's settings reruns that stage and those after it.
-SLICE_VIEWS = $(PROJECT_ROOT)/build/column/slice_views
+SLICE_VIEWS = $(BUILD)/column/slice_views
 SLICE_VIEW_CORNERS = slow typical fast
 
 $(eval $(call content_stamp,slice_cts,$(SLICE_RESULTS)/3_place.def $(addprefix $(SLICE_HOOKS)/,clock.mk cts_pre.tcl cts_post.tcl)))
@@ -141,13 +145,13 @@ slice-ci: slice-place slice-floorplan-check slice-eqcheck
 # The benches are in tb/scan and tb/reset4. Cell models are a run-time copy of
 # the kit's, written by scripts/sim_cells.py with a short clock-to-output on
 # every flop, and the macros use the project's own models.
-DFT_WORK = $(PROJECT_ROOT)/build/dft
+DFT_WORK = $(BUILD)/dft
 DFT_THREADS = 3
 POPPY ?= poppy
 KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = $(PROJECT_ROOT)/rtl/sim/fakeram7_256x32.sv $(PROJECT_ROOT)/rtl/sim/fakeregfile_128x64.sv
 GATE_SIM = $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(DFT_THREADS) --build-threads $(DFT_THREADS)
-COLUMN_RESULTS = $(PROJECT_ROOT)/build/column/results/asap7/spm_column/base
+COLUMN_RESULTS = $(BUILD)/column/results/asap7/spm_column/base
 
 # The column's layout holds the routed slice, so its netlist comes along.
 SLICE_GATES = $(SLICE_RESULTS)/6_final.v
@@ -174,12 +178,18 @@ define scan_shift
 endef
 
 # $(1) run folder, $(2) bench, $(3) netlists
+# The bench runs at the grade's core period: a run-time copy of it takes the
+# grade's value in place of its own, and the run stops if that line is gone.
+RESET4_PERIOD_NS = $(shell awk 'BEGIN { printf "%.3f", $(SPM_CLK_PERIOD) / 1000.0 }')
 define reset4
 	@for file in $(3); do test -f $$file || { echo "RESET4 FAIL: missing $$file"; exit 1; }; done
 	rm -rf $(1)
 	mkdir -p $(1)
 	$(PYTHON) $(PROJECT_ROOT)/scripts/sim_cells.py --kit $(KIT_CELL_MODELS) --output $(1)/cells.v $(3)
-	cd $(1) && $(GATE_SIM) --top $(2) $(PROJECT_ROOT)/rtl/spm_pkg.sv $(PROJECT_ROOT)/tb/reset4/$(2).sv cells.v $(3) \
+	grep -q '^  localparam real PERIOD_NS = 1.25;$$' $(PROJECT_ROOT)/tb/reset4/$(2).sv || { echo "RESET4 FAIL: no period line in $(2).sv"; exit 1; }
+	sed 's/^  localparam real PERIOD_NS = 1.25;$$/  localparam real PERIOD_NS = $(RESET4_PERIOD_NS);/' $(PROJECT_ROOT)/tb/reset4/$(2).sv > $(1)/$(2).sv
+	echo "RESET4 core period $(RESET4_PERIOD_NS) ns"
+	cd $(1) && $(GATE_SIM) --top $(2) $(PROJECT_ROOT)/rtl/spm_pkg.sv $(1)/$(2).sv cells.v $(3) \
 		$(MACRO_MODELS) > reset4.log 2>&1; status=$$?; \
 		grep -E '^cycle|RESET4|ERROR|error' reset4.log; \
 		test $$status -eq 0 && grep -q '^RESET4 PASS' reset4.log
