@@ -111,6 +111,17 @@ set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] $ring_scan_ou
 set_output_delay {*}$ring_outside -min 0 $ring_scan_output
 set_input_delay {*}$core_outside 0 [get_ports scan_en]
 
+# Scan enable into the ring domain
+# scan_en is held still whenever a clock runs; the tester changes it with the
+# clocks stopped. Chain 20's flops take it in the ring domain, where the flow,
+# which leaves scan_en free, would time it between unrelated edges of the two
+# clocks: 1250 ps apart at 800 MHz, but 1 ps at 900 MHz (9999 against 10000).
+# There it is bounded like a crossing, at one core period. Sign-off holds
+# scan_en by case analysis in both modes, so this line does not reach it.
+if {$mode eq "flow"} {
+  set_max_delay $grade_period -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
+
 # Synchronizer first stages
 # Each spm_sync and spm_reset_sync samples a signal of the other clock, or an
 # asynchronous reset, in its first stage only.

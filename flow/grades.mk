@@ -56,9 +56,10 @@ GRADE_SLICE_DIE_900 = 61.020 116.100
 # The column's tree delays each slice clock pin to the slice's own mean
 # insertion (see flow/spm_column/config.mk). The 900 MHz grade's slice has a
 # tree of its own, so its figure is measured again by make clock-slice on the
-# grade's routed slice. Empty: the value in the column's flow settings.
+# grade's routed slice: the late mean at SS less the clock's entry, 265.45 -
+# 21.08 ps (run grade-900-1). Empty: the value in the column's flow settings.
 GRADE_SLICE_SINK_INSERTION_800 =
-GRADE_SLICE_SINK_INSERTION_900 =
+GRADE_SLICE_SINK_INSERTION_900 = 244.4
 
 # Settings above that reach the flow, in a file rewritten only when one of
 # them changes, so that the stages that read them are redone then.
