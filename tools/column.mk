@@ -38,7 +38,9 @@ COLUMN_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 COLUMN_PLACE_FILES = $(addprefix $(COLUMN_HOOKS)/,config.mk pins.tcl slices.tcl floorplan.tcl pdn.tcl \
 	scan_stitch.tcl placed_def.tcl) $(PROJECT_ROOT)/flow/spm_slice/scan_swap.tcl $(PROJECT_ROOT)/tools/column.mk
 
-$(eval $(call content_stamp,column_place,$(COLUMN_NETLIST) $(COLUMN_SDC) $(COLUMN_PLACE_FILES) $(GRADE_SETTINGS)))
+# The slice's views count too, so a new slice layout places the top again.
+COLUMN_SLICE_VIEWS = $(addprefix $(SLICE_VIEWS)/,spm_slice.lef spm_slice_slow.lib spm_slice_fast.lib)
+$(eval $(call content_stamp,column_place,$(COLUMN_NETLIST) $(COLUMN_SDC) $(COLUMN_PLACE_FILES) $(GRADE_SETTINGS),$(COLUMN_SLICE_VIEWS)))
 $(COLUMN_RESULTS)/3_place.def: $(STAMPS)/column_place.sha256
 	@for file in $(SLICE_VIEWS)/spm_slice.lef $(SLICE_VIEWS)/spm_slice_slow.lib $(SLICE_VIEWS)/spm_slice_fast.lib; do \
 		test -f $$file || { echo "missing $$file"; exit 1; }; done
