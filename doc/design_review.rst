@@ -374,3 +374,157 @@ layout. Timing figures come from sign-off's own extraction unless the flow's is 
      - minor
      - Both cite the design plan, ECO 1, by title.
      - none, because style is not checked
+
+900 MHz grade review
+====================
+
+The design plan's 900 MHz grade was reviewed before any grade run, by working the cases below
+through the 800 MHz reports. Slice figures come from sign-off in run slice-route-1, column figures
+from sign-off in run release-1.1 and flat figures from ``make flat-timing`` on release 1.1, unless
+another run is named. Every figure at 1.111 ns is an estimate that keeps the cells, wires and
+clock trees as they are laid out. A path between two registers, a column port path and a bounded
+crossing then lose 139 ps, a slice link input or output 83.4 ps and a slice credit input
+104.3 ps. Hold does not change with the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 1
+     - Port request queue loop at SS. Step ``t``, ``p0_req_valid`` into the slot 2 clock gate of
+       port 0's request queue, kept +155.7 ps. Step ``t + 1`` kept +69.5 ps from
+       ``u_config.mode[1]`` into port 1's ``ring_count[0]``, and all 117 endpoints within 139 ps
+       start at the mode flops. Step ``t + 2``, from the credit register to ``p2_req_credit``,
+       kept +547.0 ps. In release 1.0 (run column-route-3) the mode flops reached the request
+       crossbar at +190.5 ps and the queue heads at +254.1 ps.
+     - none
+     - The plan holds only with the fresh synthesis it counts on. The estimates are +16.7 ps for
+       step ``t`` and +408.0 ps for ``t + 2``. Step ``t + 1`` falls to -69.5 ps as laid out in
+       release 1.1. With release 1.0's mode paths it keeps about +51.5 ps, and the heads
+       +115.1 ps, in line with the plan's +45 ps. If synthesis does not fold the decode, the SL
+       swap of path 5 is the next lever.
+     - sign-off check ``slack`` of ``signoff/spm_column_900.toml`` (setup in ``func`` at SS),
+       ``make flat-timing GRADE=900``, run grade-900-2
+   * - 2
+     - Slice ingress loop at SS. Step ``t`` at the spine: the request crossbar's token registers
+       are reached from the mode flops at +87.9 ps, and the operand crossbar's from the port
+       operand queue heads at +195.7 ps. Step ``t + 1``: ``rq_valid`` into the request queue
+       kept +307.9 ps, and the worst flat path from the spine into a slice +331.5 ps.
+       Step ``t + 2``: the operand head into the result queue's head gate (path 3) kept
+       +161.5 ps, into the operand queue's credit register +230.9 ps, and the credit registers
+       reach ``op_credit`` at +531.6 ps. Step ``t + 3``: a query of release 1.1's routed column
+       at SS, with its sign-off constraints and extraction, gives about +290 ps from
+       ``u_slice_3/rq_credit`` through the arbitration into port 1's ``ring_count[0]``.
+     - none
+     - No change in the slice. The estimates are +224.5 ps for ``t + 1`` (+192.5 ps flat),
+       +22.5 and +91.9 ps for ``t + 2``, +448.2 ps for the credit output and about +150 ps for
+       ``t + 3``. Step ``t`` at the request crossbar is the mode path of row 1 (-51.1 ps as laid
+       out) and closes with it. The operand crossbar keeps +56.7 ps.
+     - sign-off check ``slack`` of ``signoff/spm_slice_900.toml`` and
+       ``signoff/spm_column_900.toml``, ``make flat-timing GRADE=900``, runs grade-900-1 and
+       grade-900-2
+   * - 3
+     - The design plan (900 MHz grade, Limiting paths) says that the slice is limited by paths 2
+       and 3 at about +21 ps. Path 2, from the operand head into the tag table's write data,
+       kept +160.3 ps in the slice's own sign-off but only +142.8 ps flat (path 8, run
+       column-route-3).
+     - minor
+     - The plan does not hold as written. Flat, the slice is limited at about +3.8 ps, within the
+       error of the estimate, on an SRAM write whose setup time comes from a typical view only.
+       The plan should name +3.8 ps flat as the slice's limit, and run grade-900-1 should
+       keep path 2 at +20 ps or more in the slice's own sign-off, because the flat run loses
+       17.5 ps on it.
+     - ``make flat-timing GRADE=900``, sign-off check ``slack`` of
+       ``signoff/spm_slice_900.toml``, run grade-900-1
+   * - 4
+     - Spine input queue loop at SS, which has no spare cycle. Step ``t``:
+       ``u_slice_3/ro_token[40]`` through the bypass into
+       ``u_result_xbar.g_output[3].token[39]`` (path 7) kept +157.7 ps at sign-off and
+       +149.7 ps flat, and into the input queue's count +165.1 ps. The egress registers reach
+       ``ro_token`` at +487.9 ps in the slice. Step ``t + 1``: the spine's credit register
+       reaches ``u_slice_1/pr_credit`` at +332.5 ps, ``pr_credit`` loads the pair egress count at
+       +229.7 ps in the slice, and the flat path kept +331.5 ps.
+     - none
+     - The plan holds, with the thinnest margin of the three loops. The estimates are +10.7 ps
+       flat and +18.7 ps at sign-off for path 7, +26.1 ps into the count, and for ``t + 1``
+       +125.4 ps in the slice and +192.5 ps flat. In the flat path, six R buffers on the spine
+       wire (``rebuffer3422`` and ``load_slew10966`` to ``load_slew10970``, all BUFx6f) take
+       193.7 ps, so an L swap of these alone should gain about 40 ps.
+     - ``make flat-timing GRADE=900``, sign-off check ``slack`` of
+       ``signoff/spm_column_900.toml``, run grade-900-2
+   * - 5
+     - Hold at FF after swaps and useful skew. The worst holds are +10.8 ps in the slice
+       (``scan_in[3]`` into a request queue scan input), +10.6 ps in the column (``scan_in[20]``
+       into the ring node) and +10.3 ps flat (a scan hop in ``u_slice_3``). Each runs through one
+       or two R buffers with no setup pressure (``input171`` and ``hold3010``, 36.3 ps in the
+       slice). Functional paths start at +15.4 ps (the slice's ``op_token`` inputs). Across the
+       trees, flat: slice to spine +45.7 ps (``u_slice_0``'s pair egress into the pair
+       crossbar's input queue) and spine to slice +62.6 ps. The slice's own tree spans 105.9 to
+       128.3 ps, the top's registers 231.2 to 252.0 ps, and the four slice pins lie between
+       2.0 ps early and 0.9 ps late on the budget of 129.2 +- 28.4 ps.
+     - none
+     - No change, because hold is repaired at FF after every setup step. Swapping the scan
+       path's buffers would cost 7 to 9 ps in L and about 12 ps in SL, so swaps stay on setup
+       paths. The slice-to-spine path has 48.1 ps in three R cells of the kind path 7 uses. An SL
+       swap takes about 16 ps and a pin at the early edge of its FF budget another 26.4 ps,
+       leaving about +3 ps. Only the flat run sees this case, because each level times its
+       ports from the mean arrival. Clocking the mode flops 20 ps earlier at SS moves them about
+       11 ps at FF (the top's mean insertion is 242.3 ps at FF and 451.9 ps at SS). Their
+       outgoing hold of +52.5 ps (ECO 1 review, row 9) then falls to about +41 ps.
+     - sign-off check ``slack`` (hold at FF, both modes) of both grade configurations,
+       ``make clock-column GRADE=900``, ``make flat-timing GRADE=900``
+   * - 6
+     - The design plan (900 MHz grade, Levers) gives the mode flops' own inputs +227.5 ps at SS,
+       about +88 ps at 1.111 ns, as the room for clocking them 20 ps earlier.
+     - minor
+     - The +88 ps does not yet count the skew. Capturing the mode flops 20 ps earlier takes 20 ps
+       from their inputs (``u_result_xbar.out_valid[1]`` into ``u_config.mode[1]``), so about
+       +68 ps remain. The skew still fits, and the plan should give +68 ps.
+     - sign-off check ``slack`` of ``signoff/spm_column_900.toml``, run grade-900-2
+   * - 7
+     - Crossings and asynchronous inputs, bounded at one core period. The worst is
+       ``u_slice_0/dup_tag`` into the first stage of ``u_ring_node.g_status[4]`` at +712.6 ps
+       in both modes. The ring request into ``u_config.u_req_sync`` kept +1,049.1 ps, ``rst_n``
+       +1,171.2 ps and ``ring_rst_n`` +1,183.2 ps. The shadow copy is hidden at its endpoints
+       behind a core path (+359.2 ps into ``u_config.pending_mode_valid``). The query of row 2
+       gives about +859 ps from ``ring_clk`` into ``u_config.pending_mode[1]``.
+     - none
+     - No change. Each bound drops by 139 ps, so the estimates are +573.6, +910.1, +1,032.2,
+       +1,044.2 and about +720 ps. The bound follows the grade's period in ``shift`` too, so the
+       column's worst ``shift`` setup falls from +712.6 ps to about +573.6 ps, although every
+       ``shift`` port budget stays.
+     - sign-off checks ``slack`` (both modes) and ``exceptions`` (``max_delay_ns`` 1.111) of
+       ``signoff/spm_column_900.toml``, ``make flat-timing GRADE=900``
+   * - 8
+     - Column port paths with 500 ps outside on each side. At the inputs, ``p0_req_valid`` into
+       the slot 2 clock gate kept +155.7 ps (+155.4 ps in run column-route-3), ``p0_opd_valid``
+       +182.3 ps, the worst token (``p3_req_token[10]``) +246.4 ps and ``p0_pair_credit``
+       +369.1 ps. At the outputs, ``p0_pair_token[66]`` kept +484.9 ps, ``p2_opd_credit``
+       +518.7 ps and ``p2_req_credit`` +547.0 ps. Hold at FF on these inputs is +20.1 ps or more.
+     - none
+     - No change. With 611 ps inside, 571 ps after the uncertainty, every path loses 139 ps. The
+       estimates are +16.7, +43.3, +107.4 and +230.1 ps at the inputs and +345.9, +379.7 and
+       +408.0 ps at the outputs. The valid inputs end at clock gate enables and are the
+       thinnest. Hold does not change.
+     - sign-off check ``slack`` of ``signoff/spm_column_900.toml``,
+       ``make targets-column GRADE=900``, ``make flat-timing GRADE=900``
+   * - 9
+     - Static IR drop with the power scaled by 9/8. The slice drew 25.88 mW, with 0.65 mW of
+       leakage and 22.08 mW in the SRAMs, and dropped 0.475% (run slice-route-1). The column drew
+       113.50 mW, with 103.53 mW in the slices and 15.6 uW of the top's leakage, and the top
+       dropped 1.717% (run release-1.1).
+     - none
+     - No change, because the arithmetic holds. All power but leakage scaled by 9/8, plus
+       0.04 mW of SLVT leakage, gives 29.08 mW a slice, and with 0.07 mW more at the top the
+       column draws 127.6 mW. The drop scales with the current at a fixed supply, so the slice
+       comes to 0.53% and the top to 1.93%, as planned. The SLVT step is consistent, because
+       11.3 uW in 4.5% of the top's 27,165 placed cells is about 9.2 nW a cell, close to the
+       10 nW the plan takes.
+       The limits leave about 12 mW a slice and 21 mW for the column for repair and hold cells.
+     - sign-off checks ``power`` and ``ir`` of both grade configurations,
+       ``make targets-slice GRADE=900`` and ``make targets-column GRADE=900``

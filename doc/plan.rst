@@ -1331,10 +1331,10 @@ Targets
 Runs
 ----
 
-Run grade-slice-1 builds the slice with ``GRADE=900``. It synthesizes at 1.111 ns and floorplans
+Run grade-900-1 builds the slice with ``GRADE=900``. It synthesizes at 1.111 ns and floorplans
 on release 1.0's outline and pins (``GRADE_SLICE_DIE_900``), and the floorplan stops if the
 netlist starts above 54%. Placement, the tree and routing follow, then the slice's sign-off
-(``signoff/spm_slice_900.toml``) and ``make clock-slice``. Run grade-column-1 then builds the
+(``signoff/spm_slice_900.toml``) and ``make clock-slice``. Run grade-900-2 then builds the
 column on the grade's slice views. The patched RTL is synthesized and placed inside release
 1.1's outline and pins, the tree delays each slice pin to the measured insertion, and repair and
 routing follow. It ends with the column's sign-off (``signoff/spm_column_900.toml``) and ``make

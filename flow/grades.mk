@@ -57,7 +57,7 @@ GRADE_SLICE_DIE_900 = 61.020 116.100
 # insertion (see flow/spm_column/config.mk). The 900 MHz grade's slice has a
 # tree of its own, so its figure is measured again by make clock-slice on the
 # grade's routed slice: the late mean at SS less the clock's entry, 265.45 -
-# 21.08 ps (run grade-900-1). Empty: the value in the column's flow settings.
+# 21.08 ps (run grade-900-1, the slice). Empty: the value in the column's flow settings.
 GRADE_SLICE_SINK_INSERTION_800 =
 GRADE_SLICE_SINK_INSERTION_900 = 244.4
 
