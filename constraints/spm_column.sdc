@@ -114,11 +114,19 @@ set_input_delay {*}$core_outside 0 [get_ports scan_en]
 # Scan enable into the ring domain
 # scan_en is held still whenever a clock runs; the tester changes it with the
 # clocks stopped. Chain 20's flops take it in the ring domain, where the flow,
-# which leaves scan_en free, would time it between unrelated edges of the two
-# clocks: 1250 ps apart at 800 MHz, but 1 ps at 900 MHz (9999 against 10000).
-# There it is bounded like a crossing, at one core period. Sign-off holds
-# scan_en by case analysis in both modes, so this line does not reach it.
-if {$mode eq "flow"} {
+# which leaves scan_en free, times it between the nearest edges of the two
+# clocks. Those come the greatest common divisor of the periods apart: 1250
+# ps at 800 MHz, one core period, but 1 ps at 900 MHz (9999 against 10000).
+# Where they come closer than a core period, the path is bounded like a
+# crossing, at one core period. Sign-off holds scan_en by case analysis in
+# both modes, so this does not reach it.
+proc period_gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+if {$mode eq "flow" && [period_gcd [expr {int($ring_period)}] [expr {int($grade_period)}]] < $grade_period} {
   set_max_delay $grade_period -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
