@@ -45,14 +45,17 @@ $(COLUMN_RESULTS)/3_place.def: $(STAMPS)/column_place.sha256
 	@for file in $(SLICE_VIEWS)/spm_slice.lef $(SLICE_VIEWS)/spm_slice_slow.lib $(SLICE_VIEWS)/spm_slice_fast.lib; do \
 		test -f $$file || { echo "missing $$file"; exit 1; }; done
 	rm -rf $(COLUMN_WORK)/results $(COLUMN_WORK)/logs $(COLUMN_WORK)/objects $(COLUMN_WORK)/reports
+	rm -f $(addprefix $(STAMPS)/column_,$(addsuffix .sha256,cts grt route final gds))
 	mkdir -p $(COLUMN_RESULTS)
 	cp $(COLUMN_NETLIST) $(COLUMN_RESULTS)/1_2_yosys.v
 	cp $(COLUMN_SDC) $(COLUMN_RESULTS)/1_2_yosys.sdc
 	$(COLUMN_FLOW) place
 
 # Later stages
-# Each stage restarts from the database of the stage before it. The
-# column-from-* targets rerun one stage and the ones after it unconditionally.
+# Each stage restarts from the database of the stage before it. Placement
+# clears the folder, so it drops the later stages' stamps: a placement equal
+# to the last one must still be taken through them. The column-from-* targets
+# rerun one stage and the ones after it unconditionally.
 $(eval $(call content_stamp,column_cts,$(COLUMN_RESULTS)/3_place.def $(addprefix $(COLUMN_HOOKS)/,cts_pre.tcl cts_post.tcl scan_reorder.tcl clock_report.tcl slice_clock.tcl) $(GRADE_SETTINGS)))
 $(COLUMN_RESULTS)/4_cts.odb: $(STAMPS)/column_cts.sha256
 	$(COLUMN_FLOW) do-cts

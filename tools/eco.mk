@@ -35,6 +35,7 @@ synth-column-eco: $(ECO_NETLIST)
 $(eval $(call content_stamp,column_eco,$(COLUMN_RESULTS)/6_final.def $(COLUMN_HOOKS)/eco.tcl))
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/column_eco.sha256
 	rm -rf $(ECO_WORK)/results $(ECO_WORK)/logs $(ECO_WORK)/objects $(ECO_WORK)/reports
+	rm -f $(addprefix $(STAMPS)/column_eco_,$(addsuffix .sha256,final gds))
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	cp $(COLUMN_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ECO_FLOW) run RUN_SCRIPT=$(COLUMN_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \

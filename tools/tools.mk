@@ -58,6 +58,7 @@ SLICE_PLACE_FILES = $(addprefix $(SLICE_HOOKS)/,config.mk floorplan.tcl pins.tcl
 $(eval $(call content_stamp,slice_place,$(SYNTH_DIR)/slice/spm_slice.v $(PROJECT_ROOT)/constraints/spm_slice.sdc $(SLICE_PLACE_FILES) $(GRADE_SETTINGS)))
 $(SLICE_RESULTS)/3_place.def: $(STAMPS)/slice_place.sha256
 	rm -rf $(SLICE_WORK)
+	rm -f $(addprefix $(STAMPS)/slice_,$(addsuffix .sha256,cts route final))
 	mkdir -p $(SLICE_RESULTS)
 	cp $(SYNTH_DIR)/slice/spm_slice.v $(SLICE_RESULTS)/1_2_yosys.v
 	cp $(PROJECT_ROOT)/constraints/spm_slice.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
