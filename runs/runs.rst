@@ -5,6 +5,8 @@ Slacks are in ps, setup at SS and hold at the worse of SS and FF. Area is
 that of the standard cells without taps, fill and decap cells. A run that
 stopped in detailed routing gives the slacks of its global route. Flat timing
 rows give the column's own cell area and the slacks of both levels together.
+Rows of the 900 MHz grade are timed at its period of 1.111 ns, the others at
+1.25 ns.
 
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========
 Run             Id         Stage reached               Setup WNS  TNS  Hold   Overflow  DRC  Area um2
@@ -31,4 +33,5 @@ release-1.1     slice-1f   release sign-off, PASS      +139.6     0    +10.8  0 
 release-1.1     column-3c  release sign-off, PASS      +155.4     0    +10.6  0         0    3,933.6
 release-1.1     eco-1b     release sign-off, PASS      +69.5      0    +10.6  0         0    3,939.4
 release-1.1     eco-1b     flat timing, budget met     +57.3      0    +10.3  --        --   3,939.4
+grade-900-1     slice-2a   sign-off, PASS              +104.6     0    +11.2  0         0    2,362.7
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========
