@@ -212,6 +212,8 @@ COLUMN_PAST_OUTLINE = M9:VDD:N,S:0.009 M9:VSS:N,S:0.009 M1,M2:VSS:N:0.009 \
 	M1,M2,M3,M4,M5,M6,M7,M8,M9,LVTN,LVTP,RVTN,RVTP,SLVTN,SLVTP:OBS:N,S:0.027
 
 $(HANDOFF)/spm_column/spm_column.lef: $(COLUMN_VIEWS)/spm_column.lef $(HANDOFF_SIGNED) $(STAMPS)/handoff_checks.sha256
+	@for file in $(HANDOFF_PINS_LIKE_$(HANDOFF_RELEASE)); do \
+		test -f $$file || { echo "missing $$file: make the hand-off of release 1.1 first"; exit 1; }; done
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_abstract.py --lef $< --def $(HANDOFF_COLUMN_RESULTS)/6_final.def --macro spm_column \
 		--supply VDD=M9 --supply VSS=M9 --feed-points $(PROJECT_ROOT)/signoff/spm_column.shared.toml \
 		$(addprefix --allow-past-outline ,$(COLUMN_PAST_OUTLINE)) $(addprefix --pins-like ,$(HANDOFF_PINS_LIKE_$(HANDOFF_RELEASE)))
