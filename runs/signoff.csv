@@ -23,6 +23,32 @@ spm_column,setup_slack_ns,0.155357
 spm_column,synth_cells,15630
 spm_column,timed_endpoints,24180
 spm_column,wire_length_um,267029
+spm_column_900,bench_load_pair_latency_cycles,11
+spm_column_900,bench_mem_tokens_per_cycle,4
+spm_column_900,bench_mixed10_mem_tokens_per_cycle,4
+spm_column_900,bench_mixed10_operand_tokens_per_cycle,3.268
+spm_column_900,bench_mixed50_mem_tokens_per_cycle,4
+spm_column_900,bench_mixed50_operand_tokens_per_cycle,4
+spm_column_900,bench_mode3_mem_tokens_per_cycle,4
+spm_column_900,bench_mode3_operand_tokens_per_cycle,4
+spm_column_900,bench_operand_tokens_per_cycle,4
+spm_column_900,bench_random_mem_tokens_per_cycle,2.5
+spm_column_900,bench_random_operand_tokens_per_cycle,2.382
+spm_column_900,bench_south_mem_tokens_per_cycle,2
+spm_column_900,bench_south_operand_tokens_per_cycle,2
+spm_column_900,cell_area_um2,3914.85
+spm_column_900,core_area_um2,41494.9
+spm_column_900,die_area_um2,41494.9
+spm_column_900,excepted_endpoints,88
+spm_column_900,exceptions,12
+spm_column_900,hold_slack_ns,0.010234
+spm_column_900,max_delays_ns,1.111
+spm_column_900,period_ns,1.111
+spm_column_900,power_mw,127.519
+spm_column_900,setup_slack_ns,0.061954
+spm_column_900,synth_cells,15373
+spm_column_900,timed_endpoints,24180
+spm_column_900,wire_length_um,262774
 spm_column_eco,bench_load_pair_latency_cycles,11
 spm_column_eco,bench_mem_tokens_per_cycle,4
 spm_column_eco,bench_mixed10_mem_tokens_per_cycle,3.978
@@ -72,3 +98,28 @@ spm_slice,setup_slack_ns,0.139616
 spm_slice,synth_cells,10975
 spm_slice,timed_endpoints,14426
 spm_slice,wire_length_um,90724.6
+spm_slice_900,bench_load_pair_latency_cycles,11
+spm_slice_900,bench_mem_tokens_per_cycle,4
+spm_slice_900,bench_mixed10_mem_tokens_per_cycle,4
+spm_slice_900,bench_mixed10_operand_tokens_per_cycle,3.268
+spm_slice_900,bench_mixed50_mem_tokens_per_cycle,4
+spm_slice_900,bench_mixed50_operand_tokens_per_cycle,4
+spm_slice_900,bench_mode3_mem_tokens_per_cycle,4
+spm_slice_900,bench_mode3_operand_tokens_per_cycle,4
+spm_slice_900,bench_operand_tokens_per_cycle,4
+spm_slice_900,bench_random_mem_tokens_per_cycle,2.5
+spm_slice_900,bench_random_operand_tokens_per_cycle,2.382
+spm_slice_900,bench_south_mem_tokens_per_cycle,2
+spm_slice_900,bench_south_operand_tokens_per_cycle,2
+spm_slice_900,cell_area_um2,2362.66
+spm_slice_900,core_area_um2,6894.3
+spm_slice_900,die_area_um2,7084.42
+spm_slice_900,excepted_endpoints,0
+spm_slice_900,exceptions,2
+spm_slice_900,hold_slack_ns,0.011225
+spm_slice_900,period_ns,1.111
+spm_slice_900,power_mw,29.1073
+spm_slice_900,setup_slack_ns,0.104566
+spm_slice_900,synth_cells,11007
+spm_slice_900,timed_endpoints,14426
+spm_slice_900,wire_length_um,92330.5
