@@ -34,4 +34,6 @@ release-1.1     column-3c  release sign-off, PASS      +155.4     0    +10.6  0 
 release-1.1     eco-1b     release sign-off, PASS      +69.5      0    +10.6  0         0    3,939.4
 release-1.1     eco-1b     flat timing, budget met     +57.3      0    +10.3  --        --   3,939.4
 grade-900-1     slice-2a   sign-off, PASS              +104.6     0    +11.2  0         0    2,362.7
+grade-900-2     column-4a  sign-off, PASS              +62.0      0    +10.2  4         0    3,914.8
+grade-900-2     column-4a  flat timing, budget met     +63.5      0    +11.6  --        --   3,914.8
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========
