@@ -145,6 +145,8 @@ include tools/handoff.mk
 
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
+HANDOFF_SDC_CORNERS = SS FF
+level_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(1)/$(1)_$(mode)_$(corner).sdc))
 HANDOFF_TIMING = HANDOFF_THREADS=$(HANDOFF_THREADS) $(PYTHON) $(PROJECT_ROOT)/scripts/handoff_timing.py
 HANDOFF_TIMING_FILES = $(PROJECT_ROOT)/scripts/handoff_timing.py $(PROJECT_ROOT)/scripts/handoff_timing.tcl
 corner_name = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
@@ -235,32 +237,38 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(corner))))
 
 # Constraints with every value resolved
-# Each mode is written by a slow-corner session of the routed level with its
-# own constraints, so the port delays keep the reference register chosen there.
+# One SDC a mode and corner, each written by a session of the routed level
+# with its own constraints and that corner alone. The port delays count from a
+# reference register that the own constraints choose near the mean clock
+# arrival of the corner loaded, and no one register serves SS and FF of the
+# 900 MHz slice within 1 ps.
 SLICE_TIMING_INPUTS = --top spm_slice --netlist $(SLICE_RESULTS)/6_final.v --spef $(SLICE_RESULTS)/6_final.spef \
 	--sdc $(PROJECT_ROOT)/constraints/spm_slice.sdc
 COLUMN_TIMING_INPUTS = --top spm_column --netlist $(HANDOFF_COLUMN_RESULTS)/6_final.v --spef $(HANDOFF_COLUMN_RESULTS)/6_final.spef \
 	--view $(SLICE_VIEWS)/spm_slice_@CORNER@.lib --sdc $(PROJECT_ROOT)/constraints/spm_column.sdc
 
+sdc_mode_corner = --mode $(word 1,$(subst _, ,$(1))) --corner $(word 2,$(subst _, ,$(1)))
+
 $(HANDOFF)/spm_slice/spm_slice_%.sdc: $(HANDOFF_SIGNED) $(STAMPS)/handoff_slice_sdc.sha256
 	mkdir -p $(@D)
-	$(HANDOFF_TIMING) write $(SLICE_TIMING_INPUTS) --mode $* --output $@ --work $(HANDOFF_WORK)/sdc
+	$(HANDOFF_TIMING) write $(SLICE_TIMING_INPUTS) $(call sdc_mode_corner,$*) --output $@ --work $(HANDOFF_WORK)/sdc
 
 $(HANDOFF)/spm_column/spm_column_%.sdc: $(HANDOFF_SIGNED) $(STAMPS)/handoff_column_sdc.sha256
 	mkdir -p $(@D)
-	$(HANDOFF_TIMING) write $(COLUMN_TIMING_INPUTS) --mode $* --output $@ --work $(HANDOFF_WORK)/sdc
+	$(HANDOFF_TIMING) write $(COLUMN_TIMING_INPUTS) $(call sdc_mode_corner,$*) --output $@ --work $(HANDOFF_WORK)/sdc
 
 # Hand-off SDC against the own constraints
-# Worst setup and hold at SS and FF in both modes must agree within 1 ps. The
-# hand-off sessions also write each level's timing reports.
-$(HANDOFF_REPORTS)/spm_slice_sdc_check.json: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/spm_slice/spm_slice_$(mode).sdc) \
+# Worst setup and hold at SS and FF in both modes must agree within 1 ps, each
+# corner timed with its own hand-off SDC. The hand-off sessions also write each
+# level's timing reports.
+$(HANDOFF_REPORTS)/spm_slice_sdc_check.json: $(addprefix $(HANDOFF)/,$(call level_sdcs,spm_slice)) \
 		$(HANDOFF_SIGNED) $(STAMPS)/handoff_slice_sdc.sha256
-	$(HANDOFF_TIMING) check $(SLICE_TIMING_INPUTS) --handoff-sdc $(HANDOFF)/spm_slice/spm_slice_@MODE@.sdc \
+	$(HANDOFF_TIMING) check $(SLICE_TIMING_INPUTS) --handoff-sdc $(HANDOFF)/spm_slice/spm_slice_@MODE@_@CORNER@.sdc \
 		--work $(HANDOFF_WORK)/sdc_check --reports $(HANDOFF_REPORTS) || { rm -f $@; exit 1; }
 
-$(HANDOFF_REPORTS)/spm_column_sdc_check.json: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/spm_column/spm_column_$(mode).sdc) \
+$(HANDOFF_REPORTS)/spm_column_sdc_check.json: $(addprefix $(HANDOFF)/,$(call level_sdcs,spm_column)) \
 		$(HANDOFF_SIGNED) $(STAMPS)/handoff_column_sdc.sha256
-	$(HANDOFF_TIMING) check $(COLUMN_TIMING_INPUTS) --handoff-sdc $(HANDOFF)/spm_column/spm_column_@MODE@.sdc \
+	$(HANDOFF_TIMING) check $(COLUMN_TIMING_INPUTS) --handoff-sdc $(HANDOFF)/spm_column/spm_column_@MODE@_@CORNER@.sdc \
 		--work $(HANDOFF_WORK)/sdc_check --reports $(HANDOFF_REPORTS) || { rm -f $@; exit 1; }
 
 HANDOFF_TIMING_REPORTS = $(foreach level,spm_slice spm_column,$(foreach corner,SS FF,$(foreach mode,$(HANDOFF_MODES),\
@@ -294,22 +302,23 @@ $(HANDOFF_REPORTS)/clock_budget.%: FORCE
 
 # Budgets
 # The slice's own insertion comes from the clock-slice logs, which must be
-# newer than the slice's layout.
+# newer than the slice's layout. The port budgets are read from the SS SDCs.
+# The FF ones hold the same delays and differ only in the reference register.
 $(HANDOFF_WORK)/clock_slice/%_func.log: FORCE
 	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_manifest.py fetch --newer-than $(SLICE_RESULTS)/6_final.def \
 		--hint "run make clock-slice" --source $(CHECKS_WORK)/clock_slice/$*_func.log --output $@
 
-$(HANDOFF)/budgets.json: $(foreach level,spm_slice spm_column,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc)) \
+$(HANDOFF)/budgets.json: $(foreach level,spm_slice spm_column,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode)_SS.sdc)) \
 		$(HANDOFF_WORK)/clock_slice/slow_func.log $(HANDOFF_WORK)/clock_slice/fast_func.log \
 		$(HANDOFF_REPORTS)/clock_budget.json $(STAMPS)/handoff_budgets.sha256
 	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_budgets.py \
-		$(foreach level,spm_slice spm_column,$(foreach mode,$(HANDOFF_MODES),--sdc $(level):$(mode)=$(HANDOFF)/$(level)/$(level)_$(mode).sdc)) \
+		$(foreach level,spm_slice spm_column,$(foreach mode,$(HANDOFF_MODES),--sdc $(level):$(mode)=$(HANDOFF)/$(level)/$(level)_$(mode)_SS.sdc)) \
 		--slice-figures $(HANDOFF_WORK)/clock_slice --clock-budget $(HANDOFF_REPORTS)/clock_budget.json --output $@
 
 # Manifest
 HANDOFF_VIEWS = $(foreach level,spm_slice spm_column,$(level)/$(level).gds $(level)/$(level).v $(level)/$(level).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).lib $(level)/$(level)_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(level)/$(level)_$(mode).sdc)) \
+	$(call level_sdcs,$(level))) \
 	$(patsubst $(HANDOFF)/%,%,$(HANDOFF_TIMING_REPORTS) $(HANDOFF_FLAT_REPORTS)) \
 	reports/spm_slice_sdc_check.json reports/spm_column_sdc_check.json budgets.json
 
@@ -318,7 +327,7 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 		$(addprefix --expect ,$(HANDOFF_VIEWS)) --output $(HANDOFF)/MANIFEST.json \
 		--release $(HANDOFF_RELEASE) --change "$(HANDOFF_CHANGE_$(HANDOFF_RELEASE))" $(addprefix --unchanged ,$(HANDOFF_UNCHANGED_$(HANDOFF_RELEASE))) \
 		--note "Liberty views are written from the routed layouts with propagated clocks, no source latency and no driving cells" \
-		--note "SDC port delays count from the clock arrival at the -reference_pin register, chosen near the mean arrival at both SS and FF"
+		--note "SDC port delays count from the clock arrival at the -reference_pin register, chosen near the mean arrival of the SDC's own corner (NAME_MODE_SS.sdc, NAME_MODE_FF.sdc)"
 
 FORCE:
 

@@ -316,8 +316,10 @@ checksums of the final database, DEF, GDS, netlist and SPEF of each level.
      - final netlist
    * - ``NAME/NAME_SS.spef``, ``_TT``, ``_FF``
      - parasitics; the kit has one set of RC rules, so the three files are one extraction
-   * - ``NAME/NAME_func.sdc``, ``_shift``
-     - constraints of one mode with every value resolved, readable by any timing tool
+   * - ``NAME/NAME_func_SS.sdc``, ``_func_FF``, ``_shift_SS``, ``_shift_FF``
+     - constraints with every value resolved, readable by any timing tool, one file for each mode
+       and corner. An analysis at SS reads the ``_SS`` file of its mode, and one at FF the ``_FF``
+       file
    * - ``budgets.json``
      - the partition's clock latency budget at SS and FF, and the port budgets of both levels
        with their mode, clock and reference
@@ -328,11 +330,14 @@ checksums of the final database, DEF, GDS, netlist and SPEF of each level.
    * - ``MANIFEST.json``
      - the list above with sizes, checksums, commit and runs
 
-The resolved SDCs are checked in a plain ``sta`` session against the level's own constraints: the
-worst setup and hold slack at SS and FF in both modes must agree within 1 ps. Their port delays
-keep a ``-reference_pin`` on the register nearest the mean clock arrival, which the timing tool
-resolves with the netlist and parasitics. The column's timing views time the reset and crossing
-inputs to a full cycle, because the timing model leaves out the SDC's 1.25 ns bounds on them.
+The resolved SDCs come one for each mode and corner. Their port delays keep a ``-reference_pin``
+on the register nearest the mean clock arrival at that file's corner, which the timing tool
+resolves with the netlist and parasitics. That register is not the same at SS and FF. A single
+file for both corners moved the 900 MHz slice's SS ``func`` slacks by up to 3.0 ps (release 2.0's
+first hand-off), so each corner must be timed with its own file. Each file is checked in a plain
+``sta`` session at its corner against the level's own constraints, and the worst setup and hold
+slack must agree within 1 ps. The column's timing views time the reset and crossing inputs to a
+full cycle, because the timing model leaves out the SDC's 1.25 ns bounds on them.
 
 
 Caveats

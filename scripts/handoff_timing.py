@@ -70,9 +70,17 @@ def level_settings(arguments, corner):
             "HANDOFF_VIEWS": " ".join(arguments.view)}
 
 
-def level_inputs(arguments):
+def level_inputs(arguments, corners=CORNERS):
     return arguments.netlist + [arguments.spef] + [view.replace("@CORNER@", corner)
-                                                   for view in arguments.view for corner in CORNERS]
+                                                   for view in arguments.view for corner in corners]
+
+
+def corner_of(word):
+    """The session's corner name for SS, FF, slow or fast."""
+    for corner, tag in CORNERS.items():
+        if word in (corner, tag):
+            return corner
+    raise CheckError("unknown corner %s, expected one of %s" % (word, " ".join(CORNERS.values())))
 
 
 # Hand-off SDC
@@ -141,20 +149,22 @@ def library_derates_sorted(lines):
 
 
 def write_sdc(arguments):
-    need(arguments.sdc, *level_inputs(arguments))
+    corner = corner_of(arguments.corner)
+    tag = CORNERS[corner]
+    need(arguments.sdc, *level_inputs(arguments, [corner]))
     os.makedirs(arguments.work, exist_ok=True)
-    name = "%s_%s" % (arguments.top, arguments.mode)
+    name = "%s_%s_%s" % (arguments.top, arguments.mode, tag)
     written = os.path.join(arguments.work, name + ".written.sdc")
-    settings = dict(level_settings(arguments, "slow"), HANDOFF_SDC=arguments.sdc, HANDOFF_MODE=arguments.mode,
-                    HANDOFF_WRITE_SDC=written, HANDOFF_CORNERS=" ".join(CORNERS))
+    settings = dict(level_settings(arguments, corner), HANDOFF_SDC=arguments.sdc, HANDOFF_MODE=arguments.mode,
+                    HANDOFF_WRITE_SDC=written)
     if os.path.exists(written):
         os.remove(written)
     session(settings, os.path.join(arguments.work, name + ".write.log"))
     need(written)
     body = "".join(library_derates_sorted(open(written).read().splitlines(keepends=True)))
-    header = ("# %s constraints, mode %s, as a timing session of the routed level at SS and FF holds them\n"
-              "# Port delays count from the clock arrival at the -reference_pin register.\n"
-              "set_units -time ps -capacitance fF\n" % (arguments.top, arguments.mode))
+    header = ("# %s constraints, mode %s, corner %s, as a timing session of the routed level at %s holds them\n"
+              "# Port delays count from the clock arrival at the -reference_pin register, chosen at %s.\n"
+              "set_units -time ps -capacitance fF\n" % (arguments.top, arguments.mode, tag, tag, tag))
     temporary = arguments.output + ".part"
     with open(temporary, "w") as file:
         file.write(header + body)
@@ -167,7 +177,11 @@ def write_sdc(arguments):
 # Comparison with the own constraints
 
 def check(arguments):
-    handoff_sdcs = {mode: arguments.handoff_sdc.replace("@MODE@", mode) for mode in MODES}
+    for placeholder in ("@MODE@", "@CORNER@"):
+        if placeholder not in arguments.handoff_sdc:
+            raise CheckError("--handoff-sdc needs %s, for each mode and corner has an SDC of its own" % placeholder)
+    handoff_sdcs = {(tag, mode): arguments.handoff_sdc.replace("@MODE@", mode).replace("@CORNER@", tag)
+                    for tag in CORNERS.values() for mode in MODES}
     need(arguments.sdc, *handoff_sdcs.values(), *level_inputs(arguments))
     for path in handoff_sdcs.values():
         check_sdc(path)
@@ -182,7 +196,7 @@ def check(arguments):
             own = session(dict(base, HANDOFF_SDC=arguments.sdc, HANDOFF_MODE=mode),
                           os.path.join(arguments.work, name + ".own.log"))
             paths = os.path.join(arguments.work, name + ".paths")
-            handed = session(dict(base, HANDOFF_SDC=handoff_sdcs[mode], HANDOFF_REPORT=paths),
+            handed = session(dict(base, HANDOFF_SDC=handoff_sdcs[tag, mode], HANDOFF_REPORT=paths),
                              os.path.join(arguments.work, name + ".handoff.log"))
             need(paths)
             for figure in ("setup_slack_ps", "hold_slack_ps"):
@@ -190,13 +204,14 @@ def check(arguments):
                 passed = abs(difference) <= TOLERANCE_PS
                 failures += not passed
                 rows.append({"level": arguments.top, "corner": tag, "mode": mode, "figure": figure,
+                             "handoff_sdc": os.path.basename(handoff_sdcs[tag, mode]),
                              "own_ps": own[figure], "handoff_ps": handed[figure],
                              "difference_ps": round(difference, 3), "pass": passed})
                 print("%-10s %s %-5s %-14s own %9.3f  hand-off %9.3f  difference %7.3f  %s"
                       % (arguments.top, tag, mode, figure, own[figure], handed[figure], difference,
                          "pass" if passed else "FAIL"))
             write_report(os.path.join(arguments.reports, name + ".rpt"), arguments.top, tag, mode,
-                         handoff_sdcs[mode], handed, paths)
+                         handoff_sdcs[tag, mode], handed, paths)
     with open(os.path.join(arguments.reports, arguments.top + "_sdc_check.json"), "w") as file:
         json.dump({"tolerance_ps": TOLERANCE_PS, "own_constraints": arguments.sdc, "rows": rows}, file, indent=1)
     if failures:
@@ -227,8 +242,9 @@ def main():
     parser.add_argument("--view", action="append", default=[], help="Liberty view, with @CORNER@ for the corner")
     parser.add_argument("--sdc", help="the level's own constraints")
     parser.add_argument("--mode", choices=MODES, help="mode of the SDC to write")
+    parser.add_argument("--corner", help="corner of the SDC to write: SS or FF (slow, fast)")
     parser.add_argument("--output", help="hand-off SDC to write, or to lint")
-    parser.add_argument("--handoff-sdc", help="hand-off SDC, with @MODE@ for the mode")
+    parser.add_argument("--handoff-sdc", help="hand-off SDC, with @MODE@ for the mode and @CORNER@ for SS or FF")
     parser.add_argument("--work", help="folder for logs")
     parser.add_argument("--reports", help="folder for the timing reports")
     arguments = parser.parse_args()
@@ -239,8 +255,8 @@ def main():
     if not (arguments.top and arguments.netlist and arguments.spef and arguments.sdc and arguments.work):
         raise CheckError("--top, --netlist, --spef, --sdc and --work are needed")
     if arguments.action == "write":
-        if not (arguments.mode and arguments.output):
-            raise CheckError("--mode and --output are needed")
+        if not (arguments.mode and arguments.corner and arguments.output):
+            raise CheckError("--mode, --corner and --output are needed")
         write_sdc(arguments)
         return 0
     if not (arguments.handoff_sdc and arguments.reports):
