@@ -374,3 +374,223 @@ in release 1.0. The port budgets keep their values; in ``shift`` mode they refer
 register near the mean clock arrival (``g_port[2].u_port_out.credit_seen``), and the measured
 slice clock pin latencies in ``budgets.json`` differ by 0.01 ps. The shapes that reach past the
 north and south edges (section Power) are the same in both releases.
+
+
+Release 2.0
+===========
+
+Release 2.0 is the 900 MHz grade. It clocks ``clk`` at 1.111 ns with release 1.1's function, and
+both levels were synthesized, placed, clocked and routed afresh at that period, the slice in run
+grade-900-1 and the column in run grade-900-2. The slice keeps release 1.0's die and pins, and the
+column keeps release 1.1's outline, ports, pin shapes and pin order, so the block drops into the
+place of release 1.1 unchanged. ``ring_clk``, the scan shift rate and every ``shift`` budget stay
+as they were. Slice figures below come from run grade-900-1 and column and flat figures from run
+grade-900-2, unless a hand-off file is named.
+
+``make handoff HANDOFF_RELEASE=2.0`` built the views into ``build/handoff/2.0`` in the working
+tree. Its ``MANIFEST.json`` therefore records a work tree that was not clean, and both sign-off
+reports it read were made under the grade's own bars, not the release bars. The run from a clean
+checkout belongs to the release record (run release-2.0), which is still to come.
+
+Timing views
+------------
+
+The Liberty views of both levels at SS, TT and FF are written from the grade's routed layouts,
+with arcs counted from ``clk`` and each block's own tree included, as in release 1.1. The resolved
+SDCs come one for each mode and corner (``NAME_func_SS.sdc``, ``_func_FF``, ``_shift_SS``,
+``_shift_FF``), while release 1.1's hand-off has one file for each mode (``NAME_func.sdc``,
+``NAME_shift.sdc``). Each file's port delays refer to a register chosen at its own corner, so the
+files of one level name different registers. The hand-off's SDC check found the worst
+setup and hold slack of every file equal to that of the level's own constraints
+(``reports/spm_slice_sdc_check.json`` and ``reports/spm_column_sdc_check.json``).
+
+The port budgets below are those of ``build/handoff/2.0/budgets.json`` in ``func`` mode. The
+slice's shares of the period shrink with it, while the column's ``pN_`` ports keep 500 ps outside
+on each side. The column therefore keeps 1111 - 500 - 40 = 571 ps at SS from the mean clock
+arrival to its own register, against 710 ps at 800 MHz.
+
+.. list-table:: Port budgets in ``func`` mode, release 2.0 against release 1.1
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - ports
+     - 1.111 ns
+     - 1.25 ns
+   * - slice ``rq_*``, ``op_*``, ``ri_*`` valid and token, ``cfg_clear``, ``rst_n``, every slice
+       output, slice scan ports
+     - 444.4 ps (40%)
+     - 500 ps
+   * - slice ``ro_credit``, ``pr_credit``
+     - 277.75 ps (25%)
+     - 312.5 ps
+   * - column ``pN_*``, in and out
+     - 500 ps
+     - 500 ps
+   * - column ``scan_in[19:0]``, ``scan_out[19:0]``
+     - 444.4 ps (40%)
+     - 500 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - 5 ns
+     - 5 ns
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - 4 ns
+     - 4 ns
+   * - ``rst_n``, ``ring_rst_n`` to the first synchronizer stage
+     - 1.111 ns
+     - 1.25 ns
+
+The crossings between ``clk`` and ``ring_clk`` and the copy of the shadow configuration are
+also bounded at one core period, by ``set_max_delay 1111`` in the column's SDCs. The reset
+inputs of section Resets must therefore reach their synchronizers within 1.111 ns. The worst
+crossing, into the first stage of ``u_ring_node.g_status[8]``, keeps +555.6 ps at SS
+(``reports/spm_column_SS_func.rpt``). Loads and driving cells are those of release 1.1.
+
+.. list-table:: Worst slack in ``func`` mode (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - slice
+     - column
+     - flat
+   * - setup at SS, sign-off
+     - +104.6
+     - +62.0
+     - +63.5
+   * - hold at FF, sign-off
+     - +11.2
+     - +10.2
+     - +11.6
+   * - setup at SS, hand-off reports
+     - +100.1
+     - +58.6
+     -
+   * - hold at FF, hand-off reports
+     - +11.2
+     - +11.6
+     -
+
+The hand-off reports (``reports/spm_slice_SS_func.rpt`` and the like) come from a plain timing
+session with the resolved SDCs and differ from sign-off by up to 4.5 ps, against up to 12.2 ps in
+release 1.1's hand-off. The column's worst setup path runs from ``p0_opd_valid`` into port 0's
+operand queue, so the processing-element column must meet its 500 ps on that input as before.
+
+Clock budget
+------------
+
+The slice's own tree arrives later at 900 MHz, and the column's tree was balanced to it. The
+slice's insertion from its clock pin is its mean insertion in ``make clock-slice`` less the SDC's
+clock entry, 265.45 - 21.08 = 244.4 ps at SS (run grade-900-1), against 213.2 ps in release 1.0
+(run slice-route-1). The pin budget follows from it as in section Clock, with
+X = (100 - 41.7 - 27.5) / 2 = 15.4 ps at SS. The figures are from ``reports/clock_budget.txt``
+of the hand-off, which is ``build/g900/checks/flat/clock_budget.txt`` of run grade-900-2, and
+from ``partition_clock`` in ``budgets.json``.
+
+.. list-table:: Clock latency budget and the four slices, release 2.0 (run grade-900-2)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - SS
+     - FF
+   * - slice alone, from its clock pin
+     - 237.7 to 279.4 ps, mean 244.4, window 41.7
+     - 119.7 to 145.7 ps, mean 128.4, window 26.0
+   * - top's own flops (5,468)
+     - 420.5 to 448.0 ps, mean 432.0
+     - 220.3 to 241.1 ps, mean 230.9
+   * - pin latency budget
+     - 187.7 +- 15.4 ps
+     - 102.5 +- 26.6 ps
+   * - pin latency, ``u_slice_0`` to ``u_slice_3``
+     - 183.2, 183.3, 190.3, 190.5 ps
+     - 100.4, 100.3, 110.8, 110.9 ps
+   * - window of each slice in place
+     - 41.8 ps (at most 46.7)
+     - 26.0 ps (at most 31.0)
+   * - flat insertion from ``clk``
+     - 465.8 ps (at most 600)
+     - 255.6 ps (at most 600)
+   * - flat skew over every core flop and SRAM clock pin
+     - 48.9 ps (at most 100)
+     - 36.5 ps (at most 100)
+
+In release 1.1 the pin budget was 238.7 +- 22.0 ps at SS and 129.2 +- 28.4 ps at FF (run
+release-1.1). The pins now sit about 50 ps earlier, because the slice's own tree takes about 31 ps
+more and the top's flops arrive about 20 ps earlier. For the chip this matters in one place. The processing-element
+column's port registers must be clocked at the column's new mean insertion, about 432 ps at SS and
+231 ps at FF after the ``clk`` pin, instead of 452 and 242 ps.
+
+Power and drop
+--------------
+
+Power rises with the clock, and leakage hardly moves. The SRAMs' active power is taken at the
+specification's figures scaled by 9/8, 1.69 mW for each 256x32 and 2.82 mW for each 128x64
+(``signoff/spm_slice_900.limits.toml``). The drop limits are those of section Power.
+
+.. list-table:: Power at TT and static drop (runs/signoff.csv and the run records)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 800 MHz
+     - 900 MHz
+   * - slice
+     - 25.9 mW (slice-route-1)
+     - 29.1 mW (grade-900-1)
+   * - slice leakage
+     - 0.647 mW, 2.5%
+     - 0.648 mW, 2.2%
+   * - column, the four slices included
+     - 113.5 mW (release-1.1)
+     - 127.5 mW (grade-900-2)
+   * - column leakage, the slices' included
+     - 2.3%
+     - 2.0%
+   * - static drop in the slice, limit 0.75%
+     - 0.48%
+     - 0.53% (3.73 mV)
+   * - static drop at the top, limit 2.25%
+     - 1.72%
+     - 1.93% (13.5 mV)
+
+The slice draws 12.5% more and the column 12.4% more, close to the clock's 12.5%. The top's own
+cells leak 0.013 mW of the column's total, and the rest of the leakage is in the slices. The
+drop figures assume the bump plan of section Power, whose feed points the hand-off's abstract
+check finds on the supply pins as in release 1.1 (90 on ``VDD`` and 100 on ``VSS``).
+
+Abstract
+--------
+
+The abstracts of release 2.0 are the same files as release 1.1's. ``spm_column.lef`` and
+``spm_slice.lef`` in ``build/handoff/2.0`` are byte for byte equal to those in
+``build/handoff/1.1``, and a comparison of the parsed files agrees. Both have the same SIZE
+(158.112 by 262.44 um and 61.02 by 116.1 um), the same 833 and 288 signal pins in the same order
+with the same shapes, the same supply pins and the same obstructions. The hand-off still wrote
+them from the new layouts. Their obstructions cover each layer that the block uses over the
+whole outline (27 nm past the north and south edges for the column), and the supply pins are the
+straps of an unchanged grid, so nothing inside the block shows in them.
+
+The hand-off checks each abstract against its level's final DEF and the column's pins against
+release 1.1's abstract. From its log:
+
+.. code-block:: text
+
+   pins like /work/main/build/handoff/1.1/spm_column/spm_column.lef: 835 of 835 pins with equal shapes, SIZE equal
+
+The 835 pins are the 833 signal pins with ``VDD`` and ``VSS``. Against the grade's final DEF the
+same check found the shapes past the north and south edges that section Power lists, 27 nm for
+the obstructions and 9 nm for the supply pins. Sign-off's frozen check passed 4 of 4 against
+release 1.0's slice DEF (run grade-900-1) and release 1.1's column DEF (run grade-900-2).
+
+Swapping release 1.1 for 2.0
+----------------------------
+
+The chip's floorplan, pin assignment and power grid stay as they are, because the outline, ports,
+pin shapes, pin order and supply straps are those of release 1.1. Every other view must be
+replaced by release 2.0's, namely the GDS, netlists, SPEF, Liberty views, SDCs and
+``budgets.json``. The chip's own constraints must take the new period, the 40% budgets of the
+column's scan ports in ``func`` mode and the 1.111 ns bounds on the reset inputs. Its tree must
+clock the processing-element column's port registers at the new mean insertion (Clock budget
+above). Its power budget must allow about 12% more for the column. Software sees no change,
+because the function is release 1.1's.

@@ -1095,8 +1095,8 @@ function, so the column is synthesized from the released RTL with ECO 1's patche
 eco-tree``), and both levels are synthesized, placed, clocked and routed afresh. The column drops
 into release 1.1's place with the same outline, ports, pin shapes and pin order, and the slice
 keeps release 1.0's outline and pins. The RTL, its parameters and the testbench stay as they are,
-so timing is closed in the layout alone. No grade run exists yet, and every figure at 1.111 ns in
-this section is an estimate from the 800 MHz reports.
+so timing is closed in the layout alone. No grade run existed when this section was written, and
+every figure at 1.111 ns ahead of Outcome is an estimate from the 800 MHz reports.
 
 Limiting paths
 --------------
@@ -1344,3 +1344,25 @@ Each idea is judged on the placed database first and then at global route, befor
 route or sign-off. A path that does not close gets at most three attempts, each founded on a
 report that shows why it should help. After the third it is recorded as pending in its run
 record, with its best figure and the run that gave it.
+
+Outcome
+-------
+
+Runs grade-900-1 and grade-900-2 met every target of the grade, with more margin than the
+estimates gave. The slice's worst setup at SS is +104.6 ps, from ``cfg_clear`` to a clock gate's
+enable in the operand queue, where paths 1 to 3 were estimated at +21 to +56 ps. The column's is
++62.0 ps, from ``p0_opd_valid`` into port 0's operand queue, against about +16 ps estimated for the
+port paths (path 6). The mode path (path 5), estimated at -69.5 ps as laid out and about +45 ps
+after a fresh synthesis, came out at +87.1 ps at its worst endpoint. Flat setup is +63.5 ps, where
+path 8 gave +3.8 ps. Hold at FF is +11.2 ps in the slice, +10.2 ps in the column and +11.6 ps
+flat, against +10.8, +10.6 and +10.3 ps at 800 MHz (runs slice-route-1 and release-1.1). The
+drop came to 0.53% in the slice and 1.93% at the top, as estimated, and power to 29.1 mW per
+slice and 127.5 mW for the column, against 29.1 and 127.6 mW estimated.
+
+No lever beyond the flow's stock repair was used. Synthesis ran at the grade's period and grew the
+slice by 2.4 um2, which still started at 53.90% of release 1.0's die (run grade-900-1). Repair
+picked among the three thresholds as it does at 800 MHz. The SLVT share grew from 0.1% to 0.3% in
+the slice (11 to 43 cells, run slice-route-1 against grade-900-1) and fell from 4.5% to 3.8% at
+the top (1,232 to 1,004 cells, run release-1.1 against grade-900-2), far below the 28% allowed.
+No useful skew was set. The tree only aims each slice clock pin at the budget of Clock plan,
+which is now 187.7 +- 15.4 ps at SS (run grade-900-2).
