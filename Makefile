@@ -61,8 +61,12 @@ signoff-1.1:
 signoff-2.0:
 	$(MAKE) --no-print-directory GRADE=900 signoff-slice signoff-column
 
+# The 900 MHz grade's design description names ECO 1's patched copy, so the
+# copy is made before its sign-off runs.
+GRADE_SOURCE_TARGETS = $(if $(GRADE_COLUMN_SOURCES_$(GRADE)),eco-tree)
+
 signoff-slice:
-	$(MAKE) slice-final slice-views
+	$(MAKE) slice-final slice-views $(GRADE_SOURCE_TARGETS)
 	$(MAKE) -k judge-slice
 
 signoff-column:
