@@ -387,10 +387,12 @@ place of release 1.1 unchanged. ``ring_clk``, the scan shift rate and every ``sh
 as they were. Slice figures below come from run grade-900-1 and column and flat figures from run
 grade-900-2, unless a hand-off file is named.
 
-``make handoff HANDOFF_RELEASE=2.0`` built the views into ``build/handoff/2.0`` in the working
-tree. Its ``MANIFEST.json`` therefore records a work tree that was not clean, and both sign-off
-reports it read were made under the grade's own bars, not the release bars. The run from a clean
-checkout belongs to the release record (run release-2.0), which is still to come.
+The figures of this section were first read from ``make handoff HANDOFF_RELEASE=2.0`` in the
+working tree. Run release-2.0 then built the release on a clean checkout of commit ``ed5955d``
+under the release bars, with the same final DEFs and databases at both levels and every sign-off
+figure equal, and its ``make handoff HANDOFF_RELEASE=2.0`` wrote the 43 files of the hand-off
+(262.0 MB), with all eight SDC cases of each level at 0.000 ps and the column's abstract pins equal
+to release 1.1's.
 
 Timing views
 ------------

@@ -36,4 +36,27 @@ release-1.1     eco-1b     flat timing, budget met     +57.3      0    +10.3  --
 grade-900-1     slice-2a   sign-off, PASS              +104.6     0    +11.2  0         0    2,362.7
 grade-900-2     column-4a  sign-off, PASS              +62.0      0    +10.2  4         0    3,914.8
 grade-900-2     column-4a  flat timing, budget met     +63.5      0    +11.6  --        --   3,914.8
+release-2.0     slice-1g   release sign-off, PASS      +139.6     0    +10.8  0         0    2,337.5
+release-2.0     column-3d  release sign-off, PASS      +155.4     0    +10.6  0         0    3,933.6
+release-2.0     eco-1c     release sign-off, PASS      +69.5      0    +10.6  0         0    3,939.4
+release-2.0     eco-1c     flat timing, budget met     +57.3      0    +10.3  --        --   3,939.4
+release-2.0     slice-2b   release sign-off, PASS      +104.6     0    +11.2  0         0    2,362.7
+release-2.0     column-4b  release sign-off, PASS      +62.0      0    +10.2  4         0    3,914.8
+release-2.0     column-4b  flat timing, budget met     +63.5      0    +11.6  --        --   3,914.8
+==============  =========  ==========================  =========  ===  =====  ========  ===  ========
+
+Failed runs
+-----------
+
+The first attempt at release 2.0 ran ``make release`` on a clean clone of
+commit ``4c99f31``. Releases 1.0 and 1.1 passed in it with the final DEFs of
+run release-1.1. The grade's slice, with the final DEF of slice-2a, then
+failed its release sign-off, because the patched sources that its design
+description names had not been made yet, and the grade's column was not
+built (run release-2.0, section First attempt).
+
+==============  =========  ==========================  =========  ===  =====  ========  ===  ========
+Run             Id         Stage reached               Setup WNS  TNS  Hold   Overflow  DRC  Area um2
+==============  =========  ==========================  =========  ===  =====  ========  ===  ========
+release-2.0     slice-2a   release sign-off, FAIL      +104.6     0    +11.2  0         0    2,362.7
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========

@@ -1,14 +1,25 @@
 # Scratchpad column
 
-`spm_column` is the tagged-token scratchpad column of a dataflow accelerator, in ASAP7 at 800 MHz.
+`spm_column` is the tagged-token scratchpad column of a dataflow accelerator, in ASAP7.
 The processing-element column above it sends load, store and operand tokens through four
 valid/credit ports. A load reads a 32-bit word of the 16 KiB scratchpad, its result meets a waiting
 operand with the same tag in a tag-match table, and the pair goes back to the column as one 76-bit
 token. Four copies of one hardened bank slice (`spm_slice`: four 256x32 SRAM banks, a 128x64
 two-port tag table and a 32-entry disambiguation queue) sit around a spine that holds four 4x4
-token crossbars, the port queues and an 8-bit configuration ring on its own clock.
+token crossbars, the port queues and an 8-bit configuration ring on its own clock. The column
+comes in two speed grades: 800 MHz (releases 1.0 and 1.1) and 900 MHz (release 2.0).
 
-<img src="runs/column-route-3.png" width="240" alt="Routed column: four slices around the spine, north strip at the top">
+<img src="runs/grade-900-2.png" width="240" alt="Routed 900 MHz column: four slices around the spine, north strip at the top">
+
+*The routed column of release 2.0, the 900 MHz grade (run grade-900-2).*
+
+Release 2.0 is the 900 MHz grade (core clock 1.111 ns) with release 1.1's function, laid out
+afresh at both levels (section Release 2.0 below). It is signed off. `make release` on a clean
+checkout of commit `ed5955d` rebuilt releases 1.0 and 1.1 to the checksums of their records,
+built the grade's slice and column, and ended in **SIGNOFF PASS** for all five configurations
+under the release bars (spm_slice_900: 30 passed, spm_column_900: 31 passed), with every own check
+passing, in 119 minutes (run release-2.0). The grade's final DEFs and databases are those of runs
+grade-900-1 and grade-900-2, bit for bit.
 
 Release 1.1 (ECO 1: interleave mode 3) is signed off, on release 1.0's routed column: `make
 release` on a clean checkout of commit `60c885f` ended in **SIGNOFF PASS** for the slice, release
@@ -23,9 +34,9 @@ assertions were added to it, and both synthesized netlists are unchanged.
 
 ## Targets
 
-Each measured figure names the run record in `runs/` that made it. The table gives release 1.0;
-release 1.1 changes only the column's figures that section Release 1.1 lists. Paths through an SRAM rest on the
-kit's typical-only SRAM views, derated by 10%, so they are estimates.
+Each measured figure names the run record in `runs/` that made it. The table gives release 1.0.
+Releases 1.1 and 2.0 change the figures that their sections list. Paths through an SRAM rest on
+the kit's typical-only SRAM views, derated by 10%, so they are estimates.
 
 | Target | Limit | Slice | Column | Run |
 |---|---|---|---|---|
@@ -63,7 +74,8 @@ takes 3.98 memory and 3.27 operand tokens a cycle, and with uniformly random des
 
 The figures above come from the `make release` run on commit `f4ed7e2` (runs/release-1.0.rst).
 `make handoff HANDOFF_RELEASE=1.0`, run after it in the same checkout, writes into
-`build/handoff/1.0` (release 1.1's go to `build/handoff/1.1`):
+`build/handoff/1.0` (release 1.1's go to `build/handoff/1.1` and release 2.0's to
+`build/handoff/2.0`):
 
 | View | Slice | Column |
 |---|---|---|
@@ -71,7 +83,7 @@ The figures above come from the `make release` run on commit `f4ed7e2` (runs/rel
 | LEF abstract | `spm_slice.lef` | `spm_column.lef`, with the M9 supply straps |
 | Liberty, SS, TT and FF | `spm_slice_SS.lib` ... | `spm_column_SS.lib` ..., the slices included |
 | Netlist, SPEF for each corner | `spm_slice.v`, `spm_slice_SS.spef` ... | `spm_column.v`, `spm_column_SS.spef` ... |
-| SDC, `func` and `shift`, every value resolved | `spm_slice_func.sdc` ... | `spm_column_func.sdc` ... |
+| SDC for each mode (`func`, `shift`) and corner (SS, FF), every value resolved | `spm_slice_func_SS.sdc`, `spm_slice_func_FF.sdc` ... | `spm_column_func_SS.sdc`, `spm_column_func_FF.sdc` ... |
 
 Beside them are `budgets.json` (the partition's clock latency budget and the port budgets),
 `reports/` (timing by level, corner and mode, the flat run, the clock budget) and `MANIFEST.json`
@@ -79,9 +91,9 @@ Beside them are `budgets.json` (the partition's clock latency budget and the por
 integration notes (doc/integration.rst) explain how to place, clock, power, reset and test the
 column.
 
-To rebuild the releases: `make release`, then `make handoff HANDOFF_RELEASE=1.0` and `make
-handoff`, from a clean checkout with the tools below. `make release` is `make signoff` with the
-release bars, under which an open item fails.
+To rebuild the releases: `make release`, then `make handoff HANDOFF_RELEASE=1.0`, `make handoff`
+and `make handoff HANDOFF_RELEASE=2.0`, from a clean checkout with the tools below. `make release`
+is `make signoff` with the release bars, under which an open item fails.
 
 ## Release 1.1 (ECO 1)
 
@@ -121,29 +133,109 @@ register). The slice is unchanged, and the hand-off checks that each of its file
 `make handoff` now builds release 1.1 into `build/handoff/1.1`; `make handoff HANDOFF_RELEASE=1.0`
 builds release 1.0 into `build/handoff/1.0` (doc/integration.rst, Hand-over and Release 1.1).
 
+## Release 2.0 (900 MHz grade)
+
+Release 2.0 runs the core clock at 1.111 ns (900 MHz) and has release 1.1's function. Both levels
+were synthesized, placed, clocked and routed afresh at that period, the column from ECO 1's
+patched sources (doc/plan.rst, 900 MHz grade). The column has the same outline, ports, pin shapes
+and pin order as release 1.1, and the slice keeps release 1.0's die (61.02 x 116.10 um). The RTL
+and the testbench are unchanged, so timing was closed in the layout alone.
+
+One set of scripts builds both grades. `GRADE=900` on a `make` target picks the grade's period
+(`constraints/grade_900.sdc`), its sign-off configurations (`signoff/spm_slice_900.toml` and
+`signoff/spm_column_900.toml`) and its build folders under `build/g900` (flow/README.rst, Speed
+grades).
+
+Release 2.0 is signed off. `make release` on a clean checkout of commit `ed5955d` built and judged
+releases 1.0, 1.1 and 2.0 in turn and ended in **SIGNOFF PASS** for all five configurations under
+the release bars, with every own check passing, in 119 minutes (run release-2.0). Releases 1.0
+and 1.1 rebuilt to the checksums of their records, and the grade's slice and column to the final
+DEFs and databases of runs grade-900-1 and grade-900-2. A first attempt, on commit `4c99f31`,
+failed the grade's slice sign-off, because the clean build had not yet made ECO 1's patched
+sources, which the grade's design description names. Commit `ed5955d` makes them first.
+
+The figures below come from run release-2.0, and each equals that of run grade-900-1 (slice) or
+grade-900-2 (column). Sign-off times the grade at 1.111 ns with the uncertainty and derates of
+the 800 MHz grade.
+
+| Target | Limit | Slice | Column | Run |
+|---|---|---|---|---|
+| Setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | slack >= 0 at 1.111 ns | +104.6 ps | +62.0 ps; flat +63.5 ps | release-2.0 |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +32.4 / +11.2 ps | +37.1 / +10.2 ps; flat +37.9 / +11.6 ps | release-2.0 |
+| Shift mode (both clocks at 100 MHz), setup at SS | slack >= 0 | +5,438.0 ps | +554.8 ps | release-2.0 |
+| Ring clock 100 MHz, asynchronous | crossings bounded at 1.111 ns | | constrained and passing | release-2.0 |
+| Insertion from the block pin, flat | <= 600 ps | | 465.8 ps | release-2.0 |
+| Skew over core flops and SRAM clock pins, flat | <= 100 ps | 41.7 ps window inside | 48.9 ps; 69.1 ps at the top with the slice's window added | release-2.0 |
+| Partition clock budget at each placed slice, SS | pin 187.7 +- 15.4 ps, window <= 46.7 ps | | pins 183.2 to 190.5 ps, window 41.8 ps | release-2.0 |
+| Hold buffers | < 10% of cell area | 7.2% | 4.2% | release-2.0 |
+| SLVT cells | <= 28% | 0.3% | 3.8% | release-2.0 |
+| Starting utilization, partition (cells and macros over the core) | 54% | 53.98% at the floorplan on release 1.0's die (53.90% by the floorplan stage's own check); 55.25% placed, 58.72% routed | | release-2.0 |
+| Plain channels between partitions | <= 10 um | | 2.17 um | release-2.0 |
+| Routing layers | slice M1-M6, top M1-M7 | M6 | M7 | release-2.0 |
+| Static IR drop per rail, SRAM power scaled by 9/8 | 0.75% slice, 2.25% top | 0.53% | 1.93% | release-2.0 |
+| Power at TT, sign-off workload | none | 29.1 mW (25.9 mW at 800 MHz) | 127.5 mW (113.5 mW in release 1.1) | release-2.0 |
+| Memory tokens a cycle, spread workload, modes 0 and 3 | >= 4.0 | | 4.000 and 4.000 | release-2.0, sign-off bench |
+| Operand tokens a cycle, spread workload, modes 0 and 3 | >= 4.0 | | 4.000 and 4.000 | release-2.0, sign-off bench |
+| Uncontended load to pair | <= 13 cycles | | 11 | release-2.0, sign-off bench |
+| Synthesized cells | <= 1.5 x the limits' 22,000 (slice) and 26,000 (top) | 11,012 (sign-off 11,007) | 15,377 (sign-off 15,373) | release-2.0 |
+
+The column's worst setup path starts at `p0_opd_valid`, whose 500 ps outside does not shrink
+with the period, and ends in port 0's operand queue. The paths from the mode register, which
+limited release 1.1, are no longer among the worst, with +87.1 ps at the worst endpoint that
+sign-off lists for them (run grade-900-2). The slice's worst setup path runs from `cfg_clear` to
+a clock gate's enable in the operand queue (run grade-900-1).
+
+For the chip team: the column has the same outline, ports, pin shapes and pin order as release 1.1,
+and the slice the same as release 1.0. Sign-off's frozen tables passed against release 1.1's column
+DEF and release 1.0's slice DEF (runs grade-900-1, grade-900-2 and release-2.0), and the hand-off
+checks the pins of the column's abstract against release 1.1's. Everything inside changes: the GDS,
+netlists, SPEF, Liberty views, the SDC at 1.111 ns and the budgets. The slice's pin latency budget moves with
+the grade's slice tree, which has 244.4 ps of insertion at SS against 213.2 ps at 800 MHz (runs
+grade-900-1 and slice-route-1), so the pin budget at SS is 187.7 +- 15.4 ps instead of
+238.7 +- 22.0 ps (run grade-900-2). Power rises by about 12% at both levels. `make handoff
+HANDOFF_RELEASE=2.0` builds the release into `build/handoff/2.0`. It needs release 1.1's hand-off
+first, because it compares the column's abstract with that one. In run release-2.0 that check
+found all 835 pins of the column's abstract equal in shape to release 1.1's, and both abstracts
+of release 2.0 are byte-identical to release 1.1's.
+
 ## What is closed and what is open
 
 Closed: sign-off of both levels and of the ECO's column under the release bars, every own check on
 each layout (scan shift through all chains, four-state reset, cell mix, utilization, layers,
 channel, clock insertion and skew, the clock budget at each slice, flat timing), the hand-off views
-of both releases with their own checks, and the findings of the reviews of the plan and of the
-ECO's plan (doc/design_review.rst).
+of releases 1.0, 1.1 and 2.0 with their own checks (run release-2.0), and the findings of the
+reviews of the plan and of the ECO's plan (doc/design_review.rst).
+
+Closed for the 900 MHz grade: **SIGNOFF PASS** of both grade configurations under the release
+bars, with frozen tables that passed against release 1.0's slice and release 1.1's column, and the
+same own checks on the grade's layouts (run release-2.0, on the layouts of runs grade-900-1 and
+grade-900-2). Releases 1.0 and 1.1 still rebuild to the checksums that their records give, at
+commit `ed5955d` in run release-2.0 as at commit `6082102` before (run grade-900-2,
+flow/README.rst, Speed grades).
 
 Open:
 
 - The DRC deck judges a sample of each die's windows (87 of 432 at the top, 36 of 84 in the
-  slice), as sign-off always does. Three more draws of the slice (seeds 2 to 4) found nothing beyond
-  the stock rules. Three more draws of the release 1.1 column (seeds 2 to 4) found no violation
-  either (run release-1.1); release 1.0's column had extra draws only on the layout of
-  column-route-2. No abutment DRC with the processing-element column was run.
+  slice), as sign-off always does. Three more draws of release 1.0's slice (seeds 2 to 4) found
+  nothing beyond the stock rules. Three more draws of the release 1.1 column (seeds 2 to 4) found
+  no violation either (run release-1.1), and release 1.0's column had extra draws only on the
+  layout of column-route-2. Three more draws of each of the grade's layouts (seeds 2 to 4, on the
+  final DEFs that the release rebuilt) found no violation in the slice or the column, only the
+  stock rules' markers (run release-2.0). No abutment DRC with the processing-element column was
+  run.
 - The column's M9 supply straps end 9 nm past the north and south die edges, and VSS via stacks
   up to M7 reach 27 nm past them (GCut 22 nm), so the abstract's shapes reach up to 27 nm past the
-  outline there, in both releases. The north edge abuts the processing-element column, whose grid
-  must allow for it (doc/integration.rst, Power). The abstract check lists these shapes with their
-  reach and fails on any other shape past the outline.
+  outline there, in releases 1.0, 1.1 and 2.0. The north edge abuts the processing-element column,
+  whose grid must allow for it (doc/integration.rst, Power). The abstract check lists these
+  shapes with their reach and fails on any other shape past the outline.
 - The drop analysis draws each slice's current at one line of its M6 straps, so the top's drop is
   pessimistic near the slices. The SRAM power includes the views' own figures on top of the
-  specification's 1.5 and 2.5 mW, so power and drop are estimates.
+  specification's 1.5 and 2.5 mW (1.69 and 2.82 mW in the 900 MHz grade, scaled by 9/8 with the
+  clock), so power and drop are estimates.
+- The grade's bench, and with it the power workload, clocks at 1.112 ns, 1 ps over the period
+  (runs grade-900-1 and grade-900-2).
+- Global routing of the grade's column left 4 tracks of overflow, which detailed routing
+  resolved. The cause was not looked into (run grade-900-2).
 - Mutants: the slice's run catches 30 of 30 and 20 of 20. The column's run catches 26 of 30 and
   18 of 20, above the bars, and six survive. The column's own run reads the design without its
   assertions, and the bench cannot see inside the design, so the assertions that catch the
@@ -156,9 +248,10 @@ Open:
   (`u_pair_xbar.g_input[3]`), fed only by the slice, which sends only against its credits. So no
   token sent at a port can reach either guard, and a bench run at the ports cannot kill them.
   One counts a port queue's four initial credits in
-  another order with the same result.
+  another order with the same result. The grade's column run catches the same 26 and 18 and
+  leaves the same six survivors (run grade-900-2).
 - The column's timing views hold the reset and crossing inputs to a full cycle, because the
-  timing model leaves out the SDC's 1.25 ns bounds on them.
+  timing model leaves out the SDC's bounds of one core period on them.
 
 ## Repository
 
@@ -183,11 +276,14 @@ with its ASAP7 platform, OpenROAD, Verilator, KLayout and the tools listed in `t
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage at both levels, the slice flow through placement with its equivalence and floorplan checks, and the early sign-off runs of both levels |
-| `make signoff` | each level from synthesis to GDS, then its whole sign-off run and the own checks; `RECORD=1` writes the figures to `runs/signoff.csv` |
-| `make release` | `make signoff` with the release bars |
-| `make handoff` | the hand-off views of both levels of release 1.1 in `build/handoff/1.1`, from the signed-off layouts; `HANDOFF_RELEASE=1.0` for release 1.0 |
+| `make ci` | the test command: bench, mutants and coverage at both levels, the slice flow through placement with its equivalence and floorplan checks, and the early sign-off runs of both levels. It also takes the 900 MHz grade's slice through placement with its equivalence and floorplan checks and runs `--early` on both grade configurations. The grade's bench, mutants and coverage run once, in the ECO's configuration, because both judge the same sources (release 1.1's) |
+| `make signoff` | builds and judges releases 1.0, 1.1 and 2.0 in that order (`signoff-1.0`, `signoff-1.1` or `signoff-2.0` alone): each level from synthesis to GDS, then its whole sign-off run and the own checks. `RECORD=1` writes the figures to `runs/signoff.csv` |
+| `make release` | `make signoff` with the release bars (`release-2.0` alone once the layouts of releases 1.0 and 1.1 exist) |
+| `make handoff` | the hand-off views of both levels of release 1.1 in `build/handoff/1.1`, from the signed-off layouts. `HANDOFF_RELEASE=1.0` builds release 1.0, and `HANDOFF_RELEASE=2.0` builds release 2.0 into `build/handoff/2.0` after release 1.1's hand-off |
 | `make model` | the Murphi models, outside CI |
+
+`GRADE=900` runs any flow or check target for the 900 MHz grade, with its build folders under
+`build/g900` (tools/README.rst, Make targets).
 
 `build/` holds everything that is built. It may be a link to a folder elsewhere. A stage is redone
 when the content of one of its inputs changes.
