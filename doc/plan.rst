@@ -1366,3 +1366,159 @@ the slice (11 to 43 cells, run slice-route-1 against grade-900-1) and fell from 
 the top (1,232 to 1,004 cells, run release-1.1 against grade-900-2), far below the 28% allowed.
 No useful skew was set. The tree only aims each slice clock pin at the budget of Clock plan,
 which is now 187.7 +- 15.4 ps at SS (run grade-900-2).
+
+Spare cells (release 2.1)
+=========================
+
+Release 2.0 has no spare cells, so a fix after tape-out needs new base layers, as ECO 1 did
+when it put 37 new cells on fill sites. Release 2.1 is release 2.0 laid out again with groups of
+spare gates and flops at both levels, so that a later fix can be made in metal and vias alone. It
+keeps release 1.1's function (``make eco-tree``), release 2.0's outline, ports, pins and pin
+order, and the grade's limits. The netlist is the same as release 2.0's, so the slice still starts
+at 53.90% of its die. The spares are added in the layout after global placement and appear in no
+RTL. ``SPARES=1`` (with ``GRADE=900``) adds the spare step and uses the build folder
+``build/g900s``. This section was written before the first run with spares, and its figures come
+from release 2.0's final layouts (runs grade-900-1 and grade-900-2).
+
+Mix
+---
+
+A group holds the small functions from which a fix is usually built. Release 2.0's final
+netlists give the share of each function below. The AND-OR and OR-AND cells with three to eight
+inputs that synthesis picks are left out of the groups, since a fix can build any of them from
+the NAND, NOR, AOI and OAI cells beside an inverter.
+
+=============================  ===============  ===============
+Function (release 2.0, final)  Slice cells      Column cells
+=============================  ===============  ===============
+Scan flops (SDFHx1, SDFHx2)    3,360 (23.2%)    5,526 (20.9%)
+Buffers, hold delay cells      3,166 (21.8%)    11,126 (42.0%)
+Inverters                      2,679 (18.5%)    3,815 (14.4%)
+Other AND-OR, OR-AND           3,175 (21.9%)    4,198 (15.8%)
+AND, OR                        1,253 (8.6%)     660 (2.5%)
+AO22, AO221, AO222             223 (1.5%)       529 (2.0%)
+XOR, XNOR                      234 (1.6%)       40 (0.2%)
+Two-input NAND, NOR            217 (1.5%)       75 (0.3%)
+AOI, OAI                       138 (1.0%)       448 (1.7%)
+Clock gates, ties, others      52               86
+=============================  ===============  ===============
+
+The kit has no multiplexer cell. Synthesis and ECO 1 both build a two-input multiplexer from an
+AO22 (ECO 1 used 25 AO22x2 selects), with an inverter on the select where needed, so the AO22x2
+stands for the multiplexer. Flops make up a fifth of each level, and a fix that adds state needs
+a flop of the design's own kind (SDFHx1). Every cell is RVT, so the spares add nothing to the
+SLVT share. Each level gets one kind of group.
+
+=============  ==================  =====  ======
+Function       Cell                Slice  Column
+=============  ==================  =====  ======
+inv            INVx2_ASAP7_75t_R   2      2
+buf            BUFx4_ASAP7_75t_R   1      1
+nand2          NAND2x1_ASAP7_75t_R 1      1
+nor2           NOR2x1_ASAP7_75t_R  1      1
+aoi21          AOI21x1_ASAP7_75t_R 1      1
+oai21          OAI21x1_ASAP7_75t_R 1      1
+ao22           AO22x2_ASAP7_75t_R  1      2
+xor2           XOR2x2_ASAP7_75t_R  1      1
+dff            SDFHx1_ASAP7_75t_R  2      1
+tie            TIELOx1_ASAP7_75t_R 1      1
+Cells                              12     12
+Area (um2)                         1.71   1.49
+=============  ==================  =====  ======
+
+The column's group has a second AO22x2 and one flop less than the slice's. ECO 1, the one fix
+made so far, was a change at the top of 25 selects, 4 NOR2, 4 OR2 and 4 buffers and no flop.
+The slice has more state per cell, and its queues are where a fix is likely to add a flop.
+
+Amount
+------
+
+The groups take 1.5% of each level's standard-cell area, inside the range of 1% to 2% that we
+aim for. The standard-cell area counts every cell except fill, decap and tap cells (release 2.0,
+final).
+
+=====================================  ==========  ==========
+Figure                                 Slice       Column
+=====================================  ==========  ==========
+Standard-cell area, release 2.0        2,362.7     3,914.8
+Groups                                 21          40
+Spare area (um2)                       35.8        59.5
+Share of standard-cell area            1.52%       1.52%
+Spare cells (ties included)            252         480
+=====================================  ==========  ==========
+
+ECO 1 is the sizing case at the top. It needed 25 AO22, 8 NOR2 (an OR2 is a NOR2 and an
+inverter), 4 inverters and 4 buffers, which the column's 40 groups hold three times over (80
+AO22, 40 NOR2, 80 inverters, 40 buffers). Its cells were spread over four ports, each about
+6 AO22, 2 NOR2, an inverter and a buffer beside that port's head register, so each port needs
+three or four groups within reach. Design review works this through on the placed groups.
+
+Spread
+------
+
+A fix reroutes two nets for each spare that it uses: the net into the spare and the net out of
+it. We allow each rerouted net 30 ps at SS. The weakest spares (the x1 NAND, NOR, AOI and OAI
+cells) add about 6.5 ps for each fF at SS, and a route is about 1.2 times the Manhattan distance
+at 0.19 fF per um on M2 to M4, so a net gains 1.5 ps for each um between the spare and a cell.
+30 ps then allows 20 um. At that length the wire's own RC adds under 3 ps. The distance rule is
+therefore that every functional standard cell lies within 20 um of a spare of each function,
+measured between cell centres in Manhattan distance.
+
+The groups stand on fixed sites, chosen so that every final cell of release 2.0 lies within
+18.3 um of a site. That leaves about 2 um for the detailed placer to move the spares.
+
+======  ===========================================================  ======
+Level   Sites (group centre, um)                                     Groups
+======  ===========================================================  ======
+Slice   x = 9 and 27.5, y = 8.5 to 110.5 in steps of 17              14
+        between and around the SRAMs: (42, 6.5), (55, 6.5),          7
+        (42, 107), (55, 107), (48.4, 27.5), (48.4, 56), (48.4, 84.5)
+Column  spine, x = 70 and 88, y = 9 to 225 in steps of 18            26
+        north strip, x = 11 to 149 in steps of 23, y = 241.4, 255.4  14
+======  ===========================================================  ======
+
+In the slice, the two columns of sites cover the queues, the disambiguation queue and the
+tag-match logic west of the SRAMs and around the register file. The seven other sites cover the
+channel between the two SRAM columns and the strips below and above them. At the top, the spine
+sites cover the logic between the slices and the north strip sites cover the four ports' logic
+and the ring node. The furthest final cells of release 2.0 from a site are 17.7 um away in the
+slice and 18.3 um at the top. The slice is placed four times, so each of the four copies at the
+top holds the same groups in the same places.
+
+Handling
+--------
+
+Every input of a spare, the flop's data, scan and clock pins included, is tied to its group's
+TIELOx1, and every output is left open. A flop's scan input and enable are therefore tied too,
+so no spare joins a scan chain, and the chains of release 2.0 are stitched before the spares
+exist.
+
+The spare flops' clock pins are tied low with the rest, so they are not sinks of the clock
+tree. They then cost no clock power, change neither skew nor insertion, and add no hold
+buffers. A fix that uses one connects its clock pin to the nearest leaf net of the tree in
+metal, which adds one pin (about 0.6 fF) to that leaf, and the fix's timing is then checked
+like any other.
+
+The gates and tie cells are set dont_touch, so that repair, hold fixing and the tree leave them
+as they are. The flops are not, because the tree builder stops on a dont_touch flop (ODB-0370).
+Nothing in the flow resizes or removes a flop with no load, and each stage's result is checked
+for every spare. Fill goes in after them, around them. A short check (``scripts/check_spares.py``)
+reads each level's placed and final DEF and netlist and holds them to this section: ties and
+open outputs, no spare on a chain, the mix and count, and the distance rule.
+
+A fix script finds the spares by name. Group ``NN`` (from 00, in the order of the sites above)
+holds ``spare_gNN_FUNC_K``, where FUNC is one of the functions in the mix table and K counts from
+0, and its tie cell ``spare_gNN_tie`` drives the net ``spare_gNN_lo``. In a session,
+``get_cells spare_g*_ao22_*`` lists every spare AO22, and the hand-off's spare list gives each
+spare's group and place.
+
+Runs
+----
+
+Run spare-1 builds release 2.1's slice with ``GRADE=900 SPARES=1``. It is judged at placement
+(the spare check, the floorplan check, timing against grade-900-1) and at global route before it
+goes on. The column follows on its views, judged the same way at placement and global route, and
+goes to detailed routing only with no global-route overflow. Each level then gets its sign-off
+(``signoff/spm_slice_spares.toml``, ``signoff/spm_column_spares.toml``) and the own checks with the
+spare check. The sign-off configurations' frozen tables hold each level to release 2.0's final
+DEF.
