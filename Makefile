@@ -14,13 +14,14 @@ CI_OUT = build/ci
 
 .PHONY: ci ci-function ci-early ci-grade model signoff signoff-slice signoff-column judge-slice judge-column \
 	signoff-run-slice signoff-run-column column-floorplan-check release handoff clean \
-	signoff-1.0 signoff-1.1 signoff-2.0 release-1.0 release-1.1 release-2.0
+	signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 release-1.0 release-1.1 release-2.0 release-2.1 layouts
 
 # Checks on every landing
 # The 900 MHz grade judges the same sources as the 800 MHz one, so its bench,
-# mutants and coverage are not run twice; CI takes its slice through
-# placement with the equivalence and floorplan checks, and both of its
-# configurations with --early.
+# mutants and coverage are not run twice. CI takes release 2.1's slice
+# through placement with the equivalence, floorplan and spare checks, and
+# both of its configurations with --early. Release 2.0's slice runs the same
+# scripts without the spare step, so it is left out of CI.
 ci: ci-function slice-ci ci-early ci-grade
 
 # Testbench, mutants and coverage at both levels
@@ -39,31 +40,43 @@ model:
 	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	$(MAKE) -C model/murphi
 
-# The 900 MHz grade's slice through placement, and its constraints and taps
+# Release 2.1's slice through placement, and its constraints and taps
 ci-grade:
-	$(MAKE) --no-print-directory GRADE=900 slice-ci ci-early
+	$(MAKE) --no-print-directory GRADE=900 SPARES=1 slice-ci ci-early
 
 # Whole sign-off of every release
 # Release 1.0 (slice first, then the top), release 1.1 (ECO 1 on release
-# 1.0's column) and release 2.0 (the 900 MHz grade, whose frozen tables read
-# the layouts of the two before it). Each level is built from synthesis to
-# GDS first. The sign-off run and the own checks then all run, with -k, so
-# that one failure hides no other. Each release can also be built and judged
-# alone, once those it reads exist.
-signoff: signoff-1.0 signoff-1.1 signoff-2.0
+# 1.0's column), release 2.0 (the 900 MHz grade, whose frozen tables read
+# the layouts of the two before it) and release 2.1 (the grade with spare
+# cells, whose frozen tables read release 2.0's). Each level is built from
+# synthesis to GDS first. The sign-off run and the own checks then all run,
+# with -k, so that one failure hides no other. Each release can also be built
+# and judged alone: release 2.1 builds release 2.0's layouts first if they are
+# missing, without judging them.
+signoff: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
 
 signoff-1.0:
-	$(MAKE) --no-print-directory GRADE=800 signoff-slice signoff-column
+	$(MAKE) --no-print-directory GRADE=800 SPARES=0 signoff-slice signoff-column
 
 signoff-1.1:
-	$(MAKE) --no-print-directory GRADE=800 signoff-column-eco
+	$(MAKE) --no-print-directory GRADE=800 SPARES=0 signoff-column-eco
 
 signoff-2.0:
-	$(MAKE) --no-print-directory GRADE=900 signoff-slice signoff-column
+	$(MAKE) --no-print-directory GRADE=900 SPARES=0 signoff-slice signoff-column
+
+signoff-2.1:
+	$(MAKE) --no-print-directory GRADE=900 SPARES=0 layouts
+	$(MAKE) --no-print-directory GRADE=900 SPARES=1 signoff-slice signoff-column
+
+# Both levels of one build line to GDS, with no judging
+layouts:
+	$(MAKE) slice-final slice-views $(GRADE_SOURCE_TARGETS)
+	$(MAKE) synth-column
+	$(MAKE) column-gds
 
 # The 900 MHz grade's design description names ECO 1's patched copy, so the
 # copy is made before its sign-off runs.
-GRADE_SOURCE_TARGETS = $(if $(GRADE_COLUMN_SOURCES_$(GRADE)),eco-tree)
+GRADE_SOURCE_TARGETS = $(if $(GRADE_COLUMN_SOURCES_$(LINE)),eco-tree)
 
 signoff-slice:
 	$(MAKE) slice-final slice-views $(GRADE_SOURCE_TARGETS)
@@ -74,8 +87,12 @@ signoff-column:
 	$(MAKE) column-gds
 	$(MAKE) -k judge-column
 
-judge-slice: signoff-run-slice scan-slice reset4-slice targets-slice clock-slice
-judge-column: signoff-run-column column-floorplan-check scan-column reset4-column targets-column clock-column flat-timing
+# Release 2.1 adds the spare check at both levels.
+SPARE_CHECK_SLICE = $(if $(filter 1,$(SPARES)),spares-slice)
+SPARE_CHECK_COLUMN = $(if $(filter 1,$(SPARES)),spares-column)
+judge-slice: signoff-run-slice scan-slice reset4-slice targets-slice clock-slice $(SPARE_CHECK_SLICE)
+judge-column: signoff-run-column column-floorplan-check scan-column reset4-column targets-column clock-column flat-timing \
+	$(SPARE_CHECK_COLUMN)
 
 # Top outline, slice placement, pins and regions
 column-floorplan-check:
@@ -96,16 +113,16 @@ SIGNOFF_BARS = $(if $(RELEASE),--release,$(if $(RECORD),--record))
 release:
 	$(MAKE) signoff RELEASE=1
 
-release-1.0 release-1.1 release-2.0: release-%:
+release-1.0 release-1.1 release-2.0 release-2.1: release-%:
 	$(MAKE) signoff-$* RELEASE=1
 
 # Hand-off views for chip integration
 # Every view is made from the layouts that the last sign-off run of each level
 # judged, and the manifest records their checksums beside the commit.
 # HANDOFF_RELEASE picks the release, 1.1 unless given; 2.0 picks the 900 MHz
-# grade's build folders (flow/grades.mk). Each release has output and work
+# grade's build folders and 2.1 those of the grade with spares (flow/grades.mk). Each release has output and work
 # folders of its own, so building one leaves the others as they were.
-HANDOFF_RELEASE ?= $(if $(filter 900,$(GRADE)),2.0,1.1)
+HANDOFF_RELEASE ?= $(if $(filter 900s,$(LINE)),2.1,$(if $(filter 900,$(GRADE)),2.0,1.1))
 HANDOFF_ROOT ?= $(PROJECT_ROOT)/build/handoff
 HANDOFF_WORK_ROOT ?= $(PROJECT_ROOT)/build/handoff_work
 HANDOFF = $(HANDOFF_ROOT)/$(HANDOFF_RELEASE)
@@ -133,12 +150,22 @@ HANDOFF_CHECKS_WORK_2.0 = $(CHECKS_WORK)
 HANDOFF_FLAT_TARGET_2.0 = flat-timing GRADE=900
 HANDOFF_CHANGE_2.0 = 900 MHz grade: release 1.1's function with both levels laid out afresh at 1.111 ns
 HANDOFF_PINS_LIKE_2.0 = $(HANDOFF_ROOT)/1.1/spm_column/spm_column.lef
+# Release 2.1 is release 2.0 laid out again with spare cells, so its column
+# abstract must have release 2.0's outline and pins. Each level's spare list
+# comes with the views.
+HANDOFF_COLUMN_RESULTS_2.1 = $(COLUMN_RESULTS)
+HANDOFF_COLUMN_REPORT_2.1 = $(BUILD)/column_signoff/report.json
+HANDOFF_CHECKS_WORK_2.1 = $(CHECKS_WORK)
+HANDOFF_FLAT_TARGET_2.1 = flat-timing GRADE=900 SPARES=1
+HANDOFF_CHANGE_2.1 = spare cells: release 2.0 laid out again with groups of spare gates and flops at both levels
+HANDOFF_PINS_LIKE_2.1 = $(HANDOFF_ROOT)/2.0/spm_column/spm_column.lef
+HANDOFF_SPARE_LISTS_2.1 = spm_slice/spm_slice_spares.csv spm_column/spm_column_spares.csv
 
 ifeq ($(HANDOFF_COLUMN_RESULTS_$(HANDOFF_RELEASE)),)
-$(error HANDOFF_RELEASE must be 1.0, 1.1 or 2.0, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 2.0 or 2.1, not $(HANDOFF_RELEASE))
 endif
-ifneq ($(filter 2.0-800 1.0-900 1.1-900,$(HANDOFF_RELEASE)-$(GRADE)),)
-$(error release $(HANDOFF_RELEASE) is not of the $(GRADE) MHz grade; leave GRADE out)
+ifneq ($(filter 2.0-800 2.1-800 1.0-900 1.1-900 2.0-900s 2.1-900,$(HANDOFF_RELEASE)-$(LINE)),)
+$(error release $(HANDOFF_RELEASE) is not of build line $(LINE); leave GRADE and SPARES out)
 endif
 HANDOFF_COLUMN_RESULTS = $(HANDOFF_COLUMN_RESULTS_$(HANDOFF_RELEASE))
 HANDOFF_CHECKS_WORK ?= $(HANDOFF_CHECKS_WORK_$(HANDOFF_RELEASE))
@@ -219,7 +246,7 @@ COLUMN_PAST_OUTLINE = M9:VDD:N,S:0.009 M9:VSS:N,S:0.009 M1,M2:VSS:N:0.009 \
 
 $(HANDOFF)/spm_column/spm_column.lef: $(COLUMN_VIEWS)/spm_column.lef $(HANDOFF_SIGNED) $(STAMPS)/handoff_checks.sha256
 	@for file in $(HANDOFF_PINS_LIKE_$(HANDOFF_RELEASE)); do \
-		test -f $$file || { echo "missing $$file: make the hand-off of release 1.1 first"; exit 1; }; done
+		test -f $$file || { echo "missing $$file: make the hand-off of the release before first"; exit 1; }; done
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_abstract.py --lef $< --def $(HANDOFF_COLUMN_RESULTS)/6_final.def --macro spm_column \
 		--supply VDD=M9 --supply VSS=M9 --feed-points $(PROJECT_ROOT)/signoff/spm_column.shared.toml \
 		$(addprefix --allow-past-outline ,$(COLUMN_PAST_OUTLINE)) $(addprefix --pins-like ,$(HANDOFF_PINS_LIKE_$(HANDOFF_RELEASE)))
@@ -319,8 +346,21 @@ $(HANDOFF)/budgets.json: $(foreach level,spm_slice spm_column,$(foreach mode,$(H
 		$(foreach level,spm_slice spm_column,$(foreach mode,$(HANDOFF_MODES),--sdc $(level):$(mode)=$(HANDOFF)/$(level)/$(level)_$(mode)_SS.sdc)) \
 		--slice-figures $(HANDOFF_WORK)/clock_slice --clock-budget $(HANDOFF_REPORTS)/clock_budget.json --output $@
 
+# Spare lists
+# One row a spare cell (instance, cell, group, function and place), written by
+# the spare check from the final layout that sign-off judged.
+$(HANDOFF)/spm_slice/spm_slice_spares.csv: $(HANDOFF_SIGNED) $(PROJECT_ROOT)/scripts/check_spares.py
+	mkdir -p $(@D) $(HANDOFF_WORK)/spares
+	$(CHECK_SPARES) $(SPARE_PLAN_SLICE) --def $(SLICE_RESULTS)/6_final.def --netlist $(SLICE_RESULTS)/6_final.v \
+		--list $@ > $(HANDOFF_WORK)/spares/spm_slice.log 2>&1 || { cat $(HANDOFF_WORK)/spares/spm_slice.log; rm -f $@; exit 1; }
+
+$(HANDOFF)/spm_column/spm_column_spares.csv: $(HANDOFF_SIGNED) $(PROJECT_ROOT)/scripts/check_spares.py
+	mkdir -p $(@D) $(HANDOFF_WORK)/spares
+	$(CHECK_SPARES) $(SPARE_PLAN_COLUMN) --def $(HANDOFF_COLUMN_RESULTS)/6_final.def --netlist $(HANDOFF_COLUMN_RESULTS)/6_final.v \
+		--list $@ > $(HANDOFF_WORK)/spares/spm_column.log 2>&1 || { cat $(HANDOFF_WORK)/spares/spm_column.log; rm -f $@; exit 1; }
+
 # Manifest
-HANDOFF_VIEWS = $(foreach level,spm_slice spm_column,$(level)/$(level).gds $(level)/$(level).v $(level)/$(level).lef \
+HANDOFF_VIEWS = $(HANDOFF_SPARE_LISTS_$(HANDOFF_RELEASE)) $(foreach level,spm_slice spm_column,$(level)/$(level).gds $(level)/$(level).v $(level)/$(level).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).lib $(level)/$(level)_$(corner).spef) \
 	$(call level_sdcs,$(level))) \
 	$(patsubst $(HANDOFF)/%,%,$(HANDOFF_TIMING_REPORTS) $(HANDOFF_FLAT_REPORTS)) \

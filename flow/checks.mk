@@ -20,7 +20,7 @@ SLICE_INSTANCES = u_slice_0 u_slice_1 u_slice_2 u_slice_3
 CHECK_SLICE_SDC ?= $(CHECKS_ROOT)/constraints/spm_slice.sdc
 CHECK_COLUMN_SDC ?= $(CHECKS_ROOT)/constraints/spm_column.sdc
 
-.PHONY: targets-slice targets-column clock-slice clock-column flat-timing flat-timing-slice targets
+.PHONY: targets-slice targets-column clock-slice clock-column flat-timing flat-timing-slice targets spares-slice spares-column
 
 targets: targets-slice targets-column clock-slice clock-column flat-timing
 
@@ -63,3 +63,34 @@ flat-timing:
 flat-timing-slice:
 	$(CHECK_TARGETS) timing --level flat --slack --out $(CHECKS_WORK)/flat_slice --top spm_slice \
 		--netlist $(SLICE_RESULTS)/6_final.v --spef $(SLICE_SPEF) --sdc $(CHECK_SLICE_SDC)
+
+# Spare cells of release 2.1
+# The plan's mix and group count of each level (doc/plan.rst, spare cells),
+# written here apart from the flow's own settings so that the check holds the
+# layout to the plan. Ties, open outputs, scan chains and the 20 um distance
+# rule are checked on the placed and the final layout.
+SPARE_DISTANCE_UM = 20
+SPARE_MIX_COMMON = inv=INVx2_ASAP7_75t_R:2,buf=BUFx4_ASAP7_75t_R:1,nand2=NAND2x1_ASAP7_75t_R:1,nor2=NOR2x1_ASAP7_75t_R:1,aoi21=AOI21x1_ASAP7_75t_R:1,oai21=OAI21x1_ASAP7_75t_R:1,xor2=XOR2x2_ASAP7_75t_R:1,tie=TIELOx1_ASAP7_75t_R:1
+SPARE_PLAN_SLICE = --groups 21 --group $(SPARE_MIX_COMMON),ao22=AO22x2_ASAP7_75t_R:1,dff=SDFHx1_ASAP7_75t_R:2
+SPARE_PLAN_COLUMN = --groups 40 --group $(SPARE_MIX_COMMON),ao22=AO22x2_ASAP7_75t_R:2,dff=SDFHx1_ASAP7_75t_R:1
+CHECK_SPARES = $(PYTHON) $(CHECKS_ROOT)/scripts/check_spares.py --prefix spare_ --distance $(SPARE_DISTANCE_UM)
+
+# $(1) level, $(2) results folder, $(3) plan, $(4) stage
+define spare_check
+	$(CHECK_SPARES) $(3) --def $(2)/$(4).def --netlist $(2)/$(4).v --list $(CHECKS_WORK)/spares_$(1)_$(4).csv \
+		> $(CHECKS_WORK)/spares_$(1)_$(4).log 2>&1; status=$$?; cat $(CHECKS_WORK)/spares_$(1)_$(4).log; exit $$status
+endef
+
+spares-slice:
+	@mkdir -p $(CHECKS_WORK)
+	$(call spare_check,slice,$(SLICE_RESULTS),$(SPARE_PLAN_SLICE),3_place)
+	$(call spare_check,slice,$(SLICE_RESULTS),$(SPARE_PLAN_SLICE),6_final)
+
+spares-column:
+	@mkdir -p $(CHECKS_WORK)
+	$(call spare_check,column,$(COLUMN_RESULTS),$(SPARE_PLAN_COLUMN),3_place)
+	$(call spare_check,column,$(COLUMN_RESULTS),$(SPARE_PLAN_COLUMN),6_final)
+
+spares-slice-placed:
+	@mkdir -p $(CHECKS_WORK)
+	$(call spare_check,slice,$(SLICE_RESULTS),$(SPARE_PLAN_SLICE),3_place)

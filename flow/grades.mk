@@ -6,9 +6,14 @@
 # value in SPM_CLK_PERIOD. Every script and constraint file serves both.
 
 GRADES_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-# Release 2.0 is the 900 MHz grade, so its hand-off picks the grade.
+# Release 2.0 is the 900 MHz grade, so its hand-off picks the grade. Release
+# 2.1 is the same grade with spare cells.
 ifeq ($(HANDOFF_RELEASE),2.0)
 GRADE ?= 900
+endif
+ifeq ($(HANDOFF_RELEASE),2.1)
+GRADE ?= 900
+SPARES ?= 1
 endif
 GRADE ?= 800
 GRADES = 800 900
@@ -23,16 +28,33 @@ $(error no core clock period in $(GRADE_SDC))
 endif
 export SPM_CLK_PERIOD
 
+# Spare cells
+# SPARES=1 builds release 2.1: the 900 MHz grade laid out again with groups of
+# spare cells at both levels, in build folders and sign-off configurations of
+# its own. The flow reads SPM_SPARES to add the spare step after global
+# placement. LINE names the build line: the grade, with an s for spares.
+SPARES ?= 0
+ifeq ($(filter $(SPARES),0 1),)
+$(error SPARES must be 0 or 1, not $(SPARES))
+endif
+ifeq ($(SPARES)-$(GRADE),1-800)
+$(error spare cells come with the 900 MHz grade only (release 2.1))
+endif
+LINE = $(GRADE)$(if $(filter 1,$(SPARES)),s)
+export SPM_SPARES := $(SPARES)
+
 # Build folders: the 800 MHz grade keeps the folders of releases 1.0 and 1.1.
 GRADE_BUILD_800 = $(GRADES_ROOT)/build
 GRADE_BUILD_900 = $(GRADES_ROOT)/build/g900
-BUILD = $(GRADE_BUILD_$(GRADE))
+GRADE_BUILD_900s = $(GRADES_ROOT)/build/g900s
+BUILD = $(GRADE_BUILD_$(LINE))
 
 
 # Sign-off configurations and design descriptions
 GRADE_SUFFIX_800 =
 GRADE_SUFFIX_900 = _900
-GRADE_SUFFIX = $(GRADE_SUFFIX_$(GRADE))
+GRADE_SUFFIX_900s = _spares
+GRADE_SUFFIX = $(GRADE_SUFFIX_$(LINE))
 SLICE_CONFIG_TOML = signoff/spm_slice$(GRADE_SUFFIX).toml
 COLUMN_CONFIG_TOML = signoff/spm_column$(GRADE_SUFFIX).toml
 SLICE_DESIGN_JSON = $(GRADES_ROOT)/designs/spm_slice$(GRADE_SUFFIX).json
@@ -43,6 +65,7 @@ COLUMN_DESIGN_JSON = $(GRADES_ROOT)/designs/spm_column$(GRADE_SUFFIX).json
 # the patched copy that ECO 1 builds (empty: the released rtl/).
 GRADE_COLUMN_SOURCES_800 =
 GRADE_COLUMN_SOURCES_900 = $(GRADE_BUILD_900)/eco/tree
+GRADE_COLUMN_SOURCES_900s = $(GRADE_BUILD_900s)/eco/tree
 
 # Slice outline
 # The 900 MHz grade drops into release 1.1's floorplan, so its slice keeps
@@ -51,6 +74,7 @@ GRADE_COLUMN_SOURCES_900 = $(GRADE_BUILD_900)/eco/tree
 # the utilization target. Empty: sized from the netlist.
 GRADE_SLICE_DIE_800 =
 GRADE_SLICE_DIE_900 = 61.020 116.100
+GRADE_SLICE_DIE_900s = $(GRADE_SLICE_DIE_900)
 
 # Slice clock pin insertion
 # The column's tree delays each slice clock pin to the slice's own mean
@@ -60,11 +84,12 @@ GRADE_SLICE_DIE_900 = 61.020 116.100
 # 21.08 ps (run grade-900-1, the slice). Empty: the value in the column's flow settings.
 GRADE_SLICE_SINK_INSERTION_800 =
 GRADE_SLICE_SINK_INSERTION_900 = 244.4
+GRADE_SLICE_SINK_INSERTION_900s = 244.4
 
 # Settings above that reach the flow, in a file rewritten only when one of
 # them changes, so that the stages that read them are redone then.
 GRADE_SETTINGS = $(BUILD)/grade_settings.txt
-GRADE_SETTINGS_TEXT = grade $(GRADE): period $(SPM_CLK_PERIOD) ps; column sources $(notdir $(GRADE_COLUMN_SOURCES_$(GRADE))); \
-	slice die $(GRADE_SLICE_DIE_$(GRADE)); slice sink insertion $(GRADE_SLICE_SINK_INSERTION_$(GRADE))
+GRADE_SETTINGS_TEXT = grade $(GRADE): period $(SPM_CLK_PERIOD) ps; column sources $(notdir $(GRADE_COLUMN_SOURCES_$(LINE))); \
+	slice die $(GRADE_SLICE_DIE_$(LINE)); slice sink insertion $(GRADE_SLICE_SINK_INSERTION_$(LINE))$(if $(filter 1,$(SPARES)),; spare cells)
 $(shell mkdir -p $(BUILD) && echo '$(GRADE_SETTINGS_TEXT)' > $(GRADE_SETTINGS).new && \
 	{ cmp -s $(GRADE_SETTINGS).new $(GRADE_SETTINGS) && rm -f $(GRADE_SETTINGS).new || mv $(GRADE_SETTINGS).new $(GRADE_SETTINGS); })
