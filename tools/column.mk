@@ -26,7 +26,7 @@ COLUMN_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(COLUMN_THREADS) \
 	SYNTH_NETLIST_FILES=$(COLUMN_NETLIST) \
 	DONT_USE_CELLS="$(COLUMN_DONT_USE)" COLUMN_BUILD=$(COLUMN_WORK) SLICE_GDS=$(SLICE_RESULTS)/6_final.gds \
-	$(if $(GRADE_SLICE_SINK_INSERTION_$(GRADE)),SLICE_SINK_INSERTION_PS=$(GRADE_SLICE_SINK_INSERTION_$(GRADE))) \
+	$(if $(GRADE_SLICE_SINK_INSERTION_$(LINE)),SLICE_SINK_INSERTION_PS=$(GRADE_SLICE_SINK_INSERTION_$(LINE))) \
 	-o $(COLUMN_RESULTS)/1_2_yosys.v -o $(COLUMN_RESULTS)/1_2_yosys.sdc
 
 .PHONY: column-place column-cts column-grt column-route column-final column-gds column-picture \
@@ -36,7 +36,7 @@ COLUMN_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The slice's views and GDS come from the slice flow, which must not be set
 # off from here, so they are only required to exist.
 COLUMN_PLACE_FILES = $(addprefix $(COLUMN_HOOKS)/,config.mk pins.tcl slices.tcl floorplan.tcl pdn.tcl \
-	scan_stitch.tcl placed_def.tcl) $(PROJECT_ROOT)/flow/spm_slice/scan_swap.tcl $(PROJECT_ROOT)/tools/column.mk
+	scan_stitch.tcl placed_def.tcl) $(PROJECT_ROOT)/flow/spm_slice/scan_swap.tcl $(PROJECT_ROOT)/tools/column.mk $(SPARE_PLACE_FILES)
 
 # The slice's views count too, so a new slice layout places the top again.
 COLUMN_SLICE_VIEWS = $(addprefix $(SLICE_VIEWS)/,spm_slice.lef spm_slice_slow.lib spm_slice_fast.lib)

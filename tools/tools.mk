@@ -24,7 +24,7 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/slice/spm_slice.v \
-	DONT_USE_CELLS="$(SLICE_DONT_USE)" SLICE_DIE="$(GRADE_SLICE_DIE_$(GRADE))" \
+	DONT_USE_CELLS="$(SLICE_DONT_USE)" SLICE_DIE="$(GRADE_SLICE_DIE_$(LINE))" \
 	-o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth-slice synth-column slice-place slice-cts slice-route slice-final slice-views slice-picture slice-eqcheck slice-floorplan-check slice-ci clean-slice
@@ -37,7 +37,7 @@ $(SYNTH_DIR)/slice/spm_slice.v: $(STAMPS)/synth_slice.sha256
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/slice/synth.log
 
 # The grade may read the column from ECO 1's patched copy (flow/grades.mk).
-COLUMN_SOURCES = $(GRADE_COLUMN_SOURCES_$(GRADE))
+COLUMN_SOURCES = $(GRADE_COLUMN_SOURCES_$(LINE))
 $(eval $(call content_stamp,synth_column,$(RTL_FILES) $(PROJECT_ROOT)/constraints/spm_column.sdc $(PROJECT_ROOT)/tools/synth.tcl \
 	$(GRADE_SETTINGS) $(if $(COLUMN_SOURCES),$(COLUMN_SOURCES)/.applied)))
 $(SYNTH_DIR)/column/spm_column.v: $(STAMPS)/synth_column.sha256
@@ -54,6 +54,9 @@ synth-column: $(SYNTH_DIR)/column/spm_column.v
 SLICE_HOOKS = $(PROJECT_ROOT)/flow/spm_slice
 SLICE_PLACE_FILES = $(addprefix $(SLICE_HOOKS)/,config.mk floorplan.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl \
 	floorplan_def.tcl scan_swap.tcl scan_stitch.tcl checks.tcl)
+# Release 2.1 adds its spare step after global placement.
+SPARE_PLACE_FILES = $(if $(filter 1,$(SPARES)),$(PROJECT_ROOT)/flow/spare_cells.tcl)
+SLICE_PLACE_FILES += $(SPARE_PLACE_FILES)
 
 $(eval $(call content_stamp,slice_place,$(SYNTH_DIR)/slice/spm_slice.v $(PROJECT_ROOT)/constraints/spm_slice.sdc $(SLICE_PLACE_FILES) $(GRADE_SETTINGS)))
 $(SLICE_RESULTS)/3_place.def: $(STAMPS)/slice_place.sha256
@@ -135,11 +138,14 @@ slice-eqcheck: $(SLICE_RESULTS)/3_place.def
 	cd $$(realpath $(SLICE_EQ)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
 
 # Floorplan and scan targets
+# Release 2.1's spare flops stand outside the chains.
+SPARE_CHAIN_OPTION = $(if $(filter 1,$(SPARES)),--spare-prefix spare_)
+
 slice-floorplan-check: $(SLICE_RESULTS)/3_place.def
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(SLICE_CONFIG) \
-		--floorplan $(SLICE_RESULTS)/2_floorplan.def --placed $(SLICE_RESULTS)/3_place.def
+		--floorplan $(SLICE_RESULTS)/2_floorplan.def --placed $(SLICE_RESULTS)/3_place.def $(SPARE_CHAIN_OPTION)
 
-slice-ci: slice-place slice-floorplan-check slice-eqcheck
+slice-ci: slice-place slice-floorplan-check slice-eqcheck $(if $(filter 1,$(SPARES)),spares-slice-placed)
 
 # ---------------------------------------------------------------------------
 # Scan shift and four-state reset simulations
@@ -169,7 +175,7 @@ define scan_shift
 	rm -rf $(1)
 	mkdir -p $(1)
 	$(PYTHON) $(PROJECT_ROOT)/scripts/scan_chains.py --top $(2) $(addprefix --netlist ,$(4)) \
-		--models $(wildcard $(KIT_CELL_MODELS)/asap7sc7p5t_*.v) $(MACRO_MODELS) --chains $(3) \
+		--models $(wildcard $(KIT_CELL_MODELS)/asap7sc7p5t_*.v) $(MACRO_MODELS) --chains $(3) $(SPARE_CHAIN_OPTION) \
 		--table $(1)/chains.txt --list $(1)/flops.txt > $(1)/chains.log; status=$$?; cat $(1)/chains.log; exit $$status
 	$(PYTHON) $(PROJECT_ROOT)/scripts/sim_cells.py --kit $(KIT_CELL_MODELS) --output $(1)/cells.v $(4)
 	cd $(1) && $(GATE_SIM) --top scan_shift_tb $(5) $(PROJECT_ROOT)/tb/scan/scan_shift_tb.sv cells.v $(4) \
@@ -181,6 +187,8 @@ endef
 # $(1) run folder, $(2) bench, $(3) netlists
 # The bench runs at the grade's core period: a run-time copy of it takes the
 # grade's value in place of its own, and the run stops if that line is gone.
+# The copy's time precision is 100 fs, since half of 1.111 ns rounds to
+# 0.556 ns at the bench's own 1 ps.
 RESET4_PERIOD_NS = $(shell awk 'BEGIN { printf "%.3f", $(SPM_CLK_PERIOD) / 1000.0 }')
 define reset4
 	@for file in $(3); do test -f $$file || { echo "RESET4 FAIL: missing $$file"; exit 1; }; done
@@ -188,7 +196,9 @@ define reset4
 	mkdir -p $(1)
 	$(PYTHON) $(PROJECT_ROOT)/scripts/sim_cells.py --kit $(KIT_CELL_MODELS) --output $(1)/cells.v $(3)
 	grep -q '^  localparam real PERIOD_NS = 1.25;$$' $(PROJECT_ROOT)/tb/reset4/$(2).sv || { echo "RESET4 FAIL: no period line in $(2).sv"; exit 1; }
-	sed 's/^  localparam real PERIOD_NS = 1.25;$$/  localparam real PERIOD_NS = $(RESET4_PERIOD_NS);/' $(PROJECT_ROOT)/tb/reset4/$(2).sv > $(1)/$(2).sv
+	grep -q '^`timescale 1ns/1ps$$' $(PROJECT_ROOT)/tb/reset4/$(2).sv || { echo "RESET4 FAIL: no timescale line in $(2).sv"; exit 1; }
+	sed -e 's/^  localparam real PERIOD_NS = 1.25;$$/  localparam real PERIOD_NS = $(RESET4_PERIOD_NS);/' \
+		-e 's|^`timescale 1ns/1ps$$|`timescale 1ns/100fs|' $(PROJECT_ROOT)/tb/reset4/$(2).sv > $(1)/$(2).sv
 	echo "RESET4 core period $(RESET4_PERIOD_NS) ns"
 	cd $(1) && $(GATE_SIM) --top $(2) $(PROJECT_ROOT)/rtl/spm_pkg.sv $(1)/$(2).sv cells.v $(3) \
 		$(MACRO_MODELS) > reset4.log 2>&1; status=$$?; \
