@@ -71,8 +71,8 @@ flat-timing-slice:
 # rule are checked on the placed and the final layout.
 SPARE_DISTANCE_UM = 20
 SPARE_MIX_COMMON = inv=INVx2_ASAP7_75t_R:2,buf=BUFx4_ASAP7_75t_R:1,nand2=NAND2x1_ASAP7_75t_R:1,nor2=NOR2x1_ASAP7_75t_R:1,aoi21=AOI21x1_ASAP7_75t_R:1,oai21=OAI21x1_ASAP7_75t_R:1,xor2=XOR2x2_ASAP7_75t_R:1,tie=TIELOx1_ASAP7_75t_R:1
-SPARE_PLAN_SLICE = --groups 21 --group $(SPARE_MIX_COMMON),ao22=AO22x2_ASAP7_75t_R:1,dff=SDFHx1_ASAP7_75t_R:2
-SPARE_PLAN_COLUMN = --groups 40 --group $(SPARE_MIX_COMMON),ao22=AO22x2_ASAP7_75t_R:2,dff=SDFHx1_ASAP7_75t_R:1
+SPARE_PLAN_SLICE = --groups 21 --mix $(SPARE_MIX_COMMON),ao22=AO22x2_ASAP7_75t_R:1,dff=SDFHx1_ASAP7_75t_R:2
+SPARE_PLAN_COLUMN = --lef $(SLICE_VIEWS)/spm_slice.lef --groups 40 --mix $(SPARE_MIX_COMMON),ao22=AO22x2_ASAP7_75t_R:2,dff=SDFHx1_ASAP7_75t_R:1
 CHECK_SPARES = $(PYTHON) $(CHECKS_ROOT)/scripts/check_spares.py --prefix spare_ --distance $(SPARE_DISTANCE_UM)
 
 # $(1) level, $(2) results folder, $(3) plan, $(4) stage

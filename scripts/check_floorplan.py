@@ -191,6 +191,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--lef", action="append", default=[], help="LEF files for cell sizes")
     parser.add_argument("--max-layer", default="M6", help="highest routing layer of the slice")
+    parser.add_argument("--spare-prefix", help="name prefix of spare flops, which must be on no chain")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
@@ -268,13 +269,21 @@ def main():
     stitched = [flop for chain in chains for flop in chain]
     if len(stitched) != len(set(stitched)):
         failures.append("a flop sits on two chains")
-    missing = flops - set(stitched)
+    spares = set()
+    if arguments.spare_prefix:
+        spares = {flop for flop in flops if flop.startswith(arguments.spare_prefix)}
+        chained = sorted(spares & set(stitched))
+        if chained:
+            failures.append("%d spare flops are on a chain, such as %s" % (len(chained), chained[0]))
+    missing = flops - spares - set(stitched)
     if missing:
         failures.append("%d scan flops are on no chain, such as %s" % (len(missing), sorted(missing)[0]))
     lengths = [len(chain) for chain in chains]
     if lengths and max(lengths) - min(lengths) > CHAIN_LENGTH_SPREAD:
         failures.append("chain lengths %s are not balanced" % lengths)
     print("scan chains: %d, lengths %s, %d scan flops" % (len(chains), lengths, len(flops)))
+    if arguments.spare_prefix:
+        print("spare flops left out (%s): %d" % (arguments.spare_prefix, len(spares)))
 
     for failure in failures[:50]:
         print("FAIL: %s" % failure)

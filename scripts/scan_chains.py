@@ -361,8 +361,9 @@ def trace_chains(design):
     return chains, problems
 
 
-def check_chains(design, chains, clocks):
+def check_chains(design, chains, clocks, spare_prefix=None):
     problems = []
+    spares = 0
     by_name = {name: (cell, pins) for cell, name, pins in design.cells}
     owners = {}
     for chain in chains:
@@ -373,6 +374,11 @@ def check_chains(design, chains, clocks):
         kind = base_cell(cell)
         if SCAN_FLOP.match(kind):
             found = owners.get(name, [])
+            if spare_prefix and name.rpartition("/")[2].startswith(spare_prefix):
+                spares += 1
+                if found:
+                    problems.append("spare flop %s is on chain %s" % (name, ", ".join(str(index) for index in found)))
+                continue
             if len(found) != 1:
                 problems.append("%s is on %d chains %s" % (name, len(found), found))
             source, _ = design.through_buffers(pins["SE"][0])
@@ -401,7 +407,7 @@ def check_chains(design, chains, clocks):
         if chain["flops"] and SYNC_FIRST_STAGE.search(chain["flops"][-1]):
             problems.append("chain %d ends on a synchronizer's first stage %s"
                             % (chain["index"], chain["flops"][-1]))
-    return problems
+    return problems, spares
 
 
 def main():
@@ -415,6 +421,8 @@ def main():
                         help="clock port of every chain (PORT) or of one (INDEX=PORT)")
     parser.add_argument("--table", help="chain table for the shift bench")
     parser.add_argument("--list", help="every chain's flops in shift order")
+    parser.add_argument("--spare-prefix",
+                        help="leaf name prefix of spare flops, which must be on no chain and need no scan_en")
     arguments = parser.parse_args()
 
     clocks = {}
@@ -431,7 +439,8 @@ def main():
             raise ValueError("no module %s in the netlists" % arguments.top)
         design = Design(modules, arguments.top, read_models(arguments.models))
         chains, problems = trace_chains(design)
-        problems += check_chains(design, chains, clocks)
+        chain_problems, spares = check_chains(design, chains, clocks, arguments.spare_prefix)
+        problems += chain_problems
     except (OSError, ValueError, KeyError, IndexError) as error:
         print("SCAN CHAINS FAIL: %s" % error)
         return 1
@@ -445,6 +454,8 @@ def main():
         print("%-6d %7d %9d  %s" % (chain["index"], len(chain["flops"]), chain["inverted"], chain["domain"]))
     flop_count = sum(len(chain["flops"]) for chain in chains)
     print("scan flops on chains: %d" % flop_count)
+    if arguments.spare_prefix:
+        print("spare flops left out (%s): %d" % (arguments.spare_prefix, spares))
 
     if arguments.table:
         with open(arguments.table, "w") as table:
