@@ -70,9 +70,9 @@ flat-timing-slice:
 # layout to the plan. Ties, open outputs, scan chains and the 20 um distance
 # rule are checked on the placed and the final layout.
 SPARE_DISTANCE_UM = 20
-SPARE_MIX_COMMON = inv=INVx2_ASAP7_75t_R:2,buf=BUFx4_ASAP7_75t_R:1,nand2=NAND2x1_ASAP7_75t_R:1,nor2=NOR2x1_ASAP7_75t_R:1,aoi21=AOI21x1_ASAP7_75t_R:1,oai21=OAI21x1_ASAP7_75t_R:1,xor2=XOR2x2_ASAP7_75t_R:1,tie=TIELOx1_ASAP7_75t_R:1
-SPARE_PLAN_SLICE = --groups 21 --mix $(SPARE_MIX_COMMON),ao22=AO22x2_ASAP7_75t_R:1,dff=SDFHx1_ASAP7_75t_R:2
-SPARE_PLAN_COLUMN = --lef $(SLICE_VIEWS)/spm_slice.lef --groups 40 --mix $(SPARE_MIX_COMMON),ao22=AO22x2_ASAP7_75t_R:2,dff=SDFHx1_ASAP7_75t_R:1
+spare_mix = inv=INVx2_$(1):2,buf=BUFx4_$(1):1,nand2=NAND2x1_$(1):1,nor2=NOR2x1_$(1):1,aoi21=AOI21x1_$(1):1,oai21=OAI21x1_$(1):1,xor2=XOR2x2_$(1):1,tie=TIELOx1_$(1):1
+SPARE_PLAN_SLICE = --groups 21 --mix $(call spare_mix,ASAP7_75t_R),ao22=AO22x2_ASAP7_75t_R:1,dff=SDFHx1_ASAP7_75t_R:2
+SPARE_PLAN_COLUMN = --lef $(SLICE_VIEWS)/spm_slice.lef --groups 45 --mix $(call spare_mix,ASAP7_75t_SL),ao22=AO22x2_ASAP7_75t_SL:2,dff=SDFHx1_ASAP7_75t_SL:1
 CHECK_SPARES = $(PYTHON) $(CHECKS_ROOT)/scripts/check_spares.py --prefix spare_ --distance $(SPARE_DISTANCE_UM)
 
 # $(1) level, $(2) results folder, $(3) plan, $(4) stage

@@ -84,7 +84,9 @@ GRADE_SLICE_DIE_900s = $(GRADE_SLICE_DIE_900)
 # 21.08 ps (run grade-900-1, the slice). Empty: the value in the column's flow settings.
 GRADE_SLICE_SINK_INSERTION_800 =
 GRADE_SLICE_SINK_INSERTION_900 = 244.4
-GRADE_SLICE_SINK_INSERTION_900s = 244.4
+# Release 2.1's slice has a tree of its own again: 238.99 - 15.54 ps (run
+# spare-1, the slice).
+GRADE_SLICE_SINK_INSERTION_900s = 223.4
 
 # Settings above that reach the flow, in a file rewritten only when one of
 # them changes, so that the stages that read them are redone then.

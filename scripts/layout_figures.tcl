@@ -10,9 +10,13 @@ set dbu [$block getDbUnitsPerMicron]
 # Cell mix
 # Standard cells are the CORE class, so fill, decap, taps and end caps are
 # left out. The hold repair names every buffer it adds hold followed by a
-# number, and that name is kept at every later stage.
+# number, and that name is kept at every later stage. Spare cells (spare_g*)
+# serve no function yet, so the hold and SLVT shares leave them out, while
+# utilization counts them.
 set cells 0
 set cell_area 0.0
+set spares 0
+set spare_area 0.0
 set slvt 0
 set hold_cells 0
 set hold_area 0.0
@@ -34,6 +38,11 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   }
   if {$type ne "CORE"} continue
+  if {[string match spare_g* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   incr cells
   set cell_area [expr {$cell_area + $area}]
   if {[string match *_SL [$master getName]]} {
@@ -47,8 +56,8 @@ foreach inst [$block getInsts] {
 if {!$cells} {
   error "no standard cells in $::env(CHECK_DEF)"
 }
-puts [format "standard cells %d, %.1f um2, hold buffers %d, %.1f um2, SLVT cells %d" \
-  $cells $cell_area $hold_cells $hold_area $slvt]
+puts [format "standard cells %d, %.1f um2, hold buffers %d, %.1f um2, SLVT cells %d, spare cells %d, %.1f um2" \
+  $cells $cell_area $hold_cells $hold_area $slvt $spares $spare_area]
 puts [format "figure hold_area_pct %.2f" [expr {100.0 * $hold_area / $cell_area}]]
 puts [format "figure slvt_cells_pct %.2f" [expr {100.0 * $slvt / $cells}]]
 
@@ -59,7 +68,7 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 puts [format "core %.2f x %.2f um, macros %.1f um2, taps and end caps %.1f um2 (%.2f%% of the core)" \
   [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $macro_area $tap_area [expr {100.0 * $tap_area / $core_area}]]
-puts [format "figure utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts [format "figure utilization_pct %.2f" [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]]
 
 # Signal layers
 # Wires, vias and block pins of every net that is not a supply.

@@ -26,7 +26,7 @@ proc column_clock_report {report} {
   set core {}
   set ring {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} continue
     lappend core [get_pins [$inst getName]/CLK]
   }
   set slices {}

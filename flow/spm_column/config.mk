@@ -75,6 +75,26 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(COLUMN_FLOW)/placed_def.tcl
 
+# Spare cells (release 2.1)
+# As in the slice, with a second AO22 in place of a second flop, and in SLVT,
+# since the top's port and mode paths keep the least slack. The spine takes
+# two columns of groups and the north strip two rows. Four more groups stand
+# beside the ports' head registers and one by the mode register, where ECO 1
+# put its selects and buffers.
+ifeq ($(SPM_SPARES),1)
+export POST_GLOBAL_PLACE_TCL = $(COLUMN_ROOT)/flow/spare_cells.tcl
+export SPARE_MIX = inv INVx2_ASAP7_75t_SL 2  buf BUFx4_ASAP7_75t_SL 1  nand2 NAND2x1_ASAP7_75t_SL 1 \
+                   nor2 NOR2x1_ASAP7_75t_SL 1  aoi21 AOI21x1_ASAP7_75t_SL 1  oai21 OAI21x1_ASAP7_75t_SL 1 \
+                   ao22 AO22x2_ASAP7_75t_SL 2  xor2 XOR2x2_ASAP7_75t_SL 1  dff SDFHx1_ASAP7_75t_SL 1
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_SL
+export SPARE_SITES = $(foreach x,70 88,$(foreach y,9 27 45 63 81 99 117 135 153 171 189 207 225,$(x) $(y))) \
+                     $(foreach x,11 34 57 80 103 126 149,$(foreach y,241.4 255.4,$(x) $(y))) \
+                     28 249  66 249  99 246  137 249  72 231
+export SPARE_DISTANCE = 20
+# Fewer cells under the M7 strap where the spine meets the north strip (flow/spm_column/floorplan.tcl)
+export COLUMN_PARTIAL_BLOCKAGE = 74 216 83 234 50
+endif
+
 # Clock tree
 # The four slice clock pins are sinks of the same tree as the top's flops. The
 # tree builder counts each slice's insertion from its Liberty view, which is

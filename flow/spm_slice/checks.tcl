@@ -25,7 +25,11 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay
 set setup_text [sta::redirect_string_end]
 puts $setup_text
+# Spare flops have their clock pin tied low, so they alone may be unclocked.
+set spare_clocks [llength [get_pins -quiet spare_g*/CLK]]
 foreach line [split $setup_text "\n"] {
+  if {[string match "  spare_g*/CLK" $line]} continue
+  if {[regexp {There are (\d+) unclocked register/latch pins} $line -> count] && $count == $spare_clocks} continue
   if {[regexp -nocase {warning|unconstrained|no clock|not clocked|delay} $line]} {
     lappend failures "timing setup: $line"
   }

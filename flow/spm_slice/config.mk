@@ -73,6 +73,22 @@ export SLICE_SLVT_SHARE_MAX = 0.28
 export POST_PDN_TCL = $(SLICE_DIR)/floorplan_def.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/checks.tcl
 
+# Spare cells (release 2.1)
+# Groups of spare gates and flops are added after global placement, for
+# metal-only fixes later. The mix gives each function's cell and count, and the
+# sites give the group centres in um, numbered in this order. Every functional
+# cell must then lie within the distance (um) of a spare of each function.
+ifeq ($(SPM_SPARES),1)
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
+export SPARE_MIX = inv INVx2_ASAP7_75t_R 2  buf BUFx4_ASAP7_75t_R 1  nand2 NAND2x1_ASAP7_75t_R 1 \
+                   nor2 NOR2x1_ASAP7_75t_R 1  aoi21 AOI21x1_ASAP7_75t_R 1  oai21 OAI21x1_ASAP7_75t_R 1 \
+                   ao22 AO22x2_ASAP7_75t_R 1  xor2 XOR2x2_ASAP7_75t_R 1  dff SDFHx1_ASAP7_75t_R 2
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_SITES = $(foreach x,9 27.5,$(foreach y,8.5 25.5 42.5 59.5 76.5 93.5 110.5,$(x) $(y))) \
+                     42 6.5  55 6.5  42 107  55 107  48.4 27.5  48.4 56  48.4 84.5
+export SPARE_DISTANCE = 20
+endif
+
 # Clock tree, routing and final stages
 include $(SLICE_DIR)/clock.mk
 include $(SLICE_DIR)/route.mk

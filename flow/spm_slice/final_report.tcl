@@ -15,6 +15,7 @@ set failures [final_slack_table $out]
 set sinks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_g* [$inst getName]]} continue
   if {[string match SDFH* [$master getName]]} {
     lappend sinks [get_pins [$inst getName]/CLK]
   } elseif {[$master isBlock]} {
