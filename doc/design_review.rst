@@ -528,3 +528,220 @@ crossing then lose 139 ps, a slice link input or output 83.4 ps and a slice cred
        The limits leave about 12 mW a slice and 21 mW for the column for repair and hold cells.
      - sign-off checks ``power`` and ``ir`` of both grade configurations,
        ``make targets-slice GRADE=900`` and ``make targets-column GRADE=900``
+
+Spare cell review
+=================
+
+The plan's spare cells (release 2.1) were reviewed on release 2.0's final layouts and on the first
+placement and routing with spares, before any of it was signed off. Where a row names the first
+placement, that is the slice of run spare-1 and the column placed with 40 groups ahead of run
+spare-2. Timing figures come from OpenSTA on release 2.0's final netlists and SPEF, with the
+flow's constraints, 2.5 to 9.4 ps below sign-off's, so a row relies on the change that a fix
+causes. ECO 1's cells were matched to spares with each spare used once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 1
+     - ECO 1 made again from release 2.1's spares, on the first placement with spares (release
+       2.1's placed column DEF, real spare places). Each select is held to the two head address
+       flops it reads, the decode to its port's head register and each buffer to its mode flop,
+       and every spare is used once. A maximum matching finds 36 of the 41 functions within
+       20 um. Port 0 gets all nine (selects 6.6 to 19.7 um away). Port 1 gets five of six
+       selects, and bit 5 finds its nearest free AO22 21.2 um away. Port 2 gets four of six,
+       because only the groups at (103, 241.4) and (103, 255.4) reach its head register
+       (x 97.0 to 100.8 um, y 245.6 to 246.9 um), and bits 4 and 5 find free AO22s at 22.8 and
+       25.9 um. Port 3 gets six of seven, the second select of bit 0 at 20.5 um. All decodes
+       and inverters fit (8.0 to 18.1 um). With release 2.0's positions and the planned group
+       centres the matching finds 33 of 41, and with the selects at the request crossbar, where
+       release 2.0 reads the head address bits (x 71.5 to 79.9 um, y 236.4 to 239.9 um), only 16.
+     - moderate
+     - One more group beside each head register, at (28, 249), (66, 249), (99, 246) and
+       (137, 249) um in its port's region, and the group of row 2. The column has 45 groups,
+       and the same matching then reached 41 of 41 (worst 19.8 um). Plan, spare cells, Amount
+       and Spread.
+     - the spare check ``scripts/check_spares.py`` (``make spares-column GRADE=900
+       SPARES=1``, 45 groups), the matching repeated on the placed spares of run spare-2
+   * - 2
+     - ECO 1's four buffers on release 2.1's spares. Within 20 um of the mode flops (77.9, 234.2
+       and 78.1, 233.7 um placed) lie three BUFx4s, at 10.8, 17.9 and 19.1 um. The fourth is
+       23.7 um away, and with release 2.0's positions only two of four fit. The plan (Spare
+       cells, Amount) places one buffer beside each port's head register, but ECO 1 put all
+       four BUFx12f beside the mode register (x 75.2 to 77.3 um, y 239.5 to 241.9 um in
+       release 1.1's final column), because one buffer per mode flop missed setup (run eco-1).
+       Port 3 also needed seven selects, not six.
+     - minor
+     - The plan now describes ECO 1 so. A group by the mode register at (72, 231) um, just
+       below the strip and clear of the M7 strap at x = 78.3 um, gives it a fourth buffer.
+     - the spare check via ``make spares-column GRADE=900 SPARES=1``, run spare-2
+   * - 3
+     - ECO 1's timing on RVT spares at 900 MHz. ECO 1 used SLVT cells throughout and still cost
+       the mode path 120.1 ps (+189.7 to +69.6 ps at 1.25 ns, run eco-1), and +69.6 ps becomes
+       about -69.5 ps at 1.111 ns. From the kit's SS Liberty, the port 0 branch (buffer driving
+       88 um of branch wire and four decode pins, decode driving 20 um and six selects, select
+       driving 5 um and 1 fF) takes 87.1 ps in ECO 1's BUFx12f, NOR2x2 and AO22x2 (SL), and
+       233.5 ps in the spares' BUFx4, NOR2x1 and AO22x2 (R). The worst mode path of release
+       2.0 keeps +87.1 ps (run grade-900-2).
+     - serious
+     - The column's spares are SLVT (the slice's stay RVT), which no later metal change could
+       give them. Even ECO 1's own SLVT cells took 120 ps of a mode path that keeps +87.1 ps,
+       so the plan says that a fix of ECO 1's shape on the mode paths needs new base layers at
+       this grade.
+     - none: no such fix is planned; the spare check holds the column's mix to SLVT
+   * - 4
+     - The seven north strip sites at y = 255.4 um lie inside the port regions (port0_strip to
+       port3_strip, y 241.93 to 259.20 um), which act as fences. Release 2.0's final column holds
+       11,918 region members and no other functional cell inside any of its eight regions. A
+       spare group outside every region is pushed to the band above y = 259.2 um. With those
+       seven groups at y = 259.6 um, 17 top cells lie more than 20 um from a spare (worst 20.5 um,
+       ``g_port[2].u_port_out.u_queue.g_entry[2].value[24]``), and at y = 260.8 um 66 cells
+       (21.0 um). The site at (80, 255.4) um is 0.98 um from the boundary of port1_strip and
+       port2_strip.
+     - moderate
+     - The plan says that a strip group joins the port region that holds its site. The spare
+       step puts each group in the region that holds its centre, so the group at (80, 255.4) um
+       goes with its centre. The first placement with spares kept every group within 2.0 um of
+       its site.
+     - the spare check via ``make spares-column GRADE=900 SPARES=1`` (distance rule),
+       run spare-2 at placement
+   * - 5
+     - A fix inside the DQ with two gates and one flop, at ``u_dq.load_forward_data[26]``, the
+       DQ's worst setup endpoint (+149.6 ps at SS from ``u_request_queue.head_token[34]``,
+       run grade-900-1). Its D pin is driven by an AO32x1 at (29.8, 60.9) um. In release 2.1's
+       first routed slice the group at (27.5, 59.5) um holds a NAND2 3.1 um, a NOR2 3.2 um, an
+       AOI21 3.6 um, an OAI21 3.0 um and two flops 4.1 and 4.2 um from the driver and the
+       register. OpenSTA at SS on release 2.0's final slice and SPEF (+140.2 ps there) with a
+       NAND2x1 and a NOR2x1 put before the D pin gives +80.0 ps at these distances, and +13.2 ps
+       with 20 um on each outer net.
+     - none
+     - No change. The fix fits at this spot, using 60 ps of slack, and still fits at the
+       distance limit with about 23 ps left at sign-off. The new flop's clock is the subject of
+       row 9.
+     - the spare check via ``make spares-slice GRADE=900 SPARES=1``, run spare-1
+   * - 6
+     - The plan's 30 ps per rerouted net, from the kit's SS Liberty and the platform's wire RC.
+       The spare NAND2x1, NOR2x1, AOI21x1 and OAI21x1 add 6.40 to 6.62 ps per fF (input slews
+       20 and 40 ps, loads 1 to 6 fF), so 24 um of route at 0.19 fF per um (4.56 fF) adds 29.2 to
+       30.2 ps. At the platform's own signal wire (0.173 fF per um) it is 27 ps. The wire's own
+       RC is 1.6 ps, and 2.5 ps if the route is all on M2.
+     - none
+     - No change, because the figure holds for a net that a spare drives.
+     - the spare check via ``make spares-slice GRADE=900 SPARES=1`` and ``make spares-column
+       GRADE=900 SPARES=1`` (distance rule)
+   * - 7
+     - The net into a spare is driven by the design's own cell, and the weakest of those are
+       slower than the x1 spares. From the SS Liberty, a 20 um branch (4.56 fF) adds 87 ps to an
+       INVxp33 (19.1 ps per fF, 951 of them in release 2.0's slice), 43 ps to an HB1xp67 (9.4 ps
+       per fF, 3,140 of them at the top) and 36 ps to a flop's QN (SDFHx1, 7.9 ps per fF).
+     - moderate
+     - The plan says that a fix which taps a net driven by an xp33 or xp67 cell or a flop takes
+       the group's BUFx4 first (1.9 ps per fF, 8.7 ps for 20 um).
+     - sign-off check ``slack`` of ``signoff/spm_slice_spares.toml`` and
+       ``signoff/spm_column_spares.toml`` on each fix
+   * - 8
+     - The 30 ps per net is not set against the grade's slack, and a spare's own delay is not
+       counted. From the SS Liberty a spare driving 20 um and a 1 fF pin takes 54.8 ps (NOR2x1)
+       to 75.5 ps (XOR2x2), so one spare with 20 um on each side costs 85 to 105 ps. OpenSTA at
+       SS on release 2.0's final column and SPEF reads +59.5 ps from ``p0_opd_valid`` into port
+       0's operand queue ``ring_count[0]`` (+62.0 ps at sign-off). One AO22x2 put before the D
+       pin with 4.56 fF on both nets gives -42.1 ps. The same with a NAND2x1 before the slice's
+       worst endpoint (``cfg_clear`` into the operand queue's head gate, +96.7 ps there and
+       +104.6 ps at sign-off) gives +18.3 ps. Sign-off's SS endpoint list of run grade-900-2
+       has 28 column endpoints under 90 ps, 26 of them from the ports' valid inputs and two from
+       the mode flops. The slice has 34 under 130 ps (run grade-900-1). With 5 um on each side
+       the same STA leaves +5.2 ps (AO22x2) and +4.9 ps (NAND2x1) at the column's worst endpoint.
+     - serious
+     - The plan gives the cost of a fix per spare beside the slack and says that a fix on the
+       column's port input paths fits only with spares within about 5 um. The sites stay, since
+       strip sites at half the pitch would take 14 more groups and the top past 2% of its area,
+       and the SLVT spares of row 3 take some of the cost back.
+     - sign-off check ``slack`` of ``signoff/spm_column_spares.toml`` and
+       ``signoff/spm_slice_spares.toml``, ``make flat-timing GRADE=900 SPARES=1``
+   * - 9
+     - A spare flop joined to "the nearest leaf net of the tree". In release 2.1's first routed
+       slice 208 of 265 leaf nets lie behind clock gates. The nearest leaf pin to
+       ``spare_g10_dff_0`` is gated by ``u_result_egress.g_entry[2]`` (0.6 um), and the nearest
+       to ``spare_g11_dff_0`` is gated by ``u_dq.g_entry[3]`` (0.7 um), whose nearest ungated
+       leaf is 14.7 um away. In release 2.0's final column the nearest leaves to the spine
+       groups at y = 27 um belong to ``ring_clk`` (13.5 and 14.0 um), and the groups at
+       y = 153 um have no leaf within 23.8 um.
+     - serious
+     - A flop on a gated leaf is clocked only while that entry is enabled, as run slice-route-1
+       found for the SRAM clock pins. The plan now joins a spare flop to the nearest leaf of
+       ``clk`` whose path passes buffers alone, with the stub's cost and the pin's 0.45 fF at
+       SS (0.48 fF at TT, 0.52 fF at FF). In release 2.0's
+       slice a 0.5 um stub slows ``clknet_leaf_58_clk`` (BUFx5, 11 sinks) by 0.7 ps. The group
+       at (27.5, 76.5) um has its nearest ungated leaf, ``clknet_leaf_6_clk`` (BUFx12f, 8
+       sinks), 13.4 um away, and 16 um of stub (2.3 fF of clock wire) slows it by 1.7 ps, with
+       1.3 ps more to the new flop, against a window of 41.7 ps.
+     - ``make clock-slice GRADE=900 SPARES=1`` and ``make flat-timing GRADE=900 SPARES=1``
+       on each fix that uses a spare flop
+   * - 10
+     - Spare flops with their clock pin tied low are unclocked registers. OpenSTA's
+       ``check_setup -no_clock`` on a two-flop netlist with the tie reports "There is 1
+       unclocked register/latch pin", and the first placement of release 2.1's slice logs "There
+       are 42 unclocked register/latch pins". The placed slice's own check fails on every
+       warning line, and the column's clock report takes every SDFH cell as a clock sink.
+     - moderate
+     - The plan names the exception. The placed slice's check allows exactly the CLK pins of
+       ``spare_g*`` flops, by name and count, and the clock reports of both levels leave the
+       spare flops out. Sign-off's own clock checks judge them in runs spare-1 and spare-2.
+     - the placed slice check at detailed placement and ``make clock-slice GRADE=900
+       SPARES=1``, run spare-1
+   * - 11
+     - Clock cost of the spare flops as planned and on the tree. Tied low they cost nothing and
+       leave skew and insertion as they are. On the tree, an idle SDFHx1 draws 0.45 uW inside
+       and the slice's clock buffers 0.31 uW per sink at TT (sign-off power of run
+       grade-900-1), so 42 spare flops cost about 0.03 mW in a slice (0.11% of 29.11 mW) and
+       the column about 0.15 mW (0.12% of 127.5 mW). They add 42 sinks to the slice's 3,366.
+     - none
+     - No change. Tying the clock low is cheaper, and the tree would only add these
+       0.15 mW and 42 sinks. Their data and scan inputs are tied either way, so no hold buffer
+       follows.
+     - ``make clock-slice GRADE=900 SPARES=1``, sign-off check ``power`` of
+       ``signoff/spm_slice_spares.toml``
+   * - 12
+     - Utilization and room for hold buffers. The slice starts at 53.90% of its die because the
+       spares come after global placement. Placed, release 2.0's slice is 56.1% of the
+       6,894.3 um2 core and 56.6% with 35.8 um2 of spares (56.6% in the first placement with
+       spares). Routed, it is 59.5%, and 59.9% in release 2.1's first routed slice. The top's own
+       rows (13,157 um2 beside the four slices) go from 26.6% to 27.1% placed and from 30.4% to
+       30.8% routed. The hold limit of 10% allows 236.3 um2 in the slice, of which release 2.0
+       used 171.3 um2 (7.25%), and 391.5 um2 at the top, of which it used 163.5 um2 (4.18%).
+     - none
+     - No change. The spares take 35.8 and 59.5 um2, and the slice keeps 40% of its core free.
+       Release 2.1's first routed slice has 2,078 hold buffers of 164.1 um2 (6.98%), against
+       2,124 of 171.3 um2 in release 2.0.
+     - ``make targets-slice GRADE=900 SPARES=1``, ``make targets-column GRADE=900 SPARES=1``,
+       the floorplan check
+   * - 13
+     - The spares count as standard cells in the hold buffer and SLVT targets. Added to release
+       2.0's figures, they move the hold buffer share from 7.25% to 7.14% in the slice and from
+       4.18% to 4.11% at the top, and the SLVT share from 0.30% to 0.29% and from 3.79% to
+       3.72%, with no change in the design.
+     - minor
+     - Both shares now leave out the ``spare_g*`` cells (``scripts/layout_figures.tcl``), and
+       utilization counts them.
+     - ``make targets-slice GRADE=900 SPARES=1``, ``make targets-column GRADE=900 SPARES=1``
+   * - 14
+     - The Mix, Amount and Spread tables, recounted from release 2.0's final DEFs and the LEFs
+       (standard cells less fill, decap and tap cells). Every Mix row matches (slice 14,497
+       cells with 3,360 flops, 3,166 buffers, 2,679 inverters, 3,175 other AND-OR and OR-AND,
+       1,253 AND and OR, 223 AO22, 234 XOR, 217 NAND2 and NOR2, 138 AOI and OAI, 52 others,
+       column 26,503 cells with 5,526, 11,126, 3,815, 4,198, 660, 529, 40, 75, 448 and 86). A
+       group is 1.706 um2 in the slice and 1.487 um2 at the top, 35.82 and 59.49 um2 in all,
+       1.516% and 1.520% of 2,362.7 and 3,914.8 um2, with 252 and 480 cells. The farthest final
+       cells lie 17.66 and 18.32 um from a site, and 6.5 ps per fF at 0.228 fF per um of distance
+       gives 1.48 ps per um. In the first placement with spares every spare lies 1.0 to 2.3 um
+       from its site, and the distance rule holds with a worst of 18.28 um in the routed slice
+       and 18.85 um in the placed column.
+     - none
+     - No change, because every figure of the three tables holds.
+     - the spare check via ``make spares-slice GRADE=900 SPARES=1`` and ``make spares-column
+       GRADE=900 SPARES=1``, runs spare-1 and spare-2

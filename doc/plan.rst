@@ -1406,25 +1406,27 @@ Clock gates, ties, others      52               86
 The kit has no multiplexer cell. Synthesis and ECO 1 both build a two-input multiplexer from an
 AO22 (ECO 1 used 25 AO22x2 selects), with an inverter on the select where needed, so the AO22x2
 stands for the multiplexer. Flops make up a fifth of each level, and a fix that adds state needs
-a flop of the design's own kind (SDFHx1). Every cell is RVT, so the spares add nothing to the
-SLVT share. Each level gets one kind of group.
+a flop of the design's own kind (SDFHx1). Each level gets one kind of group. The slice's cells
+are RVT. The column's are SLVT, since the top's port and mode paths keep the least slack, and a
+threshold cannot be changed in metal later.
 
-=============  ==================  =====  ======
-Function       Cell                Slice  Column
-=============  ==================  =====  ======
-inv            INVx2_ASAP7_75t_R   2      2
-buf            BUFx4_ASAP7_75t_R   1      1
-nand2          NAND2x1_ASAP7_75t_R 1      1
-nor2           NOR2x1_ASAP7_75t_R  1      1
-aoi21          AOI21x1_ASAP7_75t_R 1      1
-oai21          OAI21x1_ASAP7_75t_R 1      1
-ao22           AO22x2_ASAP7_75t_R  1      2
-xor2           XOR2x2_ASAP7_75t_R  1      1
-dff            SDFHx1_ASAP7_75t_R  2      1
-tie            TIELOx1_ASAP7_75t_R 1      1
-Cells                              12     12
-Area (um2)                         1.71   1.49
-=============  ==================  =====  ======
+=============  ========  =====  ======
+Function       Cell      Slice  Column
+=============  ========  =====  ======
+inv            INVx2     2      2
+buf            BUFx4     1      1
+nand2          NAND2x1   1      1
+nor2           NOR2x1    1      1
+aoi21          AOI21x1   1      1
+oai21          OAI21x1   1      1
+ao22           AO22x2    1      2
+xor2           XOR2x2    1      1
+dff            SDFHx1    2      1
+tie            TIELOx1   1      1
+Threshold                RVT    SLVT
+Cells                    12     12
+Area (um2)               1.71   1.49
+=============  ========  =====  ======
 
 The column's group has a second AO22x2 and one flop less than the slice's. ECO 1, the one fix
 made so far, was a change at the top of 25 selects, 4 NOR2, 4 OR2 and 4 buffers and no flop.
@@ -1433,25 +1435,33 @@ The slice has more state per cell, and its queues are where a fix is likely to a
 Amount
 ------
 
-The groups take 1.5% of each level's standard-cell area, inside the range of 1% to 2% that we
-aim for. The standard-cell area counts every cell except fill, decap and tap cells (release 2.0,
+The groups take 1.5% of the slice's and 1.7% of the column's standard-cell area, inside the
+range of 1% to 2% that we aim for. The standard-cell area counts every cell except fill, decap and tap cells (release 2.0,
 final).
 
 =====================================  ==========  ==========
 Figure                                 Slice       Column
 =====================================  ==========  ==========
 Standard-cell area, release 2.0        2,362.7     3,914.8
-Groups                                 21          40
-Spare area (um2)                       35.8        59.5
-Share of standard-cell area            1.52%       1.52%
-Spare cells (ties included)            252         480
+Groups                                 21          45
+Spare area (um2)                       35.8        66.9
+Share of standard-cell area            1.52%       1.71%
+Spare cells (ties included)            252         540
 =====================================  ==========  ==========
 
 ECO 1 is the sizing case at the top. It needed 25 AO22, 8 NOR2 (an OR2 is a NOR2 and an
-inverter), 4 inverters and 4 buffers, which the column's 40 groups hold three times over (80
-AO22, 40 NOR2, 80 inverters, 40 buffers). Its cells were spread over four ports, each about
-6 AO22, 2 NOR2, an inverter and a buffer beside that port's head register, so each port needs
-three or four groups within reach. Design review works this through on the placed groups.
+inverter), 4 inverters and 4 buffers. Each port had six or seven selects and its mode decode
+beside its head register, and the four buffers stood by the mode register. The 40 groups of the
+regular sites below hold that three times over in count (80 AO22, 40 NOR2, 80 inverters, 40
+buffers), but a matching of ECO 1's cells to the first placed spares found only 36 of 41 within
+20 um, short of AO22s at ports 1 to 3 and of one buffer at the mode register (design review,
+spare cells, rows 1 and 2). One more group beside each port's head register and one by the mode
+register bring the column to 45 groups and the matching to 41 of 41.
+
+ECO 1 itself would still not fit at 1.111 ns if it were made from spares. Its own SLVT cells cost
+the mode path 120 ps at 800 MHz, and the grade's mode paths keep +87.1 ps (run grade-900-2), so a
+fix of that shape on the mode paths needs new base layers at this grade, whatever the spares'
+threshold (review row 3).
 
 Spread
 ------
@@ -1475,13 +1485,16 @@ Slice   x = 9 and 27.5, y = 8.5 to 110.5 in steps of 17              14
         (42, 107), (55, 107), (48.4, 27.5), (48.4, 56), (48.4, 84.5)
 Column  spine, x = 70 and 88, y = 9 to 225 in steps of 18            26
         north strip, x = 11 to 149 in steps of 23, y = 241.4, 255.4  14
+        head registers (28, 249), (66, 249), (99, 246), (137, 249)   4
+        mode register (72, 231)                                      1
 ======  ===========================================================  ======
 
 In the slice, the two columns of sites cover the queues, the disambiguation queue and the
 tag-match logic west of the SRAMs and around the register file. The seven other sites cover the
 channel between the two SRAM columns and the strips below and above them. At the top, the spine
 sites cover the logic between the slices and the north strip sites cover the four ports' logic
-and the ring node. The furthest final cells of release 2.0 from a site are 17.7 um away in the
+and the ring node. The port strips are placement regions that keep every other cell out, so a
+group whose site lies in one joins that region's group, and the legalizer keeps it there. The furthest final cells of release 2.0 from a site are 17.7 um away in the
 slice and 18.3 um at the top. The slice is placed four times, so each of the four copies at the
 top holds the same groups in the same places.
 
@@ -1495,16 +1508,30 @@ exist.
 
 The spare flops' clock pins are tied low with the rest, so they are not sinks of the clock
 tree. They then cost no clock power, change neither skew nor insertion, and add no hold
-buffers. A fix that uses one connects its clock pin to the nearest leaf net of the tree in
-metal, which adds one pin (about 0.6 fF) to that leaf, and the fix's timing is then checked
-like any other.
+buffers. On the tree, the column's spare flops would cost about 0.15 mW (review row 11). A fix
+that uses one connects its clock pin to the nearest leaf net of ``clk`` whose path from the root
+passes buffers alone. Most leaves in the slice sit behind clock gates (208 of 265), and a flop
+on one of those is clocked only while that gate is enabled. The clock pin adds 0.45 fF at SS,
+and a stub of 16 um slows its leaf by about 2 ps, against a window of about 40 ps in the slice.
+OpenSTA reports the tied clock pins as unclocked register pins, so the flow's checks allow
+exactly the ``spare_g*_dff_*/CLK`` pins, by name and count, and no other.
 
-The gates and tie cells are set dont_touch, so that repair, hold fixing and the tree leave them
+The gates, tie cells and tie nets are set dont_touch, so that repair, hold fixing and the tree leave them
 as they are. The flops are not, because the tree builder stops on a dont_touch flop (ODB-0370).
 Nothing in the flow resizes or removes a flop with no load, and each stage's result is checked
 for every spare. Fill goes in after them, around them. A short check (``scripts/check_spares.py``)
 reads each level's placed and final DEF and netlist and holds them to this section: ties and
 open outputs, no spare on a chain, the mix and count, and the distance rule.
+
+A fix reroutes nets of the design, and its cost must be set against the slack of the path that
+it changes. A spare with 20 um of wire on each side adds 85 to 105 ps at SS (its own delay and
+both nets), and about 55 ps with 5 um on each side. The slice's worst setup paths keep +104.6 ps
+and the column's port input paths +62.0 ps and more (runs grade-900-1 and grade-900-2), so a
+fix on those port paths fits only with spares within about 5 um, and one on the mode paths
+does not fit. Where a fix taps a net that an xp33 or xp67 cell or a flop drives, the
+group's BUFx4 goes first, since 20 um of wire adds up to 87 ps to such a driver. The spares
+are left out of the hold buffer and SLVT shares (``make targets-slice`` and
+``targets-column``), so that cells with no function yet ease no target.
 
 A fix script finds the spares by name. Group ``NN`` (from 00, in the order of the sites above)
 holds ``spare_gNN_FUNC_K``, where FUNC is one of the functions in the mix table and K counts from
@@ -1515,7 +1542,7 @@ spare's group and place.
 Runs
 ----
 
-Run spare-1 builds release 2.1's slice with ``GRADE=900 SPARES=1``. It is judged at placement
+Run spare-1 builds release 2.1's slice with ``GRADE=900 SPARES=1``, and run spare-2 its column. It is judged at placement
 (the spare check, the floorplan check, timing against grade-900-1) and at global route before it
 goes on. The column follows on its views, judged the same way at placement and global route, and
 goes to detailed routing only with no global-route overflow. Each level then gets its sign-off
