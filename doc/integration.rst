@@ -375,6 +375,68 @@ register near the mean clock arrival (``g_port[2].u_port_out.credit_seen``), and
 slice clock pin latencies in ``budgets.json`` differ by 0.01 ps. The shapes that reach past the
 north and south edges (section Power) are the same in both releases.
 
+Releases 1.0 and 1.1 handed off again
+-------------------------------------
+
+Since commit ``09f7087``, ``make handoff`` writes one SDC for each mode and corner in every release,
+so a hand-off of release 1.0 or 1.1 made now holds 43 files where the recorded one held 39. Each
+level's ``NAME_func.sdc`` and ``NAME_shift.sdc`` give way to ``NAME_func_SS.sdc``, ``_func_FF``,
+``_shift_SS`` and ``_shift_FF``, and no other file is added, dropped or renamed. We compared the
+hand-offs that run release-2.0 rebuilt on a clean checkout of ``ed5955d`` with the recorded form,
+which is the hand-off of release 1.1 from a clean checkout of ``60c885f`` and a hand-off of release
+1.0 from the working tree at ``927c181``. Of the 35 files found in both, 21 are byte-identical in
+each release: the netlists, abstracts, Liberty views, SPEF, flat reports and ``clock_budget.txt``.
+The GDS files differ only in the time stamps of their library and cell records.
+``budgets.json`` keeps every value and changes only in the SDC names and the reference registers,
+which it now takes from the ``_SS`` files. ``reports/clock_budget.json`` differs only in the build
+folder it names. The eight timing reports and the two SDC check reports follow the new SDCs.
+
+Within each mode, the rebuilt file of either corner holds the same constraints as the recorded file.
+The clocks, uncertainty, derates, driving cells, loads, case analysis and crossing exceptions are
+the same lines in the same order, and so is every port delay value. Two things differ. The port
+delays refer to the register nearest the mean clock arrival at the file's corner, where the
+recorded file used the one register that was closest at SS and FF together. The slice's ``func``
+files, for example, name ``u_dq.g_entry[15].data[10]`` at SS and ``u_dq.g_entry[2].data[13]`` at FF
+in place of ``u_dq.g_entry[11].data[28]``. Only the slice's ``shift`` file at SS keeps the recorded
+register. The recorded file also carried each of the four derates on the SRAM library cells twice,
+because it was written from a session that had read the SRAM views once for each corner, and the
+constraints' wildcard found both copies. The rebuilt files come from a session of one corner, so
+each derate appears once. A derate set twice on the same cell holds the same value, and the
+recorded files timed with the repeated lines removed give the same slacks to the 0.001 ps printed.
+
+Timing with the rebuilt files equals timing with the level's own constraints to 0.000 ps in all 16
+cases of each release, while the recorded single file of a mode was off by up to 0.504 ps (limit
+1 ps). The whole difference comes from the reference register. A recorded file with the rebuilt
+file's register written in its place times exactly as the rebuilt file does. Worst slacks of
+release 1.1 in a plain ``sta`` session, in ps:
+
+==========  ======  =====  ===========  ===========  ===========  ===========
+Level       Corner  Mode   Setup,       Setup,       Hold,        Hold,
+                           rebuilt      recorded     rebuilt      recorded
+==========  ======  =====  ===========  ===========  ===========  ===========
+slice       SS      func   +137.993     +137.590     +38.590      +38.178
+slice       SS      shift  +5389.969    +5389.969    +49.102      +49.102
+slice       FF      func   +390.571     +390.075     +10.856      +10.352
+slice       FF      shift  +5640.573    +5640.442    +14.369      +14.369
+column      SS      func   +57.284      +57.284      +43.480      +43.525
+column      SS      shift  +710.865     +710.865     +43.480      +43.525
+column      FF      func   +435.019     +434.974     +10.549      +10.436
+column      FF      shift  +986.969     +986.969     +10.549      +10.436
+==========  ======  =====  ===========  ===========  ===========  ===========
+
+The figures are those of ``reports/spm_slice_sdc_check.json`` and
+``reports/spm_column_sdc_check.json`` in each hand-off. Release 1.0 has the same slice files and
+figures. Its column differs only in ``func`` setup, which is +149.168 ps at SS in both forms and
++435.039 ps rebuilt against +434.979 ps recorded at FF. A recorded hand-off can stay in use, since
+its slacks lie within 0.504 ps of the rebuilt ones. With a rebuilt hand-off, an analysis at SS must
+read the ``_SS`` file of its mode and one at FF the ``_FF`` file.
+
+The release 1.0 hand-off of run release-1.0 (commit ``f4ed7e2``) was not kept. The one compared
+here has the final DEF and database checksums and the 39 files that run records, but it was made
+from a work tree with uncommitted changes to the hand-off scripts. Its SDC check gives the recorded
+figures in every row but one, the column's hold at SS in ``shift`` mode, which moves by +0.045 ps
+where the record gives -0.113 ps.
+
 
 Release 2.0
 ===========
@@ -400,8 +462,9 @@ Timing views
 The Liberty views of both levels at SS, TT and FF are written from the grade's routed layouts,
 with arcs counted from ``clk`` and each block's own tree included, as in release 1.1. The resolved
 SDCs come one for each mode and corner (``NAME_func_SS.sdc``, ``_func_FF``, ``_shift_SS``,
-``_shift_FF``), while release 1.1's hand-off has one file for each mode (``NAME_func.sdc``,
-``NAME_shift.sdc``). Each file's port delays refer to a register chosen at its own corner, so the
+``_shift_FF``), while the recorded hand-offs of releases 1.0 and 1.1 have one file for each
+mode (``NAME_func.sdc``, ``NAME_shift.sdc``). A hand-off of those releases made now has the new
+form (Release 1.1 above). Each file's port delays refer to a register chosen at its own corner, so the
 files of one level name different registers. The hand-off's SDC check found the worst
 setup and hold slack of every file equal to that of the level's own constraints
 (``reports/spm_slice_sdc_check.json`` and ``reports/spm_column_sdc_check.json``).

@@ -223,7 +223,10 @@ Open and unchecked
 - ``g900_slice_ci.log`` ran on the first pass. Its placed DEF has the same
   SHA-256 (``55b26cc0...``, ``build/g900/stamps/slice_cts.sha256``) as this
   pass's, but the floorplan and equivalence checks were not run again.
-- Sign-off's power workload clocks at 1.112 ns, 1 ps over the period.
+- Sign-off's power workload clocks at 1.112 ns, 1 ps over the period, because
+  the bench's default time precision of 1 ps (the design description's bench
+  timescale, 1ns/1ps) rounds the half period to 0.556 ns. The four-state reset
+  runs rounded the same way.
 - SRAM paths, power and drop are estimates from typical-only views.
 - The grade's column is synthesized only. Its layout and its timing with
   this slice are not part of this run.

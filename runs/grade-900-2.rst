@@ -229,4 +229,6 @@ Open and unchecked
 - The first pass's final DEF checksum was not logged, so the passes are
   compared by their reports only.
 - The bench, and so the power workload, clocks at 1.112 ns, 1 ps over the
-  period. Power, drop and the SRAM paths rest on typical-only SRAM views.
+  period, because the bench's default time precision of 1 ps (the design
+  description's bench timescale, 1ns/1ps) rounds the half period to 0.556 ns.
+  The four-state reset runs rounded the same way. Power, drop and the SRAM paths rest on typical-only SRAM views.

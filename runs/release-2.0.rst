@@ -296,7 +296,10 @@ Not run or not checked
 - SRAM paths, power and drop rest on typical-only SRAM views, with the SRAMs'
   power scaled by 9/8 for the grade, so they are estimates.
 - The bench, and so the power workload, clocks at 1.112 ns, 1 ps over the
-  period.
+  period, because the bench's default time precision of 1 ps (the design
+  description's bench timescale, 1ns/1ps) rounds the half period to 0.556 ns.
+  The four-state reset runs rounded the same way. Release 2.1 sets 100 fs
+  (run spare-1).
 - The column's mutant run reads the design without its assertions, so the
   same six survivors stay as in release 1.1 (26 of 30 and 18 of 20, above the
   bars).

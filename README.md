@@ -232,8 +232,12 @@ Open:
   pessimistic near the slices. The SRAM power includes the views' own figures on top of the
   specification's 1.5 and 2.5 mW (1.69 and 2.82 mW in the 900 MHz grade, scaled by 9/8 with the
   clock), so power and drop are estimates.
-- The grade's bench, and with it the power workload, clocks at 1.112 ns, 1 ps over the period
-  (runs grade-900-1 and grade-900-2).
+- Release 2.0's bench, and with it the power workload, clocks at 1.112 ns, 1 ps over the period
+  (runs grade-900-1 and grade-900-2). The bench's time precision, the design description's
+  default timescale of 1ns/1ps, rounds the half period of 0.5555 ns to 0.556 ns. Release 2.1's
+  design descriptions set 1ns/100fs, so its bench and power workload clock at 1.111 ns. The
+  project's four-state reset benches rounded the same way in release 2.0 and now run at 100 fs
+  precision.
 - Global routing of the grade's column left 4 tracks of overflow, which detailed routing
   resolved. The cause was not looked into (run grade-900-2).
 - Mutants: the slice's run catches 30 of 30 and 20 of 20. The column's run catches 26 of 30 and
