@@ -91,8 +91,16 @@ export SPARE_SITES = $(foreach x,70 88,$(foreach y,9 27 45 63 81 99 117 135 153 
                      $(foreach x,11 34 57 80 103 126 149,$(foreach y,241.4 255.4,$(x) $(y))) \
                      28 249  66 249  99 246  137 249  72 231
 export SPARE_DISTANCE = 20
-# Fewer cells under the M7 strap where the spine meets the north strip (flow/spm_column/floorplan.tcl)
-export COLUMN_PARTIAL_BLOCKAGE = 74 216 83 234 50
+# Placement blockages (flow/spm_column/blockages.tcl). Along the spine's
+# middle, the via stacks of the full-height M7 strap at x = 78.3 um leave two
+# vertical tracks a gcell, and global route overflowed by one track beside it
+# where the clock trunk and the spine's wires to the port strips cross (runs
+# grade-900-2 and spare-2): half the cells go there. The VDD rail of the two
+# rows at the north edge reaches the grid at the west end only, so a cell
+# there sees up to 17 mV of drop at the east end (run spare-2): no cell goes
+# there.
+export PRE_GLOBAL_PLACE_TCL = $(COLUMN_FLOW)/blockages.tcl
+export COLUMN_PLACEMENT_BLOCKAGES = 74 0 83 234 50  0 261.90 $(DIE_WIDTH) $(DIE_HEIGHT) 0
 endif
 
 # Clock tree

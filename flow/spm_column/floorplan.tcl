@@ -233,17 +233,3 @@ foreach port $ports {
     [ord::dbu_to_microns $x_low] [ord::dbu_to_microns $strip_low] \
     [ord::dbu_to_microns $x_high] [ord::dbu_to_microns $strip_high]]
 }
-
-# Partial placement blockage (release 2.1)
-# Where the spine meets the north strip, the full-height M7 strap at x = 78.3
-# um and its via stacks leave two vertical tracks a gcell, and the clock trunk
-# from the clk pin and the spine's wires to the port strips cross there. Global
-# route overflowed by one track on four or five edges of it (runs grade-900-2
-# and spare-2). Placing fewer cells there frees tracks.
-if {[info exists ::env(COLUMN_PARTIAL_BLOCKAGE)] && $::env(COLUMN_PARTIAL_BLOCKAGE) ne ""} {
-  lassign $::env(COLUMN_PARTIAL_BLOCKAGE) x_low y_low x_high y_high density
-  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $y_low] \
-    [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $y_high]]
-  $blockage setMaxDensity $density
-  puts "floorplan.tcl: at most $density% of ($x_low $y_low) ($x_high $y_high) is placed"
-}
