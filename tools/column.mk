@@ -37,6 +37,8 @@ COLUMN_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # off from here, so they are only required to exist.
 COLUMN_PLACE_FILES = $(addprefix $(COLUMN_HOOKS)/,config.mk pins.tcl slices.tcl floorplan.tcl pdn.tcl \
 	scan_stitch.tcl placed_def.tcl) $(PROJECT_ROOT)/flow/spm_slice/scan_swap.tcl $(PROJECT_ROOT)/tools/column.mk $(SPARE_PLACE_FILES)
+# Release 2.1 adds placement blockages ahead of global placement.
+COLUMN_PLACE_FILES += $(if $(filter 1,$(SPARES)),$(COLUMN_HOOKS)/blockages.tcl)
 
 # The slice's views count too, so a new slice layout places the top again.
 COLUMN_SLICE_VIEWS = $(addprefix $(SLICE_VIEWS)/,spm_slice.lef spm_slice_slow.lib spm_slice_fast.lib)
