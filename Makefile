@@ -45,15 +45,16 @@ ci-grade:
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 slice-ci ci-early
 
 # Whole sign-off of every release
-# Release 1.0 (slice first, then the top), release 1.1 (ECO 1 on release
-# 1.0's column), release 2.0 (the 900 MHz grade, whose frozen tables read
-# the layouts of the two before it) and release 2.1 (the grade with spare
-# cells, whose frozen tables read release 2.0's). Each level is built from
-# synthesis to GDS first. The sign-off run and the own checks then all run,
-# with -k, so that one failure hides no other. Each release can also be built
-# and judged alone: release 2.1 builds release 2.0's layouts first if they are
-# missing, without judging them.
-signoff: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
+# Release 2.1 (the 900 MHz grade with spare cells, whose frozen tables read
+# release 2.0's layouts), release 1.0 (slice first, then the top), release
+# 1.1 (ECO 1 on release 1.0's column) and release 2.0 (the 900 MHz grade,
+# whose frozen tables read the layouts of releases 1.0 and 1.1). Release 2.1
+# goes first, so that the newest release's verdict comes soonest. It builds
+# release 2.0's layouts without judging them, and release 2.0 is judged last
+# on the same layouts. Each level is built from synthesis to GDS first. The
+# sign-off run and the own checks then all run, with -k, so that one failure
+# hides no other. Each release can also be built and judged alone.
+signoff: signoff-2.1 signoff-1.0 signoff-1.1 signoff-2.0
 
 signoff-1.0:
 	$(MAKE) --no-print-directory GRADE=800 SPARES=0 signoff-slice signoff-column
