@@ -75,6 +75,32 @@ spm_column_eco,setup_slack_ns,0.069544
 spm_column_eco,synth_cells,15466
 spm_column_eco,timed_endpoints,24180
 spm_column_eco,wire_length_um,267753
+spm_column_spares,bench_load_pair_latency_cycles,11
+spm_column_spares,bench_mem_tokens_per_cycle,4
+spm_column_spares,bench_mixed10_mem_tokens_per_cycle,4
+spm_column_spares,bench_mixed10_operand_tokens_per_cycle,3.268
+spm_column_spares,bench_mixed50_mem_tokens_per_cycle,4
+spm_column_spares,bench_mixed50_operand_tokens_per_cycle,4
+spm_column_spares,bench_mode3_mem_tokens_per_cycle,4
+spm_column_spares,bench_mode3_operand_tokens_per_cycle,4
+spm_column_spares,bench_operand_tokens_per_cycle,4
+spm_column_spares,bench_random_mem_tokens_per_cycle,2.5
+spm_column_spares,bench_random_operand_tokens_per_cycle,2.382
+spm_column_spares,bench_south_mem_tokens_per_cycle,2
+spm_column_spares,bench_south_operand_tokens_per_cycle,2
+spm_column_spares,cell_area_um2,4051.84
+spm_column_spares,core_area_um2,41494.9
+spm_column_spares,die_area_um2,41494.9
+spm_column_spares,excepted_endpoints,88
+spm_column_spares,exceptions,12
+spm_column_spares,hold_slack_ns,0.01033
+spm_column_spares,max_delays_ns,1.111
+spm_column_spares,period_ns,1.111
+spm_column_spares,power_mw,127.549
+spm_column_spares,setup_slack_ns,0.078296
+spm_column_spares,synth_cells,15373
+spm_column_spares,timed_endpoints,24180
+spm_column_spares,wire_length_um,271530
 spm_slice,bench_load_pair_latency_cycles,11
 spm_slice,bench_mem_tokens_per_cycle,4
 spm_slice,bench_mixed10_mem_tokens_per_cycle,3.978
@@ -123,3 +149,28 @@ spm_slice_900,setup_slack_ns,0.104566
 spm_slice_900,synth_cells,11007
 spm_slice_900,timed_endpoints,14426
 spm_slice_900,wire_length_um,92330.5
+spm_slice_spares,bench_load_pair_latency_cycles,11
+spm_slice_spares,bench_mem_tokens_per_cycle,4
+spm_slice_spares,bench_mixed10_mem_tokens_per_cycle,4
+spm_slice_spares,bench_mixed10_operand_tokens_per_cycle,3.268
+spm_slice_spares,bench_mixed50_mem_tokens_per_cycle,4
+spm_slice_spares,bench_mixed50_operand_tokens_per_cycle,4
+spm_slice_spares,bench_mode3_mem_tokens_per_cycle,4
+spm_slice_spares,bench_mode3_operand_tokens_per_cycle,4
+spm_slice_spares,bench_operand_tokens_per_cycle,4
+spm_slice_spares,bench_random_mem_tokens_per_cycle,2.5
+spm_slice_spares,bench_random_operand_tokens_per_cycle,2.382
+spm_slice_spares,bench_south_mem_tokens_per_cycle,2
+spm_slice_spares,bench_south_operand_tokens_per_cycle,2
+spm_slice_spares,cell_area_um2,2387.01
+spm_slice_spares,core_area_um2,6894.3
+spm_slice_spares,die_area_um2,7084.42
+spm_slice_spares,excepted_endpoints,0
+spm_slice_spares,exceptions,2
+spm_slice_spares,hold_slack_ns,0.012782
+spm_slice_spares,period_ns,1.111
+spm_slice_spares,power_mw,29.0317
+spm_slice_spares,setup_slack_ns,0.063575
+spm_slice_spares,synth_cells,11007
+spm_slice_spares,timed_endpoints,14426
+spm_slice_spares,wire_length_um,91807.9
