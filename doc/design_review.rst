@@ -565,7 +565,8 @@ causes. ECO 1's cells were matched to spares with each spare used once.
      - One more group beside each head register, at (28, 249), (66, 249), (99, 246) and
        (137, 249) um in its port's region, and the group of row 2. The column has 45 groups,
        and the same matching then reached 41 of 41 (worst 19.8 um). Plan, spare cells, Amount
-       and Spread.
+       and Spread. On the final placement of run spare-2 it found 40 of 41: the mode flops were
+       placed at about (76, 238) um, and the fourth buffer's nearest free BUFx4 is 21.9 um away.
      - the spare check ``scripts/check_spares.py`` (``make spares-column GRADE=900
        SPARES=1``, 45 groups), the matching repeated on the placed spares of run spare-2
    * - 2

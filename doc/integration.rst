@@ -659,3 +659,81 @@ column's scan ports in ``func`` mode and the 1.111 ns bounds on the reset inputs
 clock the processing-element column's port registers at the new mean insertion (Clock budget
 above). Its power budget must allow about 12% more for the column. Software sees no change,
 because the function is release 1.1's.
+
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 laid out again with groups of spare cells at both levels, so that a
+later fix can be made in metal and vias alone. The function, the synthesized netlists, the outline,
+ports, pin shapes and pin order are release 2.0's, and sign-off's frozen tables held both levels to
+release 2.0's final DEFs (runs spare-1 and spare-2). The figures here come from those runs.
+
+Spare cells
+-----------
+
+Each group stands in three abutting rows about 2 um wide. The slice has 21 groups of RVT cells:
+two columns of seven west of the SRAMs and the register file (x = 9 and 27.5 um), three in the
+channel between the SRAM columns and two each below and above them. The column has 45 groups of
+SLVT cells: two columns of thirteen down the spine (x = 70 and 88 um), two rows of seven across the
+north strip, one beside each port's head register and one below the mode register. Every
+functional cell lies within 20 um of a spare of each function (18.3 um at worst in the slice,
+18.6 um at the top). The four placed slices hold the same groups.
+
+==========  =======================  ======  =======
+Function    Cell                     Slice   Column
+==========  =======================  ======  =======
+inv         INVx2                    2       2
+buf         BUFx4                    1       1
+nand2       NAND2x1                  1       1
+nor2        NOR2x1                   1       1
+aoi21       AOI21x1                  1       1
+oai21       OAI21x1                  1       1
+ao22        AO22x2 (a 2:1 mux)       1       2
+xor2        XOR2x2                   1       1
+dff         SDFHx1                   2       1
+tie         TIELOx1                  1       1
+==========  =======================  ======  =======
+
+Group ``NN`` holds ``spare_gNN_FUNC_K`` (K from 0) and its tie cell ``spare_gNN_tie``, which drives
+the net ``spare_gNN_lo``. Every input of the group, the flops' data, scan, scan enable and clock
+pins included, is on that net, and every output is open. The hand-off's spare lists
+(``spm_slice/spm_slice_spares.csv``, ``spm_column/spm_column_spares.csv``) give each spare's
+instance, cell, group, function and place. The slice's list holds the cells of one slice, and each
+placed slice holds them at the same places in its own frame.
+
+Metal-only fixes
+----------------
+
+A fix connects spares in metal and vias alone. For each spare that it uses, the fix takes the
+spare's inputs off the group's tie net, wires them to the nets they must read, and wires the
+spare's output to the loads it must drive, whose old driver is cut from them. The gates, tie cells
+and tie nets carry dont_touch, which the fix script must clear on the cells and nets that it
+changes. An input that a fix does not use stays on the tie net. A fix that uses a spare flop also
+moves its clock pin from the tie net to the nearest leaf net of ``clk`` whose path from the root
+passes buffers alone, since most leaves sit behind clock gates (208 of 265 in the slice). The clock
+pin adds 0.45 fF at SS, and 16 um of stub slows the leaf by about 2 ps. A flop that is to shift
+must also be stitched into a chain.
+
+A spare with 20 um of wire on each side adds 85 to 105 ps at SS, and about 55 ps with 5 um, so a
+fix must be set against the slack of the paths that it changes. The column's port input paths
+keep +62 ps and more, so a fix there takes spares within about 5 um. The mode paths at the top do
+not have room for a fix of ECO 1's shape at 900 MHz, whatever spares are used. Where a fix taps a
+net driven by an xp33 or xp67 cell or a flop, the group's BUFx4 goes first.
+
+A fix of either level changes that level's GDS, netlist, SPEF, Liberty views and SDCs, and its
+spare list, and it needs its own sign-off. A fix in the slice changes all four placed slices and
+the column's GDS, which holds them. The LEF abstracts, the outline, the pins and the supply grid
+stay, and so does ``budgets.json`` unless the fix moves a clock arrival. The base layers stay,
+which is the point.
+
+Swapping release 2.0 for 2.1
+----------------------------
+
+The chip's floorplan, pin assignment and power grid stay as they are. The column's abstract has
+release 2.0's pins and outline, which the hand-off checks. Every other view must be replaced by
+release 2.1's. The slice's tree is shallower (223.4 ps of insertion at SS against 244.4 ps), so the
+slice pin budget at SS is 185.3 +- 16.6 ps instead of 187.7 +- 15.4 ps, and flat insertion is
+451.5 ps instead of 465.8 ps (run spare-2). Power changes by under 0.1 mW at either level. The top's
+two rows at the north edge hold no cell but their taps, since their VDD rail reaches the grid at
+its west end only. Software sees no change.

@@ -1477,17 +1477,17 @@ measured between cell centres in Manhattan distance.
 The groups stand on fixed sites, chosen so that every final cell of release 2.0 lies within
 18.3 um of a site. That leaves about 2 um for the detailed placer to move the spares.
 
-======  ===========================================================  ======
-Level   Sites (group centre, um)                                     Groups
-======  ===========================================================  ======
-Slice   x = 9 and 27.5, y = 8.5 to 110.5 in steps of 17              14
-        between and around the SRAMs: (42, 6.5), (55, 6.5),          7
-        (42, 107), (55, 107), (48.4, 27.5), (48.4, 56), (48.4, 84.5)
-Column  spine, x = 70 and 88, y = 9 to 225 in steps of 18            26
-        north strip, x = 11 to 149 in steps of 23, y = 241.4, 255.4  14
-        head registers (28, 249), (66, 249), (99, 246), (137, 249)   4
-        mode register (72, 231)                                      1
-======  ===========================================================  ======
+======  ============================================================  ======
+Level   Sites (group centre, um)                                      Groups
+======  ============================================================  ======
+Slice   x = 9 and 27.5, y = 8.5 to 110.5 in steps of 17               14
+        between and around the SRAMs: (42, 6.5), (55, 6.5),           7
+        (42, 107), (55, 107), (48.4, 27.5), (48.4, 56), (48.4, 84.5) 
+Column  spine, x = 70 and 88, y = 9 to 225 in steps of 18             26
+        north strip, x = 11 to 149 in steps of 23, y = 241.4, 255.4   14
+        head registers (28, 249), (66, 249), (99, 246), (137, 249)    4
+        mode register (72, 231)                                       1
+======  ============================================================  ======
 
 In the slice, the two columns of sites cover the queues, the disambiguation queue and the
 tag-match logic west of the SRAMs and around the register file. The seven other sites cover the
@@ -1549,3 +1549,22 @@ goes to detailed routing only with no global-route overflow. Each level then get
 (``signoff/spm_slice_spares.toml``, ``signoff/spm_column_spares.toml``) and the own checks with the
 spare check. The sign-off configurations' frozen tables hold each level to release 2.0's final
 DEF.
+
+Outcome
+-------
+
+Runs spare-1 and spare-2 built release 2.1 as planned: 21 RVT groups in the slice and 45 SLVT groups
+at the top, 1.50% and 1.67% of each level's standard-cell area with the spares, and every
+functional cell within 18.3 um (slice) and 18.6 um (column) of a spare of each function. Every
+spare kept its ties and open outputs through every stage, legalization moved none more than about
+2 um from its planned place, and none sits on a chain. The slice still starts at 53.90% of its die.
+Both levels signed off with their frozen tables against release 2.0.
+
+Two things were found on the way that the plan had not foreseen. The top's global route
+overflowed along the M7 strap at x = 78.3 um, as release 2.0's had, and a half-density placement
+blockage along that strap cleared it. The VDD rail of the top's two rows at the north edge reaches
+the grid at its west end only, and a few more hold buffers there in release 2.1 raised the drop
+to 2.47%, over the top's 2.25%. Those two rows now hold no cell but their taps (run spare-2). The
+slice lost 41 ps of setup slack on release 2.0's worst path, through a slower hold buffer on
+``cfg_clear`` and a shallower tree (run spare-1), and keeps +63.6 ps.
+

@@ -2,7 +2,8 @@ Runs
 ====
 
 Slacks are in ps, setup at SS and hold at the worse of SS and FF. Area is
-that of the standard cells without taps, fill and decap cells. A run that
+that of the standard cells without taps, fill and decap cells, spare cells
+included (release 2.1). A run that
 stopped in detailed routing gives the slacks of its global route. Flat timing
 rows give the column's own cell area and the slacks of both levels together.
 Rows of the 900 MHz grade are timed at its period of 1.111 ns, the others at
@@ -43,6 +44,12 @@ release-2.0     eco-1c     flat timing, budget met     +57.3      0    +10.3  --
 release-2.0     slice-2b   release sign-off, PASS      +104.6     0    +11.2  0         0    2,362.7
 release-2.0     column-4b  release sign-off, PASS      +62.0      0    +10.2  4         0    3,914.8
 release-2.0     column-4b  flat timing, budget met     +63.5      0    +11.6  --        --   3,914.8
+spare-1         slice-3a   sign-off, PASS              +63.6      0    +12.8  0         0    2,387.0
+spare-2         column-5a  global route, 40 groups     +49.2      0    +12.6  5         --   --
+spare-2         column-5b  sign-off, FAIL (drop)       +70.7      0    +11.9  0         0    4,019.3
+spare-2         column-5c  global route, trial         +70.6      0    --     1         --   --
+spare-2         column-5d  sign-off, PASS              +78.3      0    +10.3  0         0    4,051.8
+spare-2         column-5d  flat timing, budget met     +58.6      0    +10.4  --        --   4,051.8
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========
 
 Failed runs
