@@ -1554,7 +1554,7 @@ Outcome
 -------
 
 Runs spare-1 and spare-2 built release 2.1 as planned: 21 RVT groups in the slice and 45 SLVT groups
-at the top, 1.50% and 1.67% of each level's standard-cell area with the spares, and every
+at the top, 1.50% and 1.65% of each level's standard-cell area with the spares, and every
 functional cell within 18.3 um (slice) and 18.6 um (column) of a spare of each function. Every
 spare kept its ties and open outputs through every stage, legalization moved none more than about
 2 um from its planned place, and none sits on a chain. The slice still starts at 53.90% of its die.

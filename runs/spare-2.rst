@@ -90,20 +90,20 @@ From ``make spares-column`` on the final DEF and netlist:
 .. code-block:: text
 
    function master                  cells  area um2  worst distance um
-   inv      INVx2_ASAP7_75t_SL         90      5.25
-   buf      BUFx4_ASAP7_75t_SL         45      4.59
-   nand2    NAND2x1_ASAP7_75t_SL       45      3.94
-   nor2     NOR2x1_ASAP7_75t_SL        45      3.94
-   aoi21    AOI21x1_ASAP7_75t_SL       45      5.25
-   oai21    OAI21x1_ASAP7_75t_SL       45      5.25
-   xor2     XOR2x2_ASAP7_75t_SL        45      7.22
+   inv      INVx2_ASAP7_75t_SL         90      5.25  17.6 (hold12510)
+   buf      BUFx4_ASAP7_75t_SL         45      4.59  18.6 (rebuffer5839)
+   nand2    NAND2x1_ASAP7_75t_SL       45      3.94  18.2 (g_port[2].u_port_out.u_queue.g_entry[3].value[68]$_DFF_P_)
+   nor2     NOR2x1_ASAP7_75t_SL        45      3.94  18.5 (_17493_)
+   aoi21    AOI21x1_ASAP7_75t_SL       45      5.25  18.1 (hold7121)
+   oai21    OAI21x1_ASAP7_75t_SL       45      5.25  18.2 (g_port[1].u_port_out.u_queue.g_entry[0].value[6]$_DFF_P_)
+   xor2     XOR2x2_ASAP7_75t_SL        45      7.22  17.9 (g_port[2].u_port_out.pair_token[71]$_DFFE_PP_)
    tie      TIELOx1_ASAP7_75t_SL       45      1.97
-   ao22     AO22x2_ASAP7_75t_SL        90     13.12
-   dff      SDFHx1_ASAP7_75t_SL        45     16.40
+   ao22     AO22x2_ASAP7_75t_SL        90     13.12  18.1 (_17473_)
+   dff      SDFHx1_ASAP7_75t_SL        45     16.40  18.4 (_17481_)
    total                              540     66.92
    SPARE CHECK PASS: 45 groups, 540 spare cells, 66.92 um2, worst distance 18.6 um (limit 20)
 
-The spares are 1.67% of the standard-cell area with them. Placed utilization,
+The spares are 1.65% of the standard-cell area with them. Placed utilization,
 counted over the whole core with the four slices as the floorplan check
 counts it, is 78.17% with the spares and 78.01% without. Over the top's own
 rows beside the slices (13,157 um2) the spares add 0.5 points. The placed
