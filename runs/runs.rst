@@ -50,6 +50,14 @@ spare-2         column-5b  sign-off, FAIL (drop)       +70.7      0    +11.9  0 
 spare-2         column-5c  global route, trial         +70.6      0    --     1         --   --
 spare-2         column-5d  sign-off, PASS              +78.3      0    +10.3  0         0    4,051.8
 spare-2         column-5d  flat timing, budget met     +58.6      0    +10.4  --        --   4,051.8
+release-2.1     slice-3b   release sign-off, PASS      +63.6      0    +12.8  0         0    2,387.0
+release-2.1     column-5e  release sign-off, PASS      +78.3      0    +10.3  0         0    4,051.8
+release-2.1     column-5e  flat timing, budget met     +58.6      0    +10.4  --        --   4,051.8
+release-2.1     slice-1h   release sign-off, PASS      +139.6     0    +10.8  0         0    2,337.5
+release-2.1     column-3e  release sign-off, PASS      +155.4     0    +10.6  0         0    3,933.6
+release-2.1     eco-1d     release sign-off, PASS      +69.5      0    +10.6  0         0    3,939.4
+release-2.1     slice-2c   release sign-off, PASS      +104.6     0    +11.2  0         0    2,362.7
+release-2.1     column-4c  release sign-off, PASS      +62.0      0    +10.2  4         0    3,914.8
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========
 
 Failed runs

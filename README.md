@@ -7,11 +7,20 @@ operand with the same tag in a tag-match table, and the pair goes back to the co
 token. Four copies of one hardened bank slice (`spm_slice`: four 256x32 SRAM banks, a 128x64
 two-port tag table and a 32-entry disambiguation queue) sit around a spine that holds four 4x4
 token crossbars, the port queues and an 8-bit configuration ring on its own clock. The column
-comes in two speed grades: 800 MHz (releases 1.0 and 1.1) and 900 MHz (release 2.0).
+comes in two speed grades: 800 MHz (releases 1.0 and 1.1) and 900 MHz (releases 2.0 and 2.1).
 
-<img src="runs/grade-900-2.png" width="240" alt="Routed 900 MHz column: four slices around the spine, north strip at the top">
+<img src="runs/spare-2.png" width="240" alt="Routed column of release 2.1: four slices around the spine, north strip at the top, spare groups marked">
 
-*The routed column of release 2.0, the 900 MHz grade (run grade-900-2).*
+*The routed column of release 2.1, with each group of spare cells in a small hatched box and the
+half-density placement blockage down the spine's middle (run spare-2).*
+
+Release 2.1 is release 2.0 laid out again with 21 groups of spare gates and flops in the slice and
+45 at the top, for fixes in metal alone (section Release 2.1 below). It is signed off: `make release` on a clean
+checkout of commit `3650516` judged it first and ended in **SIGNOFF PASS** for both of its
+configurations under the release bars (spm_slice_spares: 30 passed, spm_column_spares: 31
+passed), with every own check passing, the spare check included, and its final DEFs and
+databases equal to those of runs spare-1 and spare-2 (run release-2.1). The same run rebuilt releases 1.0,
+1.1 and 2.0 to the checksums of their records and judged them again, all in **SIGNOFF PASS**.
 
 Release 2.0 is the 900 MHz grade (core clock 1.111 ns) with release 1.1's function, laid out
 afresh at both levels (section Release 2.0 below). It is signed off. `make release` on a clean
@@ -198,6 +207,65 @@ first, because it compares the column's abstract with that one. In run release-2
 found all 835 pins of the column's abstract equal in shape to release 1.1's, and both abstracts
 of release 2.0 are byte-identical to release 1.1's.
 
+## Release 2.1 (spare cells)
+
+Release 2.1 is the 900 MHz grade of release 2.0, laid out again with groups of spare cells at both
+levels, so that a later fix can be made by changing metal and vias alone (doc/plan.rst, Spare
+cells). It has release 1.1's function and the same synthesized netlists as release 2.0, and keeps
+release 2.0's outline, ports, pin shapes and pin order at both levels. `GRADE=900 SPARES=1` on a
+`make` target picks its sign-off configurations (`signoff/spm_slice_spares.toml`,
+`signoff/spm_column_spares.toml`) and its build folders under `build/g900s` (flow/README.rst,
+Spare cells).
+
+| Level | Groups | Cells a group | Threshold | Spare cells | Spare area | Share of standard-cell area |
+|---|---|---|---|---|---|---|
+| Slice | 21 | 2 INVx2, BUFx4, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AO22x2, XOR2x2, 2 SDFHx1, TIELOx1 | RVT | 252 | 35.8 um2 | 1.50% |
+| Column | 45 | the same with 2 AO22x2 and 1 SDFHx1 | SLVT | 540 | 66.9 um2 | 1.65% |
+
+Every functional cell lies within 20 um of a spare of each function (18.3 um at worst in the
+slice and 18.6 um at the top, runs spare-1 and spare-2). Every spare input, the flops' clock
+pins included, is tied low, every output is open, and no spare is on a scan chain. A fix script
+finds group `NN`'s cells as `spare_gNN_FUNC_K` and the hand-off's spare list gives each one's
+group and place. Utilization with the spares is given beside the figure without them, since the
+spares go in after global placement: the slice starts at 53.98% of its die (53.90% by the
+floorplan stage's own count), as in release 2.0, and is placed at 56.59% with the spares and
+56.07% without, routed at 59.90% and 59.38% (taps included, as the floorplan check counts).
+
+The figures below come from runs spare-1 (slice) and spare-2 (column), at 1.111 ns, and run
+release-2.1 repeated them on the same layouts.
+
+| Target | Limit | Slice | Column | Run |
+|---|---|---|---|---|
+| Setup at SS, 5% OCV, 40 ps uncertainty | slack >= 0 at 1.111 ns | +63.6 ps | +78.3 ps; flat +58.6 ps | spare-1, spare-2 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +12.8 ps | +10.3 ps; flat +10.4 ps | spare-1, spare-2 |
+| Insertion from the block pin, flat | <= 600 ps | | 451.5 ps | spare-2 |
+| Skew over core flops and SRAM clock pins, flat | <= 100 ps | 39.1 ps window inside | 56.0 ps | spare-1, spare-2 |
+| Partition clock budget at each placed slice, SS | pin 185.3 +- 16.6 ps, window <= 44.1 ps | | pins 192.6 to 199.6 ps, window 39.1 ps | spare-2 |
+| Hold buffers, spares left out | < 10% of cell area | 6.98% | 4.52% | spare-1, spare-2 |
+| SLVT cells, spares left out | <= 28% | 0.46% | 4.41% | spare-1, spare-2 |
+| Static IR drop per rail | 0.75% slice, 2.25% top | 0.53% | 1.93% | spare-1, spare-2 |
+| Power at TT, sign-off workload at 1.111 ns | none | 29.0 mW | 127.5 mW | spare-1, spare-2 |
+| Global-route overflow before detailed routing | none | 0 | 0 | spare-1, spare-2 |
+
+For the chip team, release 2.1 drops into release 2.0's place. Sign-off's frozen tables passed
+against release 2.0's final DEFs of both levels (runs spare-1 and spare-2), and the hand-off checks
+the pins and outline of the column's abstract against release 2.0's. Everything inside changes:
+the GDS, netlists, SPEF, Liberty views, SDCs and budgets. The slice's tree is shallower than
+release 2.0's (223.4 ps of insertion at SS against 244.4 ps), so the slice pin budget at SS is
+185.3 +- 16.6 ps instead of 187.7 +- 15.4 ps. The slice's worst setup slack falls from +104.6 ps
+to +63.6 ps, on the same path (`cfg_clear` into a clock gate of the operand queue), and the
+column's rises from +62.0 ps to +78.3 ps. `make handoff HANDOFF_RELEASE=2.1` builds the release
+into `build/handoff/2.1`, with a spare list for each level. The top's two rows at the north edge
+hold no cell but their taps, because their VDD rail reaches the grid at its west end only (run
+spare-2), and a half-density placement blockage runs down the spine along the M7 strap that
+overflowed global route in release 2.0.
+
+What a fix can use is set out in doc/integration.rst, Release 2.1. In short: a spare adds 85 to
+105 ps at SS with 20 um of wire on each side and about 55 ps with 5 um, so the column's port input
+paths (+62 ps and up) take spares within about 5 um only, and a fix of ECO 1's shape on the mode
+paths still needs new base layers at 900 MHz. A spare flop's clock pin goes to the nearest leaf of
+`clk` behind no clock gate.
+
 ## What is closed and what is open
 
 Closed: sign-off of both levels and of the ECO's column under the release bars, every own check on
@@ -213,6 +281,14 @@ grade-900-2). Releases 1.0 and 1.1 still rebuild to the checksums that their rec
 commit `ed5955d` in run release-2.0 as at commit `6082102` before (run grade-900-2,
 flow/README.rst, Speed grades).
 
+Closed for release 2.1: **SIGNOFF PASS** of both release 2.1 configurations under the release
+bars, with frozen tables that passed against release 2.0's final DEFs, equivalence with the spares
+present, and every own check on release 2.1's layouts: scan shift through all chains, the
+four-state reset at 1.111 ns, targets, clocks, the floorplan checks, flat timing with the clock
+budget at all four slices, and the spare check (run release-2.1). The hand-off of release 2.1
+with its spare lists (run release-2.1). The findings of the spare cell review
+(doc/design_review.rst). The bench and the power workload of release 2.1 run at 1.111 ns.
+
 Open:
 
 - The DRC deck judges a sample of each die's windows (87 of 432 at the top, 36 of 84 in the
@@ -221,8 +297,8 @@ Open:
   no violation either (run release-1.1), and release 1.0's column had extra draws only on the
   layout of column-route-2. Three more draws of each of the grade's layouts (seeds 2 to 4, on the
   final DEFs that the release rebuilt) found no violation in the slice or the column, only the
-  stock rules' markers (run release-2.0). No abutment DRC with the processing-element column was
-  run.
+  stock rules' markers (run release-2.0), and so did three more draws of each of release 2.1's
+  layouts (run release-2.1). No abutment DRC with the processing-element column was run.
 - The column's M9 supply straps end 9 nm past the north and south die edges, and VSS via stacks
   up to M7 reach 27 nm past them (GCut 22 nm), so the abstract's shapes reach up to 27 nm past the
   outline there, in releases 1.0, 1.1 and 2.0. The north edge abuts the processing-element column,
@@ -238,8 +314,23 @@ Open:
   design descriptions set 1ns/100fs, so its bench and power workload clock at 1.111 ns. The
   project's four-state reset benches rounded the same way in release 2.0 and now run at 100 fs
   precision.
-- Global routing of the grade's column left 4 tracks of overflow, which detailed routing
-  resolved. The cause was not looked into (run grade-900-2).
+- Global routing of release 2.0's column left 4 tracks of overflow, which detailed routing
+  resolved. Run spare-2 found the cause: the via stacks of the full-height M7 strap at x = 78.3 um
+  leave two vertical tracks a gcell where the clock trunk and the spine's wires to the port strips
+  cross it. Release 2.1 places at most half the cells along that strap and reaches detailed
+  routing with none. Release 2.0 is left as it is.
+- The VDD rail of the column's two rows at the north edge reaches the grid at its west end only,
+  in every release. Release 2.0's cells there dropped 12.5 mV at the east end, under the slices'
+  worst, and release 2.1 keeps all cells but the taps out of those rows (run spare-2). The grid
+  was not changed.
+- Release 2.1's spares: the spare check does not compare each group's place with its planned
+  site. A fix of ECO 1's shape made from the final spares finds 40 of its 41 functions within
+  20 um (the fourth buffer by the mode register is 21.9 um away), and would miss setup on the mode
+  paths at 900 MHz in any case. No fix has been made from them in the layout.
+- Release 2.1's DRC draws show markers of two rules that stock blocks break too, which sign-off
+  does not judge, where release 2.0 had few or none: LIG.LISD.S.7 inside the groups' TIELOx1
+  cells, and GATE.S.1 where a flop abuts a filler (run release-2.1). The cause of the second was
+  not examined.
 - Mutants: the slice's run catches 30 of 30 and 20 of 20. The column's run catches 26 of 30 and
   18 of 20, above the bars, and six survive. The column's own run reads the design without its
   assertions, and the bench cannot see inside the design, so the assertions that catch the
@@ -280,14 +371,15 @@ with its ASAP7 platform, OpenROAD, Verilator, KLayout and the tools listed in `t
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage at both levels, the slice flow through placement with its equivalence and floorplan checks, and the early sign-off runs of both levels. It also takes the 900 MHz grade's slice through placement with its equivalence and floorplan checks and runs `--early` on both grade configurations. The grade's bench, mutants and coverage run once, in the ECO's configuration, because both judge the same sources (release 1.1's) |
-| `make signoff` | builds and judges releases 1.0, 1.1 and 2.0 in that order (`signoff-1.0`, `signoff-1.1` or `signoff-2.0` alone): each level from synthesis to GDS, then its whole sign-off run and the own checks. `RECORD=1` writes the figures to `runs/signoff.csv` |
-| `make release` | `make signoff` with the release bars (`release-2.0` alone once the layouts of releases 1.0 and 1.1 exist) |
-| `make handoff` | the hand-off views of both levels of release 1.1 in `build/handoff/1.1`, from the signed-off layouts. `HANDOFF_RELEASE=1.0` builds release 1.0, and `HANDOFF_RELEASE=2.0` builds release 2.0 into `build/handoff/2.0` after release 1.1's hand-off |
+| `make ci` | the test command: bench, mutants and coverage at both levels, the slice flow through placement with its equivalence and floorplan checks, and the early sign-off runs of both levels. It also takes release 2.1's slice through placement with its equivalence, floorplan and spare checks and runs `--early` on both release 2.1 configurations. Release 2.0's slice runs the same scripts without the spare step and is no longer in CI. The 900 MHz grade's bench, mutants and coverage run once, in the ECO's configuration, because both judge the same sources (release 1.1's) |
+| `make signoff` | builds and judges releases 2.1, 1.0, 1.1 and 2.0 in that order (`signoff-2.1`, `signoff-1.0`, `signoff-1.1` or `signoff-2.0` alone): each level from synthesis to GDS, then its whole sign-off run and the own checks. Release 2.1 builds release 2.0's layouts first, unjudged. `RECORD=1` writes the figures to `runs/signoff.csv` |
+| `make release` | `make signoff` with the release bars (`release-2.1` alone, or `release-2.0` once the layouts of releases 1.0 and 1.1 exist) |
+| `make handoff` | the hand-off views of both levels of release 1.1 in `build/handoff/1.1`, from the signed-off layouts. `HANDOFF_RELEASE=1.0` builds release 1.0, `HANDOFF_RELEASE=2.0` release 2.0 after release 1.1's hand-off, and `HANDOFF_RELEASE=2.1` release 2.1 with its spare lists after release 2.0's |
 | `make model` | the Murphi models, outside CI |
 
 `GRADE=900` runs any flow or check target for the 900 MHz grade, with its build folders under
-`build/g900` (tools/README.rst, Make targets).
+`build/g900` (tools/README.rst, Make targets), and `GRADE=900 SPARES=1` for release 2.1, under
+`build/g900s`.
 
 `build/` holds everything that is built. It may be a link to a folder elsewhere. A stage is redone
 when the content of one of its inputs changes.
