@@ -80,24 +80,25 @@ Against release 2.0
 -------------------
 
 From the release sign-off runs of both releases (release 2.0's in run
-release-2.0). Utilization counts taps, as the floorplan check does.
+release-2.0). Utilization is given with and without the spares and counts
+taps, as the floorplan check does.
 
-==============================================  ===============  ===============
-Figure                                          release 2.0      release 2.1
-==============================================  ===============  ===============
-slice setup at SS / hold at FF, ps              +104.6 / +11.2   +63.6 / +12.8
-column setup at SS / hold at FF, ps             +62.0 / +10.2    +78.3 / +10.3
-flat setup at SS / hold at FF, ps               +63.5 / +11.6    +58.6 / +10.4
-slice power, mW (leakage)                       29.11 (0.65)     29.03 (0.65)
-column power, mW (the top's own leakage)        127.52 (0.013)   127.55 (0.023)
-slice placed utilization, with / without spares 56.1%            56.59% / 56.07%
-slice routed utilization, with / without spares 59.5%            59.90% / 59.38%
-column placed utilization, with / without       --               78.17% / 78.01%
-spares' share of standard-cell area             --               1.50% / 1.65%
-hold buffers, slice / column                    7.25% / 4.18%    6.98% / 4.52%
-SLVT cells, slice / column                      0.30% / 3.79%    0.46% / 4.41%
-IR drop, slice / column                         0.53% / 1.93%    0.53% / 1.93%
-==============================================  ===============  ===============
+=========================================  ==============  ===============
+Figure                                     release 2.0     release 2.1
+=========================================  ==============  ===============
+slice setup at SS / hold at FF, ps         +104.6 / +11.2  +63.6 / +12.8
+column setup at SS / hold at FF, ps        +62.0 / +10.2   +78.3 / +10.3
+flat setup at SS / hold at FF, ps          +63.5 / +11.6   +58.6 / +10.4
+slice power, mW (leakage)                  29.11 (0.65)    29.03 (0.65)
+column power, mW (the top's own leakage)   127.52 (0.013)  127.55 (0.023)
+slice placed utilization, with / without   56.1%           56.59% / 56.07%
+slice routed utilization, with / without   59.5%           59.90% / 59.38%
+column placed utilization, with / without  --              78.17% / 78.01%
+spares' share of standard-cell area        --              1.50% / 1.65%
+hold buffers, slice / column               7.25% / 4.18%   6.98% / 4.52%
+SLVT cells, slice / column                 0.30% / 3.79%   0.46% / 4.41%
+IR drop, slice / column                    0.53% / 1.93%   0.53% / 1.93%
+=========================================  ==============  ===============
 
 The hold buffer and SLVT shares leave the spares out. Release 2.0's power was
 taken at the bench's 1.112 ns and release 2.1's at 1.111 ns.
