@@ -8,8 +8,9 @@ from synthesis to GDS and views, ``make GRADE=900 SPARES=1 clock-slice``
 measured its tree, and ``make -k GRADE=900 SPARES=1 RECORD=1 judge-slice`` ran
 the whole sign-off of ``signoff/spm_slice_spares.toml`` and the own checks
 (scan shift, four-state reset, targets, clocks and the spare check). CI's part
-was ``make GRADE=900 SPARES=1 slice-eqcheck slice-floorplan-check
-spares-slice-placed``. The logs are ``spare1_slice.log``,
+of ``make GRADE=900 SPARES=1 slice-ci`` after placement (the equivalence
+check of the placed netlist, the floorplan check and the placed spare check)
+ran on its own. The logs are ``spare1_slice.log``,
 ``spare1_clock_slice2.log``, ``spare1_judge_slice.log`` and
 ``spare1_ci_checks.log`` in ``/var/cache/spm_logs``.
 
