@@ -498,7 +498,8 @@ Registers
    * - 2
      - STATUS
      - r
-     - [3:0] ``seq_error`` of ports 3 to 0, [4] ``busy``, [5] core configured, [7:6] read 0
+     - [3:0] ``seq_error`` of ports 3 to 0, [4] ``busy``, [5] core configured, [7:6] the
+       interleave mode that the core applies (release 2.2; read 0 before it)
      - follows the core
    * - 3
      - TAGS
@@ -512,8 +513,8 @@ Registers
      - ``0x00``
 
 Writes to STATUS and TAGS are ignored. The staged mode is the mode last written from the ring
-since the ring reset, which the core may not have applied yet. The mode that the core applies
-cannot be read. The shadow drops its clear bit when the ring side sees the acknowledge, so CLEAR
+since the ring reset, which the core may not have applied yet. From release 2.2 the mode that the
+core applies reads at STATUS [7:6] (see Applied mode); before it, that mode could not be read. The shadow drops its clear bit when the ring side sees the acknowledge, so CLEAR
 reads 0 once the core has taken the clear, although the core may apply it a few cycles later.
 
 Commit
@@ -582,6 +583,46 @@ slice if the commit carries a clear, and marks itself configured.
 
 Each flag crosses to the ring domain through its own synchronizer, so a read shows a change two
 to three ``ring_clk`` cycles after the core made it. A table clear does not clear the flags.
+
+Applied mode
+------------
+
+From release 2.2, STATUS [7:6] give the interleave mode that the core applies. STATUS [5:0],
+MODE, CLEAR and TAGS read as before, and writes to STATUS are still ignored. In this section a
+read is dated by the ``ring_clk`` cycle in which its data flit is on ``ring_in``, and the bound is
+6 ``ring_clk`` cycles.
+
+- Delay: once the core has applied a mode and applied nothing else for 6 ``ring_clk`` cycles,
+  every read shows that mode.
+- Coherence: every read shows a mode that the core held at some time in the 6 ``ring_clk`` cycles
+  before the read. A read during a change from 0 to 3, 3 to 0, 1 to 2 or 2 to 1 therefore shows
+  the old mode or the new one, never a mix of their bits.
+- Two commits in one ``ring_clk`` cycle: a commit copied just after the previous one was applied,
+  with nothing in flight, is applied 2 ``clk`` cycles after it. Reads in the next 6 ``ring_clk``
+  cycles show the mode before the two, the first or the second, and reads after that show the
+  second.
+- A commit that leaves the mode unchanged, one whose mode is not marked written included, changes
+  no read.
+
+The core keeps a copy of its mode in a register of one bit per mode, one of them set, and each bit
+crosses to the ring domain through its own two-flop synchronizer. A sample taken while the core
+changes its mode holds each bit from the mode before or after the change, so it has one bit set
+only if it equals one of them; the ring side takes a sample only if exactly one bit is set, and
+otherwise keeps the last mode taken. Two changes of the applied mode are at least 2 ``clk`` cycles
+apart, and the crossing's skew is bounded below one ``clk`` cycle, so no sample sees more than one
+change.
+
+Resets, as in the reset table:
+
+- Core reset: the mode goes to 0 and reads show 0 within the bound. The ring side's commit of its
+  shadow then brings the last written mode back, and reads show it within the bound after the core
+  applies it.
+- Ring reset: the core keeps its mode, and the ring side's copy is not reset, so reads after the
+  reset show the core's mode.
+- Both, and power-on: the ring side's copy has no reset. The ring side leaves its reset only once
+  it sees the core's acknowledge low, which falls with the core's reset and the mode, and the copy
+  holds the core's reset mode one ``ring_clk`` cycle before the first read that the ring side can
+  answer, so no unknown value reaches a read.
 
 
 Special cases
@@ -711,7 +752,8 @@ Configuration
        clear, and which one is free.
    * - a ring read during a commit
      - The read is answered at once with the values described under Registers, and the commit
-       goes on unchanged.
+       goes on unchanged. From release 2.2, STATUS [7:6] show the old mode or the new one, as
+       Applied mode states.
    * - back-to-back writes
      - Every write lands in staging. Two mode writes before the next copy give one commit with
        the later mode, so the core may skip the earlier one. A clear written at any time is
