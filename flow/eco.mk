@@ -1,20 +1,32 @@
-# ECO 1: the patched copy of the released sources
+# ECO 1 and ECO 2: the patched copies of the released sources
 # The released RTL, bench, model and constraints are copied under build/ and
 # the patches in eco/ are applied in order. Release 1.0's files are never
-# changed; the ECO's configuration reads the copy.
+# changed; each ECO's configuration reads its copy. ECO_LEVEL=1 (releases 1.1
+# to 2.1) applies ECO 1's pair of patches, ECO_LEVEL=2 (release 2.2) ECO 2's
+# pair on top, in a tree of its own.
 
 ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-ECO_TREE = $(BUILD)/eco/tree
-ECO_PATCHES = $(sort $(wildcard $(ECO_ROOT)/eco/*.patch))
+ECO_LEVEL ?= 1
+ifeq ($(filter $(ECO_LEVEL),1 2),)
+$(error ECO_LEVEL must be 1 or 2, not $(ECO_LEVEL))
+endif
+ECO_TREE_1 = $(BUILD)/eco/tree
+ECO_TREE_2 = $(BUILD)/eco2/tree
+ECO_TREE = $(ECO_TREE_$(ECO_LEVEL))
+ECO_PATCHES_1 = $(sort $(wildcard $(ECO_ROOT)/eco/000[12]-*.patch))
+ECO_PATCHES_2 = $(sort $(wildcard $(ECO_ROOT)/eco/000[1234]-*.patch))
+ECO_PATCHES = $(ECO_PATCHES_$(ECO_LEVEL))
+ECO_TREE_STAMP_1 = eco_tree
+ECO_TREE_STAMP_2 = eco2_tree
 ECO_COPIED = rtl tb model tests constraints
 ECO_TREE_SOURCES = $(wildcard $(ECO_ROOT)/rtl/*.sv $(ECO_ROOT)/rtl/sim/*.sv $(ECO_ROOT)/tb/*.sv $(ECO_ROOT)/tb/*.svh \
 	$(ECO_ROOT)/tb/*/*.sv $(ECO_ROOT)/model/*.py $(ECO_ROOT)/tests/cases/* $(ECO_ROOT)/constraints/*.sdc)
 
 .PHONY: eco-tree
 
-$(eval $(call content_stamp,eco_tree,$(ECO_TREE_SOURCES) $(ECO_PATCHES)))
-$(ECO_TREE)/.applied: $(STAMPS)/eco_tree.sha256
-	@test -n "$(ECO_PATCHES)" || { echo "no patch in eco/"; exit 1; }
+$(eval $(call content_stamp,$(ECO_TREE_STAMP_$(ECO_LEVEL)),$(ECO_TREE_SOURCES) $(ECO_PATCHES)))
+$(ECO_TREE)/.applied: $(STAMPS)/$(ECO_TREE_STAMP_$(ECO_LEVEL)).sha256
+	@test $(words $(ECO_PATCHES)) -eq $$(( 2 * $(ECO_LEVEL) )) || { echo "ECO $(ECO_LEVEL) needs $$(( 2 * $(ECO_LEVEL) )) patches in eco/, found: $(notdir $(ECO_PATCHES))"; exit 1; }
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
 	cd $(ECO_ROOT) && cp -r $(ECO_COPIED) $(ECO_TREE)/
