@@ -1568,3 +1568,596 @@ to 2.47%, over the top's 2.25%. Those two rows now hold no cell but their taps (
 slice lost 41 ps of setup slack on release 2.0's worst path, through a slower hold buffer on
 ``cfg_clear`` and a shallower tree (run spare-1), and keeps +63.6 ps.
 
+
+ECO 2: the applied mode at STATUS [7:6] (release 2.2)
+=====================================================
+
+Release 2.2 makes the interleave mode that the core applies readable at STATUS [7:6] (see the
+interface description, Applied mode). It is release 2.1 with ECO 2, made in metal and vias alone
+from release 2.1's spare cells at the top. Function, outline, ports, pins and pin order, the
+slices and the 900 MHz grade's limits stay as release 2.1 has them. It is the first fix made from
+the spares, so it also shows whether they serve.
+
+Change in the RTL
+-----------------
+
+``eco/0003-mode-readout-rtl.patch`` goes on after ECO 1's pair, and ``eco/0004-mode-readout-tests.patch``
+after it; ``make eco-tree ECO_LEVEL=2`` builds that tree beside ECO 1's, whose patches and tree
+are unchanged (``ECO_LEVEL=1``, releases 1.1 to 2.1).
+
+- Core side (``spm_config``): a register of one bit per mode, ``mode_hot_n``, low for the mode
+  applied. It follows the mode register one ``clk`` cycle later and has no reset.
+- Ring side (``spm_ring_node``): each bit passes a two-flop synchronizer of its own
+  (``g_mode[i].u_sync``). The register ``applied_mode`` takes the synchronized sample only when
+  exactly one bit is set, and keeps its value otherwise. It has no reset.
+- STATUS [7:6] read ``applied_mode``; every other field is unchanged.
+
+Crossing
+--------
+
+The scheme is four synchronizers, one a bit, of a one-hot code held in a register of the core
+domain, with a filter after their last stages. Sign-off's crossings check sees four plain
+synchronizers; what it does not judge, the stability of the code, rests on the argument below
+and on the bench's assertion (Tests).
+
+*Shortest time between two changes.* The mode register changes when the core applies a commit
+or enters its reset. A commit is applied in a cycle in which none is captured, and a commit
+captured in the cycle after an apply is applied at the earliest one cycle later, so two applied
+modes are at least 2 ``clk`` cycles apart. A core reset can follow an apply at the next edge, so
+two changes of the register are at least 1 ``clk`` cycle (1.111 ns) apart. The one-hot register
+follows with the same spacing, since all four bits are launched from one edge.
+
+*At most one change in a sample.* Each bit reaches its first stage within the crossing's bound
+of one core period, and no sooner than its shortest path (Cost, below). The spread of arrival
+times of one change over the four bits, with the launch and capture skews and the flops'
+aperture, is less than the spacing of two changes. A sample instant therefore sees each bit
+either before or after one change, never across two, and a first stage that goes metastable
+resolves to one of those two values. A sample is thus a bitwise mix of two consecutive codes.
+
+*Coherence.* A mix of two one-hot codes has exactly one bit set only if it equals one of them, so
+every sample that passes the filter is a mode that the core held at that change. A change from 0
+to 3 gives 0001, 1001, 0000 or 1000 and only 0 or 3 is taken; the same holds for 3 to 0, 1 to 2
+and 2 to 1. Two commits applied 2 ``clk`` cycles apart fall into different samples or the same
+sample sees one of them: reads show the mode before them, the first or the second.
+
+*Delay.* A change reaches the first stage within 2 ``clk`` cycles of the apply (one for the
+one-hot register, one for the wire). The first ``ring_clk`` edge after that may resolve the old
+value and the next takes the new one, the second stage follows one cycle later and
+``applied_mode`` one more, so a read whose data flit arrives 4 ``ring_clk`` cycles plus 2 ``clk``
+cycles after the apply, under 5 cycles, shows the new mode. A sample fails the filter only at an
+edge that meets a change. Changes that meet three edges in a row need an apply, a second apply
+one ``ring_clk`` cycle later and a core reset one cycle after that; the next change, the
+recommit after the reset, comes no sooner than 16 ``clk`` cycles of reset plus the commit's
+handshake and idle window, more than 2 ``ring_clk`` cycles. ``applied_mode`` then holds a mode
+that the core held at most 6 ``ring_clk`` cycles before the read. The specification's bound is 6
+cycles for both rules.
+
+*Resets.* A core reset sends the mode to 0, which reads as any applied mode does; the ring side's
+recommit brings the last written mode back. A ring reset leaves ``mode_hot_n``, the synchronizers
+and ``applied_mode`` running. At power-on the ring node stays in reset until it sees the core's
+acknowledge low, which falls at the same edge as the mode's reset. From that edge, the one-hot
+register is known one ``clk`` cycle later, both stages within two ``ring_clk`` edges and
+``applied_mode`` at the third, while the node leaves its reset at the second edge after the
+acknowledge is sampled and answers a read's data flit at the fourth at the earliest. No unknown
+value reaches a read; the four-state reset copies check it (Tests).
+
+Gate-level fix
+--------------
+
+Each function of the fix takes one spare of release 2.1's column, found by name, and every
+register of the fix is a register of the patched RTL with the same polarity, so that sign-off
+compares them register by register: ``H0`` to ``H3`` are ``u_config.mode_hot_n``, ``S1_i`` and
+``S2_i`` the first and second stages of ``u_ring_node.g_mode[i].u_sync``, and ``O1`` and ``O0``
+``u_ring_node.applied_mode``. The spare flop has QN alone, so each stage that needs its true value
+takes a group inverter, as the design's own synchronizers do. The table is the one at the head of
+``flow/spm_column/eco2.tcl``. Distances are Manhattan, centre to centre, to the mode register
+``u_config.mode[1]`` for the core side and to ``u_ring_node.out_data[7]`` for the ring side;
+repeaters count to the nearer of the two.
+
+- Core side: the group BUFx4 of g32 and g44 taps each mode flop's QN net first (``_01750_``,
+  ``_01749_``), and the inverters and NANDs beside them decode the one-hot code into four spare
+  flops of groups g44, g41, g33 and g32.
+- Crossing: each of the four wires takes two BUFx4 of the spine's groups (g12 and g07, g11 and
+  g06, g24 and g19, g25 and g20) on its way south.
+- Ring side: the eight synchronizer flops and the two ``applied_mode`` flops are the single flops
+  of groups g00 to g04 and g13 to g17, which stand by the ring node, and the filter's XORs, AO22s,
+  OAI21, NANDs and inverters come from the same groups.
+- Read: the STATUS read select already exists (``_07642_``, ``node_rst_n``, a read's data flit and
+  ``target_addr`` = 2). A group AO22 ANDs it with ``ring_in_valid`` (``net461``), and one AO22 for
+  each of ``out_data[7:6]`` ORs that with ``applied_mode`` into the flop's old next-state net. The
+  flops' D pins move from ``_07677_`` and ``_07672_`` to the new gates.
+
+.. list-table:: ECO 2 functions and the spares that take them (scratch edit of release 2.1, phase 1)
+   :header-rows: 1
+   :widths: 9 20 9 12 8 20 22
+
+   * - function
+     - spare
+     - cell
+     - place (um)
+     - distance (um)
+     - clock leaf
+     - nets
+   * - TAP1
+     - ``spare_g32_buf_0``
+     - BUFx4
+     - 81.19, 240.71
+     - 7.8
+     -
+     - A=_01750_ Y=eco2_qn1
+   * - TAP0
+     - ``spare_g44_buf_0``
+     - BUFx4
+     - 71.95, 232.34
+     - 9.8
+     -
+     - A=_01749_ Y=eco2_qn0
+   * - INV1
+     - ``spare_g32_inv_0``
+     - INVx2
+     - 80.89, 240.71
+     - 7.5
+     -
+     - A=eco2_qn1 Y=eco2_m1
+   * - INV0
+     - ``spare_g44_inv_0``
+     - INVx2
+     - 71.66, 230.99
+     - 11.5
+     -
+     - A=eco2_qn0 Y=eco2_m0
+   * - N0
+     - ``spare_g44_nand2_0``
+     - NAND2x1
+     - 71.98, 230.44
+     - 11.7
+     -
+     - A=eco2_qn1 B=eco2_qn0 Y=eco2_hn0
+   * - N1
+     - ``spare_g41_nand2_0``
+     - NAND2x1
+     - 66.64, 248.53
+     - 20.5
+     -
+     - A=eco2_qn1 B=eco2_m0 Y=eco2_hn1
+   * - N2
+     - ``spare_g33_nand2_0``
+     - NAND2x1
+     - 80.62, 255.01
+     - 21.5
+     -
+     - A=eco2_m1 B=eco2_qn0 Y=eco2_hn2
+   * - N3
+     - ``spare_g32_nand2_0``
+     - NAND2x1
+     - 81.65, 240.97
+     - 8.5
+     -
+     - A=eco2_m1 B=eco2_m0 Y=eco2_hn3
+   * - H0
+     - ``spare_g44_dff_0``
+     - SDFHx1
+     - 71.04, 230.44
+     - 12.6
+     - ``clknet_leaf_43_clk``
+     - D=eco2_hn0 QN=eco2_h0
+   * - H1
+     - ``spare_g41_dff_0``
+     - SDFHx1
+     - 65.69, 248.81
+     - 21.8
+     - ``clknet_leaf_44_clk``
+     - D=eco2_hn1 QN=eco2_h1
+   * - H2
+     - ``spare_g33_dff_0``
+     - SDFHx1
+     - 79.78, 255.01
+     - 20.7
+     - ``clknet_leaf_86_clk``
+     - D=eco2_hn2 QN=eco2_h2
+   * - H3
+     - ``spare_g32_dff_0``
+     - SDFHx1
+     - 79.08, 240.97
+     - 5.9
+     - ``clknet_leaf_86_clk``
+     - D=eco2_hn3 QN=eco2_h3
+   * - RP0A
+     - ``spare_g12_buf_0``
+     - BUFx4
+     - 68.61, 225.59
+     - 19.9
+     -
+     - A=eco2_h0 Y=eco2_h0_a
+   * - RP0B
+     - ``spare_g07_buf_0``
+     - BUFx4
+     - 69.63, 135.13
+     - 144.8
+     -
+     - A=eco2_h0_a Y=eco2_h0_b
+   * - RP1A
+     - ``spare_g11_buf_0``
+     - BUFx4
+     - 70.28, 207.22
+     - 36.6
+     -
+     - A=eco2_h1 Y=eco2_h1_a
+   * - RP1B
+     - ``spare_g06_buf_0``
+     - BUFx4
+     - 69.09, 117.31
+     - 127.5
+     -
+     - A=eco2_h1_a Y=eco2_h1_b
+   * - RP2A
+     - ``spare_g24_buf_0``
+     - BUFx4
+     - 88.64, 206.96
+     - 43.0
+     -
+     - A=eco2_h2 Y=eco2_h2_a
+   * - RP2B
+     - ``spare_g19_buf_0``
+     - BUFx4
+     - 88.10, 117.58
+     - 115.3
+     -
+     - A=eco2_h2_a Y=eco2_h2_b
+   * - RP3A
+     - ``spare_g25_buf_0``
+     - BUFx4
+     - 89.34, 225.31
+     - 25.4
+     -
+     - A=eco2_h3 Y=eco2_h3_a
+   * - RP3B
+     - ``spare_g20_buf_0``
+     - BUFx4
+     - 88.42, 135.41
+     - 133.4
+     -
+     - A=eco2_h3_a Y=eco2_h3_b
+   * - S1_0
+     - ``spare_g04_dff_0``
+     - SDFHx1
+     - 69.74, 80.59
+     - 90.2
+     - ``clknet_leaf_6_ring_clk``
+     - D=eco2_h0_b QN=eco2_s1n0
+   * - SI_0
+     - ``spare_g04_inv_0``
+     - INVx2
+     - 70.90, 81.14
+     - 89.6
+     -
+     - A=eco2_s1n0 Y=eco2_s1_0
+   * - S2_0
+     - ``spare_g03_dff_0``
+     - SDFHx1
+     - 69.74, 62.77
+     - 72.4
+     - ``clknet_leaf_6_ring_clk``
+     - D=eco2_s1_0 QN=eco2_n0
+   * - S1_1
+     - ``spare_g02_dff_0``
+     - SDFHx1
+     - 70.06, 44.69
+     - 53.9
+     - ``clknet_leaf_2_ring_clk``
+     - D=eco2_h1_b QN=eco2_s1n1
+   * - SI_1
+     - ``spare_g02_inv_0``
+     - INVx2
+     - 70.63, 44.95
+     - 53.6
+     -
+     - A=eco2_s1n1 Y=eco2_s1_1
+   * - S2_1
+     - ``spare_g01_dff_0``
+     - SDFHx1
+     - 69.69, 26.59
+     - 36.2
+     - ``clknet_leaf_2_ring_clk``
+     - D=eco2_s1_1 QN=eco2_n1
+   * - S1_2
+     - ``spare_g15_dff_0``
+     - SDFHx1
+     - 87.56, 44.69
+     - 41.9
+     - ``clknet_leaf_2_ring_clk``
+     - D=eco2_h2_b QN=eco2_s1n2
+   * - SI_2
+     - ``spare_g15_inv_0``
+     - INVx2
+     - 88.61, 45.23
+     - 43.4
+     -
+     - A=eco2_s1n2 Y=eco2_s1_2
+   * - S2_2
+     - ``spare_g14_dff_0``
+     - SDFHx1
+     - 87.83, 26.59
+     - 24.0
+     - ``clknet_leaf_2_ring_clk``
+     - D=eco2_s1_2 QN=eco2_n2
+   * - S1_3
+     - ``spare_g17_dff_0``
+     - SDFHx1
+     - 87.83, 80.59
+     - 78.0
+     - ``clknet_leaf_6_ring_clk``
+     - D=eco2_h3_b QN=eco2_s1n3
+   * - SI_3
+     - ``spare_g17_inv_0``
+     - INVx2
+     - 88.45, 80.86
+     - 78.9
+     -
+     - A=eco2_s1n3 Y=eco2_s1_3
+   * - S2_3
+     - ``spare_g16_dff_0``
+     - SDFHx1
+     - 87.83, 62.77
+     - 60.2
+     - ``clknet_leaf_6_ring_clk``
+     - D=eco2_s1_3 QN=eco2_n3
+   * - X01
+     - ``spare_g02_xor2_0``
+     - XOR2x2
+     - 69.20, 44.95
+     - 55.1
+     -
+     - A=eco2_n0 B=eco2_n1 Y=eco2_p1
+   * - X23
+     - ``spare_g15_xor2_0``
+     - XOR2x2
+     - 87.45, 44.95
+     - 42.0
+     -
+     - A=eco2_n2 B=eco2_n3 Y=eco2_p2
+   * - XP
+     - ``spare_g14_xor2_0``
+     - XOR2x2
+     - 87.34, 26.86
+     - 23.8
+     -
+     - A=eco2_p1 B=eco2_p2 Y=eco2_x
+   * - B
+     - ``spare_g14_ao22_0``
+     - AO22x2
+     - 87.43, 27.14
+     - 24.2
+     -
+     - A1=eco2_x A2=eco2_n2 B1=eco2_x B2=eco2_n3 Y=eco2_b
+   * - NV
+     - ``spare_g01_oai21_0``
+     - OAI21x1
+     - 70.85, 26.86
+     - 35.3
+     -
+     - A1=eco2_n0 A2=eco2_n1 B=eco2_b Y=eco2_nvalid
+   * - V
+     - ``spare_g01_inv_0``
+     - INVx2
+     - 70.63, 27.14
+     - 35.8
+     -
+     - A=eco2_nvalid Y=eco2_valid
+   * - D1
+     - ``spare_g01_nand2_0``
+     - NAND2x1
+     - 70.52, 26.59
+     - 35.4
+     -
+     - A=eco2_n2 B=eco2_n3 Y=eco2_d1
+   * - D0
+     - ``spare_g14_nand2_0``
+     - NAND2x1
+     - 88.72, 26.32
+     - 24.7
+     -
+     - A=eco2_n1 B=eco2_n3 Y=eco2_d0
+   * - M1
+     - ``spare_g00_ao22_0``
+     - AO22x2
+     - 69.17, 9.31
+     - 19.5
+     -
+     - A1=eco2_valid A2=eco2_d1 B1=eco2_nvalid B2=eco2_o1 Y=eco2_o1_next
+   * - M0
+     - ``spare_g14_ao22_1``
+     - AO22x2
+     - 88.67, 27.14
+     - 25.4
+     -
+     - A1=eco2_valid A2=eco2_d0 B1=eco2_nvalid B2=eco2_o0 Y=eco2_o0_next
+   * - O1
+     - ``spare_g00_dff_0``
+     - SDFHx1
+     - 69.69, 8.78
+     - 18.4
+     - ``clknet_leaf_1_ring_clk``
+     - D=eco2_o1_next QN=eco2_o1n
+   * - O0
+     - ``spare_g13_dff_0``
+     - SDFHx1
+     - 87.83, 8.78
+     - 6.2
+     - ``clknet_leaf_0_ring_clk``
+     - D=eco2_o0_next QN=eco2_o0n
+   * - OI1
+     - ``spare_g00_inv_0``
+     - INVx2
+     - 70.36, 9.31
+     - 18.3
+     -
+     - A=eco2_o1n Y=eco2_o1
+   * - OI0
+     - ``spare_g13_inv_0``
+     - INVx2
+     - 88.56, 9.31
+     - 7.5
+     -
+     - A=eco2_o0n Y=eco2_o0
+   * - SV
+     - ``spare_g00_ao22_1``
+     - AO22x2
+     - 69.71, 9.59
+     - 19.2
+     -
+     - A1=_07642_ A2=net461 Y=eco2_sv
+   * - R7
+     - ``spare_g13_ao22_0``
+     - AO22x2
+     - 87.43, 9.59
+     - 6.6
+     -
+     - A1=eco2_sv A2=eco2_o1 B1=_07677_ B2=_07677_ Y=eco2_r7
+   * - R6
+     - ``spare_g13_ao22_1``
+     - AO22x2
+     - 88.02, 9.31
+     - 6.9
+     -
+     - A1=eco2_sv A2=eco2_o0 B1=_07672_ B2=_07672_ Y=eco2_r6
+
+49 spares of 22 groups are used: 14 SDFHx1, 10 BUFx4 (2 taps, 8 repeaters), 9 INVx2, 6 NAND2x1, 3
+XOR2x2, 6 AO22x2 and an OAI21x1. The other 491 spares keep their ties. The spare check's list of
+used spares is the table's (``SPARES_USED_COLUMN`` in ``flow/checks.mk``).
+
+- Nets that gain pins: ``_01750_`` and ``_01749_`` (the taps), ``_07642_`` and ``net461`` (the read
+  select), and seven clock leaf nets.
+- Nets that lose a pin: ``_07677_`` and ``_07672_`` (each loses its flop's D pin and gains two AO22
+  inputs).
+- Tie connections removed: 90 input pins from the tie nets of the 22 groups; every flop keeps SE
+  and SI tied, and so does the read select's unused half.
+- New nets: 49, named ``eco2_*``; every used spare's output drives one of them.
+- Clocks: H0 to H3 hang on three ungated ``clk`` leaves beside the mode register
+  (``clknet_leaf_43_clk``, ``_44_clk`` and ``_86_clk``, reached from ``clk`` through buffers only).
+  One leaf for all four was tried on a scratch copy and left: on the mode flops' own leaf their
+  clock came 22.5 ps late and the mode paths lost 46 ps; on one other leaf its sinks' clock slew
+  doubled to 67 ps. Each bit's two synchronizer flops share a ``ring_clk`` leaf
+  (``clknet_leaf_6_ring_clk`` for bits 0 and 3, ``_2_ring_clk`` for bits 1 and 2), and each
+  ``applied_mode`` flop takes the leaf of the ``out_data`` flop that it feeds. Leaves with wires on
+  M6 or M7 were left out (Masks).
+- Open outputs used: the QN or Y of every used spare, listed in the table.
+
+Cost
+----
+
+Every figure is from a scratch edit of release 2.1's final column database, with the incremental
+global route of the touched nets on M2 to M5 and sign-off's own extraction of release 2.1 for every
+other net, one corner in a session (``make column-eco2-whatif``); the touched nets' figures are
+estimates from the global route.
+
+.. list-table:: Cost of the fix on release 2.1's column
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - path
+     - release 2.1
+     - with the fix
+   * - worst setup path through the mode register's QN, SS
+     - +177.2 ps
+     - +154.5 ps
+   * - crossing, H_i clock pin to S1_i/D, SS (bound 1,111 ps)
+     - none
+     - 188.8 to 241.1 ps
+   * - one change's spread over the four first stages, SS / FF
+     - none
+     - 136 ps / 80 ps
+   * - least hold slack on the new ring paths, FF
+     - none
+     - +16.4 ps (S1 to S2)
+   * - hold, mode register to H0 to H3, FF
+     - none
+     - +30.9 ps
+   * - column's worst setup / hold
+     - +78.3 / +10.3 ps
+     - unchanged paths keep their figures
+
+*Mode register.* The taps cost the worst path through the mode register 22.7 ps at SS: TAP0's
+load of 3.4 to 6.1 fF, with 9.5 um of wire to g44, on a flop that has QN alone. That path is mode
+0 through port 0's request queue to its head gate's clock-gate enable. Release 2.0's mode paths
+kept +87.1 ps (run grade-900-2), and the plan's cost rule (Spare cells, Spread) says that a fix on
+those paths does not fit; a tap is not on the path, and its cost stays within the slack that
+release 2.1's layout has there (+177.2 ps at the path's endpoint in this timer; sign-off's own run
+of release 2.1 has no path from the mode register among its 1,775 worst endpoints, the first at
++259.3 ps). The group's BUFx4 goes first, as the cost rule asks where a fix taps a flop's net.
+
+*Crossing.* The mode register sits by the north strip and the ring node at the spine's south end,
+about 230 um apart; the first stages sit 80 to 180 um south of the core-side flops. Each wire's
+two BUFx4 (44.6 to 75.2 ps each at SS) keep every slew under 114 ps and the longest wire at
+241.1 ps, within one core period, the bound that every ``clk`` to ``ring_clk`` crossing has in
+``constraints/spm_column.sdc``. That file gets a block that names the four spare flops used as
+first stages and applies the same bound and hold exception to them only where their D pin has
+left its tie net, so that no earlier release gets a new constraint.
+
+*Hold.* The new ring-domain flops sit close together, each bit's pair on one leaf. The least hold
+slack is +16.4 ps (S1 to S2), above the column's worst and the flow's 10 ps margin, so no fix is
+planned. Should routing lose it, the unused BUFx4 of the S1 group between the inverter and S2's D
+adds about 15 ps.
+
+*Slice.* The ECO leaves the slices alone. The slice's worst setup path, ``cfg_clear`` to the
+operand queue head's clock gate, keeps +63.6 ps (run spare-1), 41 ps less than release 2.0's
+with the same netlist; a later fix near that path is held to that figure.
+
+Masks
+-----
+
+The touched nets of release 2.1 hold wires on M2 to M5 only (718, 335, 47 and 5 segments) and vias
+up to VIA45; none has a wire, patch or via on M6 or M7. The ECO routes on M2 to M5, so the fix may
+change V1 (with its M1 enclosures at the pins it reaches again), M2, V2, M3, V3, M4, V4 and M5. M6
+to M9 and V5 to V8 stay as release 2.1's, and sign-off's frozen table holds them (``layers``). The
+base layers stay whole: no cell is added, moved, resized or removed, and the fill stays in place.
+The count of nets routed again is 84 (13 existing signal and clock nets, 22 tie nets and 49 new
+nets); the goal allows 94, for neighbours that the router may move aside.
+
+Grid
+----
+
+Release 2.2 does not repair the north-edge VDD rail. Release 2.1 keeps cells off the two rows that
+the rail feeds, so no current flows there and the drop is that of release 2.1's grid elsewhere
+(1.93%, run spare-2). A repair would add straps and vias above M1 along the north edge, on layers
+that ECO 2 otherwise leaves alone, for no gain while the rows are empty. The repair waits for the
+next base-layer release, which may place cells on those rows again and mends the grid in its
+script.
+
+If no metal-only fix had fitted
+-------------------------------
+
+The plan would have ended the change as blocked with the figures above. It fits: the longest
+crossing wire uses a fifth of its bound, the taps cost 22.7 ps of a path that has more than 150,
+and no hold fix is needed.
+
+Production test
+---------------
+
+The fix's flops keep their scan enable and scan input tied low, so none of the 14 joins a chain,
+and the chains, their order and their length stay as release 2.1's. Scan test then cannot set or
+observe the one-hot register, the eight synchronizer flops or ``applied_mode``. Stuck-at faults in
+those flops, in the taps, inverters and NANDs in front of the one-hot register, on the crossing's
+wires and repeaters, and in the filter and hold logic are not covered by scan. Of the two read
+gates in front of ``out_data[7:6]``, whose flops are on chain 20, the inputs from the old logic and
+the outputs are covered, and the inputs from ``applied_mode`` are not. A functional pattern covers
+what scan leaves: write each of the four modes over the ring and read STATUS until [7:6] show it.
+The test program must add that pattern; the hand-off's integration notes say so.
+
+Sign-off and own checks
+-----------------------
+
+``signoff/spm_column_eco2.toml`` includes the 900 MHz grade's limits and the top's shared file, so
+no limits file changes. Its design description names ECO 2's patched sources with the bench
+timescale at 1ns/100fs. Its frozen table starts from release 2.1's final column DEF and keeps
+base layers, ports, pins, pin order and outline, and the layers named under Masks. The goals are
+no cell added, removed, moved or resized, and the nets rerouted within the count below; the
+throughput and latency goals come from the included limits, as in release 2.1. The crossing
+check gets one more synchronizer entry, for the four core-side flops.
+
+The own checks of release 2.1's column run on release 2.2's: flat timing in both modes at SS and
+FF with the clock budget at all four slices, scan shift through every chain and the four-state
+reset on the ECO netlist, the top's floorplan, the targets (hold buffers and SLVT, in which the
+spares that the fix uses now count as cells), channels and routing layers, and the spare check,
+which now also states which spares are used, that none is used twice, and that the used set is
+the one listed here.
