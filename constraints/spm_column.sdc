@@ -155,6 +155,25 @@ set_false_path -hold -from [get_clocks ring_clk] -to $core_side_stages
 set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to $ring_side_stages
 set_false_path -hold -from [get_clocks clk] -to $ring_side_stages
 
+# Applied mode (release 2.2)
+# ECO 2 builds the applied mode's four synchronizers from spare flops, whose
+# names the patterns above miss, so their first stages are named here. A
+# first stage takes the same bound once its D pin is off the group's tie
+# cell. Earlier layouts have these flops tied, or have none, and get nothing.
+set applied_mode_stages {}
+foreach flop {spare_g04_dff_0 spare_g02_dff_0 spare_g15_dff_0 spare_g17_dff_0} {
+  set data_pin [get_pins -quiet $flop/D]
+  if {![llength $data_pin]} continue
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $data_pin] -filter "direction == output"]
+  if {![llength $drivers]} continue
+  if {[string match TIELO* [get_property [get_cells -of_objects $drivers] ref_name]]} continue
+  lappend applied_mode_stages {*}$data_pin
+}
+if {[llength $applied_mode_stages]} {
+  set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to $applied_mode_stages
+  set_false_path -hold -from [get_clocks clk] -to $applied_mode_stages
+}
+
 # Shadow configuration
 # The core copies the ring domain's shadow only after seeing the synchronized
 # request, and the shadow stays still while the request is up. The copy is

@@ -605,12 +605,11 @@ read is dated by the ``ring_clk`` cycle in which its data flit is on ``ring_in``
   no read.
 
 The core keeps a copy of its mode in a register of one bit per mode, one of them set, and each bit
-crosses to the ring domain through its own two-flop synchronizer. A sample taken while the core
-changes its mode holds each bit from the mode before or after the change, so it has one bit set
-only if it equals one of them; the ring side takes a sample only if exactly one bit is set, and
-otherwise keeps the last mode taken. Two changes of the applied mode are at least 2 ``clk`` cycles
-apart, and the crossing's skew is bounded below one ``clk`` cycle, so no sample sees more than one
-change.
+crosses to the ring domain through its own two-flop synchronizer. The ring side takes a sample
+only if exactly one bit is set, and otherwise keeps the last mode taken. A bit is set only while
+its mode is the core's, so a sample with one bit set is a mode that the core held when that bit
+was sampled, however the bits' arrival times spread. Two applied modes are at least 2 ``clk``
+cycles apart, and an apply and a core reset at least 1.
 
 Resets, as in the reset table:
 

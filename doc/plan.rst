@@ -1607,30 +1607,31 @@ modes are at least 2 ``clk`` cycles apart. A core reset can follow an apply at t
 two changes of the register are at least 1 ``clk`` cycle (1.111 ns) apart. The one-hot register
 follows with the same spacing, since all four bits are launched from one edge.
 
-*At most one change in a sample.* Each bit reaches its first stage within the crossing's bound
-of one core period, and no sooner than its shortest path (Cost, below). The spread of arrival
-times of one change over the four bits, with the launch and capture skews and the flops'
-aperture, is less than the spacing of two changes. A sample instant therefore sees each bit
-either before or after one change, never across two, and a first stage that goes metastable
-resolves to one of those two values. A sample is thus a bitwise mix of two consecutive codes.
-
-*Coherence.* A mix of two one-hot codes has exactly one bit set only if it equals one of them, so
-every sample that passes the filter is a mode that the core held at that change. A change from 0
-to 3 gives 0001, 1001, 0000 or 1000 and only 0 or 3 is taken; the same holds for 3 to 0, 1 to 2
-and 2 to 1. Two commits applied 2 ``clk`` cycles apart fall into different samples or the same
-sample sees one of them: reads show the mode before them, the first or the second.
+*Coherence.* Bit ``i`` of the code is set only while the core's mode is ``i``. A first stage
+that goes metastable resolves to the value before or after the change that it met. So a sample
+with exactly one bit set, bit ``i``, took that bit while the core held mode ``i``, whatever the
+other bits show and however far apart the four bits arrived; the filter takes only such
+samples. A change from 0 to 3 gives 0001, 1001, 0000 or 1000, and only 0 or 3 is taken; the same
+holds for 3 to 0, 1 to 2 and 2 to 1. Two commits applied 2 ``clk`` cycles apart give reads of the
+mode before them, the first or the second. The layout's spread of one change over the four first
+stages is 136 ps at SS (Cost), against at least 1,111 ps between two changes, so a sample meets
+at most one change; coherence does not rest on that figure, the delay bound below does.
 
 *Delay.* A change reaches the first stage within 2 ``clk`` cycles of the apply (one for the
 one-hot register, one for the wire). The first ``ring_clk`` edge after that may resolve the old
 value and the next takes the new one, the second stage follows one cycle later and
 ``applied_mode`` one more, so a read whose data flit arrives 4 ``ring_clk`` cycles plus 2 ``clk``
 cycles after the apply, under 5 cycles, shows the new mode. A sample fails the filter only at an
-edge that meets a change. Changes that meet three edges in a row need an apply, a second apply
-one ``ring_clk`` cycle later and a core reset one cycle after that; the next change, the
-recommit after the reset, comes no sooner than 16 ``clk`` cycles of reset plus the commit's
-handshake and idle window, more than 2 ``ring_clk`` cycles. ``applied_mode`` then holds a mode
-that the core held at most 6 ``ring_clk`` cycles before the read. The specification's bound is 6
-cycles for both rules.
+edge that meets a change. Applies without a reset need captures several ``ring_clk`` cycles
+apart, since the request falls only after the ring side sees the acknowledge and rises again only
+after it sees it low, two edges or more each. Changes that meet three edges in a row therefore need
+an apply, a second apply one ``ring_clk`` cycle later and a core reset one cycle after that. A core
+reset holds mode 0 for at least 18 ``clk`` cycles (15 cycles of internal reset and the idle
+window, 20.0 ns at 1.111 ns), even when a commit's request is still up and the core takes it again
+in its first cycle out of reset, so the ring edge after the one that the reset meets samples 0
+cleanly. ``applied_mode`` then holds a mode that the core held at most about 3.2 ``ring_clk``
+cycles before the read, and the new mode shows within about 3.2 cycles of the last change. The
+specification's bound is 6 cycles for both rules.
 
 *Resets.* A core reset sends the mode to 0, which reads as any applied mode does; the ring side's
 recommit brings the last written mode back. A ring reset leaves ``mode_hot_n``, the synchronizers
@@ -1638,8 +1639,10 @@ and ``applied_mode`` running. At power-on the ring node stays in reset until it 
 acknowledge low, which falls at the same edge as the mode's reset. From that edge, the one-hot
 register is known one ``clk`` cycle later, both stages within two ``ring_clk`` edges and
 ``applied_mode`` at the third, while the node leaves its reset at the second edge after the
-acknowledge is sampled and answers a read's data flit at the fourth at the earliest. No unknown
-value reaches a read; the four-state reset copies check it (Tests).
+acknowledge is sampled and answers a read's data flit at the fourth at the earliest, one edge
+after ``applied_mode`` is known. No unknown value reaches a read. The four-state reset copy of
+the column checks the values after each reset; a read at the first frame that the node can take
+was run on a scratch copy of that bench (ECO 2 review, row 5).
 
 Gate-level fix
 --------------
@@ -2107,12 +2110,21 @@ Masks
 -----
 
 The touched nets of release 2.1 hold wires on M2 to M5 only (718, 335, 47 and 5 segments) and vias
-up to VIA45; none has a wire, patch or via on M6 or M7. The ECO routes on M2 to M5, so the fix may
-change V1 (with its M1 enclosures at the pins it reaches again), M2, V2, M3, V3, M4, V4 and M5. M6
-to M9 and V5 to V8 stay as release 2.1's, and sign-off's frozen table holds them (``layers``). The
-base layers stay whole: no cell is added, moved, resized or removed, and the fill stays in place.
-The count of nets routed again is 84 (13 existing signal and clock nets, 22 tie nets and 49 new
-nets); the goal allows 94, for neighbours that the router may move aside.
+up to VIA45; none has a wire, patch or via on M6 or M7. The ECO routes the touched nets on M2 to
+M4, a range given to those nets alone, so the fix may change V1 (with its M1 enclosures at the
+pins it reaches again), M2, V2, M3, V3, M4 and V4, and M5 where a neighbour's wire is moved aside
+or a touched net's old M5 wire goes. M6 to M9 and V5 to V8 stay as release 2.1's, and sign-off's
+frozen table holds them (``layers``). The base layers stay whole: no cell is added, moved, resized
+or removed, and the fill stays in place. The count of nets routed again is 84 (13 existing signal
+and clock nets, 22 tie nets and 49 new nets); the goal allows 94, for neighbours that the router
+may move aside.
+
+The plan first gave the ECO M2 to M5. A range for the whole design makes the detailed router
+route anew every net with wire above it (3,949 nets, and sign-off's frozen check failed on M6, M7,
+V5 and V6), so the range is given to the touched nets alone. On M5, the crossing's wires then
+pushed four neighbours' jogs up to M6 and M7, so the touched nets keep to M2 to M4, where the
+what-if reads the same to within 0.2 ps on the mode paths and 4 to 11 ps less slack on the
+crossing (ECO 2 review, row 9).
 
 Grid
 ----
@@ -2139,10 +2151,17 @@ and the chains, their order and their length stay as release 2.1's. Scan test th
 observe the one-hot register, the eight synchronizer flops or ``applied_mode``. Stuck-at faults in
 those flops, in the taps, inverters and NANDs in front of the one-hot register, on the crossing's
 wires and repeaters, and in the filter and hold logic are not covered by scan. Of the two read
-gates in front of ``out_data[7:6]``, whose flops are on chain 20, the inputs from the old logic and
-the outputs are covered, and the inputs from ``applied_mode`` are not. A functional pattern covers
-what scan leaves: write each of the four modes over the ring and read STATUS until [7:6] show it.
-The test program must add that pattern; the hand-off's integration notes say so.
+gates in front of ``out_data[7:6]``, whose flops are on chain 20, the outputs are covered; their
+inputs from the old logic share one net, so a stuck-at-1 on one of them changes nothing and is
+redundant; the read select's AND (``SV``) and the inputs from ``applied_mode`` can be seen only
+with ``applied_mode`` at 1, which scan cannot set. A functional pattern, writing each of the four
+modes over the ring and reading STATUS until [7:6] show it, covers the one-hot register, the
+synchronizers, the decode and the read path. It does not cover the filter's reject and hold paths,
+which act only on samples with no bit or two bits set: with the XOR output ``eco2_x`` stuck at 1,
+for example, every one-hot sample still passes and the pattern passes, but a sample of 0110
+during a change between modes 1 and 2 would be taken as mode 3. No pattern of the production test
+covers those faults. The test program must add the functional pattern; the hand-off's integration
+notes say so.
 
 Sign-off and own checks
 -----------------------

@@ -75,6 +75,20 @@ SPARE_PLAN_SLICE = --groups 21 --mix $(call spare_mix,ASAP7_75t_R),ao22=AO22x2_A
 SPARE_PLAN_COLUMN = --lef $(SLICE_VIEWS)/spm_slice.lef --groups 45 --mix $(call spare_mix,ASAP7_75t_SL),ao22=AO22x2_ASAP7_75t_SL:2,dff=SDFHx1_ASAP7_75t_SL:1
 CHECK_SPARES = $(PYTHON) $(CHECKS_ROOT)/scripts/check_spares.py --prefix spare_ --distance $(SPARE_DISTANCE_UM)
 
+# Spares that ECO 2 uses in release 2.2's column, one line a part of the fix:
+# the mode taps and one-hot register, the crossing's repeaters, the
+# synchronizers, the filter and applied mode, and the STATUS read. The check
+# of release 2.2 holds the final layout's used spares to exactly this list.
+SPARES_USED_COLUMN = spare_g32_buf_0 spare_g44_buf_0 spare_g32_inv_0 spare_g44_inv_0 spare_g44_nand2_0 spare_g41_nand2_0 \
+	spare_g33_nand2_0 spare_g32_nand2_0 spare_g44_dff_0 spare_g41_dff_0 spare_g33_dff_0 spare_g32_dff_0 \
+	spare_g12_buf_0 spare_g07_buf_0 spare_g11_buf_0 spare_g06_buf_0 spare_g24_buf_0 spare_g19_buf_0 spare_g25_buf_0 spare_g20_buf_0 \
+	spare_g04_dff_0 spare_g04_inv_0 spare_g03_dff_0 spare_g02_dff_0 spare_g02_inv_0 spare_g01_dff_0 \
+	spare_g15_dff_0 spare_g15_inv_0 spare_g14_dff_0 spare_g17_dff_0 spare_g17_inv_0 spare_g16_dff_0 \
+	spare_g02_xor2_0 spare_g15_xor2_0 spare_g14_xor2_0 spare_g14_ao22_0 spare_g01_oai21_0 spare_g01_inv_0 \
+	spare_g01_nand2_0 spare_g14_nand2_0 spare_g00_ao22_0 spare_g14_ao22_1 spare_g00_dff_0 spare_g13_dff_0 \
+	spare_g00_inv_0 spare_g13_inv_0 \
+	spare_g00_ao22_1 spare_g13_ao22_0 spare_g13_ao22_1
+
 # $(1) level, $(2) results folder, $(3) plan, $(4) stage
 define spare_check
 	$(CHECK_SPARES) $(3) --def $(2)/$(4).def --netlist $(2)/$(4).v --list $(CHECKS_WORK)/spares_$(1)_$(4).csv \

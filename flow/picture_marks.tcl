@@ -3,15 +3,20 @@
 # The picture is drawn without a window, where nothing can be selected, so
 # each marked cell gets a placement blockage 2 um wider than itself in the
 # picture's own copy of the layout. Spare cells share one box for each group.
-# Returns the display options that show the boxes with the routing left out.
-proc picture_mark {pattern} {
+# The patterns are a list, such as the used spares' names. Returns the display
+# options that show the boxes with the routing left out.
+proc picture_mark {patterns} {
   set block [ord::get_db_block]
   set margin [expr {2 * [$block getDbUnitsPerMicron]}]
   set boxes {}
   set marked 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match $pattern $name]} continue
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set matched 1 }
+    }
+    if {!$matched} continue
     regexp {^spare_g\d+} $name name
     set box [$inst getBBox]
     set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -23,7 +28,7 @@ proc picture_mark {pattern} {
     dict set boxes $name $corners
     incr marked
   }
-  if {!$marked} { utl::error FLW 991 "no instance matches $pattern" }
+  if {!$marked} { utl::error FLW 991 "no instance matches $patterns" }
 
   dict for {name corners} $boxes {
     lassign $corners x_low y_low x_high y_high

@@ -9,6 +9,7 @@ import re
 import sys
 
 from check_floorplan import Design, read_sizes
+from check_targets import LIMITS
 from scan_chains import Parser
 
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
@@ -16,6 +17,7 @@ PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 SCAN_PORT = re.compile(r"^scan_(in|out)(\[\d+\])?$")
 TIE = "tie"
 LISTED_FAILURES = 50
+HOLD_BUFFER = re.compile(r"(^|/)hold\d+$")
 
 
 def read_cells(lef_files):
@@ -166,7 +168,50 @@ def check_mix(spares, view, groups, mix, prefix):
     return problems
 
 
-def check_wiring(view, spares, cells, prefix):
+def used_spares(view, spares, cells, prefix):
+    """Spares with an input off the group's tie net or an output on a net, with those pins."""
+    used = {}
+    for name, (group, function, _) in sorted(spares.items()):
+        master = view.masters[name]
+        if function == TIE or master not in cells:
+            continue
+        tie_net = view.net("%sg%02d_lo" % (prefix, group))
+        connected = view.pins.get(name, {})
+        pins = {pin: connected[pin] for pin in cells[master]["inputs"]
+                if pin in connected and connected[pin] != tie_net}
+        pins.update({pin: connected[pin] for pin in cells[master]["outputs"] if connected.get(pin) is not None})
+        if pins:
+            used[name] = pins
+    return used
+
+
+def check_used(view, spares, used, planned, cells):
+    """The used spares against the planned list: each once, each driving a net of its own."""
+    problems = []
+    for name in sorted(set(used) - set(planned)):
+        problems.append("%s: spare %s is used (%s) but not in the used list"
+                        % (view.label, name, " ".join("%s=%s" % item for item in sorted(used[name].items()))))
+    for name in sorted(set(planned) - set(used)):
+        if name not in spares:
+            problems.append("%s: the used list names %s, which is no spare of this layout" % (view.label, name))
+        else:
+            problems.append("%s: the used list names %s, which the layout leaves unused" % (view.label, name))
+    for name, pins in sorted(used.items()):
+        master = view.masters[name]
+        outputs = [pin for pin in cells[master]["outputs"] if pin in pins]
+        if not outputs:
+            problems.append("%s: used spare %s drives nothing" % (view.label, name))
+        for pin in outputs:
+            drivers = [(instance, other) for instance, other in view.members.get(pins[pin], [])
+                       if instance in view.masters and other in cells.get(view.masters[instance], {}).get("outputs", [])]
+            if len(drivers) > 1:
+                problems.append("%s: used spare %s %s shares net %s with %s"
+                                % (view.label, name, pin, pins[pin],
+                                   ", ".join("%s %s" % driver for driver in drivers if driver != (name, pin))))
+    return problems
+
+
+def check_wiring(view, spares, cells, prefix, used=()):
     problems = []
     tie_nets = {}
     for group in sorted({group for group, _, _ in spares.values()}):
@@ -184,6 +229,12 @@ def check_wiring(view, spares, cells, prefix):
             continue
         connected = view.pins.get(name, {})
         kind = "spare flop" if function == "dff" else "spare"
+        if name in used:
+            # A used spare keeps only its unused inputs on the tie net.
+            for pin in cells[master]["inputs"]:
+                if connected.get(pin) == tie_net:
+                    expected[(name, pin)] = tie_net
+            continue
 
         # Inputs on the tie net
         for pin in cells[master]["inputs"]:
@@ -262,10 +313,19 @@ def main():
                         help="largest distance in um from a functional cell to a spare of each function")
     parser.add_argument("--prefix", default="spare_", help="instance name prefix of every spare")
     parser.add_argument("--list", help="CSV of every spare for the fix scripts")
+    parser.add_argument("--used", help="spares that a fix uses, separated by spaces or commas; "
+                        "without it every spare must be unused")
     arguments = parser.parse_args()
 
     problems = []
     mix = parse_mix(arguments.mix)
+    planned = re.split(r"[\s,]+", arguments.used.strip()) if arguments.used is not None else []
+    planned = [name for name in planned if name]
+    if arguments.used is not None and not planned:
+        raise ValueError("--used names no spare")
+    twice = sorted({name for name in planned if planned.count(name) > 1})
+    if twice:
+        problems.append("the used list names %s twice" % ", ".join(twice))
     if "FLOW_HOME" not in os.environ:
         raise ValueError("FLOW_HOME is not set, so the kit's LEFs cannot be found")
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -318,8 +378,14 @@ def main():
     # Mix, ties and scan
     if spares:
         problems += check_mix(spares, layout, arguments.groups, mix, arguments.prefix)
+    used = {}
     for view, found in ((layout, spares), (netlist, netlist_spares)):
-        problems += check_wiring(view, found, cells, arguments.prefix)
+        in_use = used_spares(view, found, cells, arguments.prefix) if planned else {}
+        if planned:
+            problems += check_used(view, found, in_use, planned, cells)
+        if view is layout:
+            used = in_use
+        problems += check_wiring(view, found, cells, arguments.prefix, in_use)
         problems += check_scan(view, found)
     for view in (layout, netlist):
         unknown = sorted({master for master in view.masters.values() if master not in cells} - defined)
@@ -347,6 +413,30 @@ def main():
             problems.append("DEF: %s is not placed" % name)
         else:
             functional.append((name, centre(component)))
+
+    # Hold and SLVT shares with the used spares counted as cells
+    # As the layout targets count them: cells of class CORE, SLVT by the
+    # master's suffix, hold buffers by their name.
+    shares = None
+    if planned:
+        cell_count = slvt = 0
+        cell_area = hold_area = 0.0
+        for name, component in components.items():
+            master = component["master"]
+            if cells.get(master, {}).get("class") != "CORE" or (name in spares and name not in used):
+                continue
+            cell_count += 1
+            cell_area += component["area"]
+            slvt += master.endswith("_SL")
+            if HOLD_BUFFER.search(name):
+                hold_area += component["area"]
+        shares = {"hold_area_pct": 100 * hold_area / max(cell_area, 1e-9),
+                  "slvt_cells_pct": 100.0 * slvt / max(cell_count, 1)}
+        for figure, value in shares.items():
+            comparison, limit, label = LIMITS[figure]
+            if not (value < limit if comparison == "<" else value <= limit):
+                problems.append("%s is %.2f with the used spares counted, limit %s %g" % (label, value, comparison, limit))
+
     x0, y0, x1, y1 = design.core()
     utilization = design.utilization()
     bare_utilization = utilization - spare_area / ((x1 - x0) * (y1 - y0))
@@ -389,17 +479,35 @@ def main():
     print("standard cells without spares %.1f um2, spares %.2f%% of the standard-cell area"
           % (standard_area, 100 * spare_area / max(standard_area + spare_area, 1e-9)))
     print("placed utilization %.2f%% with spares, %.2f%% without" % (100 * utilization, 100 * bare_utilization))
+    if planned:
+        print("used spares: %d of %d planned, %.2f um2" % (len(used), len(planned), sum(components[name]["area"] for name in used)))
+        for name, pins in sorted(used.items()):
+            print("  %-22s %-22s %s" % (name, components[name]["master"], " ".join("%s=%s" % item for item in sorted(pins.items()))))
+        print("with the used spares as cells: hold buffers %.2f%% of cell area, SLVT %.2f%% of cells"
+              % (shares["hold_area_pct"], shares["slvt_cells_pct"]))
+        unused_worst = {}
+        for name, (_, function, _) in spares.items():
+            if name in used or function not in centres or components[name]["box"] is None:
+                continue
+            unused_worst.setdefault(function, []).append(centre(components[name]))
+        far = []
+        for function, points in sorted(unused_worst.items()):
+            distance = max(min(abs(x - px) + abs(y - py) for px, py in points) for _, (x, y) in functional)
+            far.append("%s %.1f" % (function, distance))
+        print("worst distance to an unused spare, um (not judged): %s" % ", ".join(far))
 
     if arguments.list:
         rows = sorted((group, name, function) for name, (group, function, _) in spares.items())
         with open(arguments.list, "w", newline="") as listing:
             writer = csv.writer(listing)
-            writer.writerow(["instance", "cell", "group", "function", "x_um", "y_um", "orientation"])
+            writer.writerow(["instance", "cell", "group", "function", "x_um", "y_um", "orientation"]
+                            + (["used"] if planned else []))
             for group, name, function in rows:
                 component = components[name]
                 box = component["box"] or (float("nan"),) * 4
                 writer.writerow([name, component["master"], "%02d" % group, function,
-                                 "%.3f" % box[0], "%.3f" % box[1], component["orient"]])
+                                 "%.3f" % box[0], "%.3f" % box[1], component["orient"]]
+                                + (["yes" if name in used else "no"] if planned else []))
 
     for problem in problems[:LISTED_FAILURES]:
         print("FAIL: %s" % problem)
@@ -408,8 +516,9 @@ def main():
     if problems:
         print("SPARE CHECK FAIL: %d problems" % len(problems))
         return 1
-    print("SPARE CHECK PASS: %d groups, %d spare cells, %.2f um2, worst distance %.1f um (limit %g)"
-          % (arguments.groups, len(spares), spare_area, max(value for value, _ in worst.values()), arguments.distance))
+    print("SPARE CHECK PASS: %d groups, %d spare cells%s, %.2f um2, worst distance %.1f um (limit %g)"
+          % (arguments.groups, len(spares), ", %d used as listed" % len(used) if planned else "", spare_area,
+             max(value for value, _ in worst.values()), arguments.distance))
     return 0
 
 
