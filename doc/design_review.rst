@@ -746,3 +746,195 @@ causes. ECO 1's cells were matched to spares with each spare used once.
      - No change, because every figure of the three tables holds.
      - the spare check via ``make spares-slice GRADE=900 SPARES=1`` and ``make spares-column
        GRADE=900 SPARES=1``, runs spare-1 and spare-2
+
+ECO 2 review
+============
+
+The plan's ECO 2 (release 2.2) was reviewed after it was written, on release 2.1's final column
+database, its sign-off extraction and OpenSTA, one corner a session, and on the ECO's first routed
+layouts as they appeared. Protocol cases were worked cycle by cycle from the patched RTL with
+``clk`` at 1.111 ns and ``ring_clk`` at 10 ns. "Run 1" is the ECO stage as the plan was written
+(one layer range for the whole design), "run 2" the stage with the range on the touched nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 1
+     - A read during each change of both bits. For 0 to 3 (0001 to 1000) with the apply 1.7 ns
+       before a ring edge, the first stages at that edge can hold 0001, 1001, 0000 or 1000; the
+       two mixes fail the filter and ``applied_mode`` keeps 0. The next edge samples 1000 and a
+       read 31.7 ns after the apply shows 3. 3 to 0, 1 to 2 (0110 or 0000 rejected) and 2 to 1
+       go the same way. No mix of bits is shown.
+     - none
+     - No change.
+     - the bench's coherence assertion, with the fault ``unfiltered_mode_sync``
+   * - 2
+     - Shortest time between two changes. Two applies are 2 ``clk`` cycles apart, since an apply
+       needs a cycle with no capture, but a core reset can follow an apply at the next edge, so
+       the mode register can change 1 ``clk`` cycle apart. The interface description said 2.
+       Coherence does not need any bound on the four wires' skew: a sample with one bit set took
+       that bit while its mode was held, however many changes the sample spans.
+     - minor
+     - The interface description (Applied mode) gives 2 cycles between applies and 1 between an
+       apply and a core reset, and rests coherence on the one-hot code; the plan's argument does
+       too, with the layout's spread of 136 ps kept for the delay bound.
+     - doc/interface.rst, doc/plan.rst (ECO 2, Crossing)
+   * - 3
+     - Core reset and recommit. The plan said the recommit comes more than 2 ``ring_clk`` cycles
+       after a reset. With a commit's request still up at the reset, the core captures it again
+       in its first cycle out of reset: 15 cycles of internal reset and 3 idle cycles, 18 ``clk``
+       = 20.0 ns (an RTL run of ``spm_config`` showed mode 0 at cycle 33 and the commit's mode
+       back at cycle 51). The run of three failed samples in a row (apply, apply one ring cycle
+       later, reset) still holds, because the edge after the one that the reset meets samples 0
+       cleanly. No allowed sequence was found that breaks either bound of 6 cycles; the worst
+       read shows a mode held about 3.2 cycles before.
+     - minor
+     - The plan's sentence now gives the 18 ``clk`` cycles and the clean edge between.
+     - doc/plan.rst (ECO 2, Crossing)
+   * - 4
+     - A ring reset with a commit being handed over. The one-hot register, the synchronizers
+       and ``applied_mode`` have no reset and keep tracking the core; the commit is applied
+       whole or not at all, and reads follow the apply within about 3.2 cycles.
+     - none
+     - No change.
+     - the bench's ``reset_ring`` run
+   * - 5
+     - Power-on in four-state simulation. From the RTL and the netlist, ``applied_mode`` is known
+       one ring edge before the first data flit that the node can answer. The column's four-state
+       reset copy passes on both ECO netlists, but it reads STATUS only after 300 idle cycles, so
+       the plan's "the reset copies check it" said too much. A scratch copy of that bench with
+       back-to-back STATUS reads from the ring reset's release found every ring output known:
+       ``applied_mode`` at 38 ns, the first answered data flit at 98 ns.
+     - minor
+     - The plan now says what the reset copy checks and names the scratch run for the earliest
+       read.
+     - ``make reset4-column-eco2``; this row's scratch run
+   * - 6
+     - The mode register's taps at SS. Release 2.1 with sign-off's SS extraction: +177.5 ps on the
+       worst path through the mode flops' QN; with TAP0's pin and 11 um of wire on ``_01749_``
+       and 2.4 fF more on ``_01750_``, +154.3 ps, a cost of 23.2 ps (plan 22.7). On run 2 with the
+       flow's extraction, 24.0 ps.
+     - none
+     - No change.
+     - sign-off's timing on the ECO's layout (run eco-2)
+   * - 7
+     - Hold at FF between the new ring flops on run 2: S1 to S2 +17.8, +17.2, +17.0 and +15.4 ps
+       (plan +16.4 at least), S2 to ``applied_mode`` +46.7 to +75.0, ``applied_mode`` to itself
+       +29.3 and +34.4, to ``out_data`` +30.4 and +33.2, mode register to H +33.7 to +43.5 ps,
+       every one above the 10 ps margin.
+     - none
+     - No change; no hold fix.
+     - sign-off's timing on the ECO's layout (run eco-2)
+   * - 8
+     - Sign-off's crossings check on the new paths: each first stage has one foreign signal (the
+       one-hot flop's QN through two BUFx4), S1 feeds only its inverter and S2, and the filter
+       sits after the last stage. The check passed with 4 crossings on the new entry and none
+       unlisted.
+     - none
+     - No change.
+     - sign-off's crossings check (run eco-2)
+   * - 9
+     - The frozen table on run 1. One layer range M2 to M5 for the whole design made the
+       detailed router route anew every net with wire above M5 (3,949 nets), and sign-off's frozen
+       check failed on M6, M7, V5 and V6 (four neighbours' vias) with 95 nets rerouted against
+       94. The stage's own layer check looked at the touched nets only.
+     - serious
+     - The layer range is given to the touched nets alone, M2 to M4, since on M5 the crossing's
+       wires pushed four neighbours' jogs up to M6 and M7. That per-net setting is the router's own
+       command, so it lives in ``tools/eco2_net_layers.tcl``, which the stage sources. Frozen then
+       passed: no change on M6 to M9 or V5 to V8, no cell changed, 90 nets rerouted (84 planned, 6
+       neighbours moved on M2 to M4). The plan's Masks section gives the range used.
+     - sign-off's frozen check (run eco-2)
+   * - 10
+     - The RTL patch against the specification: STATUS is {``applied_mode``, configured, busy,
+       ``seq_error``}, the one-hot copy has no reset and follows the mode a cycle later, the
+       synchronizers and ``applied_mode`` have no reset, ``$onehot`` and the hold register make
+       the filter, and the decode is right.
+     - none
+     - No change.
+     - sign-off's bench, rtl and equiv checks (run eco-2)
+   * - 11
+     - The gate table against the RTL, register by register, with the cells' Liberty functions:
+       each H flop's state is ``mode_hot_n[i]``, S1's the one-hot bit, S2's (behind the inverter)
+       ``mode_hot_seen[i]``, ``valid`` = x (n0+n1)(n2+n3) is 1 only for one bit set, the decodes
+       and the hold select are right, and the read gates OR ``applied_mode`` into a next state
+       that is 0 on a STATUS data flit. A gate-level run read STATUS e0 and MODE 83 after a MODE
+       write of 3.
+     - none
+     - No change.
+     - sign-off's rtl and equiv checks (run eco-2)
+   * - 12
+     - Production test. The functional pattern (write each mode, read STATUS) does not cover the
+       filter's reject and hold paths, which act only on samples with no bit or two bits set:
+       with ``eco2_x`` stuck at 1 the pattern passes, but a 1 to 2 change's sample 0110 would be
+       taken as mode 3. The read gates' two inputs from the old logic share one net, so their
+       stuck-at-1 faults are redundant, and the read select's AND can be seen only with
+       ``applied_mode`` at 1, which scan cannot set.
+     - minor
+     - The plan's Production test lists these faults as covered by no pattern; the integration
+       notes ask the test program for the functional pattern.
+     - doc/plan.rst (ECO 2, Production test)
+
+Release 2.1 findings
+====================
+
+Three findings were raised on release 2.1 (commit 586bf89), none serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - no.
+     - finding
+     - answer
+   * - 1
+     - GATE.S.1 markers are new in release 2.1 (11 in the slice, 11 to 22 in the column), and
+       their cause was not examined.
+     - They are not new. Every line of SDFHx1 (R and SL) and the left-edge line of OA332x1, with
+       about 39 other masters, is drawn 1.5 nm shorter at each end than the lines of fillers,
+       decaps, taps and most logic. Where the next row draws nothing at that x (a macro's halo, a
+       row's end, empty sites), the short line sits between two longer ones and the deck's
+       projection check reports the 88 nm space beside it, 11 markers a place. The same rule on
+       the whole final GDS, without the deck's sampling of windows, finds 2 places in release
+       2.0's slice and 3 in release 2.1's: ``u_dq.g_entry[22].data[21]`` (SDFHx1_R, own left edge,
+       beside ``FILLER_364_651``) at (35.6, 98.8) um, where row 363 ends at an SRAM's halo, and the
+       same two OA332x1 cells over the register file's halo in both releases (``_14702_``, own left
+       edge, beside ``FILLER_277_384``; ``_12226_``, own left edge, beside ``FILLER_277_416``, where
+       release 2.0 had DECAPx2 and DECAPx1). At the top it finds none in release 2.0 and one in
+       release 2.1, ``_19096_`` (OA332x1_R) beside ``_24510_`` (INVx1_R) at (81.7, 234.1) um, at
+       the top edge of the empty band below (finding 4). No spare is at any place, and the same
+       master pairs abut 27 to 189 times in each release without a marker. The counts changed
+       because detailed placement moved a few cells near macro edges, and the deck samples
+       windows: release 2.0's sign-off draw did not sample the window around (21 to 23, 75.3), and
+       release 2.1's draws 3 and 4 did (33 markers in the slice, not 11 as run release-2.1
+       stated). Release 2.2 changes no base layer, so this is an explanation, not a fix.
+   * - 2
+     - The column's north-edge VDD rail is fed from its west end only, in every release.
+     - The rail is the M1 and M2 follow-pin rail at y = 262.17 um, fed by one M7 stub at x = 1.2
+       um; the VDD straps stop at 261.63 um, and no via stack reaches the rail past the 770 north
+       signal pins on M5. Release 2.1 holds only taps and decaps on those two rows, and the rail
+       reads a flat 1.5 mV (0.22%). M3 jumpers with V2 cuts beside each strap could feed it every
+       10.8 um without changing the abstract, but they would edit the supply net in a metal-only
+       release, for no gain while the rows are empty. It waits for the next base-layer release
+       (doc/plan.rst, ECO 2, Grid).
+   * - 3
+     - The slice's setup slack at SS fell from +104.6 to +63.6 ps with the same netlist (cfg_clear
+       to the operand queue head's clock gate).
+     - ECO 2 leaves the slices alone. The plan's cost section quotes +63.6 ps (run spare-1) for any
+       later fix near that path.
+   * - 4
+     - Found while answering finding 1: release 2.1's half-density placement blockage along the
+       M7 strap at the top (x 74 to 83 um, y 0 to 234 um) holds no cell at all, no logic, fill,
+       decap or tap, where release 2.0 had 12,400 cells. The placer and the fill step took the
+       partial blockage as a full one, so run spare-2's statement that half the cells go there
+       does not hold.
+     - Listed as a weakness of release 2.1. Sign-off's DRC and LVS passed on their windows, and
+       the band was not checked against well, implant or density rules in full. Filling it needs
+       base layers, so it waits for the next base-layer release. Runs spare-2 and release-2.1
+       carry a correction.

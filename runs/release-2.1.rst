@@ -122,6 +122,12 @@ to 22 in the column, against none). The two slice markers looked at lie where
 a functional SDFHx1 (``u_dq.g_entry[22].data[21]``) abuts a filler, away from
 any group. The cause of GATE.S.1 was not examined further.
 
+Correction (release 2.2 work): draws 3 and 4 of the slice found 33 GATE.S.1
+markers (three places), not 11; the count follows which windows a draw
+samples. The markers come from gate lines that SDFHx1, OA332x1 and other
+masters draw 1.5 nm short, where the next row draws nothing, and release 2.0
+holds them too (doc/design_review.rst, Release 2.1 findings, row 1).
+
 =======  ====  ==========  ====================================  ======
 Level    Seed  Violations  Markers of stock rules, not judged    Time
 =======  ====  ==========  ====================================  ======

@@ -178,3 +178,15 @@ Not checked
 - The spare check does not compare each group's place with its planned site.
 - DRC judged sign-off's sample of windows only.
 - No fix was made from the spares in the layout.
+
+Correction (release 2.2 work)
+-----------------------------
+
+The blockage over x 74 to 83 um and y 0 to 234 um was given as a partial one
+(at most 50% of cells), but the final layout holds no cell at all inside it:
+no logic, fill, decap or tap, over the 867 rows from y 0 to 233.82 um, where
+release 2.0 has 12,400 cells. The placer and the fill step took it as a full
+blockage. The band's top edge gives the column's only top-level GATE.S.1
+place. Sign-off's DRC and LVS passed on their windows; the band was not
+checked in full against well, implant or density rules. Filling it needs base
+layers (doc/design_review.rst, Release 2.1 findings, row 4).
