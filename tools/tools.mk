@@ -190,15 +190,17 @@ endef
 # The copy's time precision is 100 fs, since half of 1.111 ns rounds to
 # 0.556 ns at the bench's own 1 ps.
 RESET4_PERIOD_NS = $(shell awk 'BEGIN { printf "%.3f", $(SPM_CLK_PERIOD) / 1000.0 }')
+# $(4), where given, is the folder of the reset copies (ECO 2 reads its tree's)
+reset4_bench = $(if $(1),$(1),$(PROJECT_ROOT)/tb/reset4)
 define reset4
 	@for file in $(3); do test -f $$file || { echo "RESET4 FAIL: missing $$file"; exit 1; }; done
 	rm -rf $(1)
 	mkdir -p $(1)
 	$(PYTHON) $(PROJECT_ROOT)/scripts/sim_cells.py --kit $(KIT_CELL_MODELS) --output $(1)/cells.v $(3)
-	grep -q '^  localparam real PERIOD_NS = 1.25;$$' $(PROJECT_ROOT)/tb/reset4/$(2).sv || { echo "RESET4 FAIL: no period line in $(2).sv"; exit 1; }
-	grep -q '^`timescale 1ns/1ps$$' $(PROJECT_ROOT)/tb/reset4/$(2).sv || { echo "RESET4 FAIL: no timescale line in $(2).sv"; exit 1; }
+	grep -q '^  localparam real PERIOD_NS = 1.25;$$' $(call reset4_bench,$(4))/$(2).sv || { echo "RESET4 FAIL: no period line in $(2).sv"; exit 1; }
+	grep -q '^`timescale 1ns/1ps$$' $(call reset4_bench,$(4))/$(2).sv || { echo "RESET4 FAIL: no timescale line in $(2).sv"; exit 1; }
 	sed -e 's/^  localparam real PERIOD_NS = 1.25;$$/  localparam real PERIOD_NS = $(RESET4_PERIOD_NS);/' \
-		-e 's|^`timescale 1ns/1ps$$|`timescale 1ns/100fs|' $(PROJECT_ROOT)/tb/reset4/$(2).sv > $(1)/$(2).sv
+		-e 's|^`timescale 1ns/1ps$$|`timescale 1ns/100fs|' $(call reset4_bench,$(4))/$(2).sv > $(1)/$(2).sv
 	echo "RESET4 core period $(RESET4_PERIOD_NS) ns"
 	cd $(1) && $(GATE_SIM) --top $(2) $(PROJECT_ROOT)/rtl/spm_pkg.sv $(1)/$(2).sv cells.v $(3) \
 		$(MACRO_MODELS) > reset4.log 2>&1; status=$$?; \
