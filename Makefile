@@ -7,22 +7,27 @@ include tools/column.mk
 include flow/checks.mk
 include flow/eco.mk
 include tools/eco.mk
+include flow/eco2.mk
+include tools/eco2.mk
+include flow/eco2_tests.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CI_OUT = build/ci
 
-.PHONY: ci ci-function ci-early ci-grade model signoff signoff-slice signoff-column judge-slice judge-column \
+.PHONY: ci ci-function ci-early ci-grade ci-eco2 model signoff signoff-slice signoff-column judge-slice judge-column \
 	signoff-run-slice signoff-run-column column-floorplan-check release handoff clean \
-	signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 release-1.0 release-1.1 release-2.0 release-2.1 layouts
+	signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 \
+	layouts
 
 # Checks on every landing
 # The 900 MHz grade judges the same sources as the 800 MHz one, so its bench,
 # mutants and coverage are not run twice. CI takes release 2.1's slice
 # through placement with the equivalence, floorplan and spare checks, and
 # both of its configurations with --early. Release 2.0's slice runs the same
-# scripts without the spare step, so it is left out of CI.
-ci: ci-function slice-ci ci-early ci-grade
+# scripts without the spare step, so it is left out of CI. ECO 2 runs its
+# bench on its own tree and its mutants of the changed RTL.
+ci: ci-function slice-ci ci-early ci-grade ci-eco2
 
 # Testbench, mutants and coverage at both levels
 ci-function: eco-tree
@@ -35,6 +40,14 @@ ci-early: slice-place synth-column
 	$(SIGNOFF) run $(SLICE_CONFIG_TOML) -j $(SIGNOFF_CORES) --early $(SLICE_RESULTS)/3_place.def
 	$(SIGNOFF) run $(COLUMN_CONFIG_TOML) -j $(SIGNOFF_CORES) --early $(SYNTH_DIR)/column/spm_column.v
 
+# ECO 2's bench and mutants
+# The mutant run builds as many benches at once as the sign-off runs get
+# cores, which halves its time against its own default of four.
+ci-eco2:
+	$(MAKE) --no-print-directory GRADE=900 SPARES=1 ECO_LEVEL=2 eco-tree
+	$(SIGNOFF) run signoff/spm_column_eco2.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/column_eco2_bench
+	$(MAKE) --no-print-directory GRADE=900 SPARES=1 ECO_LEVEL=2 eco2-mutants ECO2_MUTANT_JOBS=$(SIGNOFF_CORES)
+
 # Murphi models of the ordering rules, outside CI
 model:
 	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
@@ -45,29 +58,42 @@ ci-grade:
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 slice-ci ci-early
 
 # Whole sign-off of every release
-# Release 2.1 (the 900 MHz grade with spare cells, whose frozen tables read
-# release 2.0's layouts), release 1.0 (slice first, then the top), release
-# 1.1 (ECO 1 on release 1.0's column) and release 2.0 (the 900 MHz grade,
-# whose frozen tables read the layouts of releases 1.0 and 1.1). Release 2.1
-# goes first, so that the newest release's verdict comes soonest. It builds
-# release 2.0's layouts without judging them, and release 2.0 is judged last
-# on the same layouts. Each level is built from synthesis to GDS first. The
+# Release 2.2 (ECO 2 on release 2.1's column), release 1.0 (slice first, then
+# the top), release 1.1 (ECO 1 on release 1.0's column), release 2.0 (the 900
+# MHz grade, whose frozen tables read the layouts of releases 1.0 and 1.1) and
+# release 2.1 (the 900 MHz grade with spare cells, whose frozen tables read
+# release 2.0's layouts). Release 2.2 goes first, so that the newest release's
+# verdict comes soonest. Each level is built from synthesis to GDS first. The
 # sign-off run and the own checks then all run, with -k, so that one failure
-# hides no other. Each release can also be built and judged alone.
-signoff: signoff-2.1 signoff-1.0 signoff-1.1 signoff-2.0
+# hides no other. Each release can also be built and judged alone. Every
+# release but 2.2 reads ECO 1's tree, so ECO_LEVEL is given at each step.
+signoff: signoff-2.2 signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
 
 signoff-1.0:
-	$(MAKE) --no-print-directory GRADE=800 SPARES=0 signoff-slice signoff-column
+	$(MAKE) --no-print-directory GRADE=800 SPARES=0 ECO_LEVEL=1 signoff-slice signoff-column
 
 signoff-1.1:
-	$(MAKE) --no-print-directory GRADE=800 SPARES=0 signoff-column-eco
+	$(MAKE) --no-print-directory GRADE=800 SPARES=0 ECO_LEVEL=1 signoff-column-eco
 
 signoff-2.0:
-	$(MAKE) --no-print-directory GRADE=900 SPARES=0 signoff-slice signoff-column
+	$(MAKE) --no-print-directory GRADE=900 SPARES=0 ECO_LEVEL=1 signoff-slice signoff-column
 
+# Release 2.1 builds release 2.0's layouts for its frozen tables, which make
+# signoff has judged by then. Alone, it leaves them unjudged.
 signoff-2.1:
-	$(MAKE) --no-print-directory GRADE=900 SPARES=0 layouts
-	$(MAKE) --no-print-directory GRADE=900 SPARES=1 signoff-slice signoff-column
+	$(MAKE) --no-print-directory GRADE=900 SPARES=0 ECO_LEVEL=1 layouts
+	$(MAKE) --no-print-directory GRADE=900 SPARES=1 ECO_LEVEL=1 signoff-slice signoff-column
+
+# Release 2.2 takes release 2.1's slice as it is, judged again because the
+# column's levels check reads its report, and builds release 2.1's column
+# without judging it. The slice's frozen table reads release 2.0's slice, so
+# that is built first. Release 2.1 is judged whole at the end of make signoff,
+# which judges its slice a second time.
+signoff-2.2:
+	$(MAKE) --no-print-directory GRADE=900 SPARES=0 ECO_LEVEL=1 slice-final
+	$(MAKE) --no-print-directory GRADE=900 SPARES=1 ECO_LEVEL=1 layouts
+	$(MAKE) --no-print-directory GRADE=900 SPARES=1 ECO_LEVEL=1 signoff-slice
+	$(MAKE) --no-print-directory GRADE=900 SPARES=1 ECO_LEVEL=2 signoff-column-eco2
 
 # Both levels of one build line to GDS, with no judging
 layouts:
@@ -114,16 +140,16 @@ SIGNOFF_BARS = $(if $(RELEASE),--release,$(if $(RECORD),--record))
 release:
 	$(MAKE) signoff RELEASE=1
 
-release-1.0 release-1.1 release-2.0 release-2.1: release-%:
+release-1.0 release-1.1 release-2.0 release-2.1 release-2.2: release-%:
 	$(MAKE) signoff-$* RELEASE=1
 
 # Hand-off views for chip integration
 # Every view is made from the layouts that the last sign-off run of each level
 # judged, and the manifest records their checksums beside the commit.
 # HANDOFF_RELEASE picks the release, 1.1 unless given; 2.0 picks the 900 MHz
-# grade's build folders and 2.1 those of the grade with spares (flow/grades.mk). Each release has output and work
+# grade's build folders and 2.1 and 2.2 those of the grade with spares (flow/grades.mk). Each release has output and work
 # folders of its own, so building one leaves the others as they were.
-HANDOFF_RELEASE ?= $(if $(filter 900s,$(LINE)),2.1,$(if $(filter 900,$(GRADE)),2.0,1.1))
+HANDOFF_RELEASE ?= $(if $(filter 900s,$(LINE)),$(if $(filter 2,$(ECO_LEVEL)),2.2,2.1),$(if $(filter 900,$(GRADE)),2.0,1.1))
 HANDOFF_ROOT ?= $(PROJECT_ROOT)/build/handoff
 HANDOFF_WORK_ROOT ?= $(PROJECT_ROOT)/build/handoff_work
 HANDOFF = $(HANDOFF_ROOT)/$(HANDOFF_RELEASE)
@@ -161,11 +187,27 @@ HANDOFF_FLAT_TARGET_2.1 = flat-timing GRADE=900 SPARES=1
 HANDOFF_CHANGE_2.1 = spare cells: release 2.0 laid out again with groups of spare gates and flops at both levels
 HANDOFF_PINS_LIKE_2.1 = $(HANDOFF_ROOT)/2.0/spm_column/spm_column.lef
 HANDOFF_SPARE_LISTS_2.1 = spm_slice/spm_slice_spares.csv spm_column/spm_column_spares.csv
+# Release 2.2 is ECO 2, made from release 2.1's spares in metal and vias on
+# its routed column. The slice is release 2.1's, so its views must equal
+# release 2.1's, and the column's abstract must have release 2.1's outline and
+# pins. The column's spare list marks the spares that the ECO uses, and the
+# layers whose shapes differ from release 2.1's GDS are listed for the chip
+# team.
+HANDOFF_COLUMN_RESULTS_2.2 = $(ECO2_RESULTS)
+HANDOFF_COLUMN_REPORT_2.2 = $(BUILD)/column_eco2_signoff/report.json
+HANDOFF_CHECKS_WORK_2.2 = $(CHECKS_ECO2)
+HANDOFF_FLAT_TARGET_2.2 = flat-timing-eco2 GRADE=900 SPARES=1 ECO_LEVEL=2
+HANDOFF_CHANGE_2.2 = ECO 2: the applied interleave mode at STATUS [7:6], made in metal from release 2.1's spare cells
+HANDOFF_UNCHANGED_2.2 = spm_slice=$(HANDOFF_ROOT)/2.1/MANIFEST.json
+HANDOFF_PINS_LIKE_2.2 = $(HANDOFF_ROOT)/2.1/spm_column/spm_column.lef
+HANDOFF_SPARE_LISTS_2.2 = spm_slice/spm_slice_spares.csv spm_column/spm_column_spares.csv
+HANDOFF_SPARES_USED_2.2 = $(SPARES_USED_COLUMN)
+HANDOFF_LAYERS_BEFORE_2.2 = 2.1
 
 ifeq ($(HANDOFF_COLUMN_RESULTS_$(HANDOFF_RELEASE)),)
-$(error HANDOFF_RELEASE must be 1.0, 1.1, 2.0 or 2.1, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 2.0, 2.1 or 2.2, not $(HANDOFF_RELEASE))
 endif
-ifneq ($(filter 2.0-800 2.1-800 1.0-900 1.1-900 2.0-900s 2.1-900,$(HANDOFF_RELEASE)-$(LINE)),)
+ifneq ($(filter 2.0-800 2.1-800 2.2-800 1.0-900 1.1-900 2.0-900s 2.1-900 2.2-900,$(HANDOFF_RELEASE)-$(LINE)),)
 $(error release $(HANDOFF_RELEASE) is not of build line $(LINE); leave GRADE and SPARES out)
 endif
 HANDOFF_COLUMN_RESULTS = $(HANDOFF_COLUMN_RESULTS_$(HANDOFF_RELEASE))
@@ -355,23 +397,47 @@ $(HANDOFF)/spm_slice/spm_slice_spares.csv: $(HANDOFF_SIGNED) $(PROJECT_ROOT)/scr
 	$(CHECK_SPARES) $(SPARE_PLAN_SLICE) --def $(SLICE_RESULTS)/6_final.def --netlist $(SLICE_RESULTS)/6_final.v \
 		--list $@ > $(HANDOFF_WORK)/spares/spm_slice.log 2>&1 || { cat $(HANDOFF_WORK)/spares/spm_slice.log; rm -f $@; exit 1; }
 
-$(HANDOFF)/spm_column/spm_column_spares.csv: $(HANDOFF_SIGNED) $(PROJECT_ROOT)/scripts/check_spares.py
+# A fix's list gains a column that tells which spares it uses, and the check
+# holds them to the fix's own list.
+$(HANDOFF)/spm_column/spm_column_spares.csv: $(HANDOFF_SIGNED) $(PROJECT_ROOT)/scripts/check_spares.py \
+		$(if $(HANDOFF_SPARES_USED_$(HANDOFF_RELEASE)),$(PROJECT_ROOT)/flow/checks.mk)
 	mkdir -p $(@D) $(HANDOFF_WORK)/spares
-	$(CHECK_SPARES) $(SPARE_PLAN_COLUMN) --def $(HANDOFF_COLUMN_RESULTS)/6_final.def --netlist $(HANDOFF_COLUMN_RESULTS)/6_final.v \
+	$(CHECK_SPARES) $(SPARE_PLAN_COLUMN) $(if $(HANDOFF_SPARES_USED_$(HANDOFF_RELEASE)),--used "$(HANDOFF_SPARES_USED_$(HANDOFF_RELEASE))") \
+		--def $(HANDOFF_COLUMN_RESULTS)/6_final.def --netlist $(HANDOFF_COLUMN_RESULTS)/6_final.v \
 		--list $@ > $(HANDOFF_WORK)/spares/spm_column.log 2>&1 || { cat $(HANDOFF_WORK)/spares/spm_column.log; rm -f $@; exit 1; }
+
+# Mask layers
+# The column's GDS is compared layer by layer with the one that the release
+# before handed off. This tells the chip team which masks change. It is no
+# check: it fails only when a file cannot be read or the outlines differ.
+HANDOFF_LAYERS_BEFORE = $(HANDOFF_LAYERS_BEFORE_$(HANDOFF_RELEASE))
+HANDOFF_GDS_BEFORE = $(HANDOFF_ROOT)/$(HANDOFF_LAYERS_BEFORE)/spm_column/spm_column.gds
+HANDOFF_LAYER_REPORTS = $(if $(HANDOFF_LAYERS_BEFORE),reports/spm_column_mask_layers.json reports/spm_column_mask_layers.txt)
+HANDOFF_LAYER_WORKERS ?= 2
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+$(HANDOFF_REPORTS)/spm_column_mask_layers.json: $(HANDOFF)/spm_column/spm_column.gds $(wildcard $(HANDOFF_GDS_BEFORE)) \
+		$(PROJECT_ROOT)/scripts/gds_layer_diff.py
+	@test -f $(HANDOFF_GDS_BEFORE) || { echo "missing $(HANDOFF_GDS_BEFORE): make the hand-off of release $(HANDOFF_LAYERS_BEFORE) first"; exit 1; }
+	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/gds_layer_diff.py $(HANDOFF_GDS_BEFORE) $< \
+		--top spm_column --platform $(FLOW_HOME)/platforms/asap7 --old-name $(HANDOFF_LAYERS_BEFORE) --new-name $(HANDOFF_RELEASE) \
+		--workers $(HANDOFF_LAYER_WORKERS) --json $@ --report $(HANDOFF_REPORTS)/spm_column_mask_layers.txt || { rm -f $@; exit 1; }
+
+$(HANDOFF_REPORTS)/spm_column_mask_layers.txt: $(HANDOFF_REPORTS)/spm_column_mask_layers.json
+	@test -s $@ || { echo "missing $@, which the layer comparison writes"; rm -f $<; exit 1; }
 
 # Manifest
 HANDOFF_VIEWS = $(HANDOFF_SPARE_LISTS_$(HANDOFF_RELEASE)) $(foreach level,spm_slice spm_column,$(level)/$(level).gds $(level)/$(level).v $(level)/$(level).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).lib $(level)/$(level)_$(corner).spef) \
 	$(call level_sdcs,$(level))) \
 	$(patsubst $(HANDOFF)/%,%,$(HANDOFF_TIMING_REPORTS) $(HANDOFF_FLAT_REPORTS)) \
-	reports/spm_slice_sdc_check.json reports/spm_column_sdc_check.json budgets.json
+	reports/spm_slice_sdc_check.json reports/spm_column_sdc_check.json budgets.json $(HANDOFF_LAYER_REPORTS)
 
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_manifest.py write $(HANDOFF_LEVELS) --root $(HANDOFF) \
 		$(addprefix --expect ,$(HANDOFF_VIEWS)) --output $(HANDOFF)/MANIFEST.json \
 		--release $(HANDOFF_RELEASE) --change "$(HANDOFF_CHANGE_$(HANDOFF_RELEASE))" $(addprefix --unchanged ,$(HANDOFF_UNCHANGED_$(HANDOFF_RELEASE))) \
-		--note "Liberty views are written from the routed layouts with propagated clocks, no source latency and no driving cells" \
+		$(if $(HANDOFF_LAYERS_BEFORE),--layer-diff spm_column=reports/spm_column_mask_layers.json )--note "Liberty views are written from the routed layouts with propagated clocks, no source latency and no driving cells" \
 		--note "SDC port delays count from the clock arrival at the -reference_pin register, chosen near the mean arrival of the SDC's own corner (NAME_MODE_SS.sdc, NAME_MODE_FF.sdc)"
 
 FORCE:

@@ -737,3 +737,40 @@ slice pin budget at SS is 185.3 +- 16.6 ps instead of 187.7 +- 15.4 ps, and flat
 451.5 ps instead of 465.8 ps (run spare-2). Power changes by under 0.1 mW at either level. The top's
 two rows at the north edge hold no cell but their taps, since their VDD rail reaches the grid at
 its west end only. Software sees no change.
+
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with ECO 2: STATUS [7:6] read the interleave mode that the core
+applies (see the interface description, Applied mode). The fix was made in metal and vias alone
+from release 2.1's spare cells at the top (doc/plan.rst, ECO 2). The slices, the outline, ports,
+pin shapes and pin order, the clock tree's cells, the supply grid and every base layer are release
+2.1's.
+
+What changes for software
+-------------------------
+
+Before release 2.2, STATUS [7:6] read 0 and software could not tell when the core had applied a
+new mode; ``busy`` rises with ordinary traffic too and is no substitute. From release 2.2 a mode
+change goes as follows:
+
+1. Write MODE with the new mode.
+2. Read STATUS until [7:6] show the mode written. The read shows it within 6 ``ring_clk`` cycles
+   of the core applying it, and the core applies a commit once nothing has been in flight for 4
+   ``clk`` cycles.
+3. Requests sent from then on use the new mode.
+
+A read never shows a mode that the core did not hold within the 6 cycles before it, and during a
+change it shows the old or the new mode, never a mix of their bits. After a core reset the
+field reads 0 until the ring side's recommit is applied, and a ring reset leaves it showing the
+core's mode. Software written for release 2.1 that masks STATUS [7:6] sees no change.
+
+What changes for the chip team
+------------------------------
+
+The column's GDS changes in the metal and via layers that the hand-off's layer list names; every
+other layer, and the slice's views, are release 2.1's. The column's abstract must equal release
+2.1's, which the hand-off checks. The column's netlist, SPEF, Liberty views and SDCs are release
+2.2's. The production test program gains one functional pattern: write each of the four modes over
+the ring and read STATUS until [7:6] show it, because the fix's 14 flops are on no scan chain and
+scan covers neither them nor the logic around them.

@@ -32,8 +32,8 @@ scan-column-eco2:
 	$(call scan_shift,$(DFT_WORK)/scan_column_eco2_final,spm_column,21 --clock clk --clock 20=ring_clk,$(ECO2_FINAL_GATES),+define+SPM_COLUMN)
 
 reset4-column-eco2:
-	$(call reset4,$(DFT_WORK)/reset4_column_eco2_synth,reset4_column_tb,$(ECO2_NETLIST) $(SLICE_SYNTH_GATES))
-	$(call reset4,$(DFT_WORK)/reset4_column_eco2_final,reset4_column_tb,$(ECO2_FINAL_GATES))
+	$(call reset4,$(DFT_WORK)/reset4_column_eco2_synth,reset4_column_tb,$(ECO2_NETLIST) $(SLICE_SYNTH_GATES),$(ECO_TREE_2)/tb/reset4)
+	$(call reset4,$(DFT_WORK)/reset4_column_eco2_final,reset4_column_tb,$(ECO2_FINAL_GATES),$(ECO_TREE_2)/tb/reset4)
 
 targets-column-eco2:
 	$(CHECK_TARGETS) layout --level column --out $(CHECKS_ECO2)/targets_column \

@@ -15,6 +15,11 @@ ifeq ($(HANDOFF_RELEASE),2.1)
 GRADE ?= 900
 SPARES ?= 1
 endif
+# Release 2.2 is ECO 2 on release 2.1's column, in release 2.1's build folders.
+ifeq ($(HANDOFF_RELEASE),2.2)
+GRADE ?= 900
+SPARES ?= 1
+endif
 GRADE ?= 800
 GRADES = 800 900
 ifeq ($(filter $(GRADE),$(GRADES)),)

@@ -146,6 +146,31 @@ def unchanged(files, items):
     return notes
 
 
+def mask_layers(root, item):
+    """The layer comparison of one level's GDS with the release before, as a statement."""
+    level, _, name = item.partition("=")
+    path = os.path.join(root, name)
+    need(path)
+    found = json.load(open(path))
+    new_gds = os.path.join(root, level, level + ".gds")
+    need(new_gds)
+    if found["new"]["sha256"] != sha256(new_gds):
+        raise CheckError("%s compares another GDS than %s" % (name, os.path.relpath(new_gds, root)))
+
+    # The GDS compared against must be the one that the release before handed off.
+    before = os.path.join(os.path.dirname(os.path.dirname(found["old"]["path"])), "MANIFEST.json")
+    if not os.path.isfile(before):
+        raise CheckError("%s compares against %s, which lies in no hand-off folder with a manifest"
+                         % (name, found["old"]["path"]))
+    listed = {entry["path"]: entry["sha256"] for entry in json.load(open(before)).get("files", [])}
+    if listed.get("%s/%s.gds" % (level, level)) != found["old"]["sha256"]:
+        raise CheckError("%s compares against a GDS that %s does not list" % (name, relative(before)))
+    return {"level": level, "report": name, "against_release": found["old"]["release"],
+            "against": {"path": relative(found["old"]["path"]), "sha256": found["old"]["sha256"]},
+            "compared": found["layers_compared"], "differ": found["layers_differ"],
+            "statement": found["statement"]}
+
+
 def git_state():
     def git(*words):
         result = subprocess.run(["git", "--no-optional-locks", "-C", ROOT] + list(words),
@@ -181,6 +206,7 @@ def write_manifest(arguments):
     listed = {entry["path"] for entry in files}
     extra = sorted(listed - set(arguments.expect))
     notes = unchanged(files, arguments.unchanged)
+    layers = [mask_layers(root, item) for item in arguments.layer_diff]
 
     # Parasitics
     # The kit has one set of RC rules, so each corner's SPEF is the same extraction.
@@ -197,6 +223,8 @@ def write_manifest(arguments):
         manifest["change"] = arguments.change
     manifest.update({"commit": commit, "work_tree_clean": not changed, "changed_files": changed,
                      "runs": runs, "files": files, "notes": notes + arguments.note})
+    if layers:
+        manifest["mask_layers"] = layers
     if extra:
         manifest["unlisted_files"] = extra
     with open(arguments.output, "w") as file:
@@ -211,6 +239,10 @@ def write_manifest(arguments):
         print("  %-44s %11d  %s" % (entry["path"], entry["size"], entry["sha256"][:16]))
     if extra:
         print("files that no rule makes: %s" % " ".join(extra))
+    for entry in layers:
+        print("%s: %d of %d layers differ from release %s: %s" % (
+            entry["level"], len(entry["differ"]), entry["compared"], entry["against_release"],
+            ", ".join(entry["differ"]) or "none"))
 
 
 def main():
@@ -231,6 +263,8 @@ def main():
     parser.add_argument("--change", help="change that the release brings, such as an ECO")
     parser.add_argument("--unchanged", action="append", default=[], metavar="LEVEL=MANIFEST",
                         help="level whose files must equal those in the manifest of another release")
+    parser.add_argument("--layer-diff", action="append", default=[], metavar="LEVEL=REPORT",
+                        help="JSON of the layer comparison of the level's GDS with the release before")
     arguments = parser.parse_args()
     if arguments.action == "fetch":
         if not arguments.source:

@@ -73,3 +73,11 @@ max = 94
 scheme = "synchroniser"
 from = ["spare_g44_dff_0", "spare_g41_dff_0", "spare_g33_dff_0", "spare_g32_dff_0"]
 reason = "the core's one-hot copy of its applied mode (u_config.mode_hot_n[0..3] in the RTL), each bit through a two-flop synchronizer of spare flops into the ring node, which takes a sample only when exactly one bit is set"
+
+# The bench's coherence assertion, seen to fail on a crossing of the mode as a
+# plain two-bit code with no filter, whose high bit arrives a clk cycle late
+# (the skew that the crossing's bound of one core period allows).
+[[fault]]
+name = "unfiltered_mode_sync"
+build = "sh -c 'patch -p1 -d build/g900s/eco2/tree < eco/faults/unfiltered_mode_sync.patch'"
+fails = "bench"
