@@ -812,9 +812,10 @@ layouts as they appeared. Protocol cases were worked cycle by cycle from the pat
        back-to-back STATUS reads from the ring reset's release found every ring output known:
        ``applied_mode`` at 38 ns, the first answered data flit at 98 ns.
      - minor
-     - The plan now says what the reset copy checks and names the scratch run for the earliest
-       read.
-     - ``make reset4-column-eco2``; this row's scratch run
+     - ECO 2's test patch gives the column's reset copy reads of STATUS from the first read that
+       the node can answer, every read held to known values, and the mode after each reset; the
+       judging runs that copy from ECO 2's tree.
+     - ``make reset4-column-eco2`` (20 STATUS reads, RESET4 PASS on both ECO netlists)
    * - 6
      - The mode register's taps at SS. Release 2.1 with sign-off's SS extraction: +177.5 ps on the
        worst path through the mode flops' QN; with TAP0's pin and 11 um of wire on ``_01749_``

@@ -1640,9 +1640,9 @@ acknowledge low, which falls at the same edge as the mode's reset. From that edg
 register is known one ``clk`` cycle later, both stages within two ``ring_clk`` edges and
 ``applied_mode`` at the third, while the node leaves its reset at the second edge after the
 acknowledge is sampled and answers a read's data flit at the fourth at the earliest, one edge
-after ``applied_mode`` is known. No unknown value reaches a read. The four-state reset copy of
-the column checks the values after each reset; a read at the first frame that the node can take
-was run on a scratch copy of that bench (ECO 2 review, row 5).
+after ``applied_mode`` is known. No unknown value reaches a read. ECO 2's four-state reset copy
+of the column reads STATUS from the first read that the node can answer after power-on, holds
+every read to known values, and checks the mode after each reset (``make reset4-column-eco2``).
 
 Gate-level fix
 --------------
