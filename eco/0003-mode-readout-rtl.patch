@@ -95,7 +95,7 @@ when exactly one bit is set.
 +    );
 +  end
 +
-+  assign mode_hot_valid = $onehot(mode_hot_seen);
++  assign mode_hot_valid = (mode_hot_seen != 4'd0) && ((mode_hot_seen & (mode_hot_seen - 4'd1)) == 4'd0);
 +
 +  // No reset, so that a ring reset leaves the core's mode readable
 +  always_ff @(posedge ring_clk) begin

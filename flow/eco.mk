@@ -18,6 +18,8 @@ ECO_PATCHES_2 = $(sort $(wildcard $(ECO_ROOT)/eco/000[1234]-*.patch))
 ECO_PATCHES = $(ECO_PATCHES_$(ECO_LEVEL))
 ECO_TREE_STAMP_1 = eco_tree
 ECO_TREE_STAMP_2 = eco2_tree
+# The tree's .applied file holds the checksums of its sources and patches, so
+# that a stage which counts it by content is redone when a patch changes.
 ECO_COPIED = rtl tb model tests constraints
 ECO_TREE_SOURCES = $(wildcard $(ECO_ROOT)/rtl/*.sv $(ECO_ROOT)/rtl/sim/*.sv $(ECO_ROOT)/tb/*.sv $(ECO_ROOT)/tb/*.svh \
 	$(ECO_ROOT)/tb/*/*.sv $(ECO_ROOT)/model/*.py $(ECO_ROOT)/tests/cases/* $(ECO_ROOT)/constraints/*.sdc)
@@ -35,7 +37,7 @@ $(ECO_TREE)/.applied: $(STAMPS)/$(ECO_TREE_STAMP_$(ECO_LEVEL)).sha256
 		patch -p1 --forward --no-backup-if-mismatch -s -d $(ECO_TREE) < $$patch || exit 1; \
 	done
 	find $(ECO_TREE) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
-	touch $@
+	cp $< $@
 
 eco-tree: $(ECO_TREE)/.applied
 

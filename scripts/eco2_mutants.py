@@ -33,7 +33,7 @@ MUTANTS = [
         "name": "valid_dropped",
         "what": "every sample taken, one bit set or not",
         "file": "rtl/spm_ring_node.sv",
-        "old": "  assign mode_hot_valid = $onehot(mode_hot_seen);",
+        "old": "  assign mode_hot_valid = (mode_hot_seen != 4'd0) && ((mode_hot_seen & (mode_hot_seen - 4'd1)) == 4'd0);",
         "new": "  assign mode_hot_valid = 1'b1;",
         "runs": ["ring", "mode3"],
     },
@@ -85,8 +85,8 @@ NULL_MUTANT = {
     "name": "null_rewrite",
     "what": "the valid test written another way, which changes nothing",
     "file": "rtl/spm_ring_node.sv",
-    "old": "  assign mode_hot_valid = $onehot(mode_hot_seen);",
-    "new": "  assign mode_hot_valid = $countones(mode_hot_seen) == 1;",
+    "old": "  assign mode_hot_valid = (mode_hot_seen != 4'd0) && ((mode_hot_seen & (mode_hot_seen - 4'd1)) == 4'd0);",
+    "new": "  assign mode_hot_valid = ((mode_hot_seen & (mode_hot_seen - 4'd1)) == 4'd0) && (mode_hot_seen != 4'd0);",
     "runs": ["ring"],
 }
 
