@@ -75,6 +75,32 @@ spm_column_eco,setup_slack_ns,0.069544
 spm_column_eco,synth_cells,15466
 spm_column_eco,timed_endpoints,24180
 spm_column_eco,wire_length_um,267753
+spm_column_eco2,bench_load_pair_latency_cycles,11
+spm_column_eco2,bench_mem_tokens_per_cycle,4
+spm_column_eco2,bench_mixed10_mem_tokens_per_cycle,4
+spm_column_eco2,bench_mixed10_operand_tokens_per_cycle,3.272
+spm_column_eco2,bench_mixed50_mem_tokens_per_cycle,4
+spm_column_eco2,bench_mixed50_operand_tokens_per_cycle,4
+spm_column_eco2,bench_mode3_mem_tokens_per_cycle,4
+spm_column_eco2,bench_mode3_operand_tokens_per_cycle,4
+spm_column_eco2,bench_operand_tokens_per_cycle,4
+spm_column_eco2,bench_random_mem_tokens_per_cycle,2.52
+spm_column_eco2,bench_random_operand_tokens_per_cycle,2.334
+spm_column_eco2,bench_south_mem_tokens_per_cycle,2
+spm_column_eco2,bench_south_operand_tokens_per_cycle,2
+spm_column_eco2,cell_area_um2,4051.84
+spm_column_eco2,core_area_um2,41494.9
+spm_column_eco2,die_area_um2,41494.9
+spm_column_eco2,excepted_endpoints,104
+spm_column_eco2,exceptions,14
+spm_column_eco2,hold_slack_ns,0.01033
+spm_column_eco2,max_delays_ns,1.111
+spm_column_eco2,period_ns,1.111
+spm_column_eco2,power_mw,127.311
+spm_column_eco2,setup_slack_ns,0.078012
+spm_column_eco2,synth_cells,15522
+spm_column_eco2,timed_endpoints,24208
+spm_column_eco2,wire_length_um,273171
 spm_column_spares,bench_load_pair_latency_cycles,11
 spm_column_spares,bench_mem_tokens_per_cycle,4
 spm_column_spares,bench_mixed10_mem_tokens_per_cycle,4
