@@ -58,6 +58,11 @@ release-2.1     column-3e  release sign-off, PASS      +155.4     0    +10.6  0 
 release-2.1     eco-1d     release sign-off, PASS      +69.5      0    +10.6  0         0    3,939.4
 release-2.1     slice-2c   release sign-off, PASS      +104.6     0    +11.2  0         0    2,362.7
 release-2.1     column-4c  release sign-off, PASS      +62.0      0    +10.2  4         0    3,914.8
+eco-2           eco2-1     ECO route, frozen FAIL      --         --   --     0         0    4,051.8
+eco-2           eco2-2     ECO route, neighbours M6    --         --   --     0         0    4,051.8
+eco-2           eco2-3     sign-off, FAIL rtl/mutants  +78.0      0    +10.3  0         0    4,051.8
+eco-2           eco2-3     sign-off, PASS              +78.0      0    +10.3  0         0    4,051.8
+eco-2           eco2-3     flat timing, budget met     +58.6      0    +10.4  --        --   4,051.8
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========
 
 Failed runs
