@@ -7,12 +7,20 @@ operand with the same tag in a tag-match table, and the pair goes back to the co
 token. Four copies of one hardened bank slice (`spm_slice`: four 256x32 SRAM banks, a 128x64
 two-port tag table and a 32-entry disambiguation queue) sit around a spine that holds four 4x4
 token crossbars, the port queues and an 8-bit configuration ring on its own clock. The column
-comes in two speed grades: 800 MHz (releases 1.0 and 1.1) and 900 MHz (releases 2.0 and 2.1).
+comes in two speed grades: 800 MHz (releases 1.0 and 1.1) and 900 MHz (releases 2.0 to 2.2).
 
-<img src="runs/spare-2.png" width="240" alt="Routed column of release 2.1: four slices around the spine, north strip at the top, spare groups marked">
+<img src="runs/eco-2.png" width="240" alt="Routed column of release 2.2: four slices around the spine, north strip at the top, the spare groups that ECO 2 uses marked">
 
-*The routed column of release 2.1, with each group of spare cells in a small hatched box and the
-half-density placement blockage down the spine's middle (run spare-2).*
+*The routed column of release 2.2, with each group of spare cells that ECO 2 uses in a small
+hatched box and release 2.1's placement blockage down the spine's middle (run eco-2).*
+
+Release 2.2 (ECO 2) makes the interleave mode that the core applies readable at STATUS [7:6],
+as a fix in metal and vias alone from release 2.1's spare cells (section Release 2.2 below). Its
+column is signed off in the working checkout: **SIGNOFF PASS spm_column_eco2** (31 passed), with
+sign-off's frozen table holding it to release 2.1's final DEF (no cell added, moved, resized or
+removed, 90 nets routed again, M6 to M9 and V5 to V8 unchanged) and every own check passing (run
+eco-2, figures from commit `f226c4f`). The release run on a clean checkout is recorded in run
+release-2.2.
 
 Release 2.1 is release 2.0 laid out again with 21 groups of spare gates and flops in the slice and
 45 at the top, for fixes in metal alone (section Release 2.1 below). It is signed off: `make release` on a clean
@@ -266,6 +274,44 @@ paths (+62 ps and up) take spares within about 5 um only, and a fix of ECO 1's s
 paths still needs new base layers at 900 MHz. A spare flop's clock pin goes to the nearest leaf of
 `clk` behind no clock gate.
 
+## Release 2.2 (ECO 2: the applied mode at STATUS [7:6])
+
+Release 2.2 is release 2.1 with ECO 2 (doc/plan.rst, ECO 2). Software that writes MODE can now
+tell when the core has applied the new mode: STATUS [7:6] read the interleave mode that the core
+applies, within 6 `ring_clk` cycles of the apply, and a read during a change shows the old or the
+new mode, never a mix of their bits (doc/interface.rst, Applied mode). The sequence for a mode
+change is to write MODE and then read STATUS until [7:6] show the mode written (doc/integration.rst,
+Release 2.2). STATUS [5:0], MODE, CLEAR and TAGS read as before.
+
+The core keeps a one-hot copy of its mode; each bit crosses through its own two-flop synchronizer,
+and the ring node takes a sample only when exactly one bit is set. In the layout this is 49 of
+release 2.1's 540 spares at the top, in 22 groups, wired by name (`flow/spm_column/eco2.tcl`) and
+routed on M2 to M4. The RTL change is a pair of patches in `eco/` after ECO 1's, which `make
+eco-tree ECO_LEVEL=2` applies; `GRADE=900 SPARES=1 ECO_LEVEL=2` on a `make` target picks the ECO's
+folders, and `signoff/spm_column_eco2.toml` judges it.
+
+| Figure | Release 2.1 | Release 2.2 | Run |
+|---|---|---|---|
+| Column setup at SS / hold at FF | +78.3 / +10.3 ps | +78.0 / +10.3 ps | eco-2 |
+| Flat setup / hold, budget at all four slices | +58.6 / +10.4 ps | +58.6 / +10.4 ps | eco-2 |
+| Slice | +63.6 / +12.8 ps | unchanged layout | spare-1 |
+| Crossing, core flop to first stage (bound 1,111 ps) | | slack +864.8 to +900.2 ps | eco-2 |
+| Worst path from the mode register, SS | | +158.8 ps | eco-2 |
+| Least hold on the new flops, FF | | +14.8 ps | eco-2 |
+| Power at TT / IR drop | 127.55 mW / 1.93% | 127.31 mW / 1.93% | eco-2 |
+| Cells added, moved, resized, removed | | 0 | eco-2 |
+| Nets routed again | | 90 (goal at most 94) | eco-2 |
+| GDS layers whose shapes differ from release 2.1's | | M2 to M5, V1 to V4 | eco-2 |
+
+For the chip team, release 2.2 drops into release 2.1's place: the slices, the outline, ports,
+pin shapes and order, the supply grid and every base layer are release 2.1's, and the column's
+GDS changes in M2 to M5 and V1 to V4 only. The column's netlist, SPEF, Liberty views and SDCs
+change; `make handoff HANDOFF_RELEASE=2.2` checks the column's abstract against release 2.1's,
+takes the slice's views unchanged, marks the used spares in the column's spare list and lists the
+mask layers that differ. The fix's 14 flops are on no scan chain, so the test program needs one
+functional pattern (write each mode, read STATUS until [7:6] show it), and even that leaves the
+filter's reject and hold paths untested (doc/plan.rst, ECO 2, Production test).
+
 ## What is closed and what is open
 
 Closed: sign-off of both levels and of the ECO's column under the release bars, every own check on
@@ -289,8 +335,20 @@ budget at all four slices, and the spare check (run release-2.1). The hand-off o
 with its spare lists (run release-2.1). The findings of the spare cell review
 (doc/design_review.rst). The bench and the power workload of release 2.1 run at 1.111 ns.
 
+Closed for release 2.2: **SIGNOFF PASS** of `spm_column_eco2` with its frozen table against
+release 2.1, the bench's applied-mode assertion and the fault that it catches (a crossing with no
+filter), five of seven mutants of the new RTL killed and two argued, and the own checks on the
+ECO's layout with the spare check's used list (run eco-2); the ECO 2 review and the three findings
+raised on release 2.1 (doc/design_review.rst).
+
 Open:
 
+- Release 2.2: the filter's reject and hold paths are covered by no production test pattern, and
+  the fix's flops by no scan chain. Two mutants of the new RTL survive, each argued
+  (`scripts/eco2_mutants.py`). All ten spare flops by the ring node are used; the nearest unused
+  one is about 105 um away. The spare check's distance rule counts used spares too.
+- Release 2.1's half-density blockage along the M7 strap holds no cell at all, fill and taps
+  included (doc/design_review.rst, Release 2.1 findings, row 4); filling it needs base layers.
 - The DRC deck judges a sample of each die's windows (87 of 432 at the top, 36 of 84 in the
   slice), as sign-off always does. Three more draws of release 1.0's slice (seeds 2 to 4) found
   nothing beyond the stock rules. Three more draws of the release 1.1 column (seeds 2 to 4) found
@@ -321,16 +379,18 @@ Open:
   routing with none. Release 2.0 is left as it is.
 - The VDD rail of the column's two rows at the north edge reaches the grid at its west end only,
   in every release. Release 2.0's cells there dropped 12.5 mV at the east end, under the slices'
-  worst, and release 2.1 keeps all cells but the taps out of those rows (run spare-2). The grid
-  was not changed.
+  worst, and releases 2.1 and 2.2 keep all cells but taps and decaps out of those rows (run
+  spare-2). The grid was not changed; the repair waits for the next base-layer release
+  (doc/plan.rst, ECO 2, Grid).
 - Release 2.1's spares: the spare check does not compare each group's place with its planned
   site. A fix of ECO 1's shape made from the final spares finds 40 of its 41 functions within
   20 um (the fourth buffer by the mode register is 21.9 um away), and would miss setup on the mode
-  paths at 900 MHz in any case. No fix has been made from them in the layout.
+  paths at 900 MHz in any case. ECO 2 (release 2.2) is the first fix made from them.
 - Release 2.1's DRC draws show markers of two rules that stock blocks break too, which sign-off
-  does not judge, where release 2.0 had few or none: LIG.LISD.S.7 inside the groups' TIELOx1
-  cells, and GATE.S.1 where a flop abuts a filler (run release-2.1). The cause of the second was
-  not examined.
+  does not judge: LIG.LISD.S.7 inside the groups' TIELOx1 cells, and GATE.S.1, which comes from
+  gate lines that SDFHx1, OA332x1 and other masters draw 1.5 nm short where the next row draws
+  nothing; release 2.0 holds the same places, which its draws did not sample (doc/design_review.rst,
+  Release 2.1 findings, row 1).
 - Mutants: the slice's run catches 30 of 30 and 20 of 20. The column's run catches 26 of 30 and
   18 of 20, above the bars, and six survive. The column's own run reads the design without its
   assertions, and the bench cannot see inside the design, so the assertions that catch the
@@ -371,15 +431,16 @@ with its ASAP7 platform, OpenROAD, Verilator, KLayout and the tools listed in `t
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage at both levels, the slice flow through placement with its equivalence and floorplan checks, and the early sign-off runs of both levels. It also takes release 2.1's slice through placement with its equivalence, floorplan and spare checks and runs `--early` on both release 2.1 configurations. Release 2.0's slice runs the same scripts without the spare step and is no longer in CI. The 900 MHz grade's bench, mutants and coverage run once, in the ECO's configuration, because both judge the same sources (release 1.1's) |
-| `make signoff` | builds and judges releases 2.1, 1.0, 1.1 and 2.0 in that order (`signoff-2.1`, `signoff-1.0`, `signoff-1.1` or `signoff-2.0` alone): each level from synthesis to GDS, then its whole sign-off run and the own checks. Release 2.1 builds release 2.0's layouts first, unjudged. `RECORD=1` writes the figures to `runs/signoff.csv` |
-| `make release` | `make signoff` with the release bars (`release-2.1` alone, or `release-2.0` once the layouts of releases 1.0 and 1.1 exist) |
-| `make handoff` | the hand-off views of both levels of release 1.1 in `build/handoff/1.1`, from the signed-off layouts. `HANDOFF_RELEASE=1.0` builds release 1.0, `HANDOFF_RELEASE=2.0` release 2.0 after release 1.1's hand-off, and `HANDOFF_RELEASE=2.1` release 2.1 with its spare lists after release 2.0's |
+| `make ci` | the test command: bench, mutants and coverage at both levels, the slice flow through placement with its equivalence and floorplan checks, and the early sign-off runs of both levels. It also takes release 2.1's slice through placement with its equivalence, floorplan and spare checks and runs `--early` on both release 2.1 configurations. Release 2.0's slice runs the same scripts without the spare step and is no longer in CI. The 900 MHz grade's bench, mutants and coverage run once, in the ECO's configuration, because both judge the same sources (release 1.1's). ECO 2's bench runs on its tree, with the mutants of its new RTL (`make eco2-mutants`) |
+| `make signoff` | builds and judges releases 2.2, 1.0, 1.1, 2.0 and 2.1 in that order (`signoff-2.2`, `signoff-1.0`, `signoff-1.1`, `signoff-2.0` or `signoff-2.1` alone): each level from synthesis to GDS, then its whole sign-off run and the own checks. Release 2.2 builds release 2.1's layouts and judges its slice first; release 2.1 builds release 2.0's layouts first, unjudged. `RECORD=1` writes the figures to `runs/signoff.csv` |
+| `make release` | `make signoff` with the release bars (`release-2.2` or `release-2.1` alone, or `release-2.0` once the layouts of releases 1.0 and 1.1 exist) |
+| `make handoff` | the hand-off views of both levels of release 1.1 in `build/handoff/1.1`, from the signed-off layouts. `HANDOFF_RELEASE=1.0` builds release 1.0, `HANDOFF_RELEASE=2.0` release 2.0 after release 1.1's hand-off, `HANDOFF_RELEASE=2.1` release 2.1 with its spare lists after release 2.0's, and `HANDOFF_RELEASE=2.2` release 2.2 after release 2.1's, with the used spares marked and the GDS layers that differ from release 2.1's listed |
 | `make model` | the Murphi models, outside CI |
 
 `GRADE=900` runs any flow or check target for the 900 MHz grade, with its build folders under
 `build/g900` (tools/README.rst, Make targets), and `GRADE=900 SPARES=1` for release 2.1, under
-`build/g900s`.
+`build/g900s`. `GRADE=900 SPARES=1 ECO_LEVEL=2` picks release 2.2's ECO 2 tree and layout in the
+same folder.
 
 `build/` holds everything that is built. It may be a link to a folder elsewhere. A stage is redone
 when the content of one of its inputs changes.
