@@ -76,22 +76,22 @@ are neighbours that the router moved aside on M2 to M4.
 Figures against release 2.1
 ---------------------------
 
-=========================================================  ==============  ==============
-Figure                                                     release 2.1     release 2.2
-=========================================================  ==============  ==============
-Slice setup / hold (unchanged layout)                      +63.6 / +12.8   +63.6 / +12.8
-Column setup at SS / hold at FF                            +78.3 / +10.3   +78.0 / +10.3
-Flat setup / hold                                          +58.6 / +10.4   +58.6 / +10.4
-Flat skew, SS / FF                                         56.0 / 42.9     56.0 / 42.9
-Crossing slack, H_i to S1_i at SS (bound 1,111 ps)         none            +864.8 to +900.2
-Worst endpoint of a path from the mode register, SS        none            +158.8
-Least hold of the new flops, FF (S1_3 to S2_3)             none            +14.8
-Hold buffers / SLVT (2.2: the used spares as cells)       4.52 / 4.41%    4.51 / 4.58%
-Power at TT, workload at 1.111 ns                          127.55 mW       127.31 mW
-Static IR drop VDD / VSS                                   1.90 / 1.93%    1.90 / 1.93%
-Nets routed again                                          none            90
-GDS layers whose shapes differ                             none            8
-=========================================================  ==============  ==============
+===================================================  =============  ================
+Figure                                               release 2.1    release 2.2
+===================================================  =============  ================
+Slice setup / hold (unchanged layout)                +63.6 / +12.8  +63.6 / +12.8
+Column setup at SS / hold at FF                      +78.3 / +10.3  +78.0 / +10.3
+Flat setup / hold                                    +58.6 / +10.4  +58.6 / +10.4
+Flat skew, SS / FF                                   56.0 / 42.9    56.0 / 42.9
+Crossing slack, H_i to S1_i at SS (bound 1,111 ps)   none           +864.8 to +900.2
+Worst endpoint of a path from the mode register, SS  none           +158.8
+Least hold of the new flops, FF (S1_3 to S2_3)       none           +14.8
+Hold buffers / SLVT (2.2: the used spares as cells)  4.52 / 4.41%   4.51 / 4.58%
+Power at TT, workload at 1.111 ns                    127.55 mW      127.31 mW
+Static IR drop VDD / VSS                             1.90 / 1.93%   1.90 / 1.93%
+Nets routed again                                    none           90
+GDS layers whose shapes differ                       none           8
+===================================================  =============  ================
 
 Setup and hold are sign-off's, in ps, with the column's slice views; flat figures are the own
 check's (``make flat-timing-eco2 GRADE=900 SPARES=1 ECO_LEVEL=2``, both netlists, budget met at all
