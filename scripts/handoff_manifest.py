@@ -125,24 +125,89 @@ def level_files(files, level):
             if entry["path"].startswith(level + "/") or entry["path"].startswith("reports/%s_" % level)}
 
 
-def unchanged(files, items):
-    """A level that was not judged again must hand off exactly the files of the release before."""
+# Content of a hand-off file without what a rebuild in another checkout
+# changes by itself: the dates in a GDS's library and cell headers (BGNLIB,
+# BGNSTR), and absolute paths in a JSON report. Anything else that differs
+# still counts.
+GDS_DATED_RECORDS = (0x0102, 0x0502)
+
+
+def gds_content_sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        data = file.read()
+    offset = 0
+    while offset + 4 <= len(data):
+        length = int.from_bytes(data[offset:offset + 2], "big")
+        kind = int.from_bytes(data[offset + 2:offset + 4], "big")
+        if length < 4 or offset + length > len(data):
+            raise CheckError("%s: broken GDS record at byte %d" % (path, offset))
+        if kind in GDS_DATED_RECORDS:
+            digest.update(data[offset:offset + 4] + bytes(length - 4))
+        else:
+            digest.update(data[offset:offset + length])
+        offset += length
+        if kind == 0x0400:
+            break
+    else:
+        raise CheckError("%s: no ENDLIB record" % path)
+    return digest.hexdigest()
+
+
+def json_content(path):
+    def strip(value):
+        if isinstance(value, dict):
+            return {key: strip(item) for key, item in value.items()}
+        if isinstance(value, list):
+            return [strip(item) for item in value]
+        if isinstance(value, str) and value.startswith("/"):
+            return "<path>"
+        return value
+    return strip(json.load(open(path)))
+
+
+def same_content(ours_path, theirs_path):
+    """Name of the rule by which two files of one name are equal, or None."""
+    if not (os.path.isfile(ours_path) and os.path.isfile(theirs_path)):
+        return None
+    if ours_path.endswith(".gds"):
+        return "GDS dates aside" if gds_content_sha256(ours_path) == gds_content_sha256(theirs_path) else None
+    if ours_path.endswith(".json"):
+        return "absolute paths aside" if json_content(ours_path) == json_content(theirs_path) else None
+    return None
+
+
+def unchanged(files, items, root):
+    """A level that was not judged again must hand off the files of the release before."""
     notes = []
     for item in items:
         level, _, other_path = item.partition("=")
         if not os.path.isfile(other_path):
             raise CheckError("missing %s: hand off the release it lists first" % other_path)
         other = json.load(open(other_path))
+        other_root = os.path.dirname(os.path.abspath(other_path))
         ours = level_files(files, level)
         theirs = level_files(other.get("files", []), level)
         if not ours or not theirs:
             raise CheckError("no %s files in %s or in this hand-off" % (level, other_path))
-        differ = sorted(path for path in set(ours) | set(theirs) if ours.get(path) != theirs.get(path))
+        differ = []
+        alike = []
+        for path in sorted(set(ours) | set(theirs)):
+            if ours.get(path) == theirs.get(path):
+                continue
+            rule = None
+            if path in ours and path in theirs:
+                rule = same_content(os.path.join(root, path), os.path.join(other_root, path))
+            if rule:
+                alike.append("%s (%s)" % (path, rule))
+            else:
+                differ.append(path)
         if differ:
             raise CheckError("%s files differ from release %s (%s): %s"
                              % (level, other.get("release", "?"), relative(other_path), " ".join(differ)))
-        notes.append("%s: all %d files equal those of release %s (%s)"
-                     % (level, len(ours), other.get("release", "?"), relative(other_path)))
+        notes.append("%s: all %d files equal those of release %s (%s)%s"
+                     % (level, len(ours), other.get("release", "?"), relative(other_path),
+                        "; equal in content: " + ", ".join(alike) if alike else ""))
     return notes
 
 
@@ -205,7 +270,7 @@ def write_manifest(arguments):
     files.sort(key=lambda entry: entry["path"])
     listed = {entry["path"] for entry in files}
     extra = sorted(listed - set(arguments.expect))
-    notes = unchanged(files, arguments.unchanged)
+    notes = unchanged(files, arguments.unchanged, root)
     layers = [mask_layers(root, item) for item in arguments.layer_diff]
 
     # Parasitics
