@@ -1,8 +1,9 @@
 Release 2.2: ECO 2, the applied mode at STATUS [7:6]
-===================================================
+====================================================
 
 ``make release`` ran on a clean checkout of commit ``f226c4f`` with an empty
-build folder, at the default thread counts, from 10:47. It builds and judges
+build folder, at the default thread counts, from 10:47 to the session's end
+(release 2.2 by 11:39, releases 1.0, 1.1 and 2.0 by 13:37). It builds and judges
 release 2.2 first, then releases 1.0, 1.1, 2.0 and 2.1. Release 2.2 builds
 release 2.0's slice (which release 2.1's slice frozen table reads) and release
 2.1's layouts, judges release 2.1's slice (the column's levels check reads its
@@ -91,16 +92,48 @@ used and 491 not.
 Earlier releases
 ----------------
 
-The same run then rebuilds and judges releases 1.0, 1.1, 2.0 and 2.1 under the
-release bars. Release 2.0's slice, built at its start for release 2.1's slice
-frozen table, and release 1.0's slice rebuilt to the checksums that their
-records give (DEF ``28b8bcc4ff48...`` and ODB ``820f010ac79d...``; DEF
-``de8808711abb...`` and ODB ``7c757ebbeeaf...``), and release 1.0's slice was
-judged again:
+The same run then rebuilt and judged releases 1.0, 1.1 and 2.0 under the
+release bars, and started on release 2.1, whose layouts it had already
+rebuilt to their recorded checksums for release 2.2 (above). Every layout
+rebuilt to the checksums that the records give (release 2.0's from run
+release-2.0, 1.0's and 1.1's from runs release-1.0 and release-1.1, as run
+release-2.1 compared them):
+
+==========================  ======================  ======================  =====
+File                        Recorded                This run                Equal
+==========================  ======================  ======================  =====
+release 2.0 slice DEF       ``28b8bcc4ff48...``     ``28b8bcc4ff48...``     yes
+release 2.0 slice ODB       ``820f010ac79d...``     ``820f010ac79d...``     yes
+release 2.0 column DEF      ``c0d793d23ab5...``     ``c0d793d23ab5...``     yes
+release 2.0 column ODB      ``47d87e77de81...``     ``47d87e77de81...``     yes
+release 1.0 slice DEF       ``de8808711abb...``     ``de8808711abb...``     yes
+release 1.0 slice ODB       ``7c757ebbeeaf...``     ``7c757ebbeeaf...``     yes
+release 1.0 column DEF      ``5f6f0bc5cb31...``     ``5f6f0bc5cb31...``     yes
+release 1.0 column ODB      ``336ecabdda65...``     ``336ecabdda65...``     yes
+release 1.1 column DEF      ``61a58cb2dae7...``     ``61a58cb2dae7...``     yes
+release 1.1 column ODB      ``940c5abd290e...``     ``940c5abd290e...``     yes
+==========================  ======================  ======================  =====
 
 .. code-block:: text
 
    SIGNOFF PASS spm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS spm_column: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS spm_column_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS spm_slice_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS spm_column_900: 31 passed; not applicable: antenna, rebuilt, faults
 
-The rest of the run had not ended when this record was written; what it
-reached is below.
+Every own check of those releases passed as well (scan shift, four-state
+reset, targets, clocks, floorplan checks and flat timing with the clock budget,
+no make target failed), by 13:37. The run then went on to judge release 2.1
+again (its slice, then its column). That last part had not ended when the
+session's time ran out, and the session's end stopped it; release 2.1's
+layouts had been rebuilt to their recorded checksums and its slice judged
+under the release bars in this same run, as part of release 2.2 (above), and
+release 2.1 itself passed whole in run release-2.1.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``f226c4f`` with an empty HOME passed in
+1,105 s, while this run went on beside it. The later commits change documents,
+run records and the hand-off's manifest script only.

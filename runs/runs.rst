@@ -63,6 +63,7 @@ eco-2           eco2-2     ECO route, neighbours M6    --         --   --     0 
 eco-2           eco2-3     sign-off, FAIL rtl/mutants  +78.0      0    +10.3  0         0    4,051.8
 eco-2           eco2-3     sign-off, PASS              +78.0      0    +10.3  0         0    4,051.8
 eco-2           eco2-3     flat timing, budget met     +58.6      0    +10.4  --        --   4,051.8
+release-2.2     eco2-3     release sign-off, PASS      +78.0      0    +10.3  0         0    4,051.8
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========
 
 Failed runs

@@ -19,8 +19,12 @@ as a fix in metal and vias alone from release 2.1's spare cells (section Release
 column is signed off in the working checkout: **SIGNOFF PASS spm_column_eco2** (31 passed), with
 sign-off's frozen table holding it to release 2.1's final DEF (no cell added, moved, resized or
 removed, 90 nets routed again, M6 to M9 and V5 to V8 unchanged) and every own check passing (run
-eco-2, figures from commit `f226c4f`). The release run on a clean checkout is recorded in run
-release-2.2.
+eco-2, figures from commit `f226c4f`). `make release` on a clean checkout of commit `f226c4f`
+judged it first and ended in **SIGNOFF PASS** for spm_slice_spares (30 passed) and spm_column_eco2
+(32 passed) under the release bars, with every own check passing and the ECO's layout equal to run
+eco-2's; it then rebuilt releases 1.0, 1.1, 2.0 and 2.1 to the checksums of their records and
+judged 1.0, 1.1 and 2.0 again in **SIGNOFF PASS**, and the session's end stopped it while it judged
+release 2.1 again (run release-2.2). The hand-off of release 2.2 names commit `edf2a0c`.
 
 Release 2.1 is release 2.0 laid out again with 21 groups of spare gates and flops in the slice and
 45 at the top, for fixes in metal alone (section Release 2.1 below). It is signed off: `make release` on a clean
