@@ -2180,3 +2180,300 @@ reset on the ECO netlist, the top's floorplan, the targets (hold buffers and SLV
 spares that the fix uses now count as cells), channels and routing layers, and the spare check,
 which now also states which spares are used, that none is used twice, and that the used set is
 the one listed here.
+
+Release 2.3: SRAM clock gates
+=============================
+
+Release 2.3 is a power release of the 900 MHz grade. Each SRAM clock pin of the slice gets a
+clock gate that its own enable opens in the same cycle, so a macro sees a clock edge only in a
+cycle in which it is accessed. Function (ECO 1 and ECO 2 included), the grade's limits, outline,
+ports, pins and pin order stay as release 2.2 has them at both levels. Both levels are laid out
+afresh on new base layers, which also lets us mend the grid and placement items that releases 2.1
+and 2.2 left in the base layers. The targets are at most 23.2 mW for the slice and 101.8 mW for the
+column, each under sign-off's own workload at 1.111 ns.
+
+Power breakdown
+---------------
+
+Release 2.2's slice is release 2.1's (run spare-1) and its column is run eco-2's. The groups come
+from the sign-off figures and ``power/instances.tsv``, sorted by ``scripts/power_breakdown.py``,
+whose groups add up to sign-off's ``power_mw`` to 0.01%. All figures are at TT with sign-off's
+activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Slice
+     - Column
+   * - SRAM clock pins, six a slice at 2.421 each
+     - 14.53
+     -
+   * - SRAM active power from the limits (4 x 1.69 + 2.82)
+     - 9.58
+     -
+   * - SRAM leakage and data pins
+     - 0.67
+     -
+   * - Four slices, each charged its own run's power
+     -
+     - 116.13
+   * - Clock tree (buffers, inverters, clock gates)
+     - 1.01
+     - 1.80
+   * - Sequential
+     - 2.09
+     - 4.24
+   * - Combinational
+     - 1.17
+     - 5.14
+   * - Total
+     - 29.03
+     - 127.31
+   * - of which internal, switching, leakage (cells and SRAM pins)
+     - 17.36, 1.44, 0.65
+     - 6.50, 4.66, 0.02
+
+The kit's SRAM views charge 1.345 pJ on every clock edge, rise and fall, whether or not the macro is
+enabled: 2.421 mW a pin at 900 MHz. Half of the slice's power, and 58% of the column's through the
+four slices, is therefore spent clocking macros that are idle. The top's own logic is 11.18 mW.
+
+Estimated saving
+----------------
+
+A gated pin toggles only in enabled cycles, so its power becomes 2.421 mW times the enable's duty.
+Duties are those of sign-off's workload (``activity/activity.tcl`` of run spare-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Enable
+     - Duty
+     - Now (mW)
+     - Gated (mW)
+   * - bank 0 ``clk``
+     - ``ce_in``
+     - 0.749
+     - 2.42
+     - 1.81
+   * - banks 1 to 3 ``clk``
+     - ``ce_in``
+     - 0
+     - 7.26
+     - 0
+   * - tag table ``rclk``
+     - ``ren_in``
+     - 0.664
+     - 2.42
+     - 1.61
+   * - tag table ``wclk``
+     - ``wen_in``
+     - 0.664
+     - 2.42
+     - 1.61
+   * - Total
+     -
+     -
+     - 14.53
+     - 5.03
+
+The six gates and the changed clock load add 0.03 mW (a what-if power session at TT, below). The
+estimate is 19.50 mW for the slice and 4 x 19.50 + 11.18 = 89.2 mW for the column, 3.7 mW and
+12.6 mW under the targets. The saving rests on the kit's SRAM Liberty, which charges every edge. On
+macros whose views charge clock power only when enabled, it would shrink to the gated branches'
+wires and the clock pins' input load, well under 0.1 mW a slice.
+
+The workload sends every access of the measured slice to bank 0. That does not flatter the
+estimate: the disambiguation queue issues at most one bank operation a cycle, so the four bank
+duties add up to at most 1 whatever the addresses, and the four gated bank clocks cost at most
+2.42 mW together. With the tag table busy every cycle as well, the slice would still come to
+29.03 - 7.26 + 0.03 = 21.8 mW, under its target.
+
+Gating scheme
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Gate (instance)
+     - Enable, known in
+   * - bank N ``clk``
+     - ``u_banks.g_bank[N].u_clock_gate``
+     - ``op_valid && op_bank == N``, the bank's own ``ce_in``, in the access cycle
+   * - tag table ``rclk``
+     - ``u_tag_table.u_read_gate``
+     - ``read_enable`` (``ren_in``), in the read cycle
+   * - tag table ``wclk``
+     - ``u_tag_table.u_write_gate``
+     - ``write_enable`` (``wen_in``), in the write cycle
+
+Each gate is an ICGx4_ASAP7_75t_R instantiated in the RTL. The gate's enable is the very net that
+drives the macro's enable pin, which stays connected, so the gate is open in exactly the cycles in
+which the macro would have acted on the edge and closed in the cycles in which it would have ignored
+it. The macro models and the kit's views do nothing on an edge with the enable low, so every read,
+write and held output stays as in release 2.2 in every cycle, whatever the traffic. Nothing in the
+argument depends on the kind of cycle (load, store, drain, forward, clear or reset), which is why
+the review below traces each of them anyway.
+
+ICGx1 is too weak for a macro clock pin: the what-if gave 288 ps of slew at the pin, over the
+macro's 227 ps, and 164 ps of added delay that broke hold at FF by 44 ps on the store data pins.
+ICGx4 gives 77 ps. Synthesis keeps the other gates at ICGx1 and may not choose any other clock
+gate, so release 2.3 frees ICGx4_ASAP7_75t_R for its own instances only.
+
+*Test.* The test enable is ``scan_en``. In shift it holds every gate open, so each macro is clocked
+on every shift edge with the enables that the shifting flops give, exactly as in release 2.2. In
+capture ``scan_en`` is low and the gate follows the functional enable, as the macro's own enable
+did, so a macro sees the same accesses in both releases and the patterns do not change. A stuck-at
+0 on a gate's enable is seen as a missing read or write; a stuck-at 1 on its enable or test enable
+only costs power and cannot be seen by any pattern.
+
+*Resets, clear and mode.* The gates have no state beyond their latch and need no reset. During a
+core reset the enables follow the queues, which reset synchronously, as the macro enables did, and
+the ring reset does not reach the slice. ``cfg_clear`` stops the tag match's parking and pairing,
+and the table enables, and with them the gates, follow. A mode change moves tokens between slices
+in the crossbars, and each slice's gates follow its own traffic.
+
+*Checks in the RTL.* Next to each gate an assertion holds the gate's enable (or ``scan_en``) high
+in every cycle in which the macro's enable is high. The tag table's existing assertion, which fires
+on X before reset and made the four-state simulator exit 1 on every column bench run, is held off
+until reset has acted.
+
+The change is ``changes/2.3-sram-clock-gates.patch``, applied after ECO 1's and ECO 2's patches by
+``make change-tree`` (``GRADE=900 SPARES=1 LP=1``). It is a design change, so it lives apart from
+the ECO patches in ``eco/``, which stay as released.
+
+Enable timing
+-------------
+
+``flow/spm_slice/gating_whatif.tcl`` put the six gates on release 2.2's routed slice next to each
+pin's clock buffer, with placement estimates for the 22 to 29 nets that it touched and sign-off's
+extraction elsewhere. At SS in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Worst path into the enable
+     - Gate setup (ps)
+     - Slack (ps)
+     - Macro enable slack before, after (ps)
+   * - bank 0
+     - ``u_request_queue.head_token[36]``
+     - 89.2
+     - +115.5
+     - +184.3, +220.2
+   * - bank 1
+     - ``u_request_queue.head_token[36]``
+     - 73.9
+     - +174.0
+     - +210.6, +255.2
+   * - bank 2
+     - ``u_request_queue.head_token[36]``
+     - 87.3
+     - +118.9
+     - +186.6, +221.0
+   * - bank 3
+     - ``u_request_queue.head_token[36]``
+     - 78.1
+     - +162.8
+     - +212.7, +250.4
+   * - tag ``rclk``
+     - ``u_result_queue.head_token[35]``
+     - 94.8
+     - +61.7
+     - +139.5, +172.8
+   * - tag ``wclk``
+     - ``u_result_queue.head_token[35]``
+     - 56.3
+     - +70.1
+     - +96.5, +141.6
+
+The gate's clock arrives 20 to 25 ps ahead of the macro pin and the gate's setup is 56 to 95 ps, so
+each gate's enable path keeps 70 to 110 ps less slack than the macro enable that it joins. Every
+enable makes its cycle. The slice's worst path, ``cfg_clear`` to the operand queue head's clock
+gate, stays where it was (+61.7 ps in the what-if, whose reference register differs from sign-off's
+by 1.9 ps; +63.6 ps in run spare-1), and the tag table's read gate ties it. Hold into the enables is
+above +116 ps at FF. The what-if hung the gates behind the existing SRAM clock buffers, so the
+macro pins arrived 50 ps later and hold on the store data pins fell to +2.1 ps; the layout places
+the gate where that buffer stood (below), which gives the margin back.
+
+Clock tree
+----------
+
+In releases 2.0 to 2.2 each SRAM clock pin is taken off the clock net before the tree and hung,
+after it, on a buffer of its own fed from the input of the nearest ungated leaf buffer, so that it
+is clocked at the depth of the flops around it. In release 2.3 the gate takes that buffer's place:
+its clock pin comes off the net before the tree and goes onto the same input after it, and its
+output drives the macro pin alone. The tree therefore has the same sinks as before, with the six
+gates where the six SRAM pins were, and six new branches of one gate and one pin each. The tree
+builder never sees the gated branches, so it does not try to balance them; the gate's delay
+replaces the buffer's. Skew over flops and SRAM pins is checked after routing by ``make
+clock-slice`` (at most 100 ps), and the slice's mean insertion, which the column's tree aims each
+slice clock pin at, is measured again on release 2.3's routed slice and set in
+``flow/grades.mk``. The partition budget is then derived again by the flat timing run with the
+budget at all four slices.
+
+Further cuts
+------------
+
+The top's own logic is 11.18 mW: port flops 2.29, crossbar flops 1.91, repeaters 3.55, clock tree
+1.72 and the ring node 0.01. The port queues and crossbars already gate their registers (80
+clock gates), and no figure in the sign-off files separates the clock power of idle flops from the
+rest. With the SRAM gates alone the column is estimated 12.6 mW under its target, and the slice
+3.7 mW under. Release 2.3 therefore makes no further RTL change at the top, which keeps the spine,
+whose timing and clock budget are the tightest of the column, as release 2.2 verified it.
+
+Layout
+------
+
+Both levels keep release 2.2's floorplan: the slice's die (61.02 x 116.10 um), macro places and
+pins, the column's outline, slice places, pins and regions. Spare groups are planned as in
+release 2.1 from release 2.3's netlists, and the column gets spare flops beside the ring node
+again, since ECO 2's logic there is now ordinary cells. Three base-layer items are fixed at their
+cause:
+
+#. The column's north-edge VDD rail, fed from its west end only since release 1.0, is fed from both
+   ends in the grid script, and cells may stand on those two rows again. The drop at the east end
+   is reported before and after.
+#. Release 2.1's half-density placement blockage along the M7 strap at x = 78.3 um held no cell at
+   all. Its cause is found, the band is made to hold the intended density, and the global-route
+   overflow that it was meant to clear is cleared at its cause.
+#. The spare check's distance rule counted used spares, so it did not show that ECO 2 used every
+   spare flop by the ring node. It now counts unused spares only and reports the worst distance to
+   an unused spare of each function.
+
+Every change to the flow is guarded by ``SPM_LOW_POWER``, which only release 2.3's line sets, so
+releases 1.0 to 2.2 rebuild from the same scripts to their recorded checksums
+(``runs/layouts.sha256``).
+
+Verification
+------------
+
+- Bench. The locked column bench runs on release 2.3's tree in sign-off, at both levels.
+- Trace comparison. An own check runs every bench run on release 2.2's tree and on release 2.3's
+  and compares every top-level port once a ``clk`` cycle and the ring ports once a ``ring_clk``
+  cycle. It is seen to fail on ``changes/faults/late_gate_enable.patch``, a gate whose enable comes
+  a cycle late.
+- Fault. The same patch is a ``[[fault]]`` of the slice's configuration, which sign-off's bench must
+  catch.
+- Mutants of the lines that the change adds, run against the bench and the trace comparison. A
+  survivor that only costs power (a gate held open) is argued, not hidden.
+- Four-state runs of the column bench end with exit 0.
+- CI runs the trace comparison, the fault check and the mutants, and stays under 20 minutes.
+
+Sign-off and release
+--------------------
+
+``signoff/spm_slice_lp.toml`` and ``signoff/spm_column_lp.toml`` include the 900 MHz limits, so the
+lock does not change. Each adds its power goal and a frozen table: the slice against release 2.1's
+final slice DEF, the column against release 2.2's final column DEF, each keeping ports, pins, pin
+order and outline. The own checks of release 2.1 run on both levels, the spare check with the new
+distance rule.
+
+``make release`` judges release 2.3 first, building release 2.2's layouts beside it for the frozen
+tables, then rebuilds releases 1.0 to 2.2 to GDS and compares every signed-off layout with its
+recorded checksum. Judging the older releases again is ``make release-older``, needed only when the
+sign-off command or the kit changes; release 2.2's run showed that they pass unchanged, and its
+last part did not fit in the session. This brings ``make release`` to about two hours.
