@@ -17,8 +17,9 @@ CI_OUT = build/ci
 
 .PHONY: ci ci-function ci-early ci-grade ci-eco2 model signoff signoff-slice signoff-column judge-slice judge-column \
 	signoff-run-slice signoff-run-column column-floorplan-check release handoff clean \
-	signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 \
-	layouts
+	signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-2.3 signoff-older \
+	release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-2.3 release-older \
+	layouts layouts-1.1 layouts-2.0 layouts-2.2 layouts-2.3 layouts-older layouts-check layouts-record
 
 # Checks on every landing
 # The 900 MHz grade judges the same sources as the 800 MHz one, so its bench,
@@ -57,17 +58,25 @@ model:
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 slice-ci ci-early
 
-# Whole sign-off of every release
+# Whole sign-off
+# Release 2.3 is judged whole: both levels built from synthesis to GDS, then
+# the sign-off runs and the own checks, with -k so that one failure hides no
+# other. Its frozen tables read release 2.1's slice and release 2.2's column,
+# which are built beside it. Releases 1.0 to 2.2 are then rebuilt to GDS, with
+# no judging, and every layout that a recorded run signed off is compared
+# with its checksum in runs/layouts.sha256. Judging the older releases again
+# (make signoff-older) is needed only when the sign-off command or the kit
+# changes.
+signoff: signoff-2.3 layouts-older layouts-check
+
+# Older releases judged again
 # Release 2.2 (ECO 2 on release 2.1's column), release 1.0 (slice first, then
 # the top), release 1.1 (ECO 1 on release 1.0's column), release 2.0 (the 900
 # MHz grade, whose frozen tables read the layouts of releases 1.0 and 1.1) and
 # release 2.1 (the 900 MHz grade with spare cells, whose frozen tables read
-# release 2.0's layouts). Release 2.2 goes first, so that the newest release's
-# verdict comes soonest. Each level is built from synthesis to GDS first. The
-# sign-off run and the own checks then all run, with -k, so that one failure
-# hides no other. Each release can also be built and judged alone. Every
+# release 2.0's layouts). Each release can also be judged alone. Every
 # release but 2.2 reads ECO 1's tree, so ECO_LEVEL is given at each step.
-signoff: signoff-2.2 signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
+signoff-older: signoff-2.2 signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
 
 signoff-1.0:
 	$(MAKE) --no-print-directory GRADE=800 SPARES=0 ECO_LEVEL=1 signoff-slice signoff-column
@@ -79,7 +88,7 @@ signoff-2.0:
 	$(MAKE) --no-print-directory GRADE=900 SPARES=0 ECO_LEVEL=1 signoff-slice signoff-column
 
 # Release 2.1 builds release 2.0's layouts for its frozen tables, which make
-# signoff has judged by then. Alone, it leaves them unjudged.
+# signoff-older has judged by then. Alone, it leaves them unjudged.
 signoff-2.1:
 	$(MAKE) --no-print-directory GRADE=900 SPARES=0 ECO_LEVEL=1 layouts
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 ECO_LEVEL=1 signoff-slice signoff-column
@@ -87,13 +96,70 @@ signoff-2.1:
 # Release 2.2 takes release 2.1's slice as it is, judged again because the
 # column's levels check reads its report, and builds release 2.1's column
 # without judging it. The slice's frozen table reads release 2.0's slice, so
-# that is built first. Release 2.1 is judged whole at the end of make signoff,
-# which judges its slice a second time.
+# that is built first.
 signoff-2.2:
 	$(MAKE) --no-print-directory GRADE=900 SPARES=0 ECO_LEVEL=1 slice-final
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 ECO_LEVEL=1 layouts
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 ECO_LEVEL=1 signoff-slice
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 ECO_LEVEL=2 signoff-column-eco2
+
+# Release 2.3 (the SRAM clock gates), with release 2.2's layouts built beside
+# it for its frozen tables. The trace comparison with release 2.2's RTL is one
+# of its own checks.
+signoff-2.3:
+	$(MAKE) --no-print-directory -j2 --output-sync=target layouts-2.2 layouts-2.3
+	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 signoff-slice
+	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 signoff-column
+	$(MAKE) --no-print-directory -k trace-compare
+
+# Layouts of the older releases, with no judging
+# The three build lines have folders of their own, so they are built side by
+# side, each flow at its own pinned thread count and each line's steps one
+# at a time.
+layouts-older:
+	$(MAKE) --no-print-directory -j3 --output-sync=target layouts-1.1 layouts-2.0 layouts-2.2
+
+layouts-1.1:
+	$(MAKE) --no-print-directory -j1 GRADE=800 SPARES=0 ECO_LEVEL=1 layouts
+	$(MAKE) --no-print-directory -j1 GRADE=800 SPARES=0 ECO_LEVEL=1 eco-tree synth-column-eco
+	$(MAKE) --no-print-directory -j1 GRADE=800 SPARES=0 ECO_LEVEL=1 column-eco-gds
+
+layouts-2.0:
+	$(MAKE) --no-print-directory -j1 GRADE=900 SPARES=0 ECO_LEVEL=1 layouts
+
+layouts-2.2:
+	$(MAKE) --no-print-directory -j1 GRADE=900 SPARES=1 ECO_LEVEL=1 layouts
+	$(MAKE) --no-print-directory -j1 GRADE=900 SPARES=1 ECO_LEVEL=2 eco-tree synth-column-eco2
+	$(MAKE) --no-print-directory -j1 GRADE=900 SPARES=1 ECO_LEVEL=2 column-eco2-gds
+
+layouts-2.3:
+	$(MAKE) --no-print-directory -j1 GRADE=900 SPARES=1 LP=1 layouts
+
+# Checksums of the signed-off layouts
+# runs/layouts.sha256 holds, for every release up to 2.2, the DEF and database
+# of each level (and the ECOs' netlists) as the recorded runs signed them off,
+# by path below build/. make layouts-record writes it from the present build;
+# it is run only after a release run that signed every one of them off.
+LAYOUT_SUMS = runs/layouts.sha256
+LAYOUT_BUILD ?= build
+LAYOUT_FILES = slice/results/asap7/spm_slice/base/6_final.def slice/results/asap7/spm_slice/base/6_final.odb \
+	column/results/asap7/spm_column/base/6_final.def column/results/asap7/spm_column/base/6_final.odb \
+	column_eco/results/asap7/spm_column/base/6_final.def column_eco/results/asap7/spm_column/base/6_final.odb \
+	column_eco/results/asap7/spm_column/base/6_final.v \
+	$(foreach line,g900 g900s,$(line)/slice/results/asap7/spm_slice/base/6_final.def $(line)/slice/results/asap7/spm_slice/base/6_final.odb \
+		$(line)/column/results/asap7/spm_column/base/6_final.def $(line)/column/results/asap7/spm_column/base/6_final.odb) \
+	g900s/column_eco2/results/asap7/spm_column/eco2/6_final.def g900s/column_eco2/results/asap7/spm_column/eco2/6_final.odb \
+	g900s/column_eco2/results/asap7/spm_column/eco2/6_final.v
+
+layouts-check:
+	@grep -v '^#' $(LAYOUT_SUMS) | grep -q . || { echo "no checksums in $(LAYOUT_SUMS)"; exit 1; }
+	test $$(grep -vc '^#' $(LAYOUT_SUMS)) -eq $(words $(LAYOUT_FILES))
+	grep -v "^#" $(LAYOUT_SUMS) | (cd $(LAYOUT_BUILD) && sha256sum --check --strict -)
+
+layouts-record:
+	{ echo "# Generated by make layouts-record from the layouts of releases 1.0 to 2.2 that the recorded runs signed off"; \
+		cd $(LAYOUT_BUILD) && sha256sum $(LAYOUT_FILES); } > $(LAYOUT_SUMS).new
+	mv $(LAYOUT_SUMS).new $(LAYOUT_SUMS)
 
 # Both levels of one build line to GDS, with no judging
 layouts:
@@ -103,7 +169,7 @@ layouts:
 
 # The 900 MHz grade's design description names ECO 1's patched copy, so the
 # copy is made before its sign-off runs.
-GRADE_SOURCE_TARGETS = $(if $(GRADE_COLUMN_SOURCES_$(LINE)),eco-tree)
+GRADE_SOURCE_TARGETS = $(if $(filter 1,$(LP)),change-tree,$(if $(GRADE_COLUMN_SOURCES_$(LINE)),eco-tree))
 
 signoff-slice:
 	$(MAKE) slice-final slice-views $(GRADE_SOURCE_TARGETS)
@@ -140,7 +206,10 @@ SIGNOFF_BARS = $(if $(RELEASE),--release,$(if $(RECORD),--record))
 release:
 	$(MAKE) signoff RELEASE=1
 
-release-1.0 release-1.1 release-2.0 release-2.1 release-2.2: release-%:
+release-older:
+	$(MAKE) signoff-older RELEASE=1
+
+release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-2.3: release-%:
 	$(MAKE) signoff-$* RELEASE=1
 
 # Hand-off views for chip integration
@@ -149,7 +218,7 @@ release-1.0 release-1.1 release-2.0 release-2.1 release-2.2: release-%:
 # HANDOFF_RELEASE picks the release, 1.1 unless given; 2.0 picks the 900 MHz
 # grade's build folders and 2.1 and 2.2 those of the grade with spares (flow/grades.mk). Each release has output and work
 # folders of its own, so building one leaves the others as they were.
-HANDOFF_RELEASE ?= $(if $(filter 900s,$(LINE)),$(if $(filter 2,$(ECO_LEVEL)),2.2,2.1),$(if $(filter 900,$(GRADE)),2.0,1.1))
+HANDOFF_RELEASE ?= $(if $(filter 900lp,$(LINE)),2.3,$(if $(filter 900s,$(LINE)),$(if $(filter 2,$(ECO_LEVEL)),2.2,2.1),$(if $(filter 900,$(GRADE)),2.0,1.1)))
 HANDOFF_ROOT ?= $(PROJECT_ROOT)/build/handoff
 HANDOFF_WORK_ROOT ?= $(PROJECT_ROOT)/build/handoff_work
 HANDOFF = $(HANDOFF_ROOT)/$(HANDOFF_RELEASE)
@@ -203,11 +272,24 @@ HANDOFF_PINS_LIKE_2.2 = $(HANDOFF_ROOT)/2.1/spm_column/spm_column.lef
 HANDOFF_SPARE_LISTS_2.2 = spm_slice/spm_slice_spares.csv spm_column/spm_column_spares.csv
 HANDOFF_SPARES_USED_2.2 = $(SPARES_USED_COLUMN)
 HANDOFF_LAYERS_BEFORE_2.2 = 2.1
+# Release 2.3 is laid out afresh on new base layers at both levels, with
+# release 2.2's outline and pins. Its column abstract must have release 2.2's
+# pins, and the changes to its supply straps and obstructions are listed.
+HANDOFF_COLUMN_RESULTS_2.3 = $(COLUMN_RESULTS)
+HANDOFF_COLUMN_REPORT_2.3 = $(BUILD)/column_signoff/report.json
+HANDOFF_CHECKS_WORK_2.3 = $(CHECKS_WORK)
+HANDOFF_FLAT_TARGET_2.3 = flat-timing GRADE=900 SPARES=1 LP=1
+HANDOFF_CHANGE_2.3 = SRAM clock gates: release 2.2's function laid out afresh at both levels with a clock gate in front of every SRAM clock pin
+HANDOFF_PINS_LIKE_2.3 = $(HANDOFF_ROOT)/2.2/spm_column/spm_column.lef
+HANDOFF_SPARE_LISTS_2.3 = spm_slice/spm_slice_spares.csv spm_column/spm_column_spares.csv
+HANDOFF_LAYERS_BEFORE_2.3 = 2.2
+HANDOFF_ABSTRACT_OPTIONS_2.3 = --supply-may-change
 
 ifeq ($(HANDOFF_COLUMN_RESULTS_$(HANDOFF_RELEASE)),)
-$(error HANDOFF_RELEASE must be 1.0, 1.1, 2.0, 2.1 or 2.2, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 2.0, 2.1, 2.2 or 2.3, not $(HANDOFF_RELEASE))
 endif
-ifneq ($(filter 2.0-800 2.1-800 2.2-800 1.0-900 1.1-900 2.0-900s 2.1-900 2.2-900,$(HANDOFF_RELEASE)-$(LINE)),)
+ifneq ($(filter 2.0-800 2.1-800 2.2-800 2.3-800 1.0-900 1.1-900 2.0-900s 2.1-900 2.2-900 2.3-900 2.3-900s \
+	1.0-900lp 1.1-900lp 2.0-900lp 2.1-900lp 2.2-900lp,$(HANDOFF_RELEASE)-$(LINE)),)
 $(error release $(HANDOFF_RELEASE) is not of build line $(LINE); leave GRADE and SPARES out)
 endif
 HANDOFF_COLUMN_RESULTS = $(HANDOFF_COLUMN_RESULTS_$(HANDOFF_RELEASE))
@@ -292,7 +374,8 @@ $(HANDOFF)/spm_column/spm_column.lef: $(COLUMN_VIEWS)/spm_column.lef $(HANDOFF_S
 		test -f $$file || { echo "missing $$file: make the hand-off of the release before first"; exit 1; }; done
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_abstract.py --lef $< --def $(HANDOFF_COLUMN_RESULTS)/6_final.def --macro spm_column \
 		--supply VDD=M9 --supply VSS=M9 --feed-points $(PROJECT_ROOT)/signoff/spm_column.shared.toml \
-		$(addprefix --allow-past-outline ,$(COLUMN_PAST_OUTLINE)) $(addprefix --pins-like ,$(HANDOFF_PINS_LIKE_$(HANDOFF_RELEASE)))
+		$(addprefix --allow-past-outline ,$(COLUMN_PAST_OUTLINE)) $(addprefix --pins-like ,$(HANDOFF_PINS_LIKE_$(HANDOFF_RELEASE))) \
+		$(HANDOFF_ABSTRACT_OPTIONS_$(HANDOFF_RELEASE))
 	mkdir -p $(@D) && cp $< $@
 
 # Liberty, one corner a file

@@ -41,6 +41,31 @@ $(ECO_TREE)/.applied: $(STAMPS)/$(ECO_TREE_STAMP_$(ECO_LEVEL)).sha256
 
 eco-tree: $(ECO_TREE)/.applied
 
+# Release 2.3's tree
+# Release 2.3 is a design change, not an ECO: its patch in changes/ goes on
+# top of ECO 1's and ECO 2's, in a tree of its own that both levels of the
+# release are synthesized from.
+CHANGE_TREE = $(BUILD)/change/tree
+CHANGE_PATCHES = $(ECO_PATCHES_2) $(sort $(wildcard $(ECO_ROOT)/changes/2.3-*.patch))
+
+.PHONY: change-tree
+
+$(eval $(call content_stamp,change_tree,$(ECO_TREE_SOURCES) $(CHANGE_PATCHES)))
+$(CHANGE_TREE)/.applied: $(STAMPS)/change_tree.sha256
+	@test "$(LINE)" = "900lp" || { echo "release 2.3's tree is built on its own line: give GRADE=900 SPARES=1 LP=1"; exit 1; }
+	@test $(words $(CHANGE_PATCHES)) -eq 5 || { echo "release 2.3 needs ECO 1's and ECO 2's patches and its own, found: $(notdir $(CHANGE_PATCHES))"; exit 1; }
+	rm -rf $(CHANGE_TREE)
+	mkdir -p $(CHANGE_TREE)
+	cd $(ECO_ROOT) && cp -r $(ECO_COPIED) $(CHANGE_TREE)/
+	for patch in $(CHANGE_PATCHES); do \
+		echo "applying $$(basename $$patch)"; \
+		patch -p1 --forward --no-backup-if-mismatch -s -d $(CHANGE_TREE) < $$patch || exit 1; \
+	done
+	find $(CHANGE_TREE) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
+	cp $< $@
+
+change-tree: $(CHANGE_TREE)/.applied
+
 # ECO 1's sign-off and own checks
 # The ECO's layout is judged as release 1.0's is: the sign-off run, scan shift
 # through every chain, four-state reset, the targets, the clocks, the top's

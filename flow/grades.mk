@@ -20,6 +20,11 @@ ifeq ($(HANDOFF_RELEASE),2.2)
 GRADE ?= 900
 SPARES ?= 1
 endif
+ifeq ($(HANDOFF_RELEASE),2.3)
+GRADE ?= 900
+SPARES ?= 1
+LP ?= 1
+endif
 GRADE ?= 800
 GRADES = 800 900
 ifeq ($(filter $(GRADE),$(GRADES)),)
@@ -45,13 +50,30 @@ endif
 ifeq ($(SPARES)-$(GRADE),1-800)
 $(error spare cells come with the 900 MHz grade only (release 2.1))
 endif
-LINE = $(GRADE)$(if $(filter 1,$(SPARES)),s)
 export SPM_SPARES := $(SPARES)
+
+# Release 2.3
+# LP=1 builds release 2.3: release 2.2's function with a clock gate in front
+# of every SRAM clock pin, laid out afresh at both levels with spare cells, in
+# build folders and sign-off configurations of its own (line 900lp). The flow
+# reads SPM_LOW_POWER for the grid and placement changes of that release.
+LP ?= 0
+ifeq ($(filter $(LP),0 1),)
+$(error LP must be 0 or 1, not $(LP))
+endif
+ifeq ($(LP),1)
+ifneq ($(GRADE)-$(SPARES),900-1)
+$(error release 2.3 is the 900 MHz grade with spare cells: give GRADE=900 SPARES=1 LP=1)
+endif
+endif
+export SPM_LOW_POWER := $(LP)
+LINE = $(GRADE)$(if $(filter 1,$(LP)),lp,$(if $(filter 1,$(SPARES)),s))
 
 # Build folders: the 800 MHz grade keeps the folders of releases 1.0 and 1.1.
 GRADE_BUILD_800 = $(GRADES_ROOT)/build
 GRADE_BUILD_900 = $(GRADES_ROOT)/build/g900
 GRADE_BUILD_900s = $(GRADES_ROOT)/build/g900s
+GRADE_BUILD_900lp = $(GRADES_ROOT)/build/g900lp
 BUILD = $(GRADE_BUILD_$(LINE))
 
 
@@ -59,6 +81,7 @@ BUILD = $(GRADE_BUILD_$(LINE))
 GRADE_SUFFIX_800 =
 GRADE_SUFFIX_900 = _900
 GRADE_SUFFIX_900s = _spares
+GRADE_SUFFIX_900lp = _lp
 GRADE_SUFFIX = $(GRADE_SUFFIX_$(LINE))
 SLICE_CONFIG_TOML = signoff/spm_slice$(GRADE_SUFFIX).toml
 COLUMN_CONFIG_TOML = signoff/spm_column$(GRADE_SUFFIX).toml
@@ -71,6 +94,12 @@ COLUMN_DESIGN_JSON = $(GRADES_ROOT)/designs/spm_column$(GRADE_SUFFIX).json
 GRADE_COLUMN_SOURCES_800 =
 GRADE_COLUMN_SOURCES_900 = $(GRADE_BUILD_900)/eco/tree
 GRADE_COLUMN_SOURCES_900s = $(GRADE_BUILD_900s)/eco/tree
+GRADE_COLUMN_SOURCES_900lp = $(GRADE_BUILD_900lp)/change/tree
+
+# Slice sources
+# Release 2.3 changes the slice too, so both levels read its tree. Empty: the
+# released rtl/.
+GRADE_SLICE_SOURCES_900lp = $(GRADE_COLUMN_SOURCES_900lp)
 
 # Slice outline
 # The 900 MHz grade drops into release 1.1's floorplan, so its slice keeps
@@ -80,6 +109,7 @@ GRADE_COLUMN_SOURCES_900s = $(GRADE_BUILD_900s)/eco/tree
 GRADE_SLICE_DIE_800 =
 GRADE_SLICE_DIE_900 = 61.020 116.100
 GRADE_SLICE_DIE_900s = $(GRADE_SLICE_DIE_900)
+GRADE_SLICE_DIE_900lp = $(GRADE_SLICE_DIE_900)
 
 # Slice clock pin insertion
 # The column's tree delays each slice clock pin to the slice's own mean
@@ -92,11 +122,12 @@ GRADE_SLICE_SINK_INSERTION_900 = 244.4
 # Release 2.1's slice has a tree of its own again: 238.99 - 15.54 ps (run
 # spare-1, the slice).
 GRADE_SLICE_SINK_INSERTION_900s = 223.4
+GRADE_SLICE_SINK_INSERTION_900lp = 223.4
 
 # Settings above that reach the flow, in a file rewritten only when one of
 # them changes, so that the stages that read them are redone then.
 GRADE_SETTINGS = $(BUILD)/grade_settings.txt
 GRADE_SETTINGS_TEXT = grade $(GRADE): period $(SPM_CLK_PERIOD) ps; column sources $(notdir $(GRADE_COLUMN_SOURCES_$(LINE))); \
-	slice die $(GRADE_SLICE_DIE_$(LINE)); slice sink insertion $(GRADE_SLICE_SINK_INSERTION_$(LINE))$(if $(filter 1,$(SPARES)),; spare cells)
+	slice die $(GRADE_SLICE_DIE_$(LINE)); slice sink insertion $(GRADE_SLICE_SINK_INSERTION_$(LINE))$(if $(filter 1,$(SPARES)),; spare cells)$(if $(filter 1,$(LP)),; SRAM clock gates)
 $(shell mkdir -p $(BUILD) && echo '$(GRADE_SETTINGS_TEXT)' > $(GRADE_SETTINGS).new && \
 	{ cmp -s $(GRADE_SETTINGS).new $(GRADE_SETTINGS) && rm -f $(GRADE_SETTINGS).new || mv $(GRADE_SETTINGS).new $(GRADE_SETTINGS); })

@@ -182,10 +182,24 @@ def feed_points(path):
     return {net: [(layer, float(x), float(y)) for layer, x, y in points] for net, points in sources.items()}
 
 
-def compare_pins(path, macro, size, pins):
+def shape_changes(ours, theirs):
+    """Shapes added and removed, by layer, as text."""
+    layers = sorted({layer for layer, _ in ours} | {layer for layer, _ in theirs})
+    changes = []
+    for layer in layers:
+        mine = collections.Counter(box for name, box in ours if name == layer)
+        before = collections.Counter(box for name, box in theirs if name == layer)
+        added = sum((mine - before).values())
+        removed = sum((before - mine).values())
+        if added or removed:
+            changes.append("%s +%d -%d of %d" % (layer, added, removed, sum(before.values())))
+    return changes
+
+
+def compare_pins(path, macro, size, pins, obstructions, supply_may_change):
     """Outline and pins against an earlier release's abstract of the same macro."""
     faults = []
-    earlier_size, earlier_pins, _ = read_lef(path, macro)
+    earlier_size, earlier_pins, earlier_obstructions = read_lef(path, macro)
     if size != earlier_size:
         faults.append("SIZE %s by %s, %s has %s by %s" % (size[0], size[1], path, earlier_size[0], earlier_size[1]))
     if list(pins) != list(earlier_pins):
@@ -200,12 +214,20 @@ def compare_pins(path, macro, size, pins):
         for key in ("direction", "use"):
             if ours[key] != theirs[key]:
                 faults.append("pin %s is %s here and %s in %s" % (name, ours[key], theirs[key], path))
-        if sorted(ours["shapes"]) != sorted(theirs["shapes"]):
-            faults.append("pin %s: shapes %s here, %s in %s" % (name, ours["shapes"][:2], theirs["shapes"][:2], path))
-        else:
+        if sorted(ours["shapes"]) == sorted(theirs["shapes"]):
             same += 1
+        elif supply_may_change and ours["use"] in ("POWER", "GROUND"):
+            print("supply pin %s differs from %s: %s" % (name, path, ", ".join(shape_changes(ours["shapes"], theirs["shapes"]))))
+        else:
+            faults.append("pin %s: shapes %s here, %s in %s" % (name, ours["shapes"][:2], theirs["shapes"][:2], path))
     print("pins like %s: %d of %d pins with equal shapes, SIZE %s" % (path, same, len(earlier_pins),
                                                                       "equal" if size == earlier_size else "differs"))
+
+    # Obstructions, listed for the chip team
+    if supply_may_change:
+        changes = shape_changes([(layer, box) for layer, boxes in obstructions.items() for box in boxes],
+                                [(layer, box) for layer, boxes in earlier_obstructions.items() for box in boxes])
+        print("obstructions against %s: %s" % (path, ", ".join(changes) if changes else "equal"))
     return faults
 
 
@@ -222,6 +244,8 @@ def main():
     parser.add_argument("--pins-like", metavar="LEF",
                         help="an earlier release's abstract whose SIZE, signal pins (names, directions, shapes, "
                              "order) and supply pins this one must repeat")
+    parser.add_argument("--supply-may-change", action="store_true",
+                        help="with --pins-like, list the supply pins' and obstructions' changes instead of failing")
     arguments = parser.parse_args()
     allowed = {}
     for text in arguments.allow_past_outline:
@@ -325,7 +349,8 @@ def main():
 
     # Drop-in for an earlier release
     if arguments.pins_like:
-        faults += compare_pins(arguments.pins_like, arguments.macro, size, lef_pins)
+        faults += compare_pins(arguments.pins_like, arguments.macro, size, lef_pins, obstructions,
+                               arguments.supply_may_change)
 
     for fault in faults[:40]:
         print("FAIL: " + fault)

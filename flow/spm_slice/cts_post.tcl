@@ -81,6 +81,13 @@ foreach entry $::slice_macro_clock_pins {
   }
   set parent [slice_input_net $nearest]
 
+  # A clock gate is hung on the leaf's input as it stands.
+  if {![[$macro getMaster] isBlock]} {
+    $iterm connect $parent
+    puts [format "SRAM clock gate %s on %s beside %s" $inst_name [$parent getName] [$nearest getName]]
+    continue
+  }
+
   set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_$index"]
   set net [odb::dbNet_create $block "clknet_sram_$index"]
   $net setSigType CLOCK

@@ -21,6 +21,32 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
+
+# Release 2.3 gates each SRAM clock, so the gate's clock pin comes off the
+# net in place of the SRAM's, and the gate stands in the tree where the
+# SRAM's own buffer stood.
+if {[info exists ::env(SPM_LOW_POWER)] && $::env(SPM_LOW_POWER) == 1} {
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set drives_macro 0
+    foreach load [$gated getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} { set drives_macro 1 }
+    }
+    if {!$drives_macro} continue
+    if {[llength [$gated getITerms]] != 2} {
+      utl::error FLW 952 "SRAM clock gate [$inst getName] drives more than its SRAM pin"
+    }
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net ni $clock_nets} {
+      utl::error FLW 953 "SRAM clock gate [$inst getName] is not on the clock net"
+    }
+    lappend ::slice_macro_clock_pins [list [$inst getName] CLK [$net getName]]
+    $iterm disconnect
+  }
+}
 puts "SRAM clock pins taken off the tree: [llength $::slice_macro_clock_pins]"
 if {[llength $::slice_macro_clock_pins] != 6} {
   utl::error FLW 950 "expected six SRAM clock pins, found [llength $::slice_macro_clock_pins]"
