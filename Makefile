@@ -9,6 +9,7 @@ include flow/eco.mk
 include tools/eco.mk
 include flow/eco2.mk
 include tools/eco2.mk
+include tools/gating_whatif.mk
 include flow/eco2_tests.mk
 
 SIGNOFF ?= signoff
