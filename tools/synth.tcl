@@ -32,7 +32,12 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 # Cells kept out
 # DFFHQx4 has no scan twin, and the other flops and latches have none either or
 # take an asynchronous pin. Only the instantiated ICGx1 may gate a clock.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL}
+# Release 2.3 instantiates ICGx4 in front of each SRAM clock pin.
+if {[info exists ::env(SPM_LOW_POWER)] && $::env(SPM_LOW_POWER) eq "1"} {
+  set dont_use [string map {ICGx4* {ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_SL}} $dont_use]
+}
+set_dont_use $dont_use
 
 # Registers as written
 set_register_policy keep

@@ -30,10 +30,13 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: synth-slice synth-column slice-place slice-cts slice-route slice-final slice-views slice-picture slice-eqcheck slice-floorplan-check slice-ci clean-slice
 
 # Synthesis of both levels
-$(eval $(call content_stamp,synth_slice,$(RTL_FILES) $(PROJECT_ROOT)/constraints/spm_slice.sdc $(PROJECT_ROOT)/tools/synth.tcl $(GRADE_SETTINGS)))
+# Release 2.3 reads the slice from its own tree too (flow/grades.mk).
+SLICE_SOURCES = $(GRADE_SLICE_SOURCES_$(LINE))
+$(eval $(call content_stamp,synth_slice,$(RTL_FILES) $(PROJECT_ROOT)/constraints/spm_slice.sdc $(PROJECT_ROOT)/tools/synth.tcl $(GRADE_SETTINGS) \
+	$(if $(SLICE_SOURCES),$(SLICE_SOURCES)/.applied)))
 $(SYNTH_DIR)/slice/spm_slice.v: $(STAMPS)/synth_slice.sha256
 	mkdir -p $(SYNTH_DIR)/slice
-	$(GATESYN) --run-record $(SYNTH_DIR)/slice/record.json $(PROJECT_ROOT)/tools/synth.tcl slice $(SYNTH_DIR)/slice $(THREADS) > $(SYNTH_DIR)/slice/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/slice/synth.log; exit 1)
+	$(GATESYN) --run-record $(SYNTH_DIR)/slice/record.json $(PROJECT_ROOT)/tools/synth.tcl slice $(SYNTH_DIR)/slice $(THREADS) $(SLICE_SOURCES) > $(SYNTH_DIR)/slice/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/slice/synth.log; exit 1)
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/slice/synth.log
 
 # The grade may read the column from ECO 1's patched copy (flow/grades.mk).
@@ -123,7 +126,8 @@ clean-slice:
 SLICE_EQ = $(SLICE_WORK)/eqcheck
 SLICE_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
-SLICE_RTL = $(PROJECT_ROOT)/rtl/spm_pkg.sv $(foreach unit,spm_ingress_queue spm_disambiguation_queue spm_bank_array spm_egress_queue spm_tag_match spm_tag_table spm_sram_256x32 spm_clock_gate spm_slice,$(PROJECT_ROOT)/rtl/$(unit).sv)
+SLICE_RTL_ROOT = $(or $(SLICE_SOURCES),$(PROJECT_ROOT))
+SLICE_RTL = $(SLICE_RTL_ROOT)/rtl/spm_pkg.sv $(foreach unit,spm_ingress_queue spm_disambiguation_queue spm_bank_array spm_egress_queue spm_tag_match spm_tag_table spm_sram_256x32 spm_clock_gate spm_slice,$(SLICE_RTL_ROOT)/rtl/$(unit).sv)
 comma = ,
 
 slice-eqcheck: $(SLICE_RESULTS)/3_place.def
@@ -216,13 +220,16 @@ scan-column:
 	$(call scan_shift,$(DFT_WORK)/scan_column_placed,spm_column,21 --clock clk --clock 20=ring_clk,$(COLUMN_PLACED_GATES),+define+SPM_COLUMN)
 	$(call scan_shift,$(DFT_WORK)/scan_column_final,spm_column,21 --clock clk --clock 20=ring_clk,$(COLUMN_FINAL_GATES),+define+SPM_COLUMN)
 
+# Release 2.3 reads the reset benches of its own tree, which holds ECO 2's.
+RESET4_BENCHES = $(if $(filter 1,$(LP)),$(CHANGE_TREE)/tb/reset4)
+
 reset4-slice:
-	$(call reset4,$(DFT_WORK)/reset4_slice_synth,reset4_slice_tb,$(SLICE_SYNTH_GATES))
-	$(call reset4,$(DFT_WORK)/reset4_slice_placed,reset4_slice_tb,$(SLICE_RESULTS)/3_place.v)
-	$(call reset4,$(DFT_WORK)/reset4_slice_final,reset4_slice_tb,$(SLICE_GATES))
+	$(call reset4,$(DFT_WORK)/reset4_slice_synth,reset4_slice_tb,$(SLICE_SYNTH_GATES),$(RESET4_BENCHES))
+	$(call reset4,$(DFT_WORK)/reset4_slice_placed,reset4_slice_tb,$(SLICE_RESULTS)/3_place.v,$(RESET4_BENCHES))
+	$(call reset4,$(DFT_WORK)/reset4_slice_final,reset4_slice_tb,$(SLICE_GATES),$(RESET4_BENCHES))
 
 reset4-column:
-	$(call reset4,$(DFT_WORK)/reset4_column_synth,reset4_column_tb,$(COLUMN_SYNTH_GATES))
-	$(call reset4,$(DFT_WORK)/reset4_column_placed,reset4_column_tb,$(COLUMN_PLACED_GATES))
-	$(call reset4,$(DFT_WORK)/reset4_column_final,reset4_column_tb,$(COLUMN_FINAL_GATES))
+	$(call reset4,$(DFT_WORK)/reset4_column_synth,reset4_column_tb,$(COLUMN_SYNTH_GATES),$(RESET4_BENCHES))
+	$(call reset4,$(DFT_WORK)/reset4_column_placed,reset4_column_tb,$(COLUMN_PLACED_GATES),$(RESET4_BENCHES))
+	$(call reset4,$(DFT_WORK)/reset4_column_final,reset4_column_tb,$(COLUMN_FINAL_GATES),$(RESET4_BENCHES))
 
