@@ -11,12 +11,13 @@ include flow/eco2.mk
 include tools/eco2.mk
 include tools/gating_whatif.mk
 include flow/eco2_tests.mk
+include flow/change_tests.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CI_OUT = build/ci
 
-.PHONY: ci ci-function ci-early ci-grade ci-eco2 model signoff signoff-slice signoff-column judge-slice judge-column \
+.PHONY: ci ci-function ci-early ci-grade ci-eco2 ci-change model signoff signoff-slice signoff-column judge-slice judge-column \
 	signoff-run-slice signoff-run-column column-floorplan-check release handoff clean \
 	signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-2.3 signoff-older \
 	release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-2.3 release-older \
@@ -24,12 +25,14 @@ CI_OUT = build/ci
 
 # Checks on every landing
 # The 900 MHz grade judges the same sources as the 800 MHz one, so its bench,
-# mutants and coverage are not run twice. CI takes release 2.1's slice
-# through placement with the equivalence, floorplan and spare checks, and
-# both of its configurations with --early. Release 2.0's slice runs the same
-# scripts without the spare step, so it is left out of CI. ECO 2 runs its
-# bench on its own tree and its mutants of the changed RTL.
-ci: ci-function slice-ci ci-early ci-grade ci-eco2
+# mutants and coverage are not run twice. CI takes release 2.3's slice, the
+# newest, through placement with the equivalence, floorplan and spare checks,
+# and both of its configurations with --early; release 2.1's and release
+# 2.0's slices run the same scripts (make ci-grade), so they are left out.
+# ECO 2 runs its bench on its own tree and its mutants of the changed RTL, and
+# release 2.3 its bench, the trace comparison with release 2.2, its fault and
+# the mutants of its RTL.
+ci: ci-function slice-ci ci-early ci-eco2 ci-change
 
 # Testbench, mutants and coverage at both levels
 ci-function: eco-tree
@@ -50,12 +53,21 @@ ci-eco2:
 	$(SIGNOFF) run signoff/spm_column_eco2.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/column_eco2_bench
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 ECO_LEVEL=2 eco2-mutants ECO2_MUTANT_JOBS=$(SIGNOFF_CORES)
 
+# Release 2.3's bench, trace comparison with release 2.2, its fault and the
+# mutants of its RTL, and its slice through placement with its constraints and
+# taps
+ci-change:
+	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 change-tree
+	$(SIGNOFF) run signoff/spm_slice_lp.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/slice_lp_bench
+	$(MAKE) --no-print-directory trace-compare trace-compare-fault change-mutants TRACE_JOBS=$(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 slice-ci ci-early
+
 # Murphi models of the ordering rules, outside CI
 model:
 	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	$(MAKE) -C model/murphi
 
-# Release 2.1's slice through placement, and its constraints and taps
+# Release 2.1's slice through placement, and its constraints and taps, outside CI
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 slice-ci ci-early
 

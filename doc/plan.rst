@@ -2235,8 +2235,9 @@ activity.
      - 6.50, 4.66, 0.02
 
 The kit's SRAM views charge 1.345 pJ on every clock edge, rise and fall, whether or not the macro is
-enabled: 2.421 mW a pin at 900 MHz. Half of the slice's power, and 58% of the column's through the
-four slices, is therefore spent clocking macros that are idle. The top's own logic is 11.18 mW.
+enabled: 2.421 mW a pin at 900 MHz. The six pins take 14.53 mW, half of the slice's power, of which
+9.50 mW falls in cycles in which the macro is idle. Through the four slices the pins take 45.6% of
+the column's power. The top's own logic is 11.18 mW.
 
 Estimated saving
 ----------------
@@ -2278,9 +2279,10 @@ Duties are those of sign-off's workload (``activity/activity.tcl`` of run spare-
      - 14.53
      - 5.03
 
-The six gates and the changed clock load add 0.03 mW (a what-if power session at TT, below). The
-estimate is 19.50 mW for the slice and 4 x 19.50 + 11.18 = 89.2 mW for the column, 3.7 mW and
-12.6 mW under the targets. The saving rests on the kit's SRAM Liberty, which charges every edge. On
+The six gates and the changed clock load add 0.03 mW (a what-if power session at TT, below), and
+the six SRAM clock buffers that the gates replace in the tree (below) take 0.09 mW away. The
+estimate is 29.03 - 14.53 + 5.03 + 0.03 - 0.09 = 19.47 mW for the slice and 4 x 19.47 + 11.18 =
+89.1 mW for the column, 3.7 mW and 12.7 mW under the targets. The saving rests on the kit's SRAM Liberty, which charges every edge. On
 macros whose views charge clock power only when enabled, it would shrink to the gated branches'
 wires and the clock pins' input load, well under 0.1 mW a slice.
 
@@ -2288,7 +2290,7 @@ The workload sends every access of the measured slice to bank 0. That does not f
 estimate: the disambiguation queue issues at most one bank operation a cycle, so the four bank
 duties add up to at most 1 whatever the addresses, and the four gated bank clocks cost at most
 2.42 mW together. With the tag table busy every cycle as well, the slice would still come to
-29.03 - 7.26 + 0.03 = 21.8 mW, under its target.
+29.03 - 7.26 + 0.03 = 21.8 mW, and the column to 98.4 mW, both under their targets.
 
 Gating scheme
 -------------
@@ -2395,18 +2397,26 @@ each gate's enable path keeps 70 to 110 ps less slack than the macro enable that
 enable makes its cycle. The slice's worst path, ``cfg_clear`` to the operand queue head's clock
 gate, stays where it was (+61.7 ps in the what-if, whose reference register differs from sign-off's
 by 1.9 ps; +63.6 ps in run spare-1), and the tag table's read gate ties it. Hold into the enables is
-above +116 ps at FF. The what-if hung the gates behind the existing SRAM clock buffers, so the
-macro pins arrived 50 ps later and hold on the store data pins fell to +2.1 ps; the layout places
-the gate where that buffer stood (below), which gives the margin back.
+above +116 ps at FF.
+
+The what-if hung the gates behind the existing SRAM clock buffers, so the macro pins arrived 50 ps
+later and hold on the store data pins fell to +2.1 ps. The layout puts the gate in the buffer's
+place in the tree instead (below). Its clock then comes 32 to 46 ps earlier than in the what-if,
+and the tag table's gates keep about +20 ps (read) and +28 ps (write) on the same wires, which
+makes the read gate's enable the slice's worst path. That is still inside the cycle with margin
+for a fresh layout, so the enables are not registered earlier. The macro pins then arrive 12 to
+22 ps later than in release 2.2 at SS and 2 to 8 ps later at FF, since the gate is slower than the
+buffer that it replaces, and hold stays positive (release 2.3 review, row 2).
 
 Clock tree
 ----------
 
 In releases 2.0 to 2.2 each SRAM clock pin is taken off the clock net before the tree and hung,
 after it, on a buffer of its own fed from the input of the nearest ungated leaf buffer, so that it
-is clocked at the depth of the flops around it. In release 2.3 the gate takes that buffer's place:
+is clocked at the depth of the flops around it. In release 2.3 the gate takes that buffer's place in the tree:
 its clock pin comes off the net before the tree and goes onto the same input after it, and its
-output drives the macro pin alone. The tree therefore has the same sinks as before, with the six
+output drives the macro pin alone. The gate itself stays where the placer put it, which weighs its
+enable net against its short output net. The tree therefore has the same sinks as before, with the six
 gates where the six SRAM pins were, and six new branches of one gate and one pin each. The tree
 builder never sees the gated branches, so it does not try to balance them; the gate's delay
 replaces the buffer's. Skew over flops and SRAM pins is checked after routing by ``make
@@ -2418,10 +2428,10 @@ budget at all four slices.
 Further cuts
 ------------
 
-The top's own logic is 11.18 mW: port flops 2.29, crossbar flops 1.91, repeaters 3.55, clock tree
-1.72 and the ring node 0.01. The port queues and crossbars already gate their registers (80
+The top's own logic is 11.18 mW. Port flops take 2.29, crossbar flops 1.91, repeaters 3.55, the
+clock tree 1.72 and the ring node 0.01 (9.48 mW), and the remaining 1.70 mW is other logic. The port queues and crossbars already gate their registers (80
 clock gates), and no figure in the sign-off files separates the clock power of idle flops from the
-rest. With the SRAM gates alone the column is estimated 12.6 mW under its target, and the slice
+rest. With the SRAM gates alone the column is estimated 12.7 mW under its target, and the slice
 3.7 mW under. Release 2.3 therefore makes no further RTL change at the top, which keeps the spine,
 whose timing and clock budget are the tightest of the column, as release 2.2 verified it.
 

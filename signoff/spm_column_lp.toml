@@ -49,3 +49,10 @@ max = 101.8
 scheme = "synchroniser"
 from = ["u_config.mode_hot_n*"]
 reason = "the core's one-hot copy of its applied mode, each bit through a two-flop synchronizer into the ring node, which takes a sample only when exactly one bit is set"
+
+# The bench's coherence assertion, seen to fail on a crossing of the mode as a
+# plain two-bit code with no filter, whose high bit arrives a clk cycle late.
+[[fault]]
+name = "unfiltered_mode_sync"
+build = "sh -c 'patch -p1 -d build/g900lp/change/tree < eco/faults/unfiltered_mode_sync.patch'"
+fails = "bench"

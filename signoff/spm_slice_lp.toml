@@ -16,7 +16,7 @@ gds = "build/g900lp/slice/results/asap7/spm_slice/base/6_final.gds"
 [frozen]
 start = "build/g900s/slice/results/asap7/spm_slice/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.3 adds five clock gates and is placed, clocked and routed afresh on new base layers inside release 2.1's outline and pins, so cells, nets, wires, clock tree and layers all change"
+reason = "release 2.3 adds six clock gates and is placed, clocked and routed afresh on new base layers inside release 2.1's outline and pins, so cells, nets, wires, clock tree and layers all change"
 
 # Power with the SRAM clocks gated, under sign-off's own workload at 1.111 ns:
 # at most 80% of release 2.1's 29.03 mW (run spare-1)
@@ -67,3 +67,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# The bench, seen to fail on a tag table read clock gate whose enable comes
+# through a register, one core cycle after the read that it should clock.
+[[fault]]
+name = "late_gate_enable"
+build = "sh -c 'patch -p1 -d build/g900lp/change/tree < changes/faults/late_gate_enable.patch'"
+fails = "bench"
