@@ -59,7 +59,7 @@ ci-eco2:
 ci-change:
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 change-tree
 	$(SIGNOFF) run signoff/spm_slice_lp.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/slice_lp_bench
-	$(MAKE) --no-print-directory trace-compare trace-compare-fault change-mutants TRACE_JOBS=$(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory trace-compare trace-compare-fault gate-clock-test change-mutants TRACE_JOBS=$(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 slice-ci ci-early
 
 # Murphi models of the ordering rules, outside CI

@@ -1,19 +1,24 @@
 #!/usr/bin/env python3
-"""Own mutants of release 2.3's new RTL lines against the column testbench and the trace comparison.
+"""Own mutants of release 2.3's new RTL lines against the column testbench, the trace comparison
+and the gate clock test.
 
 Each mutant is a one-line change of a line that changes/2.3-sram-clock-gates.patch adds. It is
 applied as a patch hunk to a copy of release 2.3's tree, and the runs that should catch it are
 simulated with the port trace. A mutant is killed when a run fails the bench, the simulator reports
-a message or the ports differ from release 2.2's at some edge (scripts/trace_compare.py). The script
-prints a table and exits non-zero when a mutant survives that the survivor list below does not name
-with its reason, when a listed survivor is killed, or when the tree fails without a mutant.
+a message or the ports differ from release 2.2's at some edge (scripts/trace_compare.py). Every
+mutant also runs the gate clock test (verif/gate_clock_tb.sv), which holds each macro clock of one
+slice to its enable and scan_en, and is killed when the test does not pass. The script prints a
+table and exits non-zero when a mutant survives that the survivor list below does not name with its
+reason, when a listed survivor is killed, or when the tree fails without a mutant.
 """
 
 import argparse
 import concurrent.futures
 import difflib
+import glob
 import os
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -21,8 +26,11 @@ import time
 
 import trace_compare
 
+GATE_CLOCK = "gate_clock"
+GATE_CLOCK_SECONDS = 120
+
 # file, the line as the patch adds it (the n-th time it occurs in the file), the mutated line, and
-# the runs that should catch it, shortest first
+# the runs that should catch it, shortest first; the gate clock test is added to every mutant
 MUTANTS = [
     # Gate enables
     {
@@ -47,7 +55,7 @@ MUTANTS = [
         "file": "rtl/spm_bank_array.sv",
         "old": "    assign clock_enable = bank_enable;",
         "new": "    assign clock_enable = 1'b1;",
-        "runs": ["south", "workload"],
+        "runs": [GATE_CLOCK],
     },
     {
         "name": "bank_enable_any",
@@ -55,7 +63,7 @@ MUTANTS = [
         "file": "rtl/spm_bank_array.sv",
         "old": "    assign clock_enable = bank_enable;",
         "new": "    assign clock_enable = op_valid;",
-        "runs": ["south", "workload"],
+        "runs": [GATE_CLOCK],
     },
     {
         "name": "read_enable_from_write",
@@ -80,7 +88,7 @@ MUTANTS = [
         "file": "rtl/spm_bank_array.sv",
         "old": "      .SE(scan_en),",
         "new": "      .SE(1'b1),",
-        "runs": ["south", "workload"],
+        "runs": [GATE_CLOCK],
     },
     {
         "name": "read_test_enable_high",
@@ -89,7 +97,7 @@ MUTANTS = [
         "old": "    .SE(scan_en),",
         "nth": 1,
         "new": "    .SE(1'b1),",
-        "runs": ["south", "tags"],
+        "runs": [GATE_CLOCK],
     },
     {
         "name": "slice_test_enable_low",
@@ -98,7 +106,7 @@ MUTANTS = [
         "old": "    .scan_en(scan_en),",
         "nth": 3,
         "new": "    .scan_en(1'b0),",
-        "runs": ["south", "workload"],
+        "runs": [GATE_CLOCK],
     },
     # Which gate feeds which pin
     {
@@ -115,7 +123,7 @@ MUTANTS = [
         "file": "rtl/spm_bank_array.sv",
         "old": "      .clk(bank_clk),",
         "new": "      .clk(clk),",
-        "runs": ["south", "workload"],
+        "runs": [GATE_CLOCK],
     },
     {
         "name": "read_clock_from_write_gate",
@@ -139,7 +147,7 @@ MUTANTS = [
         "file": "rtl/sim/ICGx4_ASAP7_75t_R.sv",
         "old": "    if (!CLK) begin",
         "new": "    if (CLK) begin",
-        "runs": ["south", "workload"],
+        "runs": [GATE_CLOCK],
     },
     # Assertions and their hold-off
     {
@@ -227,31 +235,14 @@ NULL_MUTANT = {
     "runs": ["south"],
 }
 
-# Mutants that no run can kill, each with the reason. They are run on every bench run.
+# Mutants that no run can kill, each with the reason. They are run on every bench run and on the
+# gate clock test.
 SURVIVORS = {
-    "bank_enable_high": "The macro still acts only when its own enable is high, so a gate that is always open "
-                        "gives release 2.2's function exactly. It only gives back the clock power that the "
-                        "release saves, which no functional run measures.",
-    "bank_enable_any": "Every bank's gate opens on any bank operation, a superset of its own enable, and the "
-                       "macro still acts only on its own enable. Three idle banks take a clock edge per "
-                       "operation, which costs power and changes no port.",
-    "bank_test_enable_high": "A test enable tied high keeps the gate open, the same function as bank_enable_high "
-                             "and a power cost only.",
-    "read_test_enable_high": "The same for the tag table's read gate: always open, the macro still reads only on "
-                             "its enable.",
-    "slice_test_enable_low": "Every bench run holds scan_en low, so the gates' test enable is never used. The "
-                             "macros are on no scan chain, and the scan shift bench traces chains through flops "
-                             "only, so no simulation sees it. It would leave the bank clocks shut in shift and "
-                             "capture; a check of the netlist's gate pins is what can find it.",
-    "bank_clock_ungated": "The macro on the free-running clock is release 2.2's connection, so the function is "
-                          "the same and only the saving is lost.",
-    "gate_latch_open_high": "This is the simulation model of the library cell, which the netlist does not use. In "
-                            "zero-delay simulation the enables change in the time step of the rising edge, so a "
-                            "latch open in the high phase gives the macro an extra edge in that step with the next "
-                            "cycle's inputs and the same access again at the next edge, which no port shows.",
     "read_check_no_hold_off": "The check compares read_clock_enable with read_enable, which are the same net, so "
                               "it holds even on X before reset. Its hold-off matters only for a gate enable that "
-                              "differs from the macro's, as in changes/faults/late_gate_enable.patch.",
+                              "differs from the macro's, as in changes/faults/late_gate_enable.patch. The gate "
+                              "clock test judges the clocks and not the design's checks, and its clocks are "
+                              "the same as on the tree.",
     "bank_check_no_hold_off": "The same for the bank check: clock_enable is bank_enable, so the check holds on X "
                               "and its hold-off has nothing to hold off.",
 }
@@ -299,9 +290,45 @@ def hunk(tree, mutant):
     return "".join(difflib.unified_diff(lines, changed, "a/" + mutant["file"], "b/" + mutant["file"]))
 
 
+def gate_clock_run(simulator, gate_clock, tree, folder):
+    """The gate clock test on one tree; returns its problems, none when it passes."""
+    command, bench = gate_clock
+    os.makedirs(folder, exist_ok=True)
+    package = os.path.join(tree, "rtl", "spm_pkg.sv")
+    models = sorted(glob.glob(os.path.join(tree, "rtl", "sim", "*.sv")))
+    rtl = sorted(path for path in glob.glob(os.path.join(tree, "rtl", "*.sv")) if path != package)
+    if not models or not rtl or not os.path.isfile(package):
+        return ["gate clock: no RTL or macro models in %s" % tree]
+    command = command + models + [package] + rtl + [bench]
+    with open(os.path.join(folder, "gate_clock.command"), "w") as record:
+        record.write(" ".join(shlex.quote(word) for word in command) + "\n")
+    log = os.path.join(folder, "gate_clock.log")
+    with open(log, "w") as output:
+        try:
+            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=folder,
+                                    timeout=GATE_CLOCK_SECONDS).returncode
+        except subprocess.TimeoutExpired:
+            return ["gate clock timed out"]
+    with open(log, errors="replace") as source:
+        lines = [line.rstrip("\n") for line in source]
+    verdicts = [line for line in lines if line.startswith("GATE CLOCK ")]
+    first = [line[len("first failure: "):] for line in lines if line.startswith("first failure: ")]
+    if verdicts == ["GATE CLOCK FAIL"] and first:
+        return ["gate clock fails at " + first[0]]
+    if verdicts != ["GATE CLOCK PASS"]:
+        return ["gate clock verdict %s, exit status %s: %s" % (verdicts or "missing", status,
+                                                               lines[-1] if lines else "empty log")]
+    if status != 0:
+        messages = [line for line in lines if simulator.report.match(line)]
+        if messages:
+            return ["gate clock passed, then simulator message: " + messages[0].replace(tree, "TREE")]
+        return ["gate clock passed, then exit status %d" % status]
+    return []
+
+
 def trial(context, mutant, tests, references):
     """Applies and runs one mutant (or none); returns (name, verdict, detail)."""
-    simulator, design, root, reference_tree, tree, monitor, work = context
+    simulator, design, root, reference_tree, tree, monitor, gate_clock, work = context
     name = mutant["name"] if mutant else "none"
     folder = os.path.join(work, name)
     shutil.rmtree(folder, ignore_errors=True)
@@ -316,8 +343,11 @@ def trial(context, mutant, tests, references):
             return name, "error", "patch failed: " + applied.stdout + applied.stderr
     caught = []
     for test in tests:
-        _, problems, _, _ = trace_compare.compare_run(simulator, design, root, reference_tree, copy, monitor,
-                                                      os.path.join(folder, "runs"), test, references[test])
+        if test == GATE_CLOCK:
+            problems = gate_clock_run(simulator, gate_clock, copy, os.path.join(folder, "runs", GATE_CLOCK))
+        else:
+            _, problems, _, _ = trace_compare.compare_run(simulator, design, root, reference_tree, copy, monitor,
+                                                          os.path.join(folder, "runs"), test, references[test])
         if problems:
             caught.append((test, catchers(problems), problems[0]))
     if mutant:
@@ -326,10 +356,11 @@ def trial(context, mutant, tests, references):
 
 
 def catchers(problems):
-    """What caught a run: the trace, the bench, a simulator message or the exit status."""
+    """What caught a run: the trace, the bench, the gate clock test, a simulator message or the exit status."""
     kinds = []
     for problem in problems:
-        kind = ("trace" if problem.startswith("trace differs") else
+        kind = ("gate" if problem.startswith("gate clock fails") else
+                "trace" if problem.startswith("trace differs") else
                 "bench" if "bench" in problem else
                 "message" if "simulator message" in problem or "simulator note" in problem else
                 "exit" if "exit status" in problem else "run")
@@ -345,6 +376,9 @@ def main():
     parser.add_argument("--tree", required=True, help="release 2.3's tree, which is mutated in copies")
     parser.add_argument("--patch", default="changes/2.3-sram-clock-gates.patch", help="release 2.3's patch")
     parser.add_argument("--monitor", default="verif/port_trace.sv", help="port trace monitor")
+    parser.add_argument("--gate-clock-bench", default="verif/gate_clock_tb.sv", help="gate clock testbench")
+    parser.add_argument("--gate-clock-simulator", required=True,
+                        help="command that compiles and runs the gate clock testbench, sources appended")
     parser.add_argument("--work", required=True, help="folder for the mutated copies, emptied first")
     parser.add_argument("--jobs", type=int, default=3, help="mutants run at once, one simulation each")
     parser.add_argument("--only", nargs="*", help="names of the mutants to run")
@@ -359,6 +393,9 @@ def main():
     reference_tree = os.path.abspath(args.reference or trace_compare.design_tree(design))
     tree = os.path.abspath(args.tree)
     monitor = os.path.abspath(args.monitor)
+    gate_clock = (shlex.split(args.gate_clock_simulator), os.path.abspath(args.gate_clock_bench))
+    if not os.path.isfile(gate_clock[1]):
+        sys.exit("no gate clock testbench at %s" % gate_clock[1])
     for folder in (reference_tree, tree):
         if not os.path.isfile(os.path.join(folder, "rtl", "spm_column.sv")):
             sys.exit("no built tree at %s" % folder)
@@ -383,10 +420,13 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
     start = time.time()
-    context = (simulator, design, root, reference_tree, tree, monitor, work)
+    context = (simulator, design, root, reference_tree, tree, monitor, gate_clock, work)
 
     # Release 2.2's runs, once for all mutants
-    plans = [(mutant, trace_compare.RUNS if mutant["name"] in SURVIVORS else mutant["runs"]) for mutant in mutants]
+    plans = []
+    for mutant in mutants:
+        runs = trace_compare.RUNS if mutant["name"] in SURVIVORS else mutant["runs"]
+        plans.append((mutant, [GATE_CLOCK] + [test for test in runs if test != GATE_CLOCK]))
     tests = [test for test in trace_compare.RUNS if any(test in runs for _, runs in plans)]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {test: pool.submit(trace_compare.reference_run, simulator, design, root, reference_tree, monitor,
@@ -395,7 +435,7 @@ def main():
     broken = ["%s: %s" % (test, result[0][0]) for test, result in references.items() if result[0] or not result[2]]
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(trial, context, None, tests, references)]
+        futures = [pool.submit(trial, context, None, [GATE_CLOCK] + tests, references)]
         futures += [pool.submit(trial, context, mutant, runs, references) for mutant, runs in plans]
         results = [future.result() for future in futures]
 
@@ -410,7 +450,7 @@ def main():
         print("%-26s %-17s %s" % ("(none)", reference[1], "; ".join("%s by %s: %s" % item for item in reference[2])))
         open_items += 1
     else:
-        print("%-26s %-17s %s" % ("(none)", "passed", " ".join(tests)))
+        print("%-26s %-17s %s" % ("(none)", "passed", " ".join([GATE_CLOCK] + tests)))
     for (mutant, runs), (name, verdict, caught) in zip(plans, results[1:]):
         first = "%s by %s: %s" % caught[0] if caught else ""
         if verdict == "survived" and name in SURVIVORS:
