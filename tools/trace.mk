@@ -10,3 +10,6 @@ TRACE_SIMULATOR_ARGS = \
 	--report '^(?P<severity>INFO|WARNING|ERROR|FATAL): (?P<file>[^:]+):(?P<line>[0-9]+): (?P<text>.*)$$' \
 	--report-place '^ +Time: (?P<time>[0-9]+) +Scope: (?P<scope>[^ ]+)$$' \
 	--note '^(?P<file>[^: ]+):(?P<line>[0-9]+): (?P<severity>warning|error): '
+
+# Gate clock test of one slice, sources appended
+GATE_CLOCK_SIMULATE = $(TRACE_POPPY) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps --top gate_clock_tb
