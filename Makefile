@@ -117,13 +117,13 @@ signoff-2.2:
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 ECO_LEVEL=2 signoff-column-eco2
 
 # Release 2.3 (the SRAM clock gates), with release 2.2's layouts built beside
-# it for its frozen tables. The trace comparison with release 2.2's RTL is one
-# of its own checks.
+# it for its frozen tables. The trace comparison with release 2.2's RTL and
+# the gate clock test are among its own checks.
 signoff-2.3:
 	$(MAKE) --no-print-directory -j2 --output-sync=target layouts-2.2 layouts-2.3
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 signoff-slice
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 signoff-column
-	$(MAKE) --no-print-directory -k trace-compare
+	$(MAKE) --no-print-directory -k trace-compare gate-clock-test
 
 # Layouts of the older releases, with no judging
 # The three build lines have folders of their own, so they are built side by
