@@ -6,6 +6,29 @@
 # blockage, while a region only keeps the other cells out.
 
 set block [ord::get_db_block]
+
+# Second pass (release 2.3)
+# The share of a partial blockage steers the global placer alone. The
+# detailed placer and the fill step take such a blockage as a full one, and
+# the tree builder pushes cells out of it even when it is soft. So release 2.3
+# sources this script again ahead of detailed placement, and the partial
+# blockages are removed there.
+if {[info exists ::env(SPM_LOW_POWER)] && $::env(SPM_LOW_POWER) == 1} {
+  set partial {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+      lappend partial $blockage
+    }
+  }
+  if {[llength $partial]} {
+    foreach blockage $partial {
+      odb::dbBlockage_destroy $blockage
+    }
+    puts "blockages.tcl: [llength $partial] partial blockages removed ahead of detailed placement"
+    return
+  }
+}
+
 set index 0
 foreach {x_low y_low x_high y_high density} $::env(COLUMN_PLACEMENT_BLOCKAGES) {
   set box [list [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $y_low] [ord::microns_to_dbu $x_high] \

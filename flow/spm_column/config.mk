@@ -103,6 +103,17 @@ export PRE_GLOBAL_PLACE_TCL = $(COLUMN_FLOW)/blockages.tcl
 export COLUMN_PLACEMENT_BLOCKAGES = 74 0 83 234 50  0 261.90 $(DIE_WIDTH) $(DIE_HEIGHT) 0
 endif
 
+# Release 2.3
+# The two rails at the north edge are fed at every strap (pdn.tcl, sourced
+# again after pdngen), so cells may use the two rows there again. The band
+# along the M7 strap only steers the global placer, and it is removed ahead of
+# detailed placement, which would otherwise leave it empty (blockages.tcl).
+ifeq ($(SPM_LOW_POWER),1)
+export COLUMN_PLACEMENT_BLOCKAGES = 74 0 83 234 50
+export PRE_DETAIL_PLACE_TCL = $(COLUMN_FLOW)/blockages.tcl
+export POST_PDN_TCL = $(PDN_TCL)
+endif
+
 # Clock tree
 # The four slice clock pins are sinks of the same tree as the top's flops. The
 # tree builder counts each slice's insertion from its Liberty view, which is
