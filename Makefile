@@ -490,7 +490,7 @@ $(HANDOFF)/budgets.json: $(foreach level,spm_slice spm_column,$(foreach mode,$(H
 # the spare check from the final layout that sign-off judged.
 $(HANDOFF)/spm_slice/spm_slice_spares.csv: $(HANDOFF_SIGNED) $(PROJECT_ROOT)/scripts/check_spares.py
 	mkdir -p $(@D) $(HANDOFF_WORK)/spares
-	$(CHECK_SPARES) $(SPARE_PLAN_SLICE) --def $(SLICE_RESULTS)/6_final.def --netlist $(SLICE_RESULTS)/6_final.v \
+	$(CHECK_SPARES) $(SPARE_PLAN_SLICE$(SPARE_PLAN_LINE)) --def $(SLICE_RESULTS)/6_final.def --netlist $(SLICE_RESULTS)/6_final.v \
 		--list $@ > $(HANDOFF_WORK)/spares/spm_slice.log 2>&1 || { cat $(HANDOFF_WORK)/spares/spm_slice.log; rm -f $@; exit 1; }
 
 # A fix's list gains a column that tells which spares it uses, and the check
@@ -498,7 +498,7 @@ $(HANDOFF)/spm_slice/spm_slice_spares.csv: $(HANDOFF_SIGNED) $(PROJECT_ROOT)/scr
 $(HANDOFF)/spm_column/spm_column_spares.csv: $(HANDOFF_SIGNED) $(PROJECT_ROOT)/scripts/check_spares.py \
 		$(if $(HANDOFF_SPARES_USED_$(HANDOFF_RELEASE)),$(PROJECT_ROOT)/flow/checks.mk)
 	mkdir -p $(@D) $(HANDOFF_WORK)/spares
-	$(CHECK_SPARES) $(SPARE_PLAN_COLUMN) $(if $(HANDOFF_SPARES_USED_$(HANDOFF_RELEASE)),--used "$(HANDOFF_SPARES_USED_$(HANDOFF_RELEASE))") \
+	$(CHECK_SPARES) $(SPARE_PLAN_COLUMN$(SPARE_PLAN_LINE)) $(if $(HANDOFF_SPARES_USED_$(HANDOFF_RELEASE)),--used "$(HANDOFF_SPARES_USED_$(HANDOFF_RELEASE))") \
 		--def $(HANDOFF_COLUMN_RESULTS)/6_final.def --netlist $(HANDOFF_COLUMN_RESULTS)/6_final.v \
 		--list $@ > $(HANDOFF_WORK)/spares/spm_column.log 2>&1 || { cat $(HANDOFF_WORK)/spares/spm_column.log; rm -f $@; exit 1; }
 

@@ -89,6 +89,16 @@ SPARES_USED_COLUMN = spare_g32_buf_0 spare_g44_buf_0 spare_g32_inv_0 spare_g44_i
 	spare_g00_inv_0 spare_g13_inv_0 \
 	spare_g00_ao22_1 spare_g13_ao22_0 spare_g13_ao22_1
 
+# Spare cells of release 2.3 (LP=1)
+# The column gets five more groups, g45 to g49, beside the ring node, since
+# ECO 2 took every spare flop there, and two above the upper slices. Each level's check also holds the unused
+# spares to the distance rule, so that a fix's list of used spares shows what
+# it leaves behind.
+SPARE_PLAN_SLICE_LP = $(SPARE_PLAN_SLICE) --unused-distance $(SPARE_DISTANCE_UM)
+SPARE_PLAN_COLUMN_LP = --lef $(SLICE_VIEWS)/spm_slice.lef --groups 52 --mix $(call spare_mix,ASAP7_75t_SL),ao22=AO22x2_ASAP7_75t_SL:2,dff=SDFHx1_ASAP7_75t_SL:1 \
+	--unused-distance $(SPARE_DISTANCE_UM)
+SPARE_PLAN_LINE = $(if $(filter 1,$(LP)),_LP)
+
 # $(1) level, $(2) results folder, $(3) plan, $(4) stage
 define spare_check
 	$(CHECK_SPARES) $(3) --def $(2)/$(4).def --netlist $(2)/$(4).v --list $(CHECKS_WORK)/spares_$(1)_$(4).csv \
@@ -97,14 +107,14 @@ endef
 
 spares-slice:
 	@mkdir -p $(CHECKS_WORK)
-	$(call spare_check,slice,$(SLICE_RESULTS),$(SPARE_PLAN_SLICE),3_place)
-	$(call spare_check,slice,$(SLICE_RESULTS),$(SPARE_PLAN_SLICE),6_final)
+	$(call spare_check,slice,$(SLICE_RESULTS),$(SPARE_PLAN_SLICE$(SPARE_PLAN_LINE)),3_place)
+	$(call spare_check,slice,$(SLICE_RESULTS),$(SPARE_PLAN_SLICE$(SPARE_PLAN_LINE)),6_final)
 
 spares-column:
 	@mkdir -p $(CHECKS_WORK)
-	$(call spare_check,column,$(COLUMN_RESULTS),$(SPARE_PLAN_COLUMN),3_place)
-	$(call spare_check,column,$(COLUMN_RESULTS),$(SPARE_PLAN_COLUMN),6_final)
+	$(call spare_check,column,$(COLUMN_RESULTS),$(SPARE_PLAN_COLUMN$(SPARE_PLAN_LINE)),3_place)
+	$(call spare_check,column,$(COLUMN_RESULTS),$(SPARE_PLAN_COLUMN$(SPARE_PLAN_LINE)),6_final)
 
 spares-slice-placed:
 	@mkdir -p $(CHECKS_WORK)
-	$(call spare_check,slice,$(SLICE_RESULTS),$(SPARE_PLAN_SLICE),3_place)
+	$(call spare_check,slice,$(SLICE_RESULTS),$(SPARE_PLAN_SLICE$(SPARE_PLAN_LINE)),3_place)

@@ -203,7 +203,8 @@ foreach inst [$block getInsts] {
     }
     if {$nearest > $worst} {
       set worst $nearest
-      set worst_cell "[$inst getName] ($function)"
+      set worst_cell [format "%s (%s) at (%.2f, %.2f)" [$inst getName] $function [expr {double($x) / $dbu}] \
+        [expr {double($y) / $dbu}]]
     }
     if {$nearest > $reach} { incr misses }
   }

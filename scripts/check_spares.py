@@ -315,6 +315,9 @@ def main():
     parser.add_argument("--list", help="CSV of every spare for the fix scripts")
     parser.add_argument("--used", help="spares that a fix uses, separated by spaces or commas; "
                         "without it every spare must be unused")
+    parser.add_argument("--unused-distance", type=float,
+                        help="largest distance in um from a cell, the used spares included, to an unused spare "
+                        "of each function; without it that distance is only reported with --used")
     arguments = parser.parse_args()
 
     problems = []
@@ -323,6 +326,8 @@ def main():
     planned = [name for name in planned if name]
     if arguments.used is not None and not planned:
         raise ValueError("--used names no spare")
+    if arguments.unused_distance is not None and not arguments.unused_distance > 0:
+        raise ValueError("--unused-distance must be a positive distance, not %g" % arguments.unused_distance)
     twice = sorted({name for name in planned if planned.count(name) > 1})
     if twice:
         problems.append("the used list names %s twice" % ", ".join(twice))
@@ -468,6 +473,35 @@ def main():
             problems.append("DEF: %d functional cells have no %s spare within %g um, worst %s at %.1f um"
                             % (len(far), function, arguments.distance, worst[function][1], worst[function][0]))
 
+    # Distance rule on the unused spares
+    # A used spare is logic now, so it is measured like a functional cell and
+    # serves no cell as a spare.
+    unused_worst = {}
+    unused_count = {}
+    if spares and (planned or arguments.unused_distance is not None):
+        measured = functional + [(name, centre(components[name])) for name in sorted(used)
+                                 if components[name]["box"] is not None]
+        for function in centres:
+            points = [centre(components[name]) for name, (_, kind, _) in spares.items()
+                      if kind == function and name not in used and components[name]["box"] is not None]
+            unused_count[function] = len(points)
+            if not points:
+                if arguments.unused_distance is not None:
+                    problems.append("DEF: every %s spare is used" % function)
+                continue
+            far = []
+            unused_worst[function] = (0.0, "none")
+            for name, (x, y) in measured:
+                distance = min(abs(x - px) + abs(y - py) for px, py in points)
+                if distance > unused_worst[function][0]:
+                    unused_worst[function] = (distance, name)
+                if arguments.unused_distance is not None and distance > arguments.unused_distance:
+                    far.append(name)
+            if far:
+                problems.append("DEF: %d cells have no unused %s spare within %g um, worst %s at %.1f um"
+                                % (len(far), function, arguments.unused_distance,
+                                   unused_worst[function][1], unused_worst[function][0]))
+
     # Report
     print("%s: %d spare groups planned, %d found, %d spare cells (prefix %s)"
           % (top, arguments.groups, len({group for group, _, _ in spares.values()}), len(spares), arguments.prefix))
@@ -485,16 +519,13 @@ def main():
             print("  %-22s %-22s %s" % (name, components[name]["master"], " ".join("%s=%s" % item for item in sorted(pins.items()))))
         print("with the used spares as cells: hold buffers %.2f%% of cell area, SLVT %.2f%% of cells"
               % (shares["hold_area_pct"], shares["slvt_cells_pct"]))
-        unused_worst = {}
-        for name, (_, function, _) in spares.items():
-            if name in used or function not in centres or components[name]["box"] is None:
-                continue
-            unused_worst.setdefault(function, []).append(centre(components[name]))
-        far = []
-        for function, points in sorted(unused_worst.items()):
-            distance = max(min(abs(x - px) + abs(y - py) for px, py in points) for _, (x, y) in functional)
-            far.append("%s %.1f" % (function, distance))
-        print("worst distance to an unused spare, um (not judged): %s" % ", ".join(far))
+    if unused_count:
+        limit = "limit %g" % arguments.unused_distance if arguments.unused_distance is not None else "not judged"
+        print("unused spares, worst distance from a cell or used spare (%s)" % limit)
+        print("%-8s %6s  %s" % ("function", "unused", "worst distance um"))
+        for function in centres:
+            distance = "%.1f (%s)" % unused_worst[function] if function in unused_worst else "none left"
+            print("%-8s %6d  %s" % (function, unused_count[function], distance))
 
     if arguments.list:
         rows = sorted((group, name, function) for name, (group, function, _) in spares.items())
@@ -516,9 +547,13 @@ def main():
     if problems:
         print("SPARE CHECK FAIL: %d problems" % len(problems))
         return 1
-    print("SPARE CHECK PASS: %d groups, %d spare cells%s, %.2f um2, worst distance %.1f um (limit %g)"
+    unused_note = ""
+    if arguments.unused_distance is not None:
+        unused_note = ", to an unused spare %.1f um (limit %g)" % (
+            max(value for value, _ in unused_worst.values()), arguments.unused_distance)
+    print("SPARE CHECK PASS: %d groups, %d spare cells%s, %.2f um2, worst distance %.1f um (limit %g)%s"
           % (arguments.groups, len(spares), ", %d used as listed" % len(used) if planned else "", spare_area,
-             max(value for value, _ in worst.values()), arguments.distance))
+             max(value for value, _ in worst.values()), arguments.distance, unused_note))
     return 0
 
 

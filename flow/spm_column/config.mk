@@ -108,7 +108,13 @@ endif
 # again after pdngen), so cells may use the two rows there again. The band
 # along the M7 strap only steers the global placer, and it is removed ahead of
 # detailed placement, which would otherwise leave it empty (blockages.tcl).
+# ECO 2 took every spare flop by the ring node, so five more groups, g45 to
+# g49, stand beside it at the spine's south end, after release 2.1's 45. Two
+# more, g50 and g51, fill the gaps of 23 um between the north strip's groups
+# above each upper slice, where global placement now puts repeaters at the
+# slice's edge (one was 20.1 um from an AO22 spare).
 ifeq ($(SPM_LOW_POWER),1)
+export SPARE_SITES += 70 2  88 2  70 18  88 18  88 72  45.5 236  112.5 236
 export COLUMN_PLACEMENT_BLOCKAGES = 74 0 83 234 50
 export PRE_DETAIL_PLACE_TCL = $(COLUMN_FLOW)/blockages.tcl
 export POST_PDN_TCL = $(PDN_TCL)
