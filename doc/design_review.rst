@@ -939,3 +939,120 @@ Three findings were raised on release 2.1 (commit 586bf89), none serious.
        the band was not checked against well, implant or density rules in full. Filling it needs
        base layers, so it waits for the next base-layer release. Runs spare-2 and release-2.1
        carry a correction.
+
+Release 2.3 review
+==================
+
+The plan's release 2.3 (SRAM clock gates) was reviewed once it was written, on release 2.2's RTL
+with the change's patch applied, release 2.2's routed slice with its sign-off extraction (OpenSTA,
+one corner a session) and the kit's Liberty. The review traced each macro enable cycle by cycle in
+every kind of cycle that the plan lists, ran the trace comparison on the patched tree, and
+recomputed the plan's power and timing figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 1
+     - The deliberate fault, ``changes/faults/late_gate_enable.patch``, was written against the
+       first version of the change (an ICGx1 wrapper) and no longer applied to the ICGx4 version:
+       ``Hunk #1 FAILED``, so ``make trace-compare-fault`` stopped at its patch step, and the
+       planned ``[[fault]]`` could not have built. Applied by hand, the fault is caught (tags run,
+       ``p0_pair_token`` unknown from clk cycle 599).
+     - serious
+     - The fault was made again against the change as committed, and ``[[fault]]
+       late_gate_enable`` is in ``signoff/spm_slice_lp.toml``.
+     - ``make trace-compare-fault`` (first difference at clk cycle 773 of workload); sign-off's
+       faults check, run power-1 (1 of 1)
+   * - 2
+     - The plan's enable timing came from the what-if, which hung each gate behind the SRAM's
+       own clock buffer. With the gate in that buffer's place, its clock comes 32 to 46 ps
+       earlier, and on the what-if's wires the tag table's read gate keeps about +20 ps (write
+       +28 ps), the slice's worst path. The macro pins also arrive 12 to 22 ps later than in
+       release 2.2 at SS, since the gate is slower than the buffer.
+     - minor
+     - The plan states both. The enables still make their cycle, so none is registered earlier.
+       On release 2.3's own layout the gates' enables keep +141.4 ps (read), +176.0 ps (write)
+       and +178.3 to +240.0 ps (banks) at SS, and the slice's worst path is +45.7 ps, into the
+       result queue head's existing gate.
+     - run power-1 (sign-off slack, SS)
+   * - 3
+     - The power figures did not follow from their terms: 19.56 mW rather than 19.50 for the
+       slice, 0.09 mW of SRAM clock buffers that the gates replace left out, 45.6% of the
+       column's power in SRAM clock pins rather than 58%, and the top's groups adding up to 9.48
+       of 11.18 mW.
+     - minor
+     - The plan states them from their terms: 19.47 mW for the slice, 89.1 mW for the column.
+     - run power-1 (19.36 mW)
+   * - 4
+     - The ICGx4 cells are instantiated in the two units that use them, not behind a wrapper as
+       ICGx1 is in ``spm_clock_gate``.
+     - minor
+     - No change. Six instances in two units name the cell beside their instance; a wrapper would
+       add a unit to both levels' source lists and design descriptions and leave the netlist as
+       it is. The cell's name stands in the RTL either way.
+     - none
+   * - 5
+     - The plan said that each gate stands where the SRAM's buffer stood, but the flow moves only
+       its clock pin there and leaves the gate where the placer put it.
+     - note
+     - The plan now says that the placer places the gate. The skew check covers the result.
+     - make clock-slice, run power-1 (window 50.1 ps at SS, SRAM pins within it)
+   * - 6
+     - The slice's frozen table gave five clock gates where there are six.
+     - note
+     - Corrected.
+     - ``signoff/spm_slice_lp.toml``
+
+The other cases worked showed no fault. The trace comparison found all 12 bench runs equal at
+every port. A load opens its bank's gate in the access cycle and the macro's output holds until it
+is taken a cycle later. A store that is only appended, and a load served from the store queue, open
+no gate. A drain on a full queue or in an idle cycle opens the oldest store's bank gate alone. A
+tag-table read and write in one cycle open both gates, for different entries. Pairing from the
+write buffer reads nothing, and its drain opens the write gate. ``cfg_clear`` is in every table
+enable term, so both table gates stay closed during it. In shift every gate passes every edge as
+in release 2.2, and in capture each follows its functional enable. The enables are known from the
+first reset edge and low in the first cycle after reset, and the ring reset reaches the slice only
+through logic on the core reset. The mode3 run is equal. The power per pin (2 x 1.345 pJ x 0.9 GHz
+= 2.421 mW), the duties and the bound of one bank operation a cycle (21.8 mW for the slice, 98.4 mW
+for the column at the worst) were confirmed.
+
+Release 2.2 findings
+====================
+
+Four findings were raised on release 2.2 (commit 427e18f), none serious. Each is settled by
+release 2.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - no.
+     - finding
+     - answer
+   * - 1
+     - ``make release`` ran past a session: release 2.2's run was cut while it judged release 2.1
+       again.
+     - ``make release`` judges release 2.3 and rebuilds releases 1.0 to 2.2 to GDS, holding every
+       signed-off layout to its checksum in ``runs/layouts.sha256``. Judging the older releases
+       again is ``make release-older``, for a new sign-off command or kit.
+   * - 2
+     - No spare flop is left within about 105 um of the ring node, and the spare check did not
+       show it.
+     - Release 2.3's column has five more groups beside the ring node. The spare check's
+       ``--unused-distance`` holds unused spares to the distance rule and gives the worst
+       distance to an unused spare of each function (105.5 um for flops on release 2.2).
+   * - 3
+     - The four-state simulator exits 1 on every column bench run, from the tag table's assertion
+       on X before reset.
+     - Release 2.3's patch holds the assertion off until ``rst_n`` is known and high; the
+       four-state runs of release 2.3 end with exit 0.
+   * - 4
+     - The north-edge rail and the empty M7 band (release 2.1 findings 2 and 4).
+     - Release 2.3 feeds both north-edge rails at every strap and allows cells on those rows, and
+       the band is removed ahead of detailed placement, so it holds cells again.
