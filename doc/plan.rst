@@ -2454,6 +2454,18 @@ cause:
    spare flop by the ring node. It now counts unused spares only and reports the worst distance to
    an unused spare of each function.
 
+The six gates add 1.8 um2 to the slice, 0.05% of its starting utilization, which release 2.1 left
+at 53.98% against the limit of 54%. The default synthesis of release 2.3's RTL came to 54.02%, so
+the slice is synthesized for area at high effort, which gives 1% less area from the same RTL
+(53.66%). The column is synthesized as before.
+
+The tree builder placed the slice's root buffer about 40 um from the clock pin on release 2.3's
+placement, so the pin's driver saw that wire and the slice's insertion read 5.4 ps later alone,
+behind the SDC's BUFx2, than in place behind the top's tree, over the flat check's 5 ps. A BUFx6f
+beside the pin now drives that wire, and the tree below it stays as built. Moving the root buffer
+itself after the tree was tried first and upset the tree's balance (slice window 66 ps, flat skew
+101 ps).
+
 Every change to the flow is guarded by ``SPM_LOW_POWER``, which only release 2.3's line sets, so
 releases 1.0 to 2.2 rebuild from the same scripts to their recorded checksums
 (``runs/layouts.sha256``).
