@@ -122,9 +122,9 @@ GRADE_SLICE_SINK_INSERTION_900 = 244.4
 # Release 2.1's slice has a tree of its own again: 238.99 - 15.54 ps (run
 # spare-1, the slice).
 GRADE_SLICE_SINK_INSERTION_900s = 223.4
-# Release 2.3's slice, with its SRAM clocks gated: 257.00 - 4.73 ps (run
+# Release 2.3's slice, with its SRAM clocks gated: 258.03 - 27.52 ps (run
 # power-1, the slice).
-GRADE_SLICE_SINK_INSERTION_900lp = 252.3
+GRADE_SLICE_SINK_INSERTION_900lp = 230.5
 
 # Settings above that reach the flow, in a file rewritten only when one of
 # them changes, so that the stages that read them are redone then.

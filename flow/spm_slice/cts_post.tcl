@@ -102,31 +102,6 @@ foreach entry $::slice_macro_clock_pins {
   puts [format "SRAM clock %s/%s on %s beside %s" $inst_name $pin_name [$parent getName] [$nearest getName]]
   incr index
 }
-# Clock pin buffer (release 2.3)
-# The tree builder placed release 2.3's root buffer about 40 um from the clock
-# pin, and the pin's driver then saw that whole wire: the slice's insertion
-# read 5.4 ps later alone, behind a BUFx2, than in place behind the top's
-# tree. A buffer beside the pin drives that wire instead, so the slice's
-# insertion no longer depends on what drives its pin. The tree below it stays
-# as built.
-if {[info exists ::env(SPM_LOW_POWER)] && $::env(SPM_LOW_POWER) == 1} {
-  set clock_port [$block findBTerm clk]
-  set port_net [$clock_port getNet]
-  set loads [$port_net getITerms]
-  if {[llength $loads] != 1} {
-    utl::error FLW 954 "the clock pin drives [llength $loads] cells, not one root buffer"
-  }
-  set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] clkbuf_pin]
-  set pin_net [odb::dbNet_create $block clknet_pin]
-  $pin_net setSigType CLOCK
-  [lindex $loads 0] connect $pin_net
-  [$pin_buffer findITerm A] connect $port_net
-  [$pin_buffer findITerm Y] connect $pin_net
-  set pin_box [$clock_port getBBox]
-  $pin_buffer setLocation [expr {[$pin_box xMax] + round(0.5 * $dbu)}] [$pin_box yMin]
-  $pin_buffer setPlacementStatus PLACED
-  puts "Clock pin buffer clkbuf_pin ahead of [[[lindex $loads 0] getInst] getName]"
-}
 global_connect
 detailed_placement
 
