@@ -774,3 +774,45 @@ other layer, and the slice's views, are release 2.1's. The column's abstract mus
 2.2's. The production test program gains one functional pattern: write each of the four modes over
 the ring and read STATUS until [7:6] show it, because the fix's 14 flops are on no scan chain and
 scan covers neither them nor the logic around them.
+
+Release 2.3
+===========
+
+Release 2.3 is release 2.2's function with a clock gate in front of every SRAM clock pin of the
+slice, laid out afresh at both levels on new base layers (doc/plan.rst, Release 2.3). The gates
+cut the power that the kit's SRAM views charge on every clock edge, enabled or not. It drops into
+release 2.2's place: outline, ports, pin shapes and pin order are release 2.2's at both levels,
+which the sign-off runs' frozen tables and the hand-off's abstract check hold.
+
+What changes for software
+-------------------------
+
+Nothing. Every port and the ring behave as in release 2.2, cycle for cycle, which the trace
+comparison checks on every bench run. STATUS [7:6] read the applied mode as in release 2.2.
+
+What changes for the chip team
+------------------------------
+
+- Power. The column's power under the workload falls by about a third (run power-2); the hand-off's
+  Liberty views carry it. The saving rests on the kit's SRAM views, which charge every clock edge.
+  On macros whose views charge clock power only when enabled, the saving would be mostly the gated
+  branches' wires, well under a milliwatt for the column.
+- Clock. Each slice's insertion from its clock pin is measured again on release 2.3's slice, and
+  the column's tree aims each slice pin at it; the hand-off's budgets give the figures. Flat
+  insertion and skew stay within 600 ps and 100 ps.
+- Grid. The column's two north-edge rails are fed at every M7 strap, and cells stand on those two
+  rows again. The column's supply pins on M9 are release 2.2's; the hand-off lists any change to
+  the supply pins and obstructions of the abstract.
+- Masks. Every layer changes, since both levels are laid out afresh.
+- Spares. The column has 52 spare groups (release 2.2 had 45), five of them beside the ring node,
+  and the spare lists come with the views. No spare is used.
+- Test. In shift the gates pass every edge, so the SRAMs see the same clocks as in release 2.2
+  and the scan chains, their order and length are unchanged in function. In capture each gate
+  follows its macro's enable, as the macro did. A stuck-at 1 on a gate's enable or test enable
+  changes no data and is not covered by any pattern.
+
+Swapping release 2.2 for 2.3
+----------------------------
+
+Replace both levels' views. The frozen tables and the abstract check guarantee the same outline,
+pins and pin order; the timing views, SPEF, netlists and GDS are all new.
