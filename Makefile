@@ -121,9 +121,9 @@ signoff-2.2:
 # the gate clock test are among its own checks.
 signoff-2.3:
 	$(MAKE) --no-print-directory -j2 --output-sync=target layouts-2.2 layouts-2.3
+	$(MAKE) --no-print-directory -k trace-compare gate-clock-test
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 signoff-slice
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 signoff-column
-	$(MAKE) --no-print-directory -k trace-compare gate-clock-test
 
 # Layouts of the older releases, with no judging
 # The three build lines have folders of their own, so they are built side by
