@@ -977,9 +977,9 @@ recomputed the plan's power and timing figures.
        release 2.2 at SS, since the gate is slower than the buffer.
      - minor
      - The plan states both. The enables still make their cycle, so none is registered earlier.
-       On release 2.3's own layout the gates' enables keep +141.4 ps (read), +176.0 ps (write)
-       and +178.3 to +240.0 ps (banks) at SS, and the slice's worst path is +45.7 ps, into the
-       result queue head's existing gate.
+       On release 2.3's own layout the gates' enables keep +130.2 to +195.9 ps at SS (bank 0 the
+       least, the tag table's read gate +150.2 ps), and the slice's worst path is +106.2 ps,
+       ``cfg_clear`` into the tag table.
      - run power-1 (sign-off slack, SS)
    * - 3
      - The power figures did not follow from their terms: 19.56 mW rather than 19.50 for the

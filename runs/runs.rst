@@ -64,6 +64,9 @@ eco-2           eco2-3     sign-off, FAIL rtl/mutants  +78.0      0    +10.3  0 
 eco-2           eco2-3     sign-off, PASS              +78.0      0    +10.3  0         0    4,051.8
 eco-2           eco2-3     flat timing, budget met     +58.6      0    +10.4  --        --   4,051.8
 release-2.2     eco2-3     release sign-off, PASS      +78.0      0    +10.3  0         0    4,051.8
+power-1         slice-4a   sign-off, PASS              +106.2     0    +5.2   0         0    2,360.6
+power-2         column-6a  sign-off, PASS              +115.6     0    +10.9  2         0    3,991.1
+power-2         column-6a  flat timing, 5 ps missed    +98.1      0    +6.3   --        --   3,991.1
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========
 
 Failed runs

@@ -101,6 +101,32 @@ spm_column_eco2,setup_slack_ns,0.078012
 spm_column_eco2,synth_cells,15522
 spm_column_eco2,timed_endpoints,24208
 spm_column_eco2,wire_length_um,273171
+spm_column_lp,bench_load_pair_latency_cycles,11
+spm_column_lp,bench_mem_tokens_per_cycle,4
+spm_column_lp,bench_mixed10_mem_tokens_per_cycle,4
+spm_column_lp,bench_mixed10_operand_tokens_per_cycle,3.272
+spm_column_lp,bench_mixed50_mem_tokens_per_cycle,4
+spm_column_lp,bench_mixed50_operand_tokens_per_cycle,4
+spm_column_lp,bench_mode3_mem_tokens_per_cycle,4
+spm_column_lp,bench_mode3_operand_tokens_per_cycle,4
+spm_column_lp,bench_operand_tokens_per_cycle,4
+spm_column_lp,bench_random_mem_tokens_per_cycle,2.52
+spm_column_lp,bench_random_operand_tokens_per_cycle,2.334
+spm_column_lp,bench_south_mem_tokens_per_cycle,2
+spm_column_lp,bench_south_operand_tokens_per_cycle,2
+spm_column_lp,cell_area_um2,3991.06
+spm_column_lp,core_area_um2,41494.9
+spm_column_lp,die_area_um2,41494.9
+spm_column_lp,excepted_endpoints,104
+spm_column_lp,exceptions,12
+spm_column_lp,hold_slack_ns,0.010916
+spm_column_lp,max_delays_ns,1.111
+spm_column_lp,period_ns,1.111
+spm_column_lp,power_mw,88.1041
+spm_column_lp,setup_slack_ns,0.115635
+spm_column_lp,synth_cells,15522
+spm_column_lp,timed_endpoints,24236
+spm_column_lp,wire_length_um,263333
 spm_column_spares,bench_load_pair_latency_cycles,11
 spm_column_spares,bench_mem_tokens_per_cycle,4
 spm_column_spares,bench_mixed10_mem_tokens_per_cycle,4
@@ -175,6 +201,31 @@ spm_slice_900,setup_slack_ns,0.104566
 spm_slice_900,synth_cells,11007
 spm_slice_900,timed_endpoints,14426
 spm_slice_900,wire_length_um,92330.5
+spm_slice_lp,bench_load_pair_latency_cycles,11
+spm_slice_lp,bench_mem_tokens_per_cycle,4
+spm_slice_lp,bench_mixed10_mem_tokens_per_cycle,4
+spm_slice_lp,bench_mixed10_operand_tokens_per_cycle,3.272
+spm_slice_lp,bench_mixed50_mem_tokens_per_cycle,4
+spm_slice_lp,bench_mixed50_operand_tokens_per_cycle,4
+spm_slice_lp,bench_mode3_mem_tokens_per_cycle,4
+spm_slice_lp,bench_mode3_operand_tokens_per_cycle,4
+spm_slice_lp,bench_operand_tokens_per_cycle,4
+spm_slice_lp,bench_random_mem_tokens_per_cycle,2.52
+spm_slice_lp,bench_random_operand_tokens_per_cycle,2.334
+spm_slice_lp,bench_south_mem_tokens_per_cycle,2
+spm_slice_lp,bench_south_operand_tokens_per_cycle,2
+spm_slice_lp,cell_area_um2,2360.56
+spm_slice_lp,core_area_um2,6894.3
+spm_slice_lp,die_area_um2,7084.42
+spm_slice_lp,excepted_endpoints,0
+spm_slice_lp,exceptions,2
+spm_slice_lp,hold_slack_ns,0.005154
+spm_slice_lp,period_ns,1.111
+spm_slice_lp,power_mw,19.2841
+spm_slice_lp,setup_slack_ns,0.106245
+spm_slice_lp,synth_cells,10494
+spm_slice_lp,timed_endpoints,14438
+spm_slice_lp,wire_length_um,87897.9
 spm_slice_spares,bench_load_pair_latency_cycles,11
 spm_slice_spares,bench_mem_tokens_per_cycle,4
 spm_slice_spares,bench_mixed10_mem_tokens_per_cycle,4

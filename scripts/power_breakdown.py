@@ -249,17 +249,23 @@ def main():
     parser.add_argument("--limits", type=Path, help="limits file with [power] macro_mw")
     parser.add_argument("--level", action="append", default=[], metavar="CELL=REPORT",
                         help="a hardened level charged with the power_mw of its own report.json")
+    parser.add_argument("--level-after", action="append", default=[], metavar="CELL=REPORT",
+                        help="the same for the second folder, where its level is another build")
     arguments = parser.parse_args()
     if len(arguments.folders) > 2:
         parser.error("give one or two folders")
-    levels = {}
-    for entry in arguments.level:
-        cell, _, path = entry.partition("=")
-        if not path:
-            parser.error(f"--level {entry}: give CELL=REPORT")
-        levels[cell] = Path(path)
+    if arguments.level_after and len(arguments.folders) != 2:
+        parser.error("--level-after needs two folders")
+    levels = []
+    for entries in (arguments.level, arguments.level_after or arguments.level):
+        levels.append({})
+        for entry in entries:
+            cell, _, path = entry.partition("=")
+            if not path:
+                parser.error(f"--level {entry}: give CELL=REPORT")
+            levels[-1][cell] = Path(path)
     try:
-        results = [breakdown(folder, arguments.limits, levels) for folder in arguments.folders]
+        results = [breakdown(folder, arguments.limits, levels[index]) for index, folder in enumerate(arguments.folders)]
     except BreakdownError as error:
         print(f"power_breakdown: {error}", file=sys.stderr)
         return 1

@@ -7,7 +7,7 @@ operand with the same tag in a tag-match table, and the pair goes back to the co
 token. Four copies of one hardened bank slice (`spm_slice`: four 256x32 SRAM banks, a 128x64
 two-port tag table and a 32-entry disambiguation queue) sit around a spine that holds four 4x4
 token crossbars, the port queues and an 8-bit configuration ring on its own clock. The column
-comes in two speed grades: 800 MHz (releases 1.0 and 1.1) and 900 MHz (releases 2.0 to 2.2).
+comes in two speed grades: 800 MHz (releases 1.0 and 1.1) and 900 MHz (releases 2.0 to 2.3).
 
 <img src="runs/eco-2.png" width="240" alt="Routed column of release 2.2: four slices around the spine, north strip at the top, the spare groups that ECO 2 uses marked">
 
@@ -278,6 +278,40 @@ paths (+62 ps and up) take spares within about 5 um only, and a fix of ECO 1's s
 paths still needs new base layers at 900 MHz. A spare flop's clock pin goes to the nearest leaf of
 `clk` behind no clock gate.
 
+## Release 2.3 (SRAM clock gates)
+
+Release 2.3 is release 2.2's function laid out afresh at both levels with a clock gate in front of
+each of the slice's six SRAM clock pins (doc/plan.rst, Release 2.3). The kit's SRAM views charge
+1.345 pJ on every clock edge, enabled or not, and half of the slice's power went into clocking
+macros that were idle. Each gate is an ICGx4 opened by its macro's own enable in the same cycle, so
+every access happens in the same cycle as before and every port and the ring behave as in release
+2.2, which an own check compares cycle for cycle on every bench run (`make trace-compare`). The
+change is a design change, `changes/2.3-sram-clock-gates.patch`, applied after the ECO patches by
+`make change-tree`; `GRADE=900 SPARES=1 LP=1` picks its folders under `build/g900lp`, and
+`signoff/spm_slice_lp.toml` and `signoff/spm_column_lp.toml` judge it.
+
+| Figure | Release 2.1 / 2.2 | Release 2.3 | Run |
+|---|---|---|---|
+| Slice power at TT (goal at most 23.2 mW) | 29.03 mW | 19.28 mW | power-1 |
+| Column power at TT (goal at most 101.8 mW) | 127.31 mW | 88.10 mW | power-2 |
+| Slice setup at SS / hold at FF | +63.6 / +12.8 ps | +106.2 / +5.2 ps | power-1 |
+| Column setup at SS / hold at FF | +78.0 / +10.3 ps | +115.6 / +10.9 ps | power-2 |
+| Flat insertion / skew with the slice budget, SS | 468.8 / 73.3 ps | 526.1 / 84.6 ps | power-2 |
+| Slice starting utilization (limit 54%) | 53.98% | 53.66% | power-1 |
+| IR drop, slice / top | 0.53% / 1.93% | 0.42% / 1.48% | power-1, power-2 |
+
+The saving rests on the kit's SRAM views, which charge every clock edge. On macros whose views
+charge clock power only when enabled, the saving would be mostly the gated branches' wires and the
+clock pins' load, well under a milliwatt for the column.
+
+For the chip team nothing changes at the pins: outline, ports, pin shapes and pin order at both
+levels are release 2.2's, which the frozen tables and the hand-off's abstract check hold. Power
+falls, the Liberty views carry it, and the slice's clock insertion is measured again, so the
+hand-off's budgets change (doc/integration.rst, Release 2.3). Both levels are new base layers: the
+column's north-edge rails are fed at every strap and cells stand on those rows again, the band
+along the M7 strap at x = 78.3 um holds cells again, and the column has five more spare groups
+beside the ring node and two above the upper slices.
+
 ## Release 2.2 (ECO 2: the applied mode at STATUS [7:6])
 
 Release 2.2 is release 2.1 with ECO 2 (doc/plan.rst, ECO 2). Software that writes MODE can now
@@ -347,12 +381,22 @@ raised on release 2.1 (doc/design_review.rst).
 
 Open:
 
+- Release 2.3: the flat check reads each slice's insertion in place 5.25 to 5.56 ps earlier than
+  alone at SS, over the check's own tolerance of 5 ps, because the slice's root clock buffer stands
+  about 40 um from its pin. Every limit of the specification holds (flat skew 57.3 ps, 84.6 ps with
+  the slice budget; pins within 4.7 ps of their budget), so `make flat-timing` fails on that item
+  alone. Three other clock entries were tried and each did worse on the budget (run power-2, Clock
+  budget). A stuck-at 1 on an SRAM gate's enable or test enable is covered by no pattern. Two
+  mutants of the change survive, argued (`scripts/change_mutants.py`). The spare plan's ring-node
+  figures after a further fix are from a model on release 2.1's placement.
 - Release 2.2: the filter's reject and hold paths are covered by no production test pattern, and
   the fix's flops by no scan chain. Two mutants of the new RTL survive, each argued
   (`scripts/eco2_mutants.py`). All ten spare flops by the ring node are used; the nearest unused
-  one is about 105 um away. The spare check's distance rule counts used spares too.
+  one is about 105 um away, which the spare check's unused-distance rule now shows. Release 2.3
+  adds five groups there.
 - Release 2.1's half-density blockage along the M7 strap holds no cell at all, fill and taps
-  included (doc/design_review.rst, Release 2.1 findings, row 4); filling it needs base layers.
+  included (doc/design_review.rst, Release 2.1 findings, row 4). Release 2.3 fills it (11.45%
+  placed, run power-2); releases 2.1 and 2.2 stay as they are.
 - The DRC deck judges a sample of each die's windows (87 of 432 at the top, 36 of 84 in the
   slice), as sign-off always does. Three more draws of release 1.0's slice (seeds 2 to 4) found
   nothing beyond the stock rules. Three more draws of the release 1.1 column (seeds 2 to 4) found
@@ -384,8 +428,8 @@ Open:
 - The VDD rail of the column's two rows at the north edge reaches the grid at its west end only,
   in every release. Release 2.0's cells there dropped 12.5 mV at the east end, under the slices'
   worst, and releases 2.1 and 2.2 keep all cells but taps and decaps out of those rows (run
-  spare-2). The grid was not changed; the repair waits for the next base-layer release
-  (doc/plan.rst, ECO 2, Grid).
+  spare-2). Release 2.3 feeds both north-edge rails at every strap and places cells there again
+  (0.88 mV at the east end, run power-2); releases 1.0 to 2.2 keep their grids.
 - Release 2.1's spares: the spare check does not compare each group's place with its planned
   site. A fix of ECO 1's shape made from the final spares finds 40 of its 41 functions within
   20 um (the fourth buffer by the mode register is 21.9 um away), and would miss setup on the mode
@@ -435,16 +479,18 @@ with its ASAP7 platform, OpenROAD, Verilator, KLayout and the tools listed in `t
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage at both levels, the slice flow through placement with its equivalence and floorplan checks, and the early sign-off runs of both levels. It also takes release 2.1's slice through placement with its equivalence, floorplan and spare checks and runs `--early` on both release 2.1 configurations. Release 2.0's slice runs the same scripts without the spare step and is no longer in CI. The 900 MHz grade's bench, mutants and coverage run once, in the ECO's configuration, because both judge the same sources (release 1.1's). ECO 2's bench runs on its tree, with the mutants of its new RTL (`make eco2-mutants`) |
-| `make signoff` | builds and judges releases 2.2, 1.0, 1.1, 2.0 and 2.1 in that order (`signoff-2.2`, `signoff-1.0`, `signoff-1.1`, `signoff-2.0` or `signoff-2.1` alone): each level from synthesis to GDS, then its whole sign-off run and the own checks. Release 2.2 builds release 2.1's layouts and judges its slice first; release 2.1 builds release 2.0's layouts first, unjudged. `RECORD=1` writes the figures to `runs/signoff.csv` |
-| `make release` | `make signoff` with the release bars (`release-2.2` or `release-2.1` alone, or `release-2.0` once the layouts of releases 1.0 and 1.1 exist) |
-| `make handoff` | the hand-off views of both levels of release 1.1 in `build/handoff/1.1`, from the signed-off layouts. `HANDOFF_RELEASE=1.0` builds release 1.0, `HANDOFF_RELEASE=2.0` release 2.0 after release 1.1's hand-off, `HANDOFF_RELEASE=2.1` release 2.1 with its spare lists after release 2.0's, and `HANDOFF_RELEASE=2.2` release 2.2 after release 2.1's, with the used spares marked and the GDS layers that differ from release 2.1's listed |
+| `make ci` | the test command: bench, mutants and coverage at both levels, the slice flow through placement with its equivalence and floorplan checks, and the early sign-off runs of both levels. It also takes release 2.3's slice through placement with its equivalence, floorplan and spare checks and runs `--early` on both release 2.3 configurations, with release 2.3's bench, trace comparison, fault, gate clock test and mutants. Releases 2.0's and 2.1's slices run the same scripts (`make ci-grade` for 2.1) and are no longer in CI. The 900 MHz grade's bench, mutants and coverage run once, in the ECO's configuration, because both judge the same sources (release 1.1's). ECO 2's bench runs on its tree, with the mutants of its new RTL (`make eco2-mutants`) |
+| `make signoff` | builds and judges release 2.3 (`signoff-2.3`): both levels from synthesis to GDS beside release 2.2's layouts, which its frozen tables read, then the trace comparison, the gate clock test, both whole sign-off runs and the own checks. It then rebuilds releases 1.0 to 2.2 to GDS, three build lines side by side, and compares every signed-off layout with its checksum in `runs/layouts.sha256` (`layouts-older`, `layouts-check`). `RECORD=1` writes the figures to `runs/signoff.csv` |
+| `make signoff-older` | judges releases 2.2, 1.0, 1.1, 2.0 and 2.1 again in that order (`signoff-2.2` to `signoff-2.1` alone), needed only when the sign-off command or the kit changes |
+| `make release` | `make signoff` with the release bars (`release-2.3` alone; `release-older` for the older releases) |
+| `make handoff` | the hand-off views of both levels of release 1.1 in `build/handoff/1.1`, from the signed-off layouts. `HANDOFF_RELEASE=1.0` builds release 1.0, `HANDOFF_RELEASE=2.0` release 2.0 after release 1.1's hand-off, `HANDOFF_RELEASE=2.1` release 2.1 with its spare lists after release 2.0's, `HANDOFF_RELEASE=2.2` release 2.2 after release 2.1's, with the used spares marked and the GDS layers that differ from release 2.1's listed, and `HANDOFF_RELEASE=2.3` release 2.3 after release 2.2's, with the abstract's pins checked against release 2.2's and its supply pins' and obstructions' changes listed |
 | `make model` | the Murphi models, outside CI |
 
 `GRADE=900` runs any flow or check target for the 900 MHz grade, with its build folders under
 `build/g900` (tools/README.rst, Make targets), and `GRADE=900 SPARES=1` for release 2.1, under
 `build/g900s`. `GRADE=900 SPARES=1 ECO_LEVEL=2` picks release 2.2's ECO 2 tree and layout in the
-same folder.
+same folder, and `GRADE=900 SPARES=1 LP=1` release 2.3, under `build/g900lp`. Release 2.3's own
+tests are `make trace-compare`, `trace-compare-fault`, `gate-clock-test` and `change-mutants`.
 
 `build/` holds everything that is built. It may be a link to a folder elsewhere. A stage is redone
 when the content of one of its inputs changes.
