@@ -155,8 +155,16 @@ equal) and the gate clock test passed on release 2.3's RTL.
 Extra DRC draws
 ---------------
 
-Three more draws of the column's windows (seeds 2 to 4) ran beside the release run; run
-release-2.3 records them.
+Three more draws of the column's windows (``signoff run signoff/spm_column_lp.toml --only drc
+--seed N -j 2``), side by side and beside the release run:
+
+=======  ====  ==========  =====================================  ======
+Level    Seed  Violations  Markers of stock rules, not judged     Time
+=======  ====  ==========  =====================================  ======
+column   2     0           64,746 in 13 rules, 87 of 432 windows  1,972 s
+column   3     0           61,819 in 13 rules, 87 of 432 windows  2,009 s
+column   4     0           64,193 in 14 rules, 87 of 432 windows  1,999 s
+=======  ====  ==========  =====================================  ======
 
 Not checked
 -----------
