@@ -95,8 +95,8 @@ checks and the spare check, with the unused-distance rule, passed:
 .. code-block:: text
 
    utilization at the floorplan, %                                 53.66   <= 54.00  pass
-   SPARE CHECK PASS: 21 groups, 252 spare cells, 35.82 um2, worst distance 18.0 um (limit 20),
-     to an unused spare 18.0 um (limit 20)
+   SPARE CHECK PASS: 21 groups, 252 spare cells, 35.82 um2, worst distance 18.1 um (limit 20),
+     to an unused spare 18.1 um (limit 20)
 
 Extra DRC draws
 ---------------
