@@ -323,7 +323,7 @@ corner_name = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 .PHONY: handoff-sdc-check FORCE
 
 # Scripts and constraints behind the views
-HANDOFF_CHECKS = $(addprefix $(PROJECT_ROOT)/scripts/,check_gds.py check_abstract.py check_liberty.py) \
+HANDOFF_CHECKS = $(addprefix $(PROJECT_ROOT)/scripts/,check_gds.py check_abstract.py check_liberty.py liberty_power.py) \
 	$(PROJECT_ROOT)/signoff/spm_column.shared.toml
 $(eval $(call content_stamp,handoff_checks,$(HANDOFF_CHECKS)))
 $(eval $(call content_stamp,handoff_slice_sdc,$(PROJECT_ROOT)/constraints/spm_slice.sdc $(HANDOFF_TIMING_FILES)))
@@ -392,17 +392,26 @@ $(HANDOFF)/spm_column/spm_column.lef: $(COLUMN_VIEWS)/spm_column.lef $(HANDOFF_S
 	mkdir -p $(@D) && cp $< $@
 
 # Liberty, one corner a file
+# From release 2.3 the typical view also carries the level's signed-off power
+# under the workload: its leakage, and its dynamic power as energy on each
+# edge of clk.
+HANDOFF_POWER_RUN_2.3 = release-2.3
+handoff_power = $(if $(and $(HANDOFF_POWER_RUN_$(HANDOFF_RELEASE)),$(filter TT,$(1))),$(PYTHON) $(PROJECT_ROOT)/scripts/liberty_power.py \
+	--lib $$@ --output $$@ --report $(3) --cell $(2) --clock clk --run $(HANDOFF_POWER_RUN_$(HANDOFF_RELEASE)) || { rm -f $$@; exit 1; })
+
 define handoff_liberty
 $(HANDOFF)/spm_slice/spm_slice_$(1).lib: $(HANDOFF_SIGNED) $(STAMPS)/handoff_checks.sha256
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_liberty.py $(SLICE_VIEWS)/spm_slice_$(call corner_name,$(1)).lib --cell spm_slice --lef $(SLICE_VIEWS)/spm_slice.lef \
 		--corner $(1) --clock clk
 	mkdir -p $$(@D) && cp $(SLICE_VIEWS)/spm_slice_$(call corner_name,$(1)).lib $$@
+	$(call handoff_power,$(1),spm_slice,$(SLICE_SIGNOFF_REPORT))
 
 $(HANDOFF)/spm_column/spm_column_$(1).lib: $(COLUMN_VIEWS)/spm_column_$(call corner_name,$(1)).lib $(COLUMN_VIEWS)/spm_column.lef \
 		$(HANDOFF_SIGNED) $(STAMPS)/handoff_checks.sha256
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_liberty.py $$< --cell spm_column --lef $(COLUMN_VIEWS)/spm_column.lef \
 		--corner $(1) --clock clk --clock ring_clk
 	mkdir -p $$(@D) && cp $$< $$@
+	$(call handoff_power,$(1),spm_column,$(COLUMN_SIGNOFF_REPORT))
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(corner))))
 
