@@ -9,10 +9,18 @@ two-port tag table and a 32-entry disambiguation queue) sit around a spine that 
 token crossbars, the port queues and an 8-bit configuration ring on its own clock. The column
 comes in two speed grades: 800 MHz (releases 1.0 and 1.1) and 900 MHz (releases 2.0 to 2.3).
 
-<img src="runs/eco-2.png" width="240" alt="Routed column of release 2.2: four slices around the spine, north strip at the top, the spare groups that ECO 2 uses marked">
+<img src="runs/power-2.png" width="240" alt="Routed column of release 2.3: four slices around the spine, north strip at the top">
 
-*The routed column of release 2.2, with each group of spare cells that ECO 2 uses in a small
-hatched box and release 2.1's placement blockage down the spine's middle (run eco-2).*
+*The routed column of release 2.3 (run power-2).*
+
+Release 2.3 lays release 2.2's function out afresh with a clock gate in front of every SRAM clock
+pin, which cuts the column's power from 127.31 to 88.10 mW under sign-off's workload (section
+Release 2.3 below). `make -k release` on a clean checkout of commit `ee5b831` judged it in
+**SIGNOFF PASS** for spm_slice_lp (31 passed) and spm_column_lp (32 passed) under the release bars,
+with both power goals and the frozen tables met, and rebuilt releases 1.0 to 2.2 to the checksums
+of their records, in 51 minutes (run release-2.3). Every own check passed but one item of flat
+timing, the check's own tolerance on the slices' insertion in place (5.56 ps against 5 ps, every
+limit of the specification met), so release 2.3 is not yet signed off in full (What is open).
 
 Release 2.2 (ECO 2) makes the interleave mode that the core applies readable at STATUS [7:6],
 as a fix in metal and vias alone from release 2.1's spare cells (section Release 2.2 below). Its
@@ -306,8 +314,10 @@ clock pins' load, well under a milliwatt for the column.
 
 For the chip team nothing changes at the pins: outline, ports, pin shapes and pin order at both
 levels are release 2.2's, which the frozen tables and the hand-off's abstract check hold. Power
-falls, the Liberty views carry it, and the slice's clock insertion is measured again, so the
-hand-off's budgets change (doc/integration.rst, Release 2.3). Both levels are new base layers: the
+falls, and each level's typical Liberty view carries its signed-off power (leakage, and the
+workload's dynamic power as energy on each `clk` edge). The slice's clock insertion is measured
+again, so the hand-off's budgets change (doc/integration.rst, Release 2.3). `make handoff
+HANDOFF_RELEASE=2.3` builds the views after release 2.2's hand-off (run release-2.3). Both levels are new base layers: the
 column's north-edge rails are fed at every strap and cells stand on those rows again, the band
 along the M7 strap at x = 78.3 um holds cells again, and the column has five more spare groups
 beside the ring node and two above the upper slices.
@@ -378,6 +388,16 @@ release 2.1, the bench's applied-mode assertion and the fault that it catches (a
 filter), five of seven mutants of the new RTL killed and two argued, and the own checks on the
 ECO's layout with the spare check's used list (run eco-2); the ECO 2 review and the three findings
 raised on release 2.1 (doc/design_review.rst).
+
+Closed for release 2.3: **SIGNOFF PASS** of `spm_slice_lp` and `spm_column_lp` under the release
+bars, with both power goals (19.28 and 88.10 mW against 23.2 and 101.8), frozen tables against
+releases 2.1 and 2.2, the faults, and the record (run release-2.3); the trace comparison of all 12
+bench runs with release 2.2, the gate clock test and the mutants of the change (20 of 22 killed,
+two argued); the four-state column runs ending with exit 0; every own check but the one flat item
+below; the north-edge rails, the M7 band and the spare check's distance rule; releases 1.0 to 2.2
+rebuilt to their recorded checksums; the hand-off of release 2.3 (47 files, abstract equal to
+release 2.2's); the release 2.3 review and the four findings on release 2.2
+(doc/design_review.rst).
 
 Open:
 
