@@ -81,8 +81,9 @@ than alone at SS, over its own tolerance of 5 ps (1.1 to 1.3 ps at FF):
 
 The slice's root clock buffer stands about 40 um from its clock pin (release 2.1's stood 18 um
 away), so the pin's driver sees that wire and the root's input slew. Alone, the slice's SDC drives
-the pin with a BUFx2; in place the top's tree drives it, and the root switches faster. Three
-layouts were tried on this slice and column, each built through flat timing:
+the pin with a BUFx2; in place the top's tree drives it, and the root switches faster. Four other
+layouts were tried on this slice and column, each built through flat timing (the last in a scratch
+build folder, with ``-distance_between_buffers 20`` given to the slice's tree builder):
 
 ===============================================  ============  ============  ==================
 Slice clock entry                                In place off  Slice window  Flat check
@@ -91,10 +92,14 @@ As built (root 40 um from the pin)               5.25 to 5.56  51.5 ps       fai
 BUFx6f beside the pin, tree unchanged            13.2 (FF)     51.5 ps       pins 18 ps off, FF
 Root moved to the pin after the tree             --            66.3 ps       flat skew 101.1 ps
 Root moved halfway to the pin                    3.4 to 3.7    61.4 ps       pins 33 ps apart
+Tree buffers at most 20 um apart, from the pin   1.3 to 1.6    64.9 ps       pin budget -1.6 ps
 ===============================================  ============  ============  ==================
 
-The layout as built is kept: it meets every limit of the specification and misses only the flat
-check's own tolerance, by 0.56 ps at worst. The miss stays open (README, What is open).
+A tree that buffers the pin's wire itself matches alone and in place, but its SRAM pins come
+later, the slice window grows to 64.9 ps, and with the top's spread of 38.3 ps the skew limit
+leaves the slice pins no budget at all. The layout as built is kept: it meets every limit of the
+specification and misses only the flat check's own tolerance, by 0.56 ps at worst. The miss stays
+open (README, What is open).
 
 Grid and band
 -------------

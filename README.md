@@ -405,7 +405,7 @@ Open:
   alone at SS, over the check's own tolerance of 5 ps, because the slice's root clock buffer stands
   about 40 um from its pin. Every limit of the specification holds (flat skew 57.3 ps, 84.6 ps with
   the slice budget; pins within 4.7 ps of their budget), so `make flat-timing` fails on that item
-  alone. Three other clock entries were tried and each did worse on the budget (run power-2, Clock
+  alone. Four other clock entries were tried and each did worse on the budget (run power-2, Clock
   budget). A stuck-at 1 on an SRAM gate's enable or test enable is covered by no pattern. Two
   mutants of the change survive, argued (`scripts/change_mutants.py`). The spare plan's ring-node
   figures after a further fix are from a model on release 2.1's placement.
