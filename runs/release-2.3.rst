@@ -96,4 +96,5 @@ CI
 ``.ci/run`` on a clean clone of commit ``75a5fb0`` with an empty HOME passed in 1,064 s (17 minutes
 44 seconds), with the hand-off running beside it; the later commits change the hand-off's Liberty
 step, scripts' notes and documents only. A first try on commit ``ae8f359``, beside the column's
-record run and DRC draws, passed in 1,299 s.
+record run and DRC draws, passed in 1,299 s. On commit ``364da8e``, alone on the machine, it passed
+in 1,073 s.
