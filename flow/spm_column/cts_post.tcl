@@ -10,8 +10,18 @@ source $::env(COLUMN_SDC)
 estimate_parasitics -placement
 
 # Slice clock pins
+# Release 2.3's slice has its root clock buffer about 40 um inside its clock
+# pin, so the cell that drives the pin sets the root's input slew. The slice
+# was built and signed off with the pin driven by the BUFx2 that its
+# constraints name (set_driving_cell), so the column drives each slice pin
+# with that cell, placed beside the pin, and the slice's tree sees in place
+# the slew it was timed with. Earlier releases keep their BUFx4.
 source $::env(COLUMN_FLOW)/slice_clock.tcl
-column_delay_slice_pins slow $::env(SLICE_SINK_INSERTION_PS) BUFx4_ASAP7_75t_R
+set slice_pin_buffer BUFx4_ASAP7_75t_R
+if {[info exists ::env(SPM_LOW_POWER)] && $::env(SPM_LOW_POWER) == 1} {
+  set slice_pin_buffer BUFx2_ASAP7_75t_R
+}
+column_delay_slice_pins slow $::env(SLICE_SINK_INSERTION_PS) $slice_pin_buffer
 
 set report $::env(REPORTS_DIR)/4_cts_clock.rpt
 file delete $report
