@@ -114,19 +114,19 @@ spm_column_lp,bench_random_mem_tokens_per_cycle,2.52
 spm_column_lp,bench_random_operand_tokens_per_cycle,2.334
 spm_column_lp,bench_south_mem_tokens_per_cycle,2
 spm_column_lp,bench_south_operand_tokens_per_cycle,2
-spm_column_lp,cell_area_um2,3991.06
+spm_column_lp,cell_area_um2,4024.52
 spm_column_lp,core_area_um2,41494.9
 spm_column_lp,die_area_um2,41494.9
 spm_column_lp,excepted_endpoints,104
 spm_column_lp,exceptions,12
-spm_column_lp,hold_slack_ns,0.010916
+spm_column_lp,hold_slack_ns,0.010421
 spm_column_lp,max_delays_ns,1.111
 spm_column_lp,period_ns,1.111
-spm_column_lp,power_mw,88.1041
-spm_column_lp,setup_slack_ns,0.115635
+spm_column_lp,power_mw,88.269
+spm_column_lp,setup_slack_ns,0.115249
 spm_column_lp,synth_cells,15522
 spm_column_lp,timed_endpoints,24236
-spm_column_lp,wire_length_um,263333
+spm_column_lp,wire_length_um,262790
 spm_column_spares,bench_load_pair_latency_cycles,11
 spm_column_spares,bench_mem_tokens_per_cycle,4
 spm_column_spares,bench_mixed10_mem_tokens_per_cycle,4
