@@ -798,8 +798,12 @@ What changes for the chip team
   On macros whose views charge clock power only when enabled, the saving would be mostly the gated
   branches' wires, well under a milliwatt for the column.
 - Clock. Each slice's insertion from its clock pin is measured again on release 2.3's slice, and
-  the column's tree aims each slice pin at it; the hand-off's budgets give the figures. Flat
-  insertion and skew stay within 600 ps and 100 ps.
+  the column's tree aims each slice pin at it; the hand-off's budgets give the figures. Each slice
+  pin is driven by a BUFx2 beside it, the cell that the slice's constraints name, since the
+  slice's root clock buffer stands about 40 um inside the pin and the pin's driver sets its input
+  slew. A column that drives a slice pin with a stronger cell clocks that slice up to about 5 ps
+  earlier at SS than its budget says (run power-2, Clock budget). Flat insertion and skew stay
+  within 600 ps and 100 ps.
 - Grid. The column's two north-edge rails are fed at every M7 strap, and cells stand on those two
   rows again. The column's supply pins on M9 are release 2.2's; the hand-off lists any change to
   the supply pins and obstructions of the abstract.

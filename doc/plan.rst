@@ -2460,11 +2460,13 @@ the slice is synthesized for area at high effort, which gives 1% less area from 
 (53.66%). The column is synthesized as before.
 
 The tree builder placed the slice's root buffer about 40 um from the clock pin on release 2.3's
-placement, so the pin's driver saw that wire and the slice's insertion read 5.4 ps later alone,
-behind the SDC's BUFx2, than in place behind the top's tree, over the flat check's 5 ps. A BUFx6f
-beside the pin now drives that wire, and the tree below it stays as built. Moving the root buffer
-itself after the tree was tried first and upset the tree's balance (slice window 66 ps, flat skew
-101 ps).
+placement, so the cell that drives the pin sets the root's input slew. The slice's insertion read
+5.25 to 5.56 ps later alone, behind the SDC's BUFx2, than in place behind the BUFx4 that the
+column's tree put beside each pin, over the flat check's 5 ps. The column therefore drives each
+slice pin with a BUFx2, the cell that the slice's constraints name, beside the pin, and the slice
+stays as built; in place it then reads 1.74 to 2.13 ps off alone. Four changes to the slice's own
+clock entry were tried first and each upset its window or the pin budget (run power-2, Clock
+budget).
 
 Every change to the flow is guarded by ``SPM_LOW_POWER``, which only release 2.3's line sets, so
 releases 1.0 to 2.2 rebuild from the same scripts to their recorded checksums

@@ -67,6 +67,8 @@ release-2.2     eco2-3     release sign-off, PASS      +78.0      0    +10.3  0 
 power-1         slice-4a   sign-off, PASS              +106.2     0    +5.2   0         0    2,360.6
 power-2         column-6a  sign-off, PASS              +115.6     0    +10.9  2         0    3,991.1
 power-2         column-6a  flat timing, 5 ps missed    +98.1      0    +6.3   --        --   3,991.1
+power-2         column-6c  sign-off, PASS              +115.2     0    +10.4  1         0    4,024.5
+power-2         column-6c  flat timing, budget met     +98.1      0    +3.8   --        --   4,024.5
 release-2.3     slice-4b   release sign-off, PASS      +106.2     0    +5.2   0         0    2,360.6
 release-2.3     column-6b  release sign-off, PASS      +115.6     0    +10.9  2         0    3,991.1
 release-2.3     column-6b  flat timing, 5 ps missed    +98.1      0    +6.3   --        --   3,991.1

@@ -301,12 +301,13 @@ change is a design change, `changes/2.3-sram-clock-gates.patch`, applied after t
 | Figure | Release 2.1 / 2.2 | Release 2.3 | Run |
 |---|---|---|---|
 | Slice power at TT (goal at most 23.2 mW) | 29.03 mW | 19.28 mW | power-1 |
-| Column power at TT (goal at most 101.8 mW) | 127.31 mW | 88.10 mW | power-2 |
+| Column power at TT (goal at most 101.8 mW) | 127.31 mW | 88.27 mW | power-2 |
 | Slice setup at SS / hold at FF | +63.6 / +12.8 ps | +106.2 / +5.2 ps | power-1 |
-| Column setup at SS / hold at FF | +78.0 / +10.3 ps | +115.6 / +10.9 ps | power-2 |
-| Flat insertion / skew with the slice budget, SS | 468.8 / 73.3 ps | 526.1 / 84.6 ps | power-2 |
+| Column setup at SS / hold at FF | +78.0 / +10.3 ps | +115.2 / +10.4 ps | power-2 |
+| Flat insertion / skew with the slice budget, SS | 468.8 / 73.3 ps | 528.9 / 89.2 ps | power-2 |
+| Slice insertion in place off the slice alone, SS (own check, 5 ps) | -- | 1.74 to 2.13 ps | power-2 |
 | Slice starting utilization (limit 54%) | 53.98% | 53.66% | power-1 |
-| IR drop, slice / top | 0.53% / 1.93% | 0.42% / 1.48% | power-1, power-2 |
+| IR drop, slice / top | 0.53% / 1.93% | 0.42% / 1.50% | power-1, power-2 |
 
 The saving rests on the kit's SRAM views, which charge every clock edge. On macros whose views
 charge clock power only when enabled, the saving would be mostly the gated branches' wires and the
@@ -316,7 +317,8 @@ For the chip team nothing changes at the pins: outline, ports, pin shapes and pi
 levels are release 2.2's, which the frozen tables and the hand-off's abstract check hold. Power
 falls, and each level's typical Liberty view carries its signed-off power (leakage, and the
 workload's dynamic power as energy on each `clk` edge). The slice's clock insertion is measured
-again, so the hand-off's budgets change (doc/integration.rst, Release 2.3). `make handoff
+again, so the hand-off's budgets change, and the column drives each slice clock pin with a BUFx2
+beside the pin, the cell that the slice's constraints name (doc/integration.rst, Release 2.3). `make handoff
 HANDOFF_RELEASE=2.3` builds the views after release 2.2's hand-off (run release-2.3). Both levels are new base layers: the
 column's north-edge rails are fed at every strap and cells stand on those rows again, the band
 along the M7 strap at x = 78.3 um holds cells again, and the column has five more spare groups
@@ -449,7 +451,7 @@ Open:
   in every release. Release 2.0's cells there dropped 12.5 mV at the east end, under the slices'
   worst, and releases 2.1 and 2.2 keep all cells but taps and decaps out of those rows (run
   spare-2). Release 2.3 feeds both north-edge rails at every strap and places cells there again
-  (0.88 mV at the east end, run power-2); releases 1.0 to 2.2 keep their grids.
+  (0.90 mV at the east end, run power-2); releases 1.0 to 2.2 keep their grids.
 - Release 2.1's spares: the spare check does not compare each group's place with its planned
   site. A fix of ECO 1's shape made from the final spares finds 40 of its 41 functions within
   20 um (the fourth buffer by the mode register is 21.9 um away), and would miss setup on the mode
