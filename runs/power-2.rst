@@ -199,14 +199,18 @@ Extra DRC draws
 ---------------
 
 Three more draws of the column's windows (``signoff run signoff/spm_column_lp.toml --only drc
---seed N -j 2``), side by side and beside the release run:
+--seed N -j 2``), side by side, on each layout (the second layout's beside its own checks and the
+release run):
 
 =======  ====  ==========  =====================================  ======
-Level    Seed  Violations  Markers of stock rules, not judged     Time
+Layout   Seed  Violations  Markers of stock rules, not judged     Time
 =======  ====  ==========  =====================================  ======
-column   2     0           64,746 in 13 rules, 87 of 432 windows  1,972 s
-column   3     0           61,819 in 13 rules, 87 of 432 windows  2,009 s
-column   4     0           64,193 in 14 rules, 87 of 432 windows  1,999 s
+second   2     0           63,799 in 13 rules, 87 of 432 windows  1,883 s
+second   3     0           60,736 in 13 rules, 87 of 432 windows  1,840 s
+second   4     0           63,125 in 14 rules, 87 of 432 windows  1,885 s
+first    2     0           64,746 in 13 rules, 87 of 432 windows  1,972 s
+first    3     0           61,819 in 13 rules, 87 of 432 windows  2,009 s
+first    4     0           64,193 in 14 rules, 87 of 432 windows  1,999 s
 =======  ====  ==========  =====================================  ======
 
 Not checked
