@@ -72,6 +72,9 @@ power-2         column-6c  flat timing, budget met     +98.1      0    +3.8   --
 release-2.3     slice-4b   release sign-off, PASS      +106.2     0    +5.2   0         0    2,360.6
 release-2.3     column-6b  release sign-off, PASS      +115.6     0    +10.9  2         0    3,991.1
 release-2.3     column-6b  flat timing, 5 ps missed    +98.1      0    +6.3   --        --   3,991.1
+release-2.3     slice-4c   release sign-off, PASS      +106.2     0    +5.2   0         0    2,360.6
+release-2.3     column-6d  release sign-off, PASS      +115.2     0    +10.4  1         0    4,024.5
+release-2.3     column-6d  flat timing, budget met     +98.1      0    +3.8   --        --   4,024.5
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========
 
 Failed runs

@@ -14,13 +14,12 @@ comes in two speed grades: 800 MHz (releases 1.0 and 1.1) and 900 MHz (releases 
 *The routed column of release 2.3 (run power-2).*
 
 Release 2.3 lays release 2.2's function out afresh with a clock gate in front of every SRAM clock
-pin, which cuts the column's power from 127.31 to 88.10 mW under sign-off's workload (section
-Release 2.3 below). `make -k release` on a clean checkout of commit `ee5b831` judged it in
-**SIGNOFF PASS** for spm_slice_lp (31 passed) and spm_column_lp (32 passed) under the release bars,
-with both power goals and the frozen tables met, and rebuilt releases 1.0 to 2.2 to the checksums
-of their records, in 51 minutes (run release-2.3). Every own check passed but one item of flat
-timing, the check's own tolerance on the slices' insertion in place (5.56 ps against 5 ps, every
-limit of the specification met), so release 2.3 is not yet signed off in full (What is open).
+pin, which cuts the column's power from 127.31 to 88.27 mW under sign-off's workload (section
+Release 2.3 below). It is signed off: `make -k release` on a clean checkout of commit `b7c82c7`
+judged it in **SIGNOFF PASS** for spm_slice_lp (31 passed) and spm_column_lp (32 passed) under the
+release bars, with both power goals and the frozen tables met and every own check passing, and
+rebuilt releases 1.0 to 2.2 to the checksums of their records, in 46 minutes (run release-2.3).
+The hand-off of release 2.3 names the same commit.
 
 Release 2.2 (ECO 2) makes the interleave mode that the core applies readable at STATUS [7:6],
 as a fix in metal and vias alone from release 2.1's spare cells (section Release 2.2 below). Its
@@ -392,23 +391,22 @@ ECO's layout with the spare check's used list (run eco-2); the ECO 2 review and 
 raised on release 2.1 (doc/design_review.rst).
 
 Closed for release 2.3: **SIGNOFF PASS** of `spm_slice_lp` and `spm_column_lp` under the release
-bars, with both power goals (19.28 and 88.10 mW against 23.2 and 101.8), frozen tables against
+bars, with both power goals (19.28 and 88.27 mW against 23.2 and 101.8), frozen tables against
 releases 2.1 and 2.2, the faults, and the record (run release-2.3); the trace comparison of all 12
 bench runs with release 2.2, the gate clock test and the mutants of the change (20 of 22 killed,
-two argued); the four-state column runs ending with exit 0; every own check but the one flat item
-below; the north-edge rails, the M7 band and the spare check's distance rule; releases 1.0 to 2.2
+two argued); the four-state column runs ending with exit 0; every own check, flat timing's slice
+tolerance included (1.74 to 2.13 ps against 5 ps, with each slice clock pin driven by a BUFx2 beside
+it); the north-edge rails, the M7 band and the spare check's distance rule; releases 1.0 to 2.2
 rebuilt to their recorded checksums; the hand-off of release 2.3 (47 files, abstract equal to
 release 2.2's); the release 2.3 review and the four findings on release 2.2
 (doc/design_review.rst).
 
 Open:
 
-- Release 2.3: the flat check reads each slice's insertion in place 5.25 to 5.56 ps earlier than
-  alone at SS, over the check's own tolerance of 5 ps, because the slice's root clock buffer stands
-  about 40 um from its pin. Every limit of the specification holds (flat skew 57.3 ps, 84.6 ps with
-  the slice budget; pins within 4.7 ps of their budget), so `make flat-timing` fails on that item
-  alone. Four other clock entries were tried and each did worse on the budget (run power-2, Clock
-  budget). A stuck-at 1 on an SRAM gate's enable or test enable is covered by no pattern. Two
+- Release 2.3: the slice's root clock buffer stands about 40 um inside its clock pin, so the
+  slice's insertion depends on the cell that drives the pin: a column that drives it with a
+  stronger cell than a BUFx2 clocks the slice up to about 5 ps early at SS (run power-2, Clock
+  budget). The worst flat hold at FF is +3.8 ps, on a column scan input into a slice. A stuck-at 1 on an SRAM gate's enable or test enable is covered by no pattern. Two
   mutants of the change survive, argued (`scripts/change_mutants.py`). The spare plan's ring-node
   figures after a further fix are from a model on release 2.1's placement.
 - Release 2.2: the filter's reject and hold paths are covered by no production test pattern, and
