@@ -85,8 +85,9 @@ CI
 --
 
 ``.ci/run`` on a clean clone of commit ``7bc45e9`` with an empty HOME passed in 1,051 s (17 minutes
-31 seconds), with the hand-off running beside it for its first ten minutes. The later commits change
-run records and documents only.
+31 seconds), with the hand-off running beside it for its first ten minutes. On commit ``6fe487c``,
+alone on the machine, it passed in 994 s (16 minutes 34 seconds). The later commits change run
+records only.
 
 First release run
 -----------------
