@@ -2501,3 +2501,537 @@ tables, then rebuilds releases 1.0 to 2.2 to GDS and compares every signed-off l
 recorded checksum. Judging the older releases again is ``make release-older``, needed only when the
 sign-off command or the kit changes; release 2.2's run showed that they pass unchanged, and its
 last part did not fit in the session. This brings ``make release`` to about two hours.
+
+
+Release 3.0: the narrow column
+==============================
+
+A 20-column accelerator keeps the die's width, so its column pitch falls from 158.1 to 126.5 um.
+Release 3.0 is release 2.3's design in an outline at most 126.5 um wide: the same RTL, SRAM clock
+gates and 900 MHz limits, the same power goals (23.2 mW a slice, 101.8 mW the column, under the same
+workload) and at most 45,650 um2, 10% over release 2.3's 41,494.9 um2. The north edge keeps the four
+ports in their order with ``clk`` at its centre, and the ring and scan pins stay on the south edge.
+Two slices stand on each side of the spine, the west pair in MY, and every slice pin faces the spine.
+The flat clock limits stay at 600 ps of insertion and 100 ps of skew, and the load to pair latency
+goal at 13 cycles.
+
+Figures marked 2.3 are measured on release 2.3's routed column (run power-2) or slice (run power-1).
+Figures for release 3.0 are derived from them and are estimates until its layout is built.
+
+Outline and area
+----------------
+
+The column's pitch sets the slice's width. Two slices and the 36.072 um spine in 126.5 um leave
+45.21 um a slice, and the core is rounded down to 817 sites (44.118 um) with 0.54 um on each side,
+so the slice is 45.198 um wide and the column 2 x 45.198 + 36.072 = 126.468 um. Its height is two
+slices of 156.06 um (below), the 2.16 um channel and a north strip of 32.4 um, which makes 346.68 um.
+The old rule that tied the slice's height to its width no longer applies, since the width is fixed
+and the height follows from the area. The column is 2.74 times taller than wide.
+
+.. list-table:: Column area (um2)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - part
+     - release 2.3
+     - release 3.0
+   * - four slices
+     - 4 x 61.02 x 116.10 = 28,337.7
+     - 4 x 45.198 x 156.06 = 28,214.4
+   * - spine, south edge to strip
+     - 36.072 x 234.372 = 8,454.3
+     - 36.072 x 314.28 = 11,336.7
+   * - channels between stacked slices
+     - 2 x 61.02 x 2.172 = 265.1
+     - 2 x 45.198 x 2.16 = 195.3
+   * - north strip
+     - 158.112 x 28.068 = 4,437.9
+     - 126.468 x 32.4 = 4,097.6
+   * - column
+     - 158.112 x 262.44 = 41,494.9
+     - 126.468 x 346.68 = 43,843.9
+   * - limit
+     -
+     - 45,650
+
+The column stays 1,806 um2 under its limit, 5.7% over release 2.3. The slices keep their area and
+the strip loses a little. The growth is the spine, which keeps its width and gets 80 um longer. In
+release 2.3 it holds 1,673.7 um2 of cells, 19.8% of its area, so the longer spine costs area but
+needs no more room. The channel in release 2.3 is 2.172 um because the placer snapped the north
+slices up by 12 nm, and release 3.0's may come out the same way.
+
+Slice
+-----
+
+Release 2.3's slice floorplan (run power-1) gives 1,760.4 um2 of cells, 244.9 um2 of scan growth and
+1,685.4 um2 of macros. At the starting utilization of 54% the core needs 3,690.7 / 0.54 = 6,834.6
+um2, and at 44.118 um wide that is 154.92 um, rounded up to 574 rows (154.98 um). The die is 45.198
+by 156.06 um and the slice starts at 53.98%, against the same netlist's 53.53% in release 2.3's
+outline.
+
+The macros keep their orientation (R0, pins on the west edge on M4). The banks stand in two columns
+of two at the east edge. The outer column sits on the core's east edge, with a 6.48 um channel in
+front of it for its pin wires and hold buffers, and the inner column west of that channel. At 44 um
+the tag table no longer fits beside the banks, so it stands in the inner column's line south of the
+bank block, level with the outgoing pair pins, and its pins face the west band. The corners are on
+a 0.432 um grid in x and a 2.16 um grid in y. The outer x is the core's east edge (44.658 um) less
+the macro width, snapped down, and the inner x is the outer x less the channel and the macro width,
+snapped down. The table stands 4.32 um above the die's origin, and the banks start on the first
+2.16 um line at least 2.16 um above the table's top, which leaves room for both halos (1.08 um each).
+
+.. list-table:: Macros of the narrow slice (um, R0)
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - macro
+     - instance
+     - lower left
+     - upper right
+   * - tag table ``fakeregfile_128x64``
+     - ``u_tag_table.u_macro``
+     - (21.168, 4.32)
+     - (29.528, 37.92)
+   * - bank 0, inner south
+     - ``u_banks.g_bank[0].u_sram.u_macro``
+     - (21.168, 41.04)
+     - (29.528, 83.04)
+   * - bank 1, inner north
+     - ``u_banks.g_bank[1].u_sram.u_macro``
+     - (21.168, 84.24)
+     - (29.528, 126.24)
+   * - bank 2, outer south
+     - ``u_banks.g_bank[2].u_sram.u_macro``
+     - (36.288, 41.04)
+     - (44.648, 83.04)
+   * - bank 3, outer north
+     - ``u_banks.g_bank[3].u_sram.u_macro``
+     - (36.288, 84.24)
+     - (44.648, 126.24)
+
+The channel between the two bank columns comes out at 6.76 um, and the outer column stops 10 nm
+short of the core's edge. The west band runs from the core's west edge to the inner column's halo,
+19.55 um of rows over the full height, and holds the ingress and egress queues and the tag-match
+logic. The rows above the bank block, 28.2 um from its halo to the core's top and the full width,
+take the disambiguation queue and the bank ports beside the request pins. The 2.7 um of rows under
+the table and the rows south of the outer banks (14 by 39 um) hold logic as well.
+
+The 288 pins stay on the west edge on M4 in release 2.3's order and are spread evenly over the
+154.98 um core height, 0.538 um apart instead of 0.40 um. From the south they are ``scan_out``,
+``scan_in``, ``scan_en``, ``rst_n``, ``busy``, ``tag_mismatch``, ``dup_tag``, ``cfg_clear``, then
+the buses ``pr_``, ``ro_``, ``clk``, ``ri_``, ``op_`` and ``rq_``. The ``pr_`` pins then take about
+8 to 50 um, in front of the table (4.32 to 37.92 um), and ``clk`` lands at about 75 um. In release
+2.3 the table stood at 41.04 to 74.64 um while the ``pr_`` pins took 6 to 37 um.
+
+The slice's root clock buffer is placed beside its clock pin, so the slice's insertion no longer
+depends on the cell that drives the pin. In release 2.3 the root stood about 40 um inside the pin,
+and the column had to drive each slice pin with a BUFx2 to match the slice's ``set_driving_cell``.
+Run power-2 tried moving the root to the pin after the tree on release 2.3's slice, and the slice's
+window grew from 51.5 to 66.3 ps and the flat skew to 101.1 ps, because the tree below the root had
+been balanced for the root's old place. In release 3.0 the root is therefore placed before the tree.
+Ahead of the tree builder a BUFx4 is put 1 um inside the clock pin, at the pin's height, and every
+sink moves to its output, so the pin drives one short wire into one known input. The tree is then
+built from that buffer's output and balanced from its place. The column still drives each slice pin
+with a BUFx2 beside it, the cell that the slice's constraints name, so the slice sees in place the
+driver it was timed with. The narrow slice's window is measured as soon as its tree is built,
+against the budget under Clock below.
+
+Spine and north strip
+---------------------
+
+The spine keeps its 36.072 um and runs 314.28 um from the south edge to the strip, and the channel
+between the north and south slice stays 2.16 um. The spine's crossings follow from the netlist.
+Every wire that crosses a horizontal cut of the spine joins logic on one side of the cut to logic
+on the other. Release 3.0 has the same netlist and the same order along the spine (strip, north
+slices, south slices, ring node), and its slice pins keep their order along the slice edge, spread
+over the same fraction of its height. Each net therefore keeps its ends on the same sides of each
+cut, and the crossings stay as they are. Repeaters split a net but do not add crossings.
+
+``scripts/spine_cuts.py`` counts the signal wires of a routed DEF that cross a cut, by layer, and
+the vertical tracks that the supply wires leave. On release 2.3's routed column over the spine
+(x = 61.02 to 97.092 um) it gives these counts, which release 3.0 keeps, against the tracks of
+release 3.0's spine (x = 45.198 to 81.27 um). M3, M5 and M7 are the vertical signal layers. Seven
+M7 supply straps cross each spine and take 60 of its M7 tracks.
+
+.. list-table:: Wires across the spine and track usage
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - cut (y in release 2.3, 3.0)
+     - M3 wires
+     - M3 used
+     - M5 wires
+     - M5 used
+     - M7 wires
+     - M7 used
+   * - strip's lower edge (234.5, 314.3 um)
+     - 331
+     - 33.0%
+     - 347
+     - 46.2%
+     - 179
+     - 35.5%
+   * - between the upper slices (176.3, 236.3 um)
+     - 287
+     - 28.6%
+     - 292
+     - 38.9%
+     - 165
+     - 32.7%
+   * - between the lower slices (58.1, 78.0 um)
+     - 133
+     - 13.3%
+     - 121
+     - 16.1%
+     - 60
+     - 11.9%
+   * - free tracks, release 3.0 (2.3)
+     - 1,002 (1,002)
+     -
+     - 751 (752)
+     -
+     - 504 (503)
+     -
+
+The usage is at most 46% on M5 at the strip's edge, so the spine keeps its width. The router may
+spread the same wires differently over the layers, and the split by layer is an estimate.
+
+Release 2.3's strip is 28.08 um high: 3.24 um along the north edge for the port buffers, 17.28 um of
+port regions, 6.48 um for the arbiters and 1.08 um of halo. At 126.468 um wide the port regions keep
+their area if they grow to about 21.6 um. We checked this against the cells that release 2.3's routed
+column places in each region (``port0_strip`` to ``port3_strip``).
+
+.. list-table:: Port regions (release 2.3's routed column, run power-2)
+   :header-rows: 1
+   :widths: 16 18 18 16 16 16
+
+   * - region
+     - width 2.3 (um)
+     - cell area (um2)
+     - density 2.3
+     - width 3.0 (um)
+     - density at 21.6 um
+   * - ``port0_strip``
+     - 41.964
+     - 477.0
+     - 65.8%
+     - 33.565
+     - 65.8%
+   * - ``port1_strip``
+     - 37.056
+     - 480.7
+     - 75.1%
+     - 29.640
+     - 75.1%
+   * - ``port2_strip``
+     - 37.056
+     - 467.5
+     - 73.1%
+     - 29.640
+     - 73.0%
+   * - ``port3_strip``
+     - 42.036
+     - 471.5
+     - 65.0%
+     - 33.623
+     - 64.9%
+   * - all four
+     - 158.112
+     - 1,896.7
+     - 69.5%
+     - 126.468
+     - 69.4%
+
+The 1,896.7 um2 need 21.58 um of rows at release 2.3's density, so 21.6 um (80 rows) holds, and
+each region keeps its own density. The arbiter band holds 258.1 um2 (21.6% of its rows) and the edge
+band 196.0 um2 (38.3%), which at the new width come to 31.5% and 47.8%, so both keep their heights.
+The strip is 3.24 + 21.6 + 6.48 + 1.08 = 32.4 um, 120 rows.
+
+Pins
+----
+
+The north edge carries 770 pins, 768 port pins with ``clk`` and ``rst_n`` between ports 1 and 2, in
+release 2.3's order. At every fourth M5 track they would take 148 um, more than the column's width,
+so they stand at every third track. M5 tracks lie at x = 0.012 + 0.048 k um, so the pins are 0.144 um
+apart and span 769 x 0.144 = 110.736 um. As in release 2.3, the first pin stands on the track at or
+west of the die's centre less half the span, which is 63.234 - 55.368 = 7.866 um.
+
+.. list-table:: North pins
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 2.3
+     - release 3.0
+   * - M5 pitch, pin pitch
+     - 0.048, 0.192 um (every 4th track)
+     - 0.048, 0.144 um (every 3rd track)
+   * - first pin (``p0_req_valid``)
+     - x = 5.196 um
+     - x = 7.836 um
+   * - last pin (``p3_pair_token[75]``)
+     - x = 152.844 um
+     - x = 118.572 um
+   * - ``clk``, ``rst_n``
+     - x = 78.924, 79.116 um
+     - x = 63.132, 63.276 um
+   * - die centre
+     - 79.056 um
+     - 63.234 um
+
+Each pin is 0.024 by 0.288 um on its own track, with two free M5 tracks between neighbours (0.12 um
+edge to edge). Every pin can leave southward on its own track, so pin wires take a third of the M5
+tracks in the edge band. At each M7 strap the via stacks onto the top two rails put M5 pads about
+0.2 um south of the pins, over about four tracks, so the one or two pins on those tracks leave on M4
+first. At release 2.3's pitch of 0.192 um at most one pin a strap stood over such a pad. The 63 south pins keep their order within the spine.
+
+Power grid
+----------
+
+The grid keeps release 2.3's layers, widths and pitches. The slice has M5 straps 0.12 um wide on
+4.32 um and M6 straps 0.288 um wide on 5.4 um. The top has M7 straps 0.544 um wide on a 10.8 um
+pitch per rail, with VSS at x = 2.7 + 10.8 k and VDD at x = 8.1 + 10.8 k, so a strap stands every
+5.4 um. M8 (1.6 um on 10.8 um, offset 5.4) and M9 (1.6 um on 21.6 um, offset 5.4) stay as they are.
+The narrow column has 23 M7 straps (2.7 to 121.5 um), and each slice is crossed by eight instead of
+eleven. Seven straps fall inside the spine:
+
+.. list-table:: M7 straps in release 3.0's spine (x = 45.198 to 81.27 um)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - rail
+     - x (um)
+   * - VSS
+     - 45.9, 56.7, 67.5, 78.3
+   * - VDD
+     - 51.3, 62.1, 72.9
+
+The bump plan's rule gives 14 rows of pads, 25 um apart from y = 10.84 um, VSS at the south, and
+six M9 straps a rail, so each rail gets 21 bumps (release 2.3 has 20 for VSS and 18 for VDD).
+
+The drop is an estimate, since no grid analysis of the new outline has been run. Release 2.3's top
+drops 1.50% (run power-2) and its slice 0.42% (run power-1), against 2.25% and 0.75%. The column draws
+the same 88.3 mW from 5.7% more area, through more bumps of each rail (21 VDD bumps instead of 18),
+so each bump carries about 14% less current. The straps keep their pitches, and a slice draws the
+same current from nearly the same area (7,053.6 against 7,084.4 um2), so its current travels no
+farther to an M7 strap of its rail, and the slice's drop stays about 0.42%. The far south corners
+lie closer to their nearest rows of pads than in release 2.3 (VSS at 10.84 instead of 18.72 um, VDD
+at 35.84 instead of 43.72 um). We therefore expect at most release 2.3's 1.50% at the top, with the
+slice's 0.42% on top of it, under both limits. The north-edge rails get the M3 jumpers at every M7
+strap under the pins, as in release 2.3.
+
+Clock
+-----
+
+In release 2.3 the trunk runs from the root at the north edge to one driver at the middle of the
+spine, which feeds a leaf buffer beside each slice pin. A BUFx2 beside each pin then brings it to the
+slice budget. The leaves beside the north and south slices are reached at 172.0 and 169.8 ps at SS,
+and the buffered trunk from the root's output to the south leaf costs 118.9 ps over 212.7 um, 0.56
+ps/um (STA on run power-2's routed column). The slices' clock pins move to about 75 um up their pin
+edge, and the trunk, taken as the Manhattan distance from the ``clk`` pin to each slice pin, grows as
+below.
+
+.. list-table:: Trunk from the ``clk`` pin to each slice pin
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - slice
+     - orientation
+     - trunk 2.3 (um)
+     - trunk 3.0 (um)
+     - pin latency 2.3 (ps)
+   * - ``u_slice_0`` (NW)
+     - MY
+     - 106.2
+     - 131.3
+     - 227.2
+   * - ``u_slice_1`` (NE)
+     - R0
+     - 106.4
+     - 131.3
+     - 227.5
+   * - ``u_slice_2`` (SW)
+     - MY
+     - 224.5
+     - 289.5
+     - 224.0
+   * - ``u_slice_3`` (SE)
+     - R0
+     - 224.5
+     - 289.5
+     - 223.9
+
+The far (south) slices are 65 um farther from the root, which adds about 36 ps at 0.56 ps/um. The
+tree balances every sink to the latest one, so at worst the insertion grows by the same amount,
+505.5 + 36 = 542 ps against 600 ps. The BUFx2 at each pin gave 50 ps in release 2.3. With the root
+beside the slice pin its driver no longer matters, and a faster one takes back up to about 30 ps of
+that growth, so we estimate 510 to 542 ps. The skew stays near release 2.3's 65.8 ps (89.2 ps with
+the slice budget) while the pins meet their budget, since the budget itself bounds the flat skew at
+100 ps.
+
+The budget is derived as in release 2.3 (Clock plan, Budget). A slice pin must arrive at the mean of
+the top's flops less the slice's own mean insertion, within X = (100 - W - T) / 2, and the four pins
+must match within 100 - W. The four slices are one abstract, so the same figures hold in all four
+placed contexts. The estimate takes the slice window W and the spread T of the top's flops from
+runs power-1 and power-2.
+
+.. list-table:: Slice clock budget at SS, the same at ``u_slice_0`` to ``u_slice_3`` (estimate)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - item
+     - release 2.3
+     - release 3.0, W as now
+     - release 3.0, W as in the trial
+   * - slice window W
+     - 51.5 ps
+     - 51.5 ps
+     - 66.3 ps
+   * - spread T of the top's flops
+     - 25.7 ps
+     - 25.7 ps
+     - 25.7 ps
+   * - tolerance X at each pin
+     - 11.4 ps
+     - 11.4 ps
+     - 4.0 ps
+   * - match of the four pins
+     - 48.5 ps
+     - 48.5 ps
+     - 33.7 ps
+   * - pin latency (top's mean less 230.5 ps)
+     - 223.1 ps
+     - 223 to 259 ps
+     - 223 to 259 ps
+
+In release 2.3 the pins came within 0.8 to 4.4 ps of their budget, which fits 11.4 ps but not 4.0 ps.
+The narrow slice's window must therefore stay near 51.5 ps, and the root's placement beside the pin
+is judged by that window.
+
+Timing
+------
+
+The longest paths across the spine were timed on release 2.3's routed column and its parasitics,
+with the slices' slow timing views, at SS with 1.111 ns and 40 ps of setup uncertainty. This session
+reads the top's worst path at +111.8 ps, where sign-off reads +115.2 ps. Each path's length is the
+sum of the Manhattan distances between the pins along it. The delay per um is measured on the path's
+longest chain of repeaters, and the added length places every pin of the path in the new outline
+(slices 39.96 um taller each and scaled, strip 4.32 um taller, narrower in x).
+
+.. list-table:: Setup across the spine at SS (ps, um)
+   :header-rows: 1
+   :widths: 34 10 10 10 10 13 13
+
+   * - path (release 2.3's worst)
+     - slack 2.3
+     - length
+     - ps/um
+     - added
+     - slack 3.0
+     - note
+   * - port 3 request head to the request crossbar beside ``u_slice_2``
+     - +181.8
+     - 221.3
+     - 1.24
+     - 33.4
+     - +140.4
+     - estimate
+   * - ``u_core_reset`` to the reset register of ``u_slice_2``
+     - +195.9
+     - 261.4
+     - 1.24
+     - 66.2
+     - +113.8
+     - estimate
+   * - ``u_slice_0`` ``pr_token[74]`` to the pair crossbar of port 0
+     - +154.1
+     - 170.5
+     - 1.19
+     - 17.6
+     - +133.2
+     - estimate
+   * - ``u_slice_3`` ``pr_token[35]`` to the pair crossbar of port 0
+     - +157.2
+     - 307.2
+     - 1.19
+     - 60.7
+     - +85.0
+     - estimate
+   * - ``ring_in_valid`` to the ring node (``ring_clk``, 10 ns)
+     - +4,584.5
+     - 25.8
+     -
+     - 7.0
+     - +4,576
+     - estimate
+   * - ring node to ``ring_out_data[1]``
+     - +4,798.5
+     - 6.9
+     -
+     - 1.9
+     - +4,796
+     - estimate
+   * - ``ring_rst_n`` to its synchronizer
+     - +1,041.3
+     - 4.3
+     -
+     - 0.7
+     - +1,040
+     - estimate
+   * - ring node to ``u_config`` (1.111 ns bound)
+     - +758.1
+     - 102.1
+     - 1.2
+     - 32.6
+     - +719
+     - estimate
+
+The rates are release 2.3's repeater chains: 116.9 um for 144.5 ps into the request crossbar, and
+177.2 um of BUFx6f chain for 211.0 ps from ``u_slice_3``. For the crossbars the table shows the
+worst estimate among the 40 worst paths of each kind. A path of these kinds can grow by at most 2 x 39.96 + 4.32 = 84.2
+um, so any path beyond those 40 keeps at least +97 ps (ports to the south spine) and +89 ps (slices
+to the ports). The worst estimate is the pair crossbar from a south slice to port 0, at +85 ps. The
+slice's own clock to ``pr_`` time (401.9 ps in its view) is taken as it is, and the clock is taken
+as balanced at both ends as in release 2.3. The ring stays at the south end beside its pins, so its
+paths barely change. The RTL is unchanged and no path needs another stage, so the load to pair
+latency stays at release 2.3's 11 cycles (sign-off), under the goal of 13.
+
+Spares
+------
+
+The groups follow release 2.1 (Spare cells), with the same mix, one group kind a level and the same
+distance rule of 20 um to every functional cell. The sites leave about 2 um for legalization, so
+every point of the free rows lies within 18.3 um of a site. In the slice the free rows are the
+45.198 by 156.06 um die less the macros and their 1.08 um halos. A model over a 0.25 um grid of
+those rows gives a worst distance of 18.2 um with these 19 groups:
+
+============================  ==================================================  ======
+Place                         Sites (group centre, um)                            Groups
+============================  ==================================================  ======
+West band                     x = 10, y = 9 to 153 in steps of 16                 10
+Channel of the outer banks    x = 33, y = 46, 78, 110                             3
+South of the outer banks      (30, 4), (39, 20), (37, 36)                         3
+Above the banks               (26, 136), (39, 136), (33, 151)                     3
+============================  ==================================================  ======
+
+The 19 groups take 32.5 um2, 1.4% of release 2.3's slice standard-cell area (2,360.6 um2).
+
+At the top the spine keeps two columns of groups, 9 um inside its edges and now 17 groups tall,
+and the strip has two rows of seven groups 18 um apart. The groups beside the head registers, the
+mode register and the ring node keep their places against that logic. A model over a 0.5 um grid
+gives a worst distance of 18.0 um in the spine and 17.7 um in the strip.
+
+=======================  ============================================================  ======
+Place                    Sites (group centre, um)                                      Groups
+=======================  ============================================================  ======
+Spine                    x = 54.2 and 72.2, y = 9 to 297 in steps of 18                34
+North strip              x = 9 to 117 in steps of 18, y = 322 and 337                  14
+Head registers           (21.6, 330), (49.3, 330), (77, 330), (104.7, 330)             4
+Mode register            (56, 311)                                                     1
+Ring node                (54.2, 2), (72.2, 2), (54.2, 18), (72.2, 18), (72.2, 72)      5
+=======================  ============================================================  ======
+
+The 58 groups take 86.4 um2, 2.15% of release 2.3's top standard-cell area (4,024.5 um2), a little
+over the 1% to 2% that we aim for. The spine alone needs 34 groups to keep every cell within reach,
+and the longer spine's repeaters will add to the area that the share is counted against. Release
+2.3's two groups above the upper slices filled gaps of 23 um between the strip's groups, and the
+strip's groups now stand 18 um apart, so they are left out.
