@@ -147,7 +147,8 @@ SPARE_CHAIN_OPTION = $(if $(filter 1,$(SPARES)),--spare-prefix spare_)
 
 slice-floorplan-check: $(SLICE_RESULTS)/3_place.def
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(SLICE_CONFIG) \
-		--floorplan $(SLICE_RESULTS)/2_floorplan.def --placed $(SLICE_RESULTS)/3_place.def $(SPARE_CHAIN_OPTION)
+		--floorplan $(SLICE_RESULTS)/2_floorplan.def --placed $(SLICE_RESULTS)/3_place.def $(SPARE_CHAIN_OPTION) \
+		$(SLICE_FLOORPLAN_OPTIONS_$(LINE))
 
 slice-ci: slice-place slice-floorplan-check slice-eqcheck $(if $(filter 1,$(SPARES)),spares-slice-placed)
 
