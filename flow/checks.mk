@@ -97,7 +97,20 @@ SPARES_USED_COLUMN = spare_g32_buf_0 spare_g44_buf_0 spare_g32_inv_0 spare_g44_i
 SPARE_PLAN_SLICE_LP = $(SPARE_PLAN_SLICE) --unused-distance $(SPARE_DISTANCE_UM)
 SPARE_PLAN_COLUMN_LP = --lef $(SLICE_VIEWS)/spm_slice.lef --groups 52 --mix $(call spare_mix,ASAP7_75t_SL),ao22=AO22x2_ASAP7_75t_SL:2,dff=SDFHx1_ASAP7_75t_SL:1 \
 	--unused-distance $(SPARE_DISTANCE_UM)
-SPARE_PLAN_LINE = $(if $(filter 1,$(LP)),_LP)
+# Release 3.0 (NARROW=1) has groups of its own at both levels: 19 in the
+# slice and 58 at the top (doc/plan.rst, Release 3.0).
+SPARE_PLAN_SLICE_N = --groups 19 --mix $(call spare_mix,ASAP7_75t_R),ao22=AO22x2_ASAP7_75t_R:1,dff=SDFHx1_ASAP7_75t_R:2 \
+	--unused-distance $(SPARE_DISTANCE_UM)
+SPARE_PLAN_COLUMN_N = --lef $(SLICE_VIEWS)/spm_slice.lef --groups 58 --mix $(call spare_mix,ASAP7_75t_SL),ao22=AO22x2_ASAP7_75t_SL:2,dff=SDFHx1_ASAP7_75t_SL:1 \
+	--unused-distance $(SPARE_DISTANCE_UM)
+SPARE_PLAN_LINE = $(if $(filter 1,$(NARROW)),_N,$(if $(filter 1,$(LP)),_LP))
+
+# Floorplan checks of the narrow column (release 3.0): the slice's width is
+# what the column's 126.5 um leaves beside the 36.072 um spine, and its pins
+# keep release 2.3's order; the column keeps its pitch, the area bar and the
+# plan's strip, at the aspect that the width gives.
+SLICE_FLOORPLAN_OPTIONS_900n = --max-die-width 45.214 --pin-order-from $(CHECKS_ROOT)/tests/cases/slice_pin_order.txt
+COLUMN_FLOORPLAN_OPTIONS_900n = --max-width 126.5 --max-area 45650 --aspect 2.5 3.0 --strip 30 36
 
 # $(1) level, $(2) results folder, $(3) plan, $(4) stage
 define spare_check

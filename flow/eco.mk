@@ -52,7 +52,8 @@ CHANGE_PATCHES = $(ECO_PATCHES_2) $(sort $(wildcard $(ECO_ROOT)/changes/2.3-*.pa
 
 $(eval $(call content_stamp,change_tree,$(ECO_TREE_SOURCES) $(CHANGE_PATCHES)))
 $(CHANGE_TREE)/.applied: $(STAMPS)/change_tree.sha256
-	@test "$(LINE)" = "900lp" || { echo "release 2.3's tree is built on its own line: give GRADE=900 SPARES=1 LP=1"; exit 1; }
+	@test "$(LINE)" = "900lp" || test "$(LINE)" = "900n" || \
+		{ echo "release 2.3's tree is built on its own line: give GRADE=900 SPARES=1 LP=1 (NARROW=1 for release 3.0)"; exit 1; }
 	@test $(words $(CHANGE_PATCHES)) -eq 5 || { echo "release 2.3 needs ECO 1's and ECO 2's patches and its own, found: $(notdir $(CHANGE_PATCHES))"; exit 1; }
 	rm -rf $(CHANGE_TREE)
 	mkdir -p $(CHANGE_TREE)

@@ -25,6 +25,13 @@ GRADE ?= 900
 SPARES ?= 1
 LP ?= 1
 endif
+# Release 3.0 is release 2.3 in the narrow column's outline.
+ifeq ($(HANDOFF_RELEASE),3.0)
+GRADE ?= 900
+SPARES ?= 1
+LP ?= 1
+NARROW ?= 1
+endif
 GRADE ?= 800
 GRADES = 800 900
 ifeq ($(filter $(GRADE),$(GRADES)),)
@@ -67,13 +74,31 @@ $(error release 2.3 is the 900 MHz grade with spare cells: give GRADE=900 SPARES
 endif
 endif
 export SPM_LOW_POWER := $(LP)
-LINE = $(GRADE)$(if $(filter 1,$(LP)),lp,$(if $(filter 1,$(SPARES)),s))
+
+# Release 3.0
+# NARROW=1 builds release 3.0: release 2.3's design in the outline of the
+# narrow column (at most 126.5 um wide), laid out afresh at both levels in
+# build folders and sign-off configurations of its own (line 900n). Every
+# release 2.3 setting still applies; the flow reads SPM_NARROW for the outline,
+# macro, pin, spare and clock changes of the narrow floorplan.
+NARROW ?= 0
+ifeq ($(filter $(NARROW),0 1),)
+$(error NARROW must be 0 or 1, not $(NARROW))
+endif
+ifeq ($(NARROW),1)
+ifneq ($(GRADE)-$(SPARES)-$(LP),900-1-1)
+$(error release 3.0 is release 2.3 in a new outline: give GRADE=900 SPARES=1 LP=1 NARROW=1)
+endif
+endif
+export SPM_NARROW := $(NARROW)
+LINE = $(GRADE)$(if $(filter 1,$(NARROW)),n,$(if $(filter 1,$(LP)),lp,$(if $(filter 1,$(SPARES)),s)))
 
 # Build folders: the 800 MHz grade keeps the folders of releases 1.0 and 1.1.
 GRADE_BUILD_800 = $(GRADES_ROOT)/build
 GRADE_BUILD_900 = $(GRADES_ROOT)/build/g900
 GRADE_BUILD_900s = $(GRADES_ROOT)/build/g900s
 GRADE_BUILD_900lp = $(GRADES_ROOT)/build/g900lp
+GRADE_BUILD_900n = $(GRADES_ROOT)/build/g900n
 BUILD = $(GRADE_BUILD_$(LINE))
 
 
@@ -82,6 +107,7 @@ GRADE_SUFFIX_800 =
 GRADE_SUFFIX_900 = _900
 GRADE_SUFFIX_900s = _spares
 GRADE_SUFFIX_900lp = _lp
+GRADE_SUFFIX_900n = _narrow
 GRADE_SUFFIX = $(GRADE_SUFFIX_$(LINE))
 SLICE_CONFIG_TOML = signoff/spm_slice$(GRADE_SUFFIX).toml
 COLUMN_CONFIG_TOML = signoff/spm_column$(GRADE_SUFFIX).toml
@@ -95,11 +121,13 @@ GRADE_COLUMN_SOURCES_800 =
 GRADE_COLUMN_SOURCES_900 = $(GRADE_BUILD_900)/eco/tree
 GRADE_COLUMN_SOURCES_900s = $(GRADE_BUILD_900s)/eco/tree
 GRADE_COLUMN_SOURCES_900lp = $(GRADE_BUILD_900lp)/change/tree
+GRADE_COLUMN_SOURCES_900n = $(GRADE_BUILD_900n)/change/tree
 
 # Slice sources
 # Release 2.3 changes the slice too, so both levels read its tree. Empty: the
 # released rtl/.
 GRADE_SLICE_SOURCES_900lp = $(GRADE_COLUMN_SOURCES_900lp)
+GRADE_SLICE_SOURCES_900n = $(GRADE_COLUMN_SOURCES_900n)
 
 # Slice outline
 # The 900 MHz grade drops into release 1.1's floorplan, so its slice keeps
@@ -110,6 +138,9 @@ GRADE_SLICE_DIE_800 =
 GRADE_SLICE_DIE_900 = 61.020 116.100
 GRADE_SLICE_DIE_900s = $(GRADE_SLICE_DIE_900)
 GRADE_SLICE_DIE_900lp = $(GRADE_SLICE_DIE_900)
+# Release 3.0's slice takes its width from the narrow column and its height
+# from the netlist (flow/spm_slice/config.mk).
+GRADE_SLICE_DIE_900n =
 
 # Slice clock pin insertion
 # The column's tree delays each slice clock pin to the slice's own mean
@@ -130,6 +161,6 @@ GRADE_SLICE_SINK_INSERTION_900lp = 230.5
 # them changes, so that the stages that read them are redone then.
 GRADE_SETTINGS = $(BUILD)/grade_settings.txt
 GRADE_SETTINGS_TEXT = grade $(GRADE): period $(SPM_CLK_PERIOD) ps; column sources $(notdir $(GRADE_COLUMN_SOURCES_$(LINE))); \
-	slice die $(GRADE_SLICE_DIE_$(LINE)); slice sink insertion $(GRADE_SLICE_SINK_INSERTION_$(LINE))$(if $(filter 1,$(SPARES)),; spare cells)$(if $(filter 1,$(LP)),; SRAM clock gates)
+	slice die $(GRADE_SLICE_DIE_$(LINE)); slice sink insertion $(GRADE_SLICE_SINK_INSERTION_$(LINE))$(if $(filter 1,$(SPARES)),; spare cells)$(if $(filter 1,$(LP)),; SRAM clock gates)$(if $(filter 1,$(NARROW)),; narrow column)
 $(shell mkdir -p $(BUILD) && echo '$(GRADE_SETTINGS_TEXT)' > $(GRADE_SETTINGS).new && \
 	{ cmp -s $(GRADE_SETTINGS).new $(GRADE_SETTINGS) && rm -f $(GRADE_SETTINGS).new || mv $(GRADE_SETTINGS).new $(GRADE_SETTINGS); })

@@ -192,6 +192,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF files for cell sizes")
     parser.add_argument("--max-layer", default="M6", help="highest routing layer of the slice")
     parser.add_argument("--spare-prefix", help="name prefix of spare flops, which must be on no chain")
+    parser.add_argument("--max-die-width", type=float, help="widest die that the column leaves the slice (um)")
+    parser.add_argument("--pin-order-from", help="pin names north to south, one a line, or a DEF whose west-edge order the slice must keep")
+    parser.add_argument("--write-pin-order", help="write the placed DEF's pin order, north to south, to this file")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
@@ -213,6 +216,13 @@ def main():
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
         failures.append("floorplan utilization %.1f%% is more than %.0f points from %.0f%%"
                         % (100 * utilization, 100 * UTILIZATION_TOLERANCE, 100 * target))
+
+    # Width that the column leaves
+    die_width = placed.die[2] - placed.die[0]
+    if arguments.max_die_width is not None:
+        print("die %.3f x %.3f um, width limit %.3f um" % (die_width, placed.die[3] - placed.die[1], arguments.max_die_width))
+        if die_width > arguments.max_die_width + 1e-6:
+            failures.append("die is %.3f um wide, over %.3f um" % (die_width, arguments.max_die_width))
 
     # Macros: orientation and keep-outs
     halo_x = float(settings["SLICE_HALO_X"])
@@ -238,6 +248,24 @@ def main():
                 failures.append("%s lies in the halo of %s" % (other, name))
     print("macros: %d, halo %.2f x %.2f um" % (len(macros), halo_x, halo_y))
 
+    # Channels between macros side by side
+    # Two macros that share rows of height face each other across a channel
+    # that must hold the pin wires and hold buffers of the eastern one.
+    channel = float(settings["SLICE_BANK_CHANNEL"])
+    names = sorted(macros)
+    narrowest = None
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = macros[first]["box"], macros[second]["box"]
+            if a[1] >= b[3] or b[1] >= a[3]:
+                continue
+            gap = max(a[0], b[0]) - min(a[2], b[2])
+            narrowest = gap if narrowest is None else min(narrowest, gap)
+            if gap < channel - 1e-6:
+                failures.append("channel between %s and %s is %.3f um, under %.2f" % (first, second, gap, channel))
+    if narrowest is not None:
+        print("narrowest channel between macros side by side %.3f um (at least %.2f)" % (narrowest, channel))
+
     # Pins on the west edge
     west = placed.die[0]
     signal_pins = {name: pin for name, pin in placed.pins.items() if not pin["special"]}
@@ -247,6 +275,26 @@ def main():
         elif abs(pin["x"] + pin["left"] - west) > 1e-3:
             failures.append("pin %s is not on the west edge (x %.3f)" % (name, pin["x"]))
     print("signal pins: %d" % len(signal_pins))
+
+    # Pin order along the west edge, north to south, against a reference
+    def west_order(design):
+        pins = [(pin["y"], name) for name, pin in design.pins.items() if not pin["special"] and pin["y"] is not None]
+        return [name for y, name in sorted(pins, reverse=True)]
+    if arguments.write_pin_order:
+        with open(arguments.write_pin_order, "w") as out:
+            out.write("# Slice pins north to south, written by scripts/check_floorplan.py --write-pin-order from %s\n"
+                      % arguments.placed)
+            out.write("".join(name + "\n" for name in west_order(placed)))
+    if arguments.pin_order_from:
+        if arguments.pin_order_from.endswith(".def"):
+            expected = west_order(Design(arguments.pin_order_from, sizes))
+        else:
+            expected = [line.strip() for line in open(arguments.pin_order_from) if line.strip() and not line.startswith("#")]
+        found = west_order(placed)
+        if expected != found:
+            where = next((i for i, pair in enumerate(zip(expected, found)) if pair[0] != pair[1]), min(len(expected), len(found)))
+            failures.append("pin order differs from %s at position %d" % (arguments.pin_order_from, where))
+        print("pin order north to south: %d pins against %s" % (len(found), arguments.pin_order_from))
 
     # Routing layers
     max_layer = settings.get("MAX_ROUTING_LAYER")

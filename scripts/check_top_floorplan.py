@@ -79,12 +79,16 @@ def north_key(name):
     return (1.5, 0, 0, 0)
 
 
-def check(die, components, pins, regions, size, settings):
+def check(die, components, pins, regions, size, settings, outline):
     faults = []
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = height / width
-    if not ASPECT[0] <= aspect <= ASPECT[1]:
+    if not outline["aspect"][0] <= aspect <= outline["aspect"][1]:
         faults.append(f"outline {width:.2f} x {height:.2f} um has aspect {aspect:.2f}")
+    if outline["max_width"] is not None and width > outline["max_width"] + 1e-6:
+        faults.append(f"outline is {width:.3f} um wide, over {outline['max_width']:.3f} um")
+    if outline["max_area"] is not None and width * height > outline["max_area"]:
+        faults.append(f"outline is {width * height:.1f} um2, over {outline['max_area']:.1f} um2")
 
     # Slices
     boxes = {}
@@ -109,7 +113,7 @@ def check(die, components, pins, regions, size, settings):
         if not SPINE[0] <= spine <= SPINE[1]:
             faults.append(f"spine is {spine:.2f} um wide")
         strip = height - max(boxes["u_slice_0"][3], boxes["u_slice_1"][3])
-        if not STRIP[0] <= strip <= STRIP[1]:
+        if not outline["strip"][0] <= strip <= outline["strip"][1]:
             faults.append(f"north strip is {strip:.2f} um tall")
 
     # Pin sides and order
@@ -151,7 +155,7 @@ def check(die, components, pins, regions, size, settings):
         if low:
             faults.append(f"{len(low)} port registers lie below the north strip, such as {low[0]}")
 
-    summary = (f"outline {width:.2f} x {height:.2f} um (aspect {aspect:.2f}), "
+    summary = (f"outline {width:.3f} x {height:.3f} um, {width * height:.1f} um2 (aspect {aspect:.2f}), "
                f"{len(north)} north pins {min(gaps) / M5_PITCH:.1f} M5 tracks apart, {len(south)} south pins")
     return faults, summary
 
@@ -161,10 +165,16 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--slice-lef", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--aspect", type=float, nargs=2, default=ASPECT, help="height over width, lowest and highest")
+    parser.add_argument("--strip", type=float, nargs=2, default=STRIP, help="north strip height range (um)")
+    parser.add_argument("--max-width", type=float, help="widest outline (um)")
+    parser.add_argument("--max-area", type=float, help="largest outline area (um2)")
     args = parser.parse_args()
+    outline = {"aspect": args.aspect, "strip": args.strip, "max_width": args.max_width, "max_area": args.max_area}
     try:
         die, components, pins, regions = read_def(args.def_file)
-        faults, summary = check(die, components, pins, regions, read_size(args.slice_lef), read_settings(args.config))
+        faults, summary = check(die, components, pins, regions, read_size(args.slice_lef), read_settings(args.config),
+                               outline)
     except (OSError, ValueError, AttributeError, StopIteration) as error:
         print(f"FAIL top floorplan: {error}")
         return 1
