@@ -32,6 +32,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/spm_slice_fast.lib
 export SPINE_WIDTH = 36.072
 export SLICE_CHANNEL = 2.16
 export NORTH_STRIP = 28.08
+# The narrow column (release 3.0) is 126.468 um wide, so the port regions grow
+# from 17.28 to 21.6 um to hold the same cells, and the strip with them.
+ifeq ($(SPM_NARROW),1)
+export NORTH_STRIP = 32.4
+endif
 SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(SLICE_VIEWS)/spm_slice.lef 2>/dev/null)
 ifeq ($(words $(SLICE_SIZE)),0)
   $(error the slice abstract $(SLICE_VIEWS)/spm_slice.lef is missing; write the slice views first)
@@ -118,6 +123,22 @@ export SPARE_SITES += 70 2  88 2  70 18  88 18  88 72  45.5 236  112.5 236
 export COLUMN_PLACEMENT_BLOCKAGES = 74 0 83 234 50
 export PRE_DETAIL_PLACE_TCL = $(COLUMN_FLOW)/blockages.tcl
 export POST_PDN_TCL = $(PDN_TCL)
+endif
+
+# Narrow column (release 3.0)
+# The spine keeps its width and its two columns of spare groups, 9 um inside
+# its edges, now 17 groups tall. The strip's two rows of groups stand 18 um
+# apart, with one beside each port's head registers and one by the mode
+# register at the spine's north end, and the five groups by the ring node keep
+# their places. The strip's closer groups make the two above the upper slices
+# of release 2.3 unneeded.
+# No placement band is set along the spine until global route asks for one.
+ifeq ($(SPM_NARROW),1)
+export SPARE_SITES = $(foreach x,54.2 72.2,$(foreach y,9 27 45 63 81 99 117 135 153 171 189 207 225 243 261 279 297,$(x) $(y))) \
+                     $(foreach x,9 27 45 63 81 99 117,$(foreach y,322 337,$(x) $(y))) \
+                     21.6 330  49.3 330  77 330  104.7 330  56 311 \
+                     54.2 2  72.2 2  54.2 18  72.2 18  72.2 72
+export COLUMN_PLACEMENT_BLOCKAGES =
 endif
 
 # Clock tree

@@ -89,6 +89,23 @@ export SPARE_SITES = $(foreach x,9 27.5,$(foreach y,8.5 25.5 42.5 59.5 76.5 93.5
 export SPARE_DISTANCE = 20
 endif
 
+# Narrow column (release 3.0)
+# The column's pitch sets the slice's width: two slices and the 36.072 um spine
+# in at most 126.5 um leave a core of 817 sites (44.118 um), and the height
+# follows from the area at 54%. The tag table stands south of the banks
+# (macros.tcl), and the clock tree's root beside the clock pin (cts_pre.tcl).
+# The spare groups cover the west band in one column, the channel in front of
+# the outer banks, the rows south of them and the rows above the banks.
+ifeq ($(SPM_NARROW),1)
+export SLICE_CORE_WIDTH = 44.118
+export SLICE_TABLE_Y = 4.32
+export SLICE_ROOT_CELL = BUFx4_ASAP7_75t_R
+export SLICE_ROOT_OFFSET = 1.0
+export SLICE_ROOT_DISTANCE_MAX = 5.0
+export SPARE_SITES = $(foreach y,9 25 41 57 73 89 105 121 137 153,10 $(y)) \
+                     33 46  33 78  33 110  30 4  39 20  37 36  26 136  39 136  33 151
+endif
+
 # Clock tree, routing and final stages
 include $(SLICE_DIR)/clock.mk
 include $(SLICE_DIR)/route.mk

@@ -105,6 +105,19 @@ foreach entry $::slice_macro_clock_pins {
 global_connect
 detailed_placement
 
+# The root must still stand beside the pin once legalized.
+if {[info exists ::env(SPM_NARROW)] && $::env(SPM_NARROW) == 1} {
+  set root [$block findInst clock_root]
+  set pin_box [[$block findBTerm clk] getBBox]
+  lassign [$root getLocation] x y
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set distance [expr {(abs($x - [$pin_box xMax]) + abs($y - $pin_y)) / double($dbu)}]
+  if {$distance > $::env(SLICE_ROOT_DISTANCE_MAX)} {
+    utl::error FLW 956 [format "clock root %s stands %.2f um from the clock pin" [$root getName] $distance]
+  }
+  puts [format "Clock root %s %.2f um from the clock pin" [$root getName] $distance]
+}
+
 # Constraints after the tree
 # Port delays now count from the registers' mean clock arrival.
 set ::clock_tree_built 1

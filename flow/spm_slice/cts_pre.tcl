@@ -52,5 +52,42 @@ if {[llength $::slice_macro_clock_pins] != 6} {
   utl::error FLW 950 "expected six SRAM clock pins, found [llength $::slice_macro_clock_pins]"
 }
 
+# Root buffer at the clock pin (release 3.0)
+# The tree builder puts its root where the sinks pull it, about 40 um inside
+# the pin, so the cell that drives the pin set the root's input slew and the
+# slice's insertion moved with it. A root buffer is placed beside the pin
+# ahead of the tree instead, every sink moves to its output, and the tree is
+# built and balanced from there, so the pin drives one short wire into one
+# known input.
+if {[info exists ::env(SPM_NARROW)] && $::env(SPM_NARROW) == 1} {
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_term [$block findBTerm clk]
+  set clock_net [$clock_term getNet]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SLICE_ROOT_CELL)] clock_root]
+  set root_net [odb::dbNet_create $block clock_root_out]
+  $root_net setSigType CLOCK
+  set moved 0
+  foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+    incr moved
+  }
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $clock_net }
+    if {[$iterm isOutputSignal]} { $iterm connect $root_net }
+  }
+  set pin_box [$clock_term getBBox]
+  set root_x [expr {[[$block getCoreArea] xMin] + round($::env(SLICE_ROOT_OFFSET) * $dbu)}]
+  set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [[$root getMaster] getHeight] / 2}]
+  $root setLocation $root_x $root_y
+  $root setPlacementStatus PLACED
+  global_connect
+  detailed_placement
+  set_dont_touch [get_cells clock_root]
+  lassign [$root getLocation] x y
+  puts [format "Clock root %s at (%.2f %.2f), %d sinks moved to %s" [$root getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $moved [$root_net getName]]
+}
+
 # Clock wires are estimated as M5, where the trunk is routed.
 set_wire_rc -clock -layer M5

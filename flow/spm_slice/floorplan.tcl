@@ -42,6 +42,14 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil(($slope * $width + $extra) / $row_height) * $row_height}]
 
+# A given width
+# The narrow column (release 3.0) sets the slice's width, and the height then
+# follows from the area at the utilization target.
+if {[info exists ::env(SLICE_CORE_WIDTH)] && [string trim $::env(SLICE_CORE_WIDTH)] ne ""} {
+  set width [expr {round($::env(SLICE_CORE_WIDTH) / $site_width) * $site_width}]
+  set height [expr {ceil($core_area / $width / $row_height) * $row_height}]
+}
+
 set margin $::env(SLICE_CORE_MARGIN)
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]

@@ -47,6 +47,19 @@ set column_height [expr {2 * $bank_height + $y_grid}]
 set column_south [snap_down [expr {$core_south + ($core_north - $core_south - $column_height) / 2}] $y_grid]
 set upper_south [expr {$column_south + ceil($bank_height / $y_grid) * $y_grid}]
 
+# Narrow slice (release 3.0)
+# At 44 um the west band and the tag table no longer fit beside the banks, so
+# the table stands in the inner column's line, south of the banks and level with
+# the outgoing pair pins, and the banks stack on it. The band then keeps the
+# full width west of the inner column, and the rows above the banks take the
+# disambiguation queue beside the request pins.
+if {[info exists ::env(SPM_NARROW)] && $::env(SPM_NARROW) == 1} {
+  set table_x $inner_x
+  set table_y [snap_down $::env(SLICE_TABLE_Y) $y_grid]
+  set column_south [expr {ceil(($table_y + $table_height + $y_grid) / $y_grid - 1e-6) * $y_grid}]
+  set upper_south [expr {$column_south + ceil($bank_height / $y_grid) * $y_grid}]
+}
+
 set bank_places [list \
   [list $inner_x $column_south] [list $inner_x $upper_south] \
   [list $outer_x $column_south] [list $outer_x $upper_south]]
@@ -57,9 +70,11 @@ foreach name $banks place $bank_places {
 # Tag table
 # Beside the west band that holds the queues and the tag-match logic, level
 # with the clock pin, its pins facing that band.
-set band [expr {$::env(SLICE_BAND_SHARE) * ($core_east - $core_west)}]
-set table_x [snap_down [expr {$core_west + $band}] $x_grid]
-set table_y [snap_down [expr {$core_south + ($core_north - $core_south - $table_height) / 2}] $y_grid]
+if {![info exists table_x]} {
+  set band [expr {$::env(SLICE_BAND_SHARE) * ($core_east - $core_west)}]
+  set table_x [snap_down [expr {$core_west + $band}] $x_grid]
+  set table_y [snap_down [expr {$core_south + ($core_north - $core_south - $table_height) / 2}] $y_grid]
+}
 place_macro -macro_name [lindex $tables 0] -location [list $table_x $table_y] -orientation R0
 
 foreach name [concat $banks $tables] {
