@@ -19,16 +19,17 @@ CI_OUT = build/ci
 
 .PHONY: ci ci-function ci-early ci-grade ci-eco2 ci-change model signoff signoff-slice signoff-column judge-slice judge-column \
 	signoff-run-slice signoff-run-column column-floorplan-check release handoff clean \
-	signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-2.3 signoff-older \
-	release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-2.3 release-older \
-	layouts layouts-1.1 layouts-2.0 layouts-2.2 layouts-2.3 layouts-older layouts-check layouts-record
+	signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-2.3 signoff-3.0 signoff-older \
+	release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-2.3 release-3.0 release-older \
+	layouts layouts-1.1 layouts-2.0 layouts-2.2 layouts-2.3 layouts-3.0 layouts-older layouts-check layouts-record
 
 # Checks on every landing
 # The 900 MHz grade judges the same sources as the 800 MHz one, so its bench,
-# mutants and coverage are not run twice. CI takes release 2.3's slice, the
-# newest, through placement with the equivalence, floorplan and spare checks,
-# and both of its configurations with --early; release 2.1's and release
-# 2.0's slices run the same scripts (make ci-grade), so they are left out.
+# mutants and coverage are not run twice. CI takes release 3.0's slice, the
+# newest outline, through placement with the equivalence, floorplan and spare
+# checks, and both of its configurations with --early. Its RTL is release
+# 2.3's, whose slice runs the same scripts in the older outline, as do those
+# of releases 2.1 and 2.0 (make ci-grade), so they are left out.
 # ECO 2 runs its bench on its own tree and its mutants of the changed RTL, and
 # release 2.3 its bench, the trace comparison with release 2.2, its fault and
 # the mutants of its RTL.
@@ -54,13 +55,13 @@ ci-eco2:
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 ECO_LEVEL=2 eco2-mutants ECO2_MUTANT_JOBS=$(SIGNOFF_CORES)
 
 # Release 2.3's bench, trace comparison with release 2.2, its fault and the
-# mutants of its RTL, and its slice through placement with its constraints and
-# taps
+# mutants of its RTL, then release 3.0's slice (the same RTL in the narrow
+# column's outline) through placement with its constraints and taps
 ci-change:
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 change-tree
 	$(SIGNOFF) run signoff/spm_slice_lp.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/slice_lp_bench
 	$(MAKE) --no-print-directory trace-compare trace-compare-fault gate-clock-test change-mutants TRACE_JOBS=$(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 slice-ci ci-early
+	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 NARROW=1 change-tree slice-ci ci-early
 
 # Murphi models of the ordering rules, outside CI
 model:
@@ -72,15 +73,15 @@ ci-grade:
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 slice-ci ci-early
 
 # Whole sign-off
-# Release 2.3 is judged whole: both levels built from synthesis to GDS, then
+# Release 3.0 is judged whole: both levels built from synthesis to GDS, then
 # the sign-off runs and the own checks, with -k so that one failure hides no
-# other. Its frozen tables read release 2.1's slice and release 2.2's column,
-# which are built beside it. Releases 1.0 to 2.2 are then rebuilt to GDS, with
-# no judging, and every layout that a recorded run signed off is compared
-# with its checksum in runs/layouts.sha256. Judging the older releases again
-# (make signoff-older) is needed only when the sign-off command or the kit
-# changes.
-signoff: signoff-2.3 layouts-older layouts-check
+# other. Its frozen tables read release 2.3's final layouts, which are built
+# beside it. Releases 1.0 to 2.2 are then rebuilt to GDS, with no judging, and
+# every layout that a recorded run signed off, release 2.3's included, is
+# compared with its checksum in runs/layouts.sha256. Judging the older
+# releases again (make signoff-older) is needed only when the sign-off command
+# or the kit changes.
+signoff: signoff-3.0 layouts-older layouts-check
 
 # Older releases judged again
 # Release 2.2 (ECO 2 on release 2.1's column), release 1.0 (slice first, then
@@ -89,7 +90,7 @@ signoff: signoff-2.3 layouts-older layouts-check
 # release 2.1 (the 900 MHz grade with spare cells, whose frozen tables read
 # release 2.0's layouts). Each release can also be judged alone. Every
 # release but 2.2 reads ECO 1's tree, so ECO_LEVEL is given at each step.
-signoff-older: signoff-2.2 signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
+signoff-older: signoff-2.2 signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.3
 
 signoff-1.0:
 	$(MAKE) --no-print-directory GRADE=800 SPARES=0 ECO_LEVEL=1 signoff-slice signoff-column
@@ -125,6 +126,14 @@ signoff-2.3:
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 signoff-slice
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 signoff-column
 
+# Release 3.0 (the narrow column), with release 2.3's layouts built beside it
+# for its frozen tables. Its RTL is release 2.3's, whose trace comparison and
+# gate clock test run in CI.
+signoff-3.0:
+	$(MAKE) --no-print-directory -j2 --output-sync=target layouts-2.3 layouts-3.0
+	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 NARROW=1 signoff-slice
+	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 NARROW=1 signoff-column
+
 # Layouts of the older releases, with no judging
 # The three build lines have folders of their own, so they are built side by
 # side, each flow at its own pinned thread count and each line's steps one
@@ -148,8 +157,11 @@ layouts-2.2:
 layouts-2.3:
 	$(MAKE) --no-print-directory -j1 GRADE=900 SPARES=1 LP=1 layouts
 
+layouts-3.0:
+	$(MAKE) --no-print-directory -j1 GRADE=900 SPARES=1 LP=1 NARROW=1 layouts
+
 # Checksums of the signed-off layouts
-# runs/layouts.sha256 holds, for every release up to 2.2, the DEF and database
+# runs/layouts.sha256 holds, for every release up to 2.3, the DEF and database
 # of each level (and the ECOs' netlists) as the recorded runs signed them off,
 # by path below build/. make layouts-record writes it from the present build;
 # it is run only after a release run that signed every one of them off.
@@ -159,7 +171,7 @@ LAYOUT_FILES = slice/results/asap7/spm_slice/base/6_final.def slice/results/asap
 	column/results/asap7/spm_column/base/6_final.def column/results/asap7/spm_column/base/6_final.odb \
 	column_eco/results/asap7/spm_column/base/6_final.def column_eco/results/asap7/spm_column/base/6_final.odb \
 	column_eco/results/asap7/spm_column/base/6_final.v \
-	$(foreach line,g900 g900s,$(line)/slice/results/asap7/spm_slice/base/6_final.def $(line)/slice/results/asap7/spm_slice/base/6_final.odb \
+	$(foreach line,g900 g900s g900lp,$(line)/slice/results/asap7/spm_slice/base/6_final.def $(line)/slice/results/asap7/spm_slice/base/6_final.odb \
 		$(line)/column/results/asap7/spm_column/base/6_final.def $(line)/column/results/asap7/spm_column/base/6_final.odb) \
 	g900s/column_eco2/results/asap7/spm_column/eco2/6_final.def g900s/column_eco2/results/asap7/spm_column/eco2/6_final.odb \
 	g900s/column_eco2/results/asap7/spm_column/eco2/6_final.v
@@ -170,7 +182,7 @@ layouts-check:
 	grep -v "^#" $(LAYOUT_SUMS) | (cd $(LAYOUT_BUILD) && sha256sum --check --strict -)
 
 layouts-record:
-	{ echo "# Generated by make layouts-record from the layouts of releases 1.0 to 2.2 that the recorded runs signed off"; \
+	{ echo "# Generated by make layouts-record from the layouts of releases 1.0 to 2.3 that the recorded runs signed off"; \
 		cd $(LAYOUT_BUILD) && sha256sum $(LAYOUT_FILES); } > $(LAYOUT_SUMS).new
 	mv $(LAYOUT_SUMS).new $(LAYOUT_SUMS)
 
@@ -203,7 +215,7 @@ judge-column: signoff-run-column column-floorplan-check scan-column reset4-colum
 # Top outline, slice placement, pins and regions
 column-floorplan-check:
 	$(PYTHON) scripts/check_top_floorplan.py --config flow/spm_column/config.mk \
-		--slice-lef $(SLICE_VIEWS)/spm_slice.lef --def $(COLUMN_RESULTS)/3_place.def
+		--slice-lef $(SLICE_VIEWS)/spm_slice.lef --def $(COLUMN_RESULTS)/3_place.def $(COLUMN_FLOORPLAN_OPTIONS_$(LINE))
 
 signoff-run-slice:
 	$(SIGNOFF) run $(SLICE_CONFIG_TOML) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out $(BUILD)/slice_signoff
@@ -222,7 +234,7 @@ release:
 release-older:
 	$(MAKE) signoff-older RELEASE=1
 
-release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-2.3: release-%:
+release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-2.3 release-3.0: release-%:
 	$(MAKE) signoff-$* RELEASE=1
 
 # Hand-off views for chip integration
