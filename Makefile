@@ -243,7 +243,7 @@ release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-2.3 release-
 # HANDOFF_RELEASE picks the release, 1.1 unless given; 2.0 picks the 900 MHz
 # grade's build folders and 2.1 and 2.2 those of the grade with spares (flow/grades.mk). Each release has output and work
 # folders of its own, so building one leaves the others as they were.
-HANDOFF_RELEASE ?= $(if $(filter 900lp,$(LINE)),2.3,$(if $(filter 900s,$(LINE)),$(if $(filter 2,$(ECO_LEVEL)),2.2,2.1),$(if $(filter 900,$(GRADE)),2.0,1.1)))
+HANDOFF_RELEASE ?= $(if $(filter 900n,$(LINE)),3.0,$(if $(filter 900lp,$(LINE)),2.3,$(if $(filter 900s,$(LINE)),$(if $(filter 2,$(ECO_LEVEL)),2.2,2.1),$(if $(filter 900,$(GRADE)),2.0,1.1))))
 HANDOFF_ROOT ?= $(PROJECT_ROOT)/build/handoff
 HANDOFF_WORK_ROOT ?= $(PROJECT_ROOT)/build/handoff_work
 HANDOFF = $(HANDOFF_ROOT)/$(HANDOFF_RELEASE)
@@ -309,12 +309,24 @@ HANDOFF_PINS_LIKE_2.3 = $(HANDOFF_ROOT)/2.2/spm_column/spm_column.lef
 HANDOFF_SPARE_LISTS_2.3 = spm_slice/spm_slice_spares.csv spm_column/spm_column_spares.csv
 HANDOFF_LAYERS_BEFORE_2.3 = 2.2
 HANDOFF_ABSTRACT_OPTIONS_2.3 = --supply-may-change
+# Release 3.0 is release 2.3 in the narrow column's outline, laid out afresh
+# at both levels. Its abstracts are new, so no earlier pins or masks are
+# compared, and the north pins' positions are handed to the processing-element
+# column beside the views.
+HANDOFF_COLUMN_RESULTS_3.0 = $(COLUMN_RESULTS)
+HANDOFF_COLUMN_REPORT_3.0 = $(BUILD)/column_signoff/report.json
+HANDOFF_CHECKS_WORK_3.0 = $(CHECKS_WORK)
+HANDOFF_FLAT_TARGET_3.0 = flat-timing GRADE=900 SPARES=1 LP=1 NARROW=1
+HANDOFF_CHANGE_3.0 = narrow column: release 2.3's design laid out afresh at both levels in an outline 126.468 um wide for a 20-column accelerator
+HANDOFF_SPARE_LISTS_3.0 = spm_slice/spm_slice_spares.csv spm_column/spm_column_spares.csv
+HANDOFF_EXTRA_VIEWS_3.0 = spm_column/spm_column_north_pins.csv
 
 ifeq ($(HANDOFF_COLUMN_RESULTS_$(HANDOFF_RELEASE)),)
-$(error HANDOFF_RELEASE must be 1.0, 1.1, 2.0, 2.1, 2.2 or 2.3, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 2.0, 2.1, 2.2, 2.3 or 3.0, not $(HANDOFF_RELEASE))
 endif
 ifneq ($(filter 2.0-800 2.1-800 2.2-800 2.3-800 1.0-900 1.1-900 2.0-900s 2.1-900 2.2-900 2.3-900 2.3-900s \
-	1.0-900lp 1.1-900lp 2.0-900lp 2.1-900lp 2.2-900lp,$(HANDOFF_RELEASE)-$(LINE)),)
+	1.0-900lp 1.1-900lp 2.0-900lp 2.1-900lp 2.2-900lp 3.0-800 3.0-900 3.0-900s 3.0-900lp \
+	1.0-900n 1.1-900n 2.0-900n 2.1-900n 2.2-900n 2.3-900n,$(HANDOFF_RELEASE)-$(LINE)),)
 $(error release $(HANDOFF_RELEASE) is not of build line $(LINE); leave GRADE and SPARES out)
 endif
 HANDOFF_COLUMN_RESULTS = $(HANDOFF_COLUMN_RESULTS_$(HANDOFF_RELEASE))
@@ -408,6 +420,7 @@ $(HANDOFF)/spm_column/spm_column.lef: $(COLUMN_VIEWS)/spm_column.lef $(HANDOFF_S
 # under the workload: its leakage, and its dynamic power as energy on each
 # edge of clk.
 HANDOFF_POWER_RUN_2.3 = release-2.3
+HANDOFF_POWER_RUN_3.0 = release-3.0
 handoff_power = $(if $(and $(HANDOFF_POWER_RUN_$(HANDOFF_RELEASE)),$(filter TT,$(1))),$(PYTHON) $(PROJECT_ROOT)/scripts/liberty_power.py \
 	--lib $$@ --output $$@ --report $(3) --cell $(2) --clock clk --run $(HANDOFF_POWER_RUN_$(HANDOFF_RELEASE)) || { rm -f $$@; exit 1; })
 
@@ -543,8 +556,16 @@ $(HANDOFF_REPORTS)/spm_column_mask_layers.json: $(HANDOFF)/spm_column/spm_column
 $(HANDOFF_REPORTS)/spm_column_mask_layers.txt: $(HANDOFF_REPORTS)/spm_column_mask_layers.json
 	@test -s $@ || { echo "missing $@, which the layer comparison writes"; rm -f $<; exit 1; }
 
+# North pins
+# One row a north pin, west to east, with its layer and centre, for the
+# processing-element column that abuts the north edge.
+$(HANDOFF)/spm_column/spm_column_north_pins.csv: $(HANDOFF_SIGNED) $(PROJECT_ROOT)/scripts/north_pins.py
+	mkdir -p $(@D)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/north_pins.py --def $(HANDOFF_COLUMN_RESULTS)/6_final.def --expect 770 --output $@ \
+		|| { rm -f $@; exit 1; }
+
 # Manifest
-HANDOFF_VIEWS = $(HANDOFF_SPARE_LISTS_$(HANDOFF_RELEASE)) $(foreach level,spm_slice spm_column,$(level)/$(level).gds $(level)/$(level).v $(level)/$(level).lef \
+HANDOFF_VIEWS = $(HANDOFF_SPARE_LISTS_$(HANDOFF_RELEASE)) $(HANDOFF_EXTRA_VIEWS_$(HANDOFF_RELEASE)) $(foreach level,spm_slice spm_column,$(level)/$(level).gds $(level)/$(level).v $(level)/$(level).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).lib $(level)/$(level)_$(corner).spef) \
 	$(call level_sdcs,$(level))) \
 	$(patsubst $(HANDOFF)/%,%,$(HANDOFF_TIMING_REPORTS) $(HANDOFF_FLAT_REPORTS)) \
