@@ -1056,3 +1056,66 @@ release 2.3.
      - The north-edge rail and the empty M7 band (release 2.1 findings 2 and 4).
      - Release 2.3 feeds both north-edge rails at every strap and allows cells on those rows, and
        the band is removed ahead of detailed placement, so it holds cells again.
+
+Release 3.0 review
+==================
+
+The plan's release 3.0 (the narrow column) was reviewed once it was written, against the statement
+of work and release 2.3's routed layouts (OpenSTA on the column's DEF and extraction with the
+slice's slow view, the wire counts of ``scripts/spine_cuts.py`` and a scan of every 0.5 um of the
+spine's height, the grid analysis of run power-2, and the kit's layer rules). No layout of the new
+outline existed then. The review found no serious fault and five minor ones, each corrected in the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 1
+     - The free tracks of the spine took out only the tracks under each strap, not those beside
+       the rail via pads, and the cut at the strip's edge is not the busiest: release 2.3 has 354
+       M5 wires at y = 232.5 um, 50.6% of the tracks that the pads leave, against the plan's
+       46.2%.
+     - minor
+     - The plan gives both counts. The spine keeps its width, since release 2.3 routed the same
+       wires on the same tracks.
+     - run narrow-2 (global route overflow of the spine)
+   * - 2
+     - With the M5 spacing the via pads under the top rails block two or three pin tracks at each
+       strap (53 pins), not one or two.
+     - minor
+     - The plan gives the count. Pin access is judged at the first route.
+     - run narrow-2 (detailed route violations)
+   * - 3
+     - The drop estimate looked at the south corners, but release 2.3's worst point is the VSS
+       rail of the north edge (10.48 mV), and each VSS bump carries 5% less current, not 14%.
+     - minor
+     - The plan bases the estimate on the north rails and marks it as such until the grid
+       analysis of the routed column.
+     - run narrow-2 (static IR drop)
+   * - 4
+     - The plan's slice text used 1.08 um halos in y, where the flow sets 0.54 um: the rows above
+       the banks are 28.74 um and under the table 3.24 um.
+     - minor
+     - Corrected.
+     - ``scripts/check_floorplan.py`` (halos, channels), run narrow-1
+   * - 5
+     - The timing table left out the result crossbar, whose worst path in release 2.3 (+131.8 ps,
+       ``u_slice_1`` into the queue beside ``u_slice_2``) grows with the slice height to about
+       +97 ps, and no general bound covers that kind above +32.7 ps.
+     - minor
+     - The plan adds the path and times these paths first on the placed column.
+     - run narrow-2 (placed and sign-off timing)
+
+The other cases worked showed no fault. The area adds up to 43,844.0 um2 under 45,650 at a width
+of 126.468 um, and the slice's north origin lies on the top's rail pitch. The slice starts at
+53.98% and its macros, channel (6.76 um) and pins land where the plan says. At every third M5
+track the 770 north pins span 110.736 um, with ``clk`` and ``rst_n`` beside the centre. The far
+slices' trunk grows by 65 um, about 36 ps, for a flat insertion of about 542 ps, and the budget
+(11.4 ps a pin, 48.5 ps between pins) holds in all four contexts, mirrored or not, with a worst
+flat skew of about 74 ps at full tolerance. The timing figures of the plan's table were reproduced.

@@ -2577,7 +2577,8 @@ bank block, level with the outgoing pair pins, and its pins face the west band. 
 a 0.432 um grid in x and a 2.16 um grid in y. The outer x is the core's east edge (44.658 um) less
 the macro width, snapped down, and the inner x is the outer x less the channel and the macro width,
 snapped down. The table stands 4.32 um above the die's origin, and the banks start on the first
-2.16 um line at least 2.16 um above the table's top, which leaves room for both halos (1.08 um each).
+2.16 um line at least 2.16 um above the table's top. The halos are 1.08 um in x and 0.54 um in y,
+so about six rows stand between the table and the lower banks, and none between the stacked banks.
 
 .. list-table:: Macros of the narrow slice (um, R0)
    :header-rows: 1
@@ -2611,8 +2612,8 @@ snapped down. The table stands 4.32 um above the die's origin, and the banks sta
 The channel between the two bank columns comes out at 6.76 um, and the outer column stops 10 nm
 short of the core's edge. The west band runs from the core's west edge to the inner column's halo,
 19.55 um of rows over the full height, and holds the ingress and egress queues and the tag-match
-logic. The rows above the bank block, 28.2 um from its halo to the core's top and the full width,
-take the disambiguation queue and the bank ports beside the request pins. The 2.7 um of rows under
+logic. The rows above the bank block, 28.74 um from its halo to the core's top and the full width,
+take the disambiguation queue and the bank ports beside the request pins. The 3.24 um of rows under
 the table and the rows south of the outer banks (14 by 39 um) hold logic as well.
 
 The 288 pins stay on the west edge on M4 in release 2.3's order and are spread evenly over the
@@ -2692,8 +2693,13 @@ M7 supply straps cross each spine and take 60 of its M7 tracks.
      - 504 (503)
      -
 
-The usage is at most 46% on M5 at the strip's edge, so the spine keeps its width. The router may
-spread the same wires differently over the layers, and the split by layer is an estimate.
+The script takes out only the tracks under a strap. The via stacks from the rails up to each M7
+strap also leave M3 and M5 pads beside it, and with the spacing to them the free tracks of the new
+spine are about 953 on M3, 699 on M5 and 486 on M7. The busiest cuts lie a few um inside the
+strip's edge, where release 2.3 has 354 M5 wires (y = 232.5 um) and 394 M3 wires (y = 226.0 um),
+which is 50.6% and 41.3% of those tracks. Release 2.3 routed the same wires on the same tracks with
+no overflow there, so the spine keeps its width. The router may spread the wires differently over
+the layers, and the split by layer is an estimate.
 
 Release 2.3's strip is 28.08 um high: 3.24 um along the north edge for the port buffers, 17.28 um of
 port regions, 6.48 um for the arbiters and 1.08 um of halo. At 126.468 um wide the port regions keep
@@ -2781,8 +2787,11 @@ west of the die's centre less half the span, which is 63.234 - 55.368 = 7.866 um
 Each pin is 0.024 by 0.288 um on its own track, with two free M5 tracks between neighbours (0.12 um
 edge to edge). Every pin can leave southward on its own track, so pin wires take a third of the M5
 tracks in the edge band. At each M7 strap the via stacks onto the top two rails put M5 pads about
-0.2 um south of the pins, over about four tracks, so the one or two pins on those tracks leave on M4
-first. At release 2.3's pitch of 0.192 um at most one pin a strap stood over such a pad. The 63 south pins keep their order within the spine.
+0.2 um south of the pins, and with the M5 spacing of 0.072 um every track within 0.174 um of the
+strap is blocked there. Two or three pins a strap stand on such tracks (53 pins at the 21 straps
+under the pins) and leave on M4 first. Release 2.3 had one or two a strap (51 pins at 24 straps)
+and routed clean, so the access is judged at the first global and detailed route. The 63 south
+pins keep their order within the spine.
 
 Power grid
 ----------
@@ -2808,16 +2817,19 @@ eleven. Seven straps fall inside the spine:
 The bump plan's rule gives 14 rows of pads, 25 um apart from y = 10.84 um, VSS at the south, and
 six M9 straps a rail, so each rail gets 21 bumps (release 2.3 has 20 for VSS and 18 for VDD).
 
-The drop is an estimate, since no grid analysis of the new outline has been run. Release 2.3's top
-drops 1.50% (run power-2) and its slice 0.42% (run power-1), against 2.25% and 0.75%. The column draws
-the same 88.3 mW from 5.7% more area, through more bumps of each rail (21 VDD bumps instead of 18),
-so each bump carries about 14% less current. The straps keep their pitches, and a slice draws the
-same current from nearly the same area (7,053.6 against 7,084.4 um2), so its current travels no
-farther to an M7 strap of its rail, and the slice's drop stays about 0.42%. The far south corners
-lie closer to their nearest rows of pads than in release 2.3 (VSS at 10.84 instead of 18.72 um, VDD
-at 35.84 instead of 43.72 um). We therefore expect at most release 2.3's 1.50% at the top, with the
-slice's 0.42% on top of it, under both limits. The north-edge rails get the M3 jumpers at every M7
-strap under the pins, as in release 2.3.
+The drop is an estimate until the grid of the new outline is analysed. Release 2.3's top drops
+1.50% (run power-2) and its slice 0.42% (run power-1), against 2.25% and 0.75%. The top's worst
+point is not a south corner but the VSS rail of the top row at the north edge, 10.48 mV at
+(72.7, 259.2) um, between the M3 jumpers that feed it and 43.7 um from the nearest row of VSS
+bumps. VDD's worst is 8.83 mV (1.26%) in ``u_slice_2``. The column draws the same 88.3 mW from 5.7%
+more area, through 21 bumps a rail (release 2.3 has 20 VSS and 18 VDD), so each VSS bump carries
+about 5% less current and each VDD bump about 14% less. The straps keep their pitches, and a slice
+draws the same current from nearly the same area (7,053.6 against 7,084.4 um2), so its drop stays
+about 0.42%. The north-edge rails keep the M3 jumpers at every M7 strap under the pins, and their
+nearest VSS bumps are 35.8 um away instead of 43.7 um, while the south corners lie within 11 um of a
+row of bumps. We therefore expect at most release 2.3's 1.50% at the top, worst on the north rails,
+with the slice's 0.42% on top of it, under both limits. The first routed column's grid analysis
+decides this figure.
 
 Clock
 -----
@@ -2989,7 +3001,12 @@ The rates are release 2.3's repeater chains: 116.9 um for 144.5 ps into the requ
 177.2 um of BUFx6f chain for 211.0 ps from ``u_slice_3``. For the crossbars the table shows the
 worst estimate among the 40 worst paths of each kind. A path of these kinds can grow by at most 2 x 39.96 + 4.32 = 84.2
 um, so any path beyond those 40 keeps at least +97 ps (ports to the south spine) and +89 ps (slices
-to the ports). The worst estimate is the pair crossbar from a south slice to port 0, at +85 ps. The
+to the ports). The worst estimate is the pair crossbar from a south slice to port 0, at +85 ps.
+The result crossbar runs from a slice to the registers beside another slice. Its worst path in
+release 2.3, ``u_slice_1`` ``ro_token[40]`` into the queue beside ``u_slice_2``, keeps +131.8 ps,
+and grows by about 28.3 um to +96.7 to +98.2 ps, so it stays behind the pair crossbar. No bound
+like those above holds for every path of this kind short of +32.7 ps (all 84.2 um added to the
+worst), so these paths are timed first on the placed column. The
 slice's own clock to ``pr_`` time (401.9 ps in its view) is taken as it is, and the clock is taken
 as balanced at both ends as in release 2.3. The ring stays at the south end beside its pins, so its
 paths barely change. The RTL is unchanged and no path needs another stage, so the load to pair
