@@ -3026,7 +3026,7 @@ Place                         Sites (group centre, um)                          
 ============================  ==================================================  ======
 West band                     x = 10, y = 9 to 153 in steps of 16                 10
 Channel of the outer banks    x = 33, y = 46, 78, 110                             3
-South of the outer banks      (30, 4), (39, 20), (37, 36)                         3
+South of the outer banks      (32.5, 4), (39, 20), (37, 36)                       3
 Above the banks               (26, 136), (39, 136), (33, 151)                     3
 ============================  ==================================================  ======
 

@@ -21,6 +21,13 @@ set slice_pin_buffer BUFx4_ASAP7_75t_R
 if {[info exists ::env(SPM_LOW_POWER)] && $::env(SPM_LOW_POWER) == 1} {
   set slice_pin_buffer BUFx2_ASAP7_75t_R
 }
+
+# Release 3.0's slice has its root buffer beside its clock pin, so the pin's
+# driver no longer sets the slice's insertion, and the delay buffer on each
+# slice pin is a BUFx4 again.
+if {[info exists ::env(SPM_NARROW)] && $::env(SPM_NARROW) == 1} {
+  set slice_pin_buffer BUFx4_ASAP7_75t_R
+}
 column_delay_slice_pins slow $::env(SLICE_SINK_INSERTION_PS) $slice_pin_buffer
 
 set report $::env(REPORTS_DIR)/4_cts_clock.rpt

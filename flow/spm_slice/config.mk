@@ -102,8 +102,8 @@ export SLICE_TABLE_Y = 4.32
 export SLICE_ROOT_CELL = BUFx4_ASAP7_75t_R
 export SLICE_ROOT_OFFSET = 1.0
 export SLICE_ROOT_DISTANCE_MAX = 5.0
-export SPARE_SITES = $(foreach y,9 25 41 57 73 89 105 121 137 153,10 $(y)) \
-                     33 46  33 78  33 110  30 4  39 20  37 36  26 136  39 136  33 151
+export SPARE_SITES = $(foreach y,9 25 41 57 73 89 105 121 137 153,11 $(y)) \
+                     $(foreach y,44 64 84 104 124,33 $(y))  32.5 4  39 20  37 36  26 136  39 136  33 151
 endif
 
 # Clock tree, routing and final stages

@@ -81,7 +81,21 @@ foreach entry $::slice_macro_clock_pins {
   }
   set parent [slice_input_net $nearest]
 
-  # A clock gate is hung on the leaf's input as it stands.
+  # A clock gate is hung on the leaf's input as it stands. In the narrow
+  # slice (release 3.0) it goes one level higher, on the input of the buffer
+  # that drives that leaf: the gate takes about 35 ps more than a leaf buffer,
+  # so on the leaf's input the SRAM pins came that much after the flops and
+  # set both the slice's window and its latest sink.
+  if {![[$macro getMaster] isBlock] && [info exists ::env(SPM_NARROW)] && $::env(SPM_NARROW) == 1} {
+    set upper ""
+    foreach load [$parent getITerms] {
+      if {[$load isOutputSignal]} { set upper [$load getInst] }
+    }
+    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+      utl::error FLW 957 "no tree buffer drives [$parent getName] above SRAM clock gate $inst_name"
+    }
+    set parent [slice_input_net $upper]
+  }
   if {![[$macro getMaster] isBlock]} {
     $iterm connect $parent
     puts [format "SRAM clock gate %s on %s beside %s" $inst_name [$parent getName] [$nearest getName]]

@@ -312,6 +312,21 @@ The saving rests on the kit's SRAM views, which charge every clock edge. On macr
 charge clock power only when enabled, the saving would be mostly the gated branches' wires and the
 clock pins' load, well under a milliwatt for the column.
 
+Both power figures come from sign-off's own workload, which is the slice bench's. It accesses bank 0
+alone, in 74% of cycles, and never banks 1 to 3, so three of the four bank gates stay shut. The
+column's figure counts each of its four slices at that slice's figure. With one bank operation
+every cycle in every slice, the bound is 21.8 mW for the slice and 98.4 mW for the column, both
+under their goals (doc/design_review.rst, Release 2.3 review).
+
+The column's worst flat hold at FF is +3.8 ps, from `scan_in[11]` to the first flop of chain 11 in
+`u_slice_2` (run power-2). In `func` the scan inputs keep sign-off's port budget, with an input
+delay of 0 counted from the column's reference clock arrival (209.8 ps at FF). That flop sits late
+in the flat window and is clocked at 240.2 ps, and the path is two buffers (51.2 ps), which leaves
+51.2 - 30.4 - 10.0 (uncertainty) - 7.1 (hold time) = +3.8 ps. The column's own timing reads the
+slice through its fast view, in which the same path keeps at least the column's worst hold of
++10.4 ps, so repair left it alone. The view's hold check at that pin stands for the slice's
+average flop, and flat timing sees the actual one, 6.6 ps tighter. Every hold limit is met.
+
 For the chip team nothing changes at the pins: outline, ports, pin shapes and pin order at both
 levels are release 2.2's, which the frozen tables and the hand-off's abstract check hold. Power
 falls, and each level's typical Liberty view carries its signed-off power (leakage, and the
