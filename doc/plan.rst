@@ -2631,10 +2631,16 @@ window grew from 51.5 to 66.3 ps and the flat skew to 101.1 ps, because the tree
 been balanced for the root's old place. In release 3.0 the root is therefore placed before the tree.
 Ahead of the tree builder a BUFx4 is put 1 um inside the clock pin, at the pin's height, and every
 sink moves to its output, so the pin drives one short wire into one known input. The tree is then
-built from that buffer's output and balanced from its place. The column still drives each slice pin
-with a BUFx2 beside it, the cell that the slice's constraints name, so the slice sees in place the
-driver it was timed with. The narrow slice's window is measured as soon as its tree is built,
-against the budget under Clock below.
+built from that buffer's output and balanced from its place. The column drives each slice pin from
+its tree as needed, with a delay buffer where a pin comes early. The narrow slice's window is measured as
+soon as its tree is built, against the budget under Clock below.
+
+The first narrow slice (run narrow-1) had a window of 54.1 ps at SS, set by its SRAM pins: each
+SRAM clock gate hung on the input of the nearest ungated leaf buffer, as in release 2.3, and the
+gate takes about 35 ps more than a leaf buffer, so the SRAM pins came last. Each gate now hangs one
+level higher, on the input of the buffer that drives that leaf, and the window falls to 43.4 ps
+with the latest sink at 324.2 instead of 336.1 ps. The SRAMs' inputs lose the same 35 ps of setup,
+which the slice's worst path into the tag table (+87.9 ps at sign-off) can spare.
 
 Spine and north strip
 ---------------------
@@ -3018,19 +3024,24 @@ Spares
 The groups follow release 2.1 (Spare cells), with the same mix, one group kind a level and the same
 distance rule of 20 um to every functional cell. The sites leave about 2 um for legalization, so
 every point of the free rows lies within 18.3 um of a site. In the slice the free rows are the
-45.198 by 156.06 um die less the macros and their 1.08 um halos. A model over a 0.25 um grid of
-those rows gives a worst distance of 18.2 um with these 19 groups:
+45.198 by 156.06 um die less the macros and their halos. A model over a 0.25 um grid of those rows
+gave a worst distance of 18.2 um with 19 groups. The spare step judges the distance on the global
+placement, though, and there the placer leaves some cells over the inner banks before they are
+legalized; with 19 groups one of them lay 21.3 um from a spare (run narrow-1). The channel in front
+of the outer banks therefore takes five groups 20 um apart, and the band's column moves to
+x = 11 um, which brings every cell of the global placement within 19.1 um of a spare of each kind:
 
 ============================  ==================================================  ======
 Place                         Sites (group centre, um)                            Groups
 ============================  ==================================================  ======
-West band                     x = 10, y = 9 to 153 in steps of 16                 10
-Channel of the outer banks    x = 33, y = 46, 78, 110                             3
+West band                     x = 11, y = 9 to 153 in steps of 16                 10
+Channel of the outer banks    x = 33, y = 44 to 124 in steps of 20                5
 South of the outer banks      (32.5, 4), (39, 20), (37, 36)                       3
 Above the banks               (26, 136), (39, 136), (33, 151)                     3
 ============================  ==================================================  ======
 
-The 19 groups take 32.5 um2, 1.4% of release 2.3's slice standard-cell area (2,360.6 um2).
+The site south of the outer banks stands at x = 32.5 um, clear of the table's 1.08 um halo. The 21
+groups take 35.9 um2, 1.5% of release 2.3's slice standard-cell area (2,360.6 um2).
 
 At the top the spine keeps two columns of groups, 9 um inside its edges and now 17 groups tall,
 and the strip has two rows of seven groups 18 um apart. The groups beside the head registers, the
