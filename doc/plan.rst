@@ -2524,9 +2524,9 @@ Outline and area
 The column's pitch sets the slice's width. Two slices and the 36.072 um spine in 126.5 um leave
 45.21 um a slice, and the core is rounded down to 817 sites (44.118 um) with 0.54 um on each side,
 so the slice is 45.198 um wide and the column 2 x 45.198 + 36.072 = 126.468 um. Its height is two
-slices of 156.06 um (below), the 2.16 um channel and a north strip of 32.4 um, which makes 346.68 um.
+slices of 156.6 um (below), the 2.16 um channel and a north strip of 32.4 um, which makes 347.76 um.
 The old rule that tied the slice's height to its width no longer applies, since the width is fixed
-and the height follows from the area. The column is 2.74 times taller than wide.
+and the height follows from the area. The column is 2.75 times taller than wide.
 
 .. list-table:: Column area (um2)
    :header-rows: 1
@@ -2537,10 +2537,10 @@ and the height follows from the area. The column is 2.74 times taller than wide.
      - release 3.0
    * - four slices
      - 4 x 61.02 x 116.10 = 28,337.7
-     - 4 x 45.198 x 156.06 = 28,214.4
+     - 4 x 45.198 x 156.6 = 28,312.0
    * - spine, south edge to strip
      - 36.072 x 234.372 = 8,454.3
-     - 36.072 x 314.28 = 11,336.7
+     - 36.072 x 315.36 = 11,375.7
    * - channels between stacked slices
      - 2 x 61.02 x 2.172 = 265.1
      - 2 x 45.198 x 2.16 = 195.3
@@ -2549,12 +2549,12 @@ and the height follows from the area. The column is 2.74 times taller than wide.
      - 126.468 x 32.4 = 4,097.6
    * - column
      - 158.112 x 262.44 = 41,494.9
-     - 126.468 x 346.68 = 43,843.9
+     - 126.468 x 347.76 = 43,980.5
    * - limit
      -
      - 45,650
 
-The column stays 1,806 um2 under its limit, 5.7% over release 2.3. The slices keep their area and
+The column stays 1,670 um2 under its limit, 6.0% over release 2.3. The slices keep their area and
 the strip loses a little. The growth is the spine, which keeps its width and gets 80 um longer. In
 release 2.3 it holds 1,673.7 um2 of cells, 19.8% of its area, so the longer spine costs area but
 needs no more room. The channel in release 2.3 is 2.172 um because the placer snapped the north
@@ -2565,8 +2565,11 @@ Slice
 
 Release 2.3's slice floorplan (run power-1) gives 1,760.4 um2 of cells, 244.9 um2 of scan growth and
 1,685.4 um2 of macros. At the starting utilization of 54% the core needs 3,690.7 / 0.54 = 6,834.6
-um2, and at 44.118 um wide that is 154.92 um, rounded up to 574 rows (154.98 um). The die is 45.198
-by 156.06 um and the slice starts at 53.98%, against the same netlist's 53.53% in release 2.3's
+um2, and at 44.118 um wide that is 154.92 um, or 574 rows (154.98 um), where the slice starts at
+53.98%. The floorplan's own timing repair then adds about 8.5 um2 of buffers, which took the first
+narrow slice to 54.10% (run narrow-1). The outline is therefore sized at 53.8%: 155.49 um, rounded
+up to 576 rows (155.52 um), and the die is 45.198 by 156.6 um. The slice then starts at 53.79% by the
+netlist and 53.91% with the floorplan's buffers, against 53.53% and 53.66% in release 2.3's
 outline.
 
 The macros keep their orientation (R0, pins on the west edge on M4). The banks stand in two columns
@@ -2617,7 +2620,7 @@ take the disambiguation queue and the bank ports beside the request pins. The 3.
 the table and the rows south of the outer banks (14 by 39 um) hold logic as well.
 
 The 288 pins stay on the west edge on M4 in release 2.3's order and are spread evenly over the
-154.98 um core height, 0.538 um apart instead of 0.40 um. From the south they are ``scan_out``,
+155.52 um core height, 0.54 um apart instead of 0.40 um. From the south they are ``scan_out``,
 ``scan_in``, ``scan_en``, ``rst_n``, ``busy``, ``tag_mismatch``, ``dup_tag``, ``cfg_clear``, then
 the buses ``pr_``, ``ro_``, ``clk``, ``ri_``, ``op_`` and ``rq_``. The ``pr_`` pins then take about
 8 to 50 um, in front of the table (4.32 to 37.92 um), and ``clk`` lands at about 75 um. In release
@@ -2645,7 +2648,7 @@ which the slice's worst path into the tag table (+87.9 ps at sign-off) can spare
 Spine and north strip
 ---------------------
 
-The spine keeps its 36.072 um and runs 314.28 um from the south edge to the strip, and the channel
+The spine keeps its 36.072 um and runs 315.36 um from the south edge to the strip, and the channel
 between the north and south slice stays 2.16 um. The spine's crossings follow from the netlist.
 Every wire that crosses a horizontal cut of the spine joins logic on one side of the cut to logic
 on the other. Release 3.0 has the same netlist and the same order along the spine (strip, north
@@ -2670,7 +2673,7 @@ M7 supply straps cross each spine and take 60 of its M7 tracks.
      - M5 used
      - M7 wires
      - M7 used
-   * - strip's lower edge (234.5, 314.3 um)
+   * - strip's lower edge (234.5, 315.4 um)
      - 331
      - 33.0%
      - 347
@@ -2827,10 +2830,10 @@ The drop is an estimate until the grid of the new outline is analysed. Release 2
 1.50% (run power-2) and its slice 0.42% (run power-1), against 2.25% and 0.75%. The top's worst
 point is not a south corner but the VSS rail of the top row at the north edge, 10.48 mV at
 (72.7, 259.2) um, between the M3 jumpers that feed it and 43.7 um from the nearest row of VSS
-bumps. VDD's worst is 8.83 mV (1.26%) in ``u_slice_2``. The column draws the same 88.3 mW from 5.7%
+bumps. VDD's worst is 8.83 mV (1.26%) in ``u_slice_2``. The column draws the same 88.3 mW from 6.0%
 more area, through 21 bumps a rail (release 2.3 has 20 VSS and 18 VDD), so each VSS bump carries
 about 5% less current and each VDD bump about 14% less. The straps keep their pitches, and a slice
-draws the same current from nearly the same area (7,053.6 against 7,084.4 um2), so its drop stays
+draws the same current from nearly the same area (7,078.0 against 7,084.4 um2), so its drop stays
 about 0.42%. The north-edge rails keep the M3 jumpers at every M7 strap under the pins, and their
 nearest VSS bumps are 35.8 um away instead of 43.7 um, while the south corners lie within 11 um of a
 row of bumps. We therefore expect at most release 2.3's 1.50% at the top, worst on the north rails,
@@ -3024,7 +3027,7 @@ Spares
 The groups follow release 2.1 (Spare cells), with the same mix, one group kind a level and the same
 distance rule of 20 um to every functional cell. The sites leave about 2 um for legalization, so
 every point of the free rows lies within 18.3 um of a site. In the slice the free rows are the
-45.198 by 156.06 um die less the macros and their halos. A model over a 0.25 um grid of those rows
+45.198 by 156.6 um die less the macros and their halos. A model over a 0.25 um grid of those rows
 gave a worst distance of 18.2 um with 19 groups. The spare step judges the distance on the global
 placement, though, and there the placer leaves some cells over the inner banks before they are
 legalized; with 19 groups one of them lay 21.3 um from a spare (run narrow-1). The channel in front
@@ -3056,10 +3059,13 @@ North strip              x = 9 to 117 in steps of 18, y = 322 and 337           
 Head registers           (21.6, 330), (49.3, 330), (77, 330), (104.7, 330)             4
 Mode register            (56, 311)                                                     1
 Ring node                (54.2, 2), (72.2, 2), (54.2, 18), (72.2, 18), (72.2, 72)      5
+Above the upper slices   (36, 317.5), (90.5, 317.5)                                    2
 =======================  ============================================================  ======
 
-The 58 groups take 86.4 um2, 2.15% of release 2.3's top standard-cell area (4,024.5 um2), a little
+The 60 groups take 89.4 um2, 2.2% of release 2.3's top standard-cell area (4,024.5 um2), a little
 over the 1% to 2% that we aim for. The spine alone needs 34 groups to keep every cell within reach,
-and the longer spine's repeaters will add to the area that the share is counted against. Release
-2.3's two groups above the upper slices filled gaps of 23 um between the strip's groups, and the
-strip's groups now stand 18 um apart, so they are left out.
+and the longer spine's repeaters will add to the area that the share is counted against. The plan
+first left out release 2.3's two groups above the upper slices, since the strip's groups now stand
+18 um apart. The spare step judges the global placement, though, where repeaters still stand over
+the slices' inner corners, and one of them lay 26.1 um from a spare (run narrow-2), so the two
+groups are back, at the slices' inner corners.

@@ -98,10 +98,10 @@ SPARE_PLAN_SLICE_LP = $(SPARE_PLAN_SLICE) --unused-distance $(SPARE_DISTANCE_UM)
 SPARE_PLAN_COLUMN_LP = --lef $(SLICE_VIEWS)/spm_slice.lef --groups 52 --mix $(call spare_mix,ASAP7_75t_SL),ao22=AO22x2_ASAP7_75t_SL:2,dff=SDFHx1_ASAP7_75t_SL:1 \
 	--unused-distance $(SPARE_DISTANCE_UM)
 # Release 3.0 (NARROW=1) has groups of its own at both levels: 21 in the
-# slice and 58 at the top (doc/plan.rst, Release 3.0).
+# slice and 60 at the top (doc/plan.rst, Release 3.0).
 SPARE_PLAN_SLICE_N = --groups 21 --mix $(call spare_mix,ASAP7_75t_R),ao22=AO22x2_ASAP7_75t_R:1,dff=SDFHx1_ASAP7_75t_R:2 \
 	--unused-distance $(SPARE_DISTANCE_UM)
-SPARE_PLAN_COLUMN_N = --lef $(SLICE_VIEWS)/spm_slice.lef --groups 58 --mix $(call spare_mix,ASAP7_75t_SL),ao22=AO22x2_ASAP7_75t_SL:2,dff=SDFHx1_ASAP7_75t_SL:1 \
+SPARE_PLAN_COLUMN_N = --lef $(SLICE_VIEWS)/spm_slice.lef --groups 60 --mix $(call spare_mix,ASAP7_75t_SL),ao22=AO22x2_ASAP7_75t_SL:2,dff=SDFHx1_ASAP7_75t_SL:1 \
 	--unused-distance $(SPARE_DISTANCE_UM)
 SPARE_PLAN_LINE = $(if $(filter 1,$(NARROW)),_N,$(if $(filter 1,$(LP)),_LP))
 

@@ -156,9 +156,9 @@ GRADE_SLICE_SINK_INSERTION_900s = 223.4
 # Release 2.3's slice, with its SRAM clocks gated: 258.03 - 27.52 ps (run
 # power-1, the slice).
 GRADE_SLICE_SINK_INSERTION_900lp = 230.5
-# Release 3.0's slice, with its root clock buffer at the pin: 291.16 - 2.94 ps
+# Release 3.0's slice, with its root clock buffer at the pin: 299.43 - 3.00 ps
 # (run narrow-1, the slice).
-GRADE_SLICE_SINK_INSERTION_900n = 288.2
+GRADE_SLICE_SINK_INSERTION_900n = 296.4
 
 # Settings above that reach the flow, in a file rewritten only when one of
 # them changes, so that the stages that read them are redone then.

@@ -18,14 +18,14 @@ keep = ["ports", "pin_order"]
 reason = "release 3.0 lays release 2.3's slice out afresh at the narrow column's width, so the outline, pin places, cells, nets, wires, clock tree and layers all change"
 
 # Outline of the plan: two slices and the 36.072 um spine within the column's
-# 126.5 um, and the height that 54% gives at that width (doc/plan.rst, Release 3.0)
+# 126.5 um, and the height that the area gives at that width (doc/plan.rst, Release 3.0)
 [[goal]]
 figure = "die_width_um"
 max = 45.214
 
 [[goal]]
 figure = "die_area_um2"
-max = 7054
+max = 7079
 
 # Power with the SRAM clocks gated, under sign-off's own workload at 1.111 ns, as release 2.3
 [[goal]]

@@ -130,14 +130,15 @@ endif
 # its edges, now 17 groups tall. The strip's two rows of groups stand 18 um
 # apart, with one beside each port's head registers and one by the mode
 # register at the spine's north end, and the five groups by the ring node keep
-# their places. The strip's closer groups make the two above the upper slices
-# of release 2.3 unneeded.
+# their places. Two more stand just above the upper slices' inner corners,
+# where global placement leaves repeaters over the slices' edges (one was
+# 26.1 um from an AOI21 spare in run narrow-2).
 # No placement band is set along the spine until global route asks for one.
 ifeq ($(SPM_NARROW),1)
 export SPARE_SITES = $(foreach x,54.2 72.2,$(foreach y,9 27 45 63 81 99 117 135 153 171 189 207 225 243 261 279 297,$(x) $(y))) \
                      $(foreach x,9 27 45 63 81 99 117,$(foreach y,322 337,$(x) $(y))) \
                      21.6 330  49.3 330  77 330  104.7 330  56 311 \
-                     54.2 2  72.2 2  54.2 18  72.2 18  72.2 72
+                     54.2 2  72.2 2  54.2 18  72.2 18  72.2 72  36 317.5  90.5 317.5
 export COLUMN_PLACEMENT_BLOCKAGES =
 endif
 

@@ -92,12 +92,16 @@ endif
 # Narrow column (release 3.0)
 # The column's pitch sets the slice's width: two slices and the 36.072 um spine
 # in at most 126.5 um leave a core of 817 sites (44.118 um), and the height
-# follows from the area at 54%. The tag table stands south of the banks
+# follows from the area. It is sized at 53.8%, since the floorplan's timing
+# repair adds buffers after this count (8.5 um2, which took 53.98% to 54.10%
+# in run narrow-1).
+# The tag table stands south of the banks
 # (macros.tcl), and the clock tree's root beside the clock pin (cts_pre.tcl).
 # The spare groups cover the west band in one column, the channel in front of
 # the outer banks, the rows south of them and the rows above the banks.
 ifeq ($(SPM_NARROW),1)
 export SLICE_CORE_WIDTH = 44.118
+export SLICE_UTILIZATION = 0.538
 export SLICE_TABLE_Y = 4.32
 export SLICE_ROOT_CELL = BUFx4_ASAP7_75t_R
 export SLICE_ROOT_OFFSET = 1.0
