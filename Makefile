@@ -347,8 +347,9 @@ corner_name = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 .PHONY: handoff-sdc-check FORCE
 
 # Scripts and constraints behind the views
+HANDOFF_BUMPS = $(PROJECT_ROOT)/signoff/spm_column$(if $(filter 3.0,$(HANDOFF_RELEASE)),_narrow).bumps.toml
 HANDOFF_CHECKS = $(addprefix $(PROJECT_ROOT)/scripts/,check_gds.py check_abstract.py check_liberty.py liberty_power.py) \
-	$(PROJECT_ROOT)/signoff/spm_column.shared.toml
+	$(HANDOFF_BUMPS)
 $(eval $(call content_stamp,handoff_checks,$(HANDOFF_CHECKS)))
 $(eval $(call content_stamp,handoff_slice_sdc,$(PROJECT_ROOT)/constraints/spm_slice.sdc $(HANDOFF_TIMING_FILES)))
 $(eval $(call content_stamp,handoff_column_sdc,$(PROJECT_ROOT)/constraints/spm_column.sdc $(HANDOFF_TIMING_FILES)))
@@ -410,7 +411,7 @@ $(HANDOFF)/spm_column/spm_column.lef: $(COLUMN_VIEWS)/spm_column.lef $(HANDOFF_S
 	@for file in $(HANDOFF_PINS_LIKE_$(HANDOFF_RELEASE)); do \
 		test -f $$file || { echo "missing $$file: make the hand-off of the release before first"; exit 1; }; done
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_abstract.py --lef $< --def $(HANDOFF_COLUMN_RESULTS)/6_final.def --macro spm_column \
-		--supply VDD=M9 --supply VSS=M9 --feed-points $(PROJECT_ROOT)/signoff/spm_column.shared.toml \
+		--supply VDD=M9 --supply VSS=M9 --feed-points $(HANDOFF_BUMPS) \
 		$(addprefix --allow-past-outline ,$(COLUMN_PAST_OUTLINE)) $(addprefix --pins-like ,$(HANDOFF_PINS_LIKE_$(HANDOFF_RELEASE))) \
 		$(HANDOFF_ABSTRACT_OPTIONS_$(HANDOFF_RELEASE))
 	mkdir -p $(@D) && cp $< $@

@@ -1,5 +1,5 @@
 # Scratchpad column top level: spine, crossbars, port queues and ring around four slices
-include = ["signoff/spm_column.limits.toml", "signoff/spm_column.shared.toml"]
+include = ["signoff/spm_column.limits.toml", "signoff/spm_column.shared.toml", "signoff/spm_column.bumps.toml"]
 design = "designs/spm_column.json"
 patience = 3
 

@@ -1,7 +1,7 @@
 # Scratchpad column top level of the 900 MHz grade (release 2.0): release 1.1's function, from
 # the RTL patched by ECO 1 (make eco-tree), synthesized, placed, clocked and routed afresh at
 # 1.111 ns around four slices of the same grade.
-include = ["signoff/spm_column_900.limits.toml", "signoff/spm_column.shared.toml"]
+include = ["signoff/spm_column_900.limits.toml", "signoff/spm_column.shared.toml", "signoff/spm_column.bumps.toml"]
 design = "designs/spm_column_900.json"
 patience = 3
 

@@ -1,7 +1,7 @@
 # Scratchpad column top level, ECO 1 (release 1.1): interleave mode 3 as a functional ECO on the
 # routed column of release 1.0. The RTL is the patched copy (make eco-tree); the layout is release
 # 1.0's routed database with the ECO's cells added by flow/spm_column/eco.tcl.
-include = ["signoff/spm_column.limits.toml", "signoff/spm_column.shared.toml"]
+include = ["signoff/spm_column.limits.toml", "signoff/spm_column.shared.toml", "signoff/spm_column.bumps.toml"]
 design = "designs/spm_column_eco.json"
 patience = 3
 

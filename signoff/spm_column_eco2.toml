@@ -2,7 +2,7 @@
 # readable at STATUS [7:6], as a metal-only ECO on the routed column of release 2.1. The RTL is
 # ECO 2's patched copy (make eco-tree ECO_LEVEL=2); the layout is release 2.1's routed database
 # with its spare cells wired up by flow/spm_column/eco2.tcl.
-include = ["signoff/spm_column_900.limits.toml", "signoff/spm_column.shared.toml"]
+include = ["signoff/spm_column_900.limits.toml", "signoff/spm_column.shared.toml", "signoff/spm_column.bumps.toml"]
 design = "designs/spm_column_eco2.json"
 patience = 3
 

@@ -1,7 +1,7 @@
 # Scratchpad column top level of release 2.3: release 2.2's function (ECO 1 and ECO 2 in the
 # RTL, make change-tree) laid out afresh around four slices of release 2.3, whose SRAM clocks
 # are gated.
-include = ["signoff/spm_column_900.limits.toml", "signoff/spm_column.shared.toml"]
+include = ["signoff/spm_column_900.limits.toml", "signoff/spm_column.shared.toml", "signoff/spm_column.bumps.toml"]
 design = "designs/spm_column_lp.json"
 patience = 3
 

@@ -1,7 +1,7 @@
 # Scratchpad column top level of release 3.0, the narrow column: release 2.3's design (ECO 1,
 # ECO 2 and the SRAM clock gates, make change-tree) laid out afresh at most 126.5 um wide around
 # four slices of the same release.
-include = ["signoff/spm_column_narrow.limits.toml", "signoff/spm_column.shared.toml"]
+include = ["signoff/spm_column_narrow.limits.toml", "signoff/spm_column.shared.toml", "signoff/spm_column_narrow.bumps.toml"]
 design = "designs/spm_column_narrow.json"
 patience = 3
 

@@ -1,7 +1,7 @@
 # Scratchpad column top level of release 2.1: the 900 MHz grade of release 2.0 laid out again
 # with spare cells, around four slices of release 2.1. The function is release 1.1's (the RTL
 # patched by ECO 1, make eco-tree).
-include = ["signoff/spm_column_900.limits.toml", "signoff/spm_column.shared.toml"]
+include = ["signoff/spm_column_900.limits.toml", "signoff/spm_column.shared.toml", "signoff/spm_column.bumps.toml"]
 design = "designs/spm_column_spares.json"
 patience = 3
 
