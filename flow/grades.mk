@@ -91,6 +91,13 @@ $(error release 3.0 is release 2.3 in a new outline: give GRADE=900 SPARES=1 LP=
 endif
 endif
 export SPM_NARROW := $(NARROW)
+
+# The flows repeat a layout exactly only at a fixed thread count, and release
+# 3.0's layouts were built and recorded at eight threads a flow.
+ifeq ($(NARROW),1)
+THREADS ?= 8
+COLUMN_THREADS ?= 8
+endif
 LINE = $(GRADE)$(if $(filter 1,$(NARROW)),n,$(if $(filter 1,$(LP)),lp,$(if $(filter 1,$(SPARES)),s)))
 
 # Build folders: the 800 MHz grade keeps the folders of releases 1.0 and 1.1.

@@ -22,13 +22,17 @@ if {[info exists ::env(SPM_LOW_POWER)] && $::env(SPM_LOW_POWER) == 1} {
   set slice_pin_buffer BUFx2_ASAP7_75t_R
 }
 
-# Release 3.0's slice has its root buffer beside its clock pin, so the pin's
-# driver no longer sets the slice's insertion, and the delay buffer on each
-# slice pin is a BUFx4 again.
+# Release 3.0's slice has its root buffer beside its clock pin, so the cell
+# that drives the pin hardly matters, but the wire to it still does: driven
+# straight from a leaf of the spine, each slice came 5.5 to 6.2 ps later in
+# place than alone at SS (run narrow-2, first column). Every slice pin
+# therefore gets one BUFx2 beside it, the cell that the slice's constraints
+# name, and further ones only where it still comes early.
+set slice_pin_minimum 0
 if {[info exists ::env(SPM_NARROW)] && $::env(SPM_NARROW) == 1} {
-  set slice_pin_buffer BUFx4_ASAP7_75t_R
+  set slice_pin_minimum 1
 }
-column_delay_slice_pins slow $::env(SLICE_SINK_INSERTION_PS) $slice_pin_buffer
+column_delay_slice_pins slow $::env(SLICE_SINK_INSERTION_PS) $slice_pin_buffer $slice_pin_minimum
 
 set report $::env(REPORTS_DIR)/4_cts_clock.rpt
 file delete $report

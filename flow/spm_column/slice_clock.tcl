@@ -17,7 +17,7 @@ proc column_late_arrival {pin corner} {
   return $late
 }
 
-proc column_delay_slice_pins {corner insertion buffer_cell} {
+proc column_delay_slice_pins {corner insertion buffer_cell {minimum 0}} {
   set block [ord::get_db_block]
   set flops {}
   set slices {}
@@ -43,13 +43,14 @@ proc column_delay_slice_pins {corner insertion buffer_cell} {
 
   # A pin stops within half a buffer of its target. A buffer and its wire
   # add about 40 ps at SS, and each pin's last step is measured as it goes.
+  # A pin gets at least the minimum number of buffers, early or not.
   foreach slice $slices {
     set pin [get_pins $slice/clk]
     set latency [column_late_arrival $pin $corner]
     set start $latency
     set count 0
     set step 40.0
-    while {$target - $latency > $step / 2 && $count < 4} {
+    while {$count < $minimum || ($target - $latency > $step / 2 && $count < 4)} {
       incr count
       insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
         -buffer_name ${slice}_clock_delay -net_name ${slice}_clock_delay
