@@ -2634,9 +2634,12 @@ window grew from 51.5 to 66.3 ps and the flat skew to 101.1 ps, because the tree
 been balanced for the root's old place. In release 3.0 the root is therefore placed before the tree.
 Ahead of the tree builder a BUFx4 is put 1 um inside the clock pin, at the pin's height, and every
 sink moves to its output, so the pin drives one short wire into one known input. The tree is then
-built from that buffer's output and balanced from its place. The column drives each slice pin from
-its tree as needed, with a delay buffer where a pin comes early. The narrow slice's window is measured as
-soon as its tree is built, against the budget under Clock below.
+built from that buffer's output and balanced from its place. The cell that drives the pin then
+hardly matters, but the wire to it still sets the slew at the root's input: driven straight from a
+leaf of the spine's tree, each slice came 5.5 to 6.2 ps later in place than alone at SS (run
+narrow-2). The column therefore keeps one BUFx2 beside each slice pin, the cell that the slice's
+constraints name, which brings that to 1.4 to 1.8 ps. The narrow slice's window is measured as soon
+as its tree is built, against the budget under Clock below.
 
 The first narrow slice (run narrow-1) had a window of 54.1 ps at SS, set by its SRAM pins: each
 SRAM clock gate hung on the input of the nearest ungated leaf buffer, as in release 2.3, and the
