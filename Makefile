@@ -56,12 +56,13 @@ ci-eco2:
 
 # Release 2.3's bench, trace comparison with release 2.2, its fault and the
 # mutants of its RTL, then release 3.0's slice (the same RTL in the narrow
-# column's outline) through placement with its constraints and taps
+# column's outline) through placement with its constraints and taps, at the
+# thread count that its layout was recorded at, so that CI places it the same
 ci-change:
 	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 change-tree
 	$(SIGNOFF) run signoff/spm_slice_lp.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/slice_lp_bench
 	$(MAKE) --no-print-directory trace-compare trace-compare-fault gate-clock-test change-mutants TRACE_JOBS=$(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 NARROW=1 change-tree slice-ci ci-early
+	$(MAKE) --no-print-directory GRADE=900 SPARES=1 LP=1 NARROW=1 THREADS=8 change-tree slice-ci ci-early
 
 # Murphi models of the ordering rules, outside CI
 model:
