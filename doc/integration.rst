@@ -820,3 +820,47 @@ Swapping release 2.2 for 2.3
 
 Replace both levels' views. The frozen tables and the abstract check guarantee the same outline,
 pins and pin order; the timing views, SPEF, netlists and GDS are all new.
+
+Release 3.0
+===========
+
+Release 3.0 is a derivative for an accelerator of 20 columns, whose column pitch leaves this block
+126.5 um. It is release 2.3's design (function, ECO 1 and ECO 2, the SRAM clock gates and the
+900 MHz limits) laid out afresh at both levels in a narrow outline (doc/plan.rst, Release 3.0).
+Release 2.3 stays the release of the standard column.
+
+What changes for software
+-------------------------
+
+Nothing. The RTL and both netlists are release 2.3's, and every port and the ring behave as in
+release 2.3.
+
+What changes for the chip team
+------------------------------
+
+- Outline. The column is 126.468 by 347.76 um (43,980.5 um2), 2.75 times taller than wide, and
+  abuts its processing-element column along the north edge as before. Each slice is 45.198 by
+  156.6 um. The ports and their order at both levels are release 2.3's, which the sign-off runs'
+  frozen tables hold.
+- North pins. The 770 north pins stand on every third M5 track (0.144 um apart), from x = 7.836 to
+  118.572 um, with ``clk`` and ``rst_n`` at the centre. The hand-off lists each one's layer and
+  centre in ``spm_column/spm_column_north_pins.csv``, from west to east, for the processing-element
+  column's own pin plan. The 63 south pins stay within the spine, in release 2.3's order.
+- Clock. Each slice's root clock buffer stands beside its clock pin, so the cell that drives the
+  pin no longer sets the slice's insertion. The column still drives each slice pin with a BUFx2
+  beside it, the cell that the slice's constraints name, because the wire to the pin sets the
+  root's input slew. The slice's insertion from its pin and the pin budget are new; the hand-off's
+  budgets give them, and the column's flat insertion and skew stay within 600 ps and 100 ps.
+- Grid and bumps. The column's supply straps keep release 2.3's layers, widths and pitches. Its
+  bump plan is its own, 21 bumps a rail (``signoff/spm_column_narrow.bumps.toml``), and the drop
+  is judged against it.
+- Spares. The slice has 21 spare groups and the column 60, at new sites; the spare lists come
+  with the views.
+- Masks. Every layer is new.
+
+Placing a narrow column
+-----------------------
+
+Use release 3.0's views in place of release 2.3's wherever the column pitch is 126.5 um. The
+abstracts, timing views, SPEF, netlists and GDS are all new, and no view of release 2.3 fits the
+narrow outline.
