@@ -75,6 +75,15 @@ release-2.3     column-6b  flat timing, 5 ps missed    +98.1      0    +6.3   --
 release-2.3     slice-4c   release sign-off, PASS      +106.2     0    +5.2   0         0    2,360.6
 release-2.3     column-6d  release sign-off, PASS      +115.2     0    +10.4  1         0    4,024.5
 release-2.3     column-6d  flat timing, budget met     +98.1      0    +3.8   --        --   4,024.5
+narrow-1        slice-5a   sign-off, PASS, 54.10%      +84.5      0    +12.9  0         0    2,375.5
+narrow-1        slice-5b   sign-off, PASS, 54.10%      +87.9      0    +12.8  0         0    2,368.4
+narrow-1        slice-5c   sign-off, PASS              +49.3      0    +13.1  0         0    2,393.1
+narrow-2        column-7a  final report, stopped       +22.7      0    +10.9  1         --   --
+narrow-2        column-7b  flat timing, budget met     +34.2      0    +12.1  --        --   --
+narrow-2        column-7c  sign-off, FAIL (ir)         +59.8      0    +11.8  1         0    4,084.0
+narrow-2        column-7c  flat timing, 5 ps missed    +46.7      0    +8.3   --        --   4,084.0
+narrow-2        column-7d  sign-off, PASS              +83.9      0    +12.0  1         0    4,135.6
+narrow-2        column-7d  flat timing, budget met     +46.7      0    +12.3  --        --   4,135.6
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========
 
 Failed runs

@@ -127,6 +127,32 @@ spm_column_lp,setup_slack_ns,0.115249
 spm_column_lp,synth_cells,15522
 spm_column_lp,timed_endpoints,24236
 spm_column_lp,wire_length_um,262790
+spm_column_narrow,bench_load_pair_latency_cycles,11
+spm_column_narrow,bench_mem_tokens_per_cycle,4
+spm_column_narrow,bench_mixed10_mem_tokens_per_cycle,4
+spm_column_narrow,bench_mixed10_operand_tokens_per_cycle,3.272
+spm_column_narrow,bench_mixed50_mem_tokens_per_cycle,4
+spm_column_narrow,bench_mixed50_operand_tokens_per_cycle,4
+spm_column_narrow,bench_mode3_mem_tokens_per_cycle,4
+spm_column_narrow,bench_mode3_operand_tokens_per_cycle,4
+spm_column_narrow,bench_operand_tokens_per_cycle,4
+spm_column_narrow,bench_random_mem_tokens_per_cycle,2.52
+spm_column_narrow,bench_random_operand_tokens_per_cycle,2.334
+spm_column_narrow,bench_south_mem_tokens_per_cycle,2
+spm_column_narrow,bench_south_operand_tokens_per_cycle,2
+spm_column_narrow,cell_area_um2,4135.65
+spm_column_narrow,core_area_um2,43980.5
+spm_column_narrow,die_area_um2,43980.5
+spm_column_narrow,excepted_endpoints,104
+spm_column_narrow,exceptions,12
+spm_column_narrow,hold_slack_ns,0.011984
+spm_column_narrow,max_delays_ns,1.111
+spm_column_narrow,period_ns,1.111
+spm_column_narrow,power_mw,89.1051
+spm_column_narrow,setup_slack_ns,0.083939
+spm_column_narrow,synth_cells,15522
+spm_column_narrow,timed_endpoints,24236
+spm_column_narrow,wire_length_um,297313
 spm_column_spares,bench_load_pair_latency_cycles,11
 spm_column_spares,bench_mem_tokens_per_cycle,4
 spm_column_spares,bench_mixed10_mem_tokens_per_cycle,4
@@ -226,6 +252,31 @@ spm_slice_lp,setup_slack_ns,0.106245
 spm_slice_lp,synth_cells,10494
 spm_slice_lp,timed_endpoints,14438
 spm_slice_lp,wire_length_um,87897.9
+spm_slice_narrow,bench_load_pair_latency_cycles,11
+spm_slice_narrow,bench_mem_tokens_per_cycle,4
+spm_slice_narrow,bench_mixed10_mem_tokens_per_cycle,4
+spm_slice_narrow,bench_mixed10_operand_tokens_per_cycle,3.272
+spm_slice_narrow,bench_mixed50_mem_tokens_per_cycle,4
+spm_slice_narrow,bench_mixed50_operand_tokens_per_cycle,4
+spm_slice_narrow,bench_mode3_mem_tokens_per_cycle,4
+spm_slice_narrow,bench_mode3_operand_tokens_per_cycle,4
+spm_slice_narrow,bench_operand_tokens_per_cycle,4
+spm_slice_narrow,bench_random_mem_tokens_per_cycle,2.52
+spm_slice_narrow,bench_random_operand_tokens_per_cycle,2.334
+spm_slice_narrow,bench_south_mem_tokens_per_cycle,2
+spm_slice_narrow,bench_south_operand_tokens_per_cycle,2
+spm_slice_narrow,cell_area_um2,2393.15
+spm_slice_narrow,core_area_um2,6861.23
+spm_slice_narrow,die_area_um2,7078.01
+spm_slice_narrow,excepted_endpoints,0
+spm_slice_narrow,exceptions,2
+spm_slice_narrow,hold_slack_ns,0.013079
+spm_slice_narrow,period_ns,1.111
+spm_slice_narrow,power_mw,19.3982
+spm_slice_narrow,setup_slack_ns,0.049327
+spm_slice_narrow,synth_cells,10494
+spm_slice_narrow,timed_endpoints,14438
+spm_slice_narrow,wire_length_um,98864.3
 spm_slice_spares,bench_load_pair_latency_cycles,11
 spm_slice_spares,bench_mem_tokens_per_cycle,4
 spm_slice_spares,bench_mixed10_mem_tokens_per_cycle,4

@@ -338,6 +338,52 @@ column's north-edge rails are fed at every strap and cells stand on those rows a
 along the M7 strap at x = 78.3 um holds cells again, and the column has five more spare groups
 beside the ring node and two above the upper slices.
 
+## Release 3.0 (narrow column, a derivative)
+
+Release 3.0 is a derivative for an accelerator of 20 columns, whose column pitch leaves this block
+at most 126.5 um. It is release 2.3's design (the same RTL and netlists, the SRAM clock gates and the
+900 MHz grade) laid out afresh at both levels in a narrow outline: 126.468 by 347.76 um, with two
+slices of 45.198 by 156.6 um on each side of the 36.072 um spine and a 32.4 um north strip
+(doc/plan.rst, Release 3.0). Release 2.3 stays the release of the standard column. `GRADE=900
+SPARES=1 LP=1 NARROW=1` picks its folders under `build/g900n`, and `signoff/spm_slice_narrow.toml`
+and `signoff/spm_column_narrow.toml` judge it under the locked limits of the derivative.
+
+Both levels are in **SIGNOFF PASS** in the working checkout with `--record`: spm_slice_narrow (30
+passed, run narrow-1) and spm_column_narrow (31 passed, run narrow-2), with every own check passing.
+
+| Target | Limit | Slice | Column | Run |
+|---|---|---|---|---|
+| Width | column at most 126.5 um | 45.198 um (45.214 left by the column) | 126.468 um | narrow-1, narrow-2 |
+| Area | column at most 45,650 um2; plan 43,980.5 | 7,078.0 um2 | 43,980.5 um2 | narrow-2 |
+| Starting utilization | at most 54% | 53.91% | | narrow-1 |
+| Setup at SS, 1.111 ns, with 5% OCV | slack >= 0 | +49.3 ps | +83.9 ps; flat +46.7 ps | narrow-1, narrow-2 |
+| Hold at FF | slack >= 0 | +13.1 ps | +12.0 ps; flat +12.3 ps | narrow-1, narrow-2 |
+| Flat insertion and skew, SS | 600 ps, 100 ps | window 29.2 ps | 543.4 ps, 55.9 ps | narrow-2 |
+| Slice pin budget at SS, all four slices | 209.2 +- 18.5 ps | | 8.7 to 14.3 ps off | narrow-2 |
+| Slice in place against alone, SS | own check, 5 ps | | 1.4 to 1.8 ps | narrow-2 |
+| Power at TT, sign-off's workload | slice 23.2 mW, column 101.8 mW | 19.40 mW | 89.11 mW | narrow-1, narrow-2 |
+| Static IR drop | 0.75% slice, 2.25% top | 0.444% | 1.38% | narrow-1, narrow-2 |
+| Hold buffers, SLVT cells | < 10%, <= 28% | 8.15%, 0.27% | 4.3%, 5.1% | narrow-1, narrow-2 |
+| Memory and operand tokens a cycle, load to pair | >= 4.0, <= 13 cycles | | 4.000, 4.000, 11 | narrow-2 |
+
+The power figures come from sign-off's workload, the slice bench's, which accesses bank 0 alone;
+the column's counts each slice at the slice's figure. At one bank operation every cycle the bound
+is about 21.8 mW for the slice and 98.4 mW for the column, as in release 2.3.
+
+What the chip team gets: the outline above; the 770 north pins on every third M5 track (0.144 um
+apart) from x = 7.836 to 118.572 um, port 0 at the west, with `clk` and `rst_n` at 63.13 and
+63.28 um, listed pin by pin in the hand-off (`spm_column_north_pins.csv`); the slice clock budget
+(pin latency 209.2 +- 18.5 ps at SS, window 29.2 ps) and the column's flat insertion of 543.4 ps;
+and the bump plan of 21 bumps a rail (doc/integration.rst, Release 3.0). Each slice's root clock
+buffer now stands beside its clock pin, and the column drives each slice pin with a BUFx2 beside
+it. The release run and its hand-off are recorded in runs/release-3.0.rst.
+
+The worst flat hold at FF is +12.3 ps, a scan hop in port 0's request queue between two flops on
+different leaves of the top's tree, with no logic between them; across a slice boundary the worst
+is +18.4 ps. The path behind release 2.3's +3.8 ps, from `scan_in[11]` into `u_slice_2`, now
+passes a hold cell at the top and two inverters inside the new slice, about 90 ps against 51 ps,
+and is no longer among the worst.
+
 ## Release 2.2 (ECO 2: the applied mode at STATUS [7:6])
 
 Release 2.2 is release 2.1 with ECO 2 (doc/plan.rst, ECO 2). Software that writes MODE can now
