@@ -1119,3 +1119,77 @@ track the 770 north pins span 110.736 um, with ``clk`` and ``rst_n`` beside the 
 slices' trunk grows by 65 um, about 36 ps, for a flat insertion of about 542 ps, and the budget
 (11.4 ps a pin, 48.5 ps between pins) holds in all four contexts, mirrored or not, with a worst
 flat skew of about 74 ps at full tolerance. The timing figures of the plan's table were reproduced.
+
+Release 3.0 changes after the first layouts
+===========================================
+
+The layouts of runs narrow-1 and narrow-2 changed the plan in five places: each SRAM clock gate of
+the slice hangs one level higher in its tree, the slice's outline is sized at 53.8% (576 rows), the
+column puts one BUFx2 beside every slice clock pin, the spare sites moved, and the narrow column has
+a bump plan of its own. These changes were reviewed on the built layouts (the slice's and column's
+sign-off reports, the flat timing and clock budget reports, the final DEFs and the bump plan). No
+serious fault was found; eight minor ones, all figures of the plan or a record that no longer
+matched the built layouts, were corrected (the two row counts share a row below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 1
+     - The plan's clock section still estimated the insertion with a faster driver at the slice
+       pins and a budget from release 2.3's slice, where the column keeps a BUFx2 at each pin and
+       the built budget is 209.2 +- 18.5 ps.
+     - minor
+     - The plan gives the built budget, insertion (543.4 ps) and skew (55.9 ps).
+     - run narrow-2 (flat timing, clock budget)
+   * - 2
+     - The SRAM gate paragraph quoted the second slice (window 43.4 ps, +87.9 ps) rather than the
+       final one.
+     - minor
+     - The plan gives the final slice: window 29.2 ps, latest sink 321.0 ps, the tag table's worst
+       input +59.0 ps at SS. No SRAM pin comes before its enable or data settles; the worst SRAM
+       input hold at FF is +21.7 ps.
+     - run narrow-1 (sign-off timing)
+   * - 3
+     - The rows above the banks (28.74 um) and between the table and the banks (about six) used
+       the wrong halo or count.
+     - minor
+     - 29.28 um and seven rows.
+     - ``scripts/check_floorplan.py``, run narrow-1
+   * - 4
+     - The channel, spine and strip of the built column are 2.184, 315.384 and 32.376 um, since
+       the placer snaps the upper slices up by 24 nm; the spine grows 81 um, not 80.
+     - minor
+     - The plan gives the built figures. The outline and its area are unchanged.
+     - ``scripts/check_top_floorplan.py`` (channel 2.18 um), run narrow-2
+   * - 5
+     - The bump rows start at 11.38 um on the taller column, not 10.84 um, and the top VSS row is
+       36.4 um from the north edge.
+     - minor
+     - Corrected.
+     - ``signoff/spm_column_narrow.bumps.toml``
+   * - 6
+     - The record gave VSS's drop from the earlier run (9.58 mV) and the plan still called the
+       drop an estimate.
+     - minor
+     - The record gives 9.41 mV (1.34%), and the plan the measured 1.38% on VDD.
+     - run narrow-2 (static IR drop)
+   * - 7
+     - The column flow's comment named the first column for the 5.5 to 6.2 ps in-place lag, which
+       was the third's.
+     - minor
+     - Corrected.
+     - ``flow/spm_column/cts_post.tcl``
+
+The other cases worked showed no fault. The SRAM inputs keep +59.0 ps (tag table) and +201.7 ps
+(banks) at SS, the gate enables +83.0 ps or more, and the paths out of the SRAMs +669 ps or more.
+The clock budget holds in all four contexts at SS and FF, with at least 4.2 ps of margin. The
+BUFx2 is the cell of the slice's ``set_driving_cell``, and each stands about 5.3 um from its pin.
+The outline adds up to 43,980.5 um2, 6.0% over release 2.3, and the slice starts at 53.91%, taps
+left out as the project counts it. Every feed point of the bump plan lies on an M9 strap of its
+rail.

@@ -2555,7 +2555,7 @@ and the height follows from the area. The column is 2.75 times taller than wide.
      - 45,650
 
 The column stays 1,670 um2 under its limit, 6.0% over release 2.3. The slices keep their area and
-the strip loses a little. The growth is the spine, which keeps its width and gets 80 um longer. In
+the strip loses a little. The growth is the spine, which keeps its width and gets 81 um longer. In
 release 2.3 it holds 1,673.7 um2 of cells, 19.8% of its area, so the longer spine costs area but
 needs no more room. The channel in release 2.3 is 2.172 um because the placer snapped the north
 slices up by 12 nm, and release 3.0's may come out the same way.
@@ -2581,7 +2581,7 @@ a 0.432 um grid in x and a 2.16 um grid in y. The outer x is the core's east edg
 the macro width, snapped down, and the inner x is the outer x less the channel and the macro width,
 snapped down. The table stands 4.32 um above the die's origin, and the banks start on the first
 2.16 um line at least 2.16 um above the table's top. The halos are 1.08 um in x and 0.54 um in y,
-so about six rows stand between the table and the lower banks, and none between the stacked banks.
+so seven rows stand between the table and the lower banks, and none between the stacked banks.
 
 .. list-table:: Macros of the narrow slice (um, R0)
    :header-rows: 1
@@ -2615,7 +2615,7 @@ so about six rows stand between the table and the lower banks, and none between 
 The channel between the two bank columns comes out at 6.76 um, and the outer column stops 10 nm
 short of the core's edge. The west band runs from the core's west edge to the inner column's halo,
 19.55 um of rows over the full height, and holds the ingress and egress queues and the tag-match
-logic. The rows above the bank block, 28.74 um from its halo to the core's top and the full width,
+logic. The rows above the bank block, 29.28 um from its halo to the die's top and the full width,
 take the disambiguation queue and the bank ports beside the request pins. The 3.24 um of rows under
 the table and the rows south of the outer banks (14 by 39 um) hold logic as well.
 
@@ -2644,15 +2644,17 @@ as its tree is built, against the budget under Clock below.
 The first narrow slice (run narrow-1) had a window of 54.1 ps at SS, set by its SRAM pins: each
 SRAM clock gate hung on the input of the nearest ungated leaf buffer, as in release 2.3, and the
 gate takes about 35 ps more than a leaf buffer, so the SRAM pins came last. Each gate now hangs one
-level higher, on the input of the buffer that drives that leaf, and the window falls to 43.4 ps
-with the latest sink at 324.2 instead of 336.1 ps. The SRAMs' inputs lose the same 35 ps of setup,
-which the slice's worst path into the tag table (+87.9 ps at sign-off) can spare.
+level higher, on the input of the buffer that drives that leaf, and the window fell to 43.4 ps.
+In the final slice it is 29.2 ps, with the latest sink at 321.0 instead of 336.1 ps and the SRAM pins
+at 298.9 to 316.0 ps. The SRAMs' inputs lose the same 35 ps of setup, which they can spare: the
+tag table's worst input keeps +59.0 ps at sign-off and the banks' +201.7 ps.
 
 Spine and north strip
 ---------------------
 
 The spine keeps its 36.072 um and runs 315.36 um from the south edge to the strip, and the channel
-between the north and south slice stays 2.16 um. The spine's crossings follow from the netlist.
+between the north and south slice stays 2.16 um (the placer snaps the upper slices up by 24 nm, so
+the built column has 2.184 um, a 315.384 um spine and a 32.376 um strip). The spine's crossings follow from the netlist.
 Every wire that crosses a horizontal cut of the spine joins logic on one side of the cut to logic
 on the other. Release 3.0 has the same netlist and the same order along the spine (strip, north
 slices, south slices, ring node), and its slice pins keep their order along the slice edge, spread
@@ -2826,7 +2828,7 @@ eleven. Seven straps fall inside the spine:
    * - VDD
      - 51.3, 62.1, 72.9
 
-The bump plan's rule gives 14 rows of pads, 25 um apart from y = 10.84 um, VSS at the south, and
+The bump plan's rule gives 14 rows of pads, 25 um apart from y = 11.38 um, VSS at the south, and
 six M9 straps a rail, so each rail gets 21 bumps (release 2.3 has 20 for VSS and 18 for VDD).
 
 The drop is an estimate until the grid of the new outline is analysed. Release 2.3's top drops
@@ -2838,10 +2840,10 @@ more area, through 21 bumps a rail (release 2.3 has 20 VSS and 18 VDD), so each 
 about 5% less current and each VDD bump about 14% less. The straps keep their pitches, and a slice
 draws the same current from nearly the same area (7,078.0 against 7,084.4 um2), so its drop stays
 about 0.42%. The north-edge rails keep the M3 jumpers at every M7 strap under the pins, and their
-nearest VSS bumps are 35.8 um away instead of 43.7 um, while the south corners lie within 11 um of a
+nearest VSS bumps are 36.4 um away instead of 43.7 um, while the south corners lie within 12 um of a
 row of bumps. We therefore expect at most release 2.3's 1.50% at the top, worst on the north rails,
-with the slice's 0.42% on top of it, under both limits. The first routed column's grid analysis
-decides this figure.
+with the slice's 0.42% on top of it, under both limits. The routed column (run narrow-2) drops
+1.38% on VDD at the strip's east end and 1.34% on VSS, and its slice 0.44%.
 
 Clock
 -----
@@ -2886,11 +2888,10 @@ below.
 
 The far (south) slices are 65 um farther from the root, which adds about 36 ps at 0.56 ps/um. The
 tree balances every sink to the latest one, so at worst the insertion grows by the same amount,
-505.5 + 36 = 542 ps against 600 ps. The BUFx2 at each pin gave 50 ps in release 2.3. With the root
-beside the slice pin its driver no longer matters, and a faster one takes back up to about 30 ps of
-that growth, so we estimate 510 to 542 ps. The skew stays near release 2.3's 65.8 ps (89.2 ps with
-the slice budget) while the pins meet their budget, since the budget itself bounds the flat skew at
-100 ps.
+505.5 + 36 = 542 ps against 600 ps. The skew stays near release 2.3's 65.8 ps (89.2 ps with the
+slice budget) while the pins meet their budget, since the budget itself bounds the flat skew at
+100 ps. The built column (run narrow-2) has a flat insertion of 543.4 ps and a skew of 55.9 ps at
+SS, with one BUFx2 beside each slice pin as in release 2.3.
 
 The budget is derived as in release 2.3 (Clock plan, Budget). A slice pin must arrive at the mean of
 the top's flops less the slice's own mean insertion, within X = (100 - W - T) / 2, and the four pins
@@ -2930,6 +2931,11 @@ runs power-1 and power-2.
 In release 2.3 the pins came within 0.8 to 4.4 ps of their budget, which fits 11.4 ps but not 4.0 ps.
 The narrow slice's window must therefore stay near 51.5 ps, and the root's placement beside the pin
 is judged by that window.
+
+The built layouts set the figures anew (runs narrow-1 and narrow-2). The slice's insertion from its
+pin is 296.4 ps and its window 29.2 ps at SS, and the top's flops spread over 33.7 ps, so the budget
+is 209.2 +- 18.5 ps at each slice pin, with the four pins matched within 70.8 ps. The pins came
+8.7 to 14.3 ps off it at SS and 1.1 to 5.1 ps at FF, where the budget is 121.9 +- 23.0 ps.
 
 Timing
 ------

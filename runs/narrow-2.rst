@@ -125,7 +125,8 @@ Power at TT (goal 101.8 mW)   88.27 mW          89.11 mW
 Spare groups, worst distance  52, 18.6 um       60, 19.7 um
 ============================  ================  ================
 
-The worst drop is 9.64 mV on VDD at the north strip's east end; VSS is 9.58 mV, also in the strip.
+The worst drop is 9.64 mV (1.38%) on VDD at the north strip's east end, and VSS drops 9.41 mV
+(1.34%), also in the strip.
 The plan's estimate was at most 1.50%. Power is under sign-off's workload, which counts each slice
 at its own run's 19.4 mW; at one bank operation every cycle the bound is about 98.4 mW.
 

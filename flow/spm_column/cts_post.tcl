@@ -25,7 +25,7 @@ if {[info exists ::env(SPM_LOW_POWER)] && $::env(SPM_LOW_POWER) == 1} {
 # Release 3.0's slice has its root buffer beside its clock pin, so the cell
 # that drives the pin hardly matters, but the wire to it still does: driven
 # straight from a leaf of the spine, each slice came 5.5 to 6.2 ps later in
-# place than alone at SS (run narrow-2, first column). Every slice pin
+# place than alone at SS (run narrow-2, third column). Every slice pin
 # therefore gets one BUFx2 beside it, the cell that the slice's constraints
 # name, and further ones only where it still comes early.
 set slice_pin_minimum 0
