@@ -147,3 +147,27 @@ Own checks
 
 The column's floorplan check was seen to fail on an outline 1 um too wide: the placed DEF with
 its die widened to 127.468 um gave ``FAIL outline is 127.468 um wide, over 126.500 um``.
+
+Extra DRC draws
+---------------
+
+Three more draws of the column's windows (``signoff run signoff/spm_column_narrow.toml --only drc
+--seed N -j 2``), side by side and beside the column's own sign-off run:
+
+======  ====  ==========  =====================================  =======
+Level   Seed  Violations  Markers of stock rules, not judged     Time
+======  ====  ==========  =====================================  =======
+column  2     0           66,644 in 13 rules, 91 of 455 windows  1,942 s
+column  3     0           66,347 in 13 rules, 91 of 455 windows  1,936 s
+column  4     0           67,870 in 13 rules, 91 of 455 windows  1,896 s
+======  ====  ==========  =====================================  =======
+
+Not checked
+-----------
+
+- The DRC deck judges sign-off's sample of windows and the three draws above, not the whole die,
+  and no DRC runs across the abutment with the processing-element column.
+- Power, the drop and the paths through an SRAM rest on the kit's typical-only SRAM views and the
+  specification's fixed active power per macro, so they are estimates.
+- The first two layouts were judged at flat timing and by the flow's reports only, not by sign-off.
+
