@@ -84,6 +84,9 @@ narrow-2        column-7c  sign-off, FAIL (ir)         +59.8      0    +11.8  1 
 narrow-2        column-7c  flat timing, 5 ps missed    +46.7      0    +8.3   --        --   4,084.0
 narrow-2        column-7d  sign-off, PASS              +83.9      0    +12.0  1         0    4,135.6
 narrow-2        column-7d  flat timing, budget met     +46.7      0    +12.3  --        --   4,135.6
+release-3.0     slice-5d   release sign-off, PASS      +49.3      0    +13.1  0         0    2,393.1
+release-3.0     column-7e  release sign-off, PASS      +83.9      0    +12.0  1         0    4,135.6
+release-3.0     column-7e  flat timing, budget met     +46.7      0    +12.3  --        --   4,135.6
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========
 
 Failed runs

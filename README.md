@@ -8,10 +8,20 @@ token. Four copies of one hardened bank slice (`spm_slice`: four 256x32 SRAM ban
 two-port tag table and a 32-entry disambiguation queue) sit around a spine that holds four 4x4
 token crossbars, the port queues and an 8-bit configuration ring on its own clock. The column
 comes in two speed grades: 800 MHz (releases 1.0 and 1.1) and 900 MHz (releases 2.0 to 2.3).
+Release 3.0 is a derivative of release 2.3 in a narrow outline, 126.468 um wide, for an
+accelerator of 20 columns.
 
 <img src="runs/power-2.png" width="240" alt="Routed column of release 2.3: four slices around the spine, north strip at the top">
 
 *The routed column of release 2.3 (run power-2).*
+
+Release 3.0 is release 2.3's design laid out afresh at both levels in the narrow outline (section
+Release 3.0 below). It is signed off: `make -k release` on a clean checkout of commit `9f724c2`
+judged it in **SIGNOFF PASS** for spm_slice_narrow (31 passed) and spm_column_narrow (32 passed)
+under the release bars of the derivative's locked limits, with the width, area and power goals and
+the frozen ports and pin order met and every own check passing, and rebuilt releases 1.0 to 2.3 to
+the checksums of their records, in 46 minutes (run release-3.0). The hand-off of release 3.0 names
+the same commit.
 
 Release 2.3 lays release 2.2's function out afresh with a clock gate in front of every SRAM clock
 pin, which cuts the column's power from 127.31 to 88.27 mW under sign-off's workload (section
@@ -348,8 +358,10 @@ slices of 45.198 by 156.6 um on each side of the 36.072 um spine and a 32.4 um n
 SPARES=1 LP=1 NARROW=1` picks its folders under `build/g900n`, and `signoff/spm_slice_narrow.toml`
 and `signoff/spm_column_narrow.toml` judge it under the locked limits of the derivative.
 
-Both levels are in **SIGNOFF PASS** in the working checkout with `--record`: spm_slice_narrow (30
-passed, run narrow-1) and spm_column_narrow (31 passed, run narrow-2), with every own check passing.
+It is signed off: `make -k release` on a clean checkout of commit `9f724c2` ended in **SIGNOFF
+PASS** for spm_slice_narrow (31 passed) and spm_column_narrow (32 passed) under the release bars, with
+every own check passing and the final layouts equal to those of runs narrow-1 and narrow-2 bit for
+bit (run release-3.0).
 
 | Target | Limit | Slice | Column | Run |
 |---|---|---|---|---|
@@ -376,7 +388,8 @@ apart) from x = 7.836 to 118.572 um, port 0 at the west, with `clk` and `rst_n` 
 (pin latency 209.2 +- 18.5 ps at SS, window 29.2 ps) and the column's flat insertion of 543.4 ps;
 and the bump plan of 21 bumps a rail (doc/integration.rst, Release 3.0). Each slice's root clock
 buffer now stands beside its clock pin, and the column drives each slice pin with a BUFx2 beside
-it. The release run and its hand-off are recorded in runs/release-3.0.rst.
+it. `make handoff HANDOFF_RELEASE=3.0` builds the views: the hand-off of release 3.0 at commit
+`9f724c2` holds 46 files (280.2 MB), the north pins' list among them (run release-3.0).
 
 The worst flat hold at FF is +12.3 ps, a scan hop in port 0's request queue between two flops on
 different leaves of the top's tree, with no logic between them; across a slice boundary the worst
@@ -462,14 +475,31 @@ rebuilt to their recorded checksums; the hand-off of release 2.3 (47 files, abst
 release 2.2's); the release 2.3 review and the four findings on release 2.2
 (doc/design_review.rst).
 
+Closed for release 3.0: **SIGNOFF PASS** of `spm_slice_narrow` and `spm_column_narrow` under the
+release bars of the derivative's locked limits, with the width, area and power goals, frozen ports
+and pin order against release 2.3, the faults and the record (run release-3.0); every own check,
+the floorplan checks of the narrow outline (each seen to fail on an outline 1 um too wide), flat
+timing with the slice tolerance (1.4 to 1.8 ps) and the clock budget at all four slices; releases
+1.0 to 2.3 rebuilt to their recorded checksums; the two reviews of the plan, before and after the
+first layouts (doc/design_review.rst), and the three findings on release 2.3 (README, Release
+2.3 and Release 3.0).
+
 Open:
 
+- Release 3.0: the slice's worst setup path, `cfg_clear` into an input queue's clock gate enable,
+  keeps +49.3 ps, and the column's, a slice's scan output in `func` under the scan ports' 40%
+  budget, +83.9 ps; both met, but thinner than release 2.3's. The north pins and the abutment with
+  the processing-element column are checked by the column's own DRC sample only. The power and the
+  drop rest on sign-off's workload, which accesses bank 0 alone; the bound at one bank operation a
+  cycle (21.8 and 98.4 mW) is computed, not simulated.
 - Release 2.3: the slice's root clock buffer stands about 40 um inside its clock pin, so the
   slice's insertion depends on the cell that drives the pin: a column that drives it with a
   stronger cell than a BUFx2 clocks the slice up to about 5 ps early at SS (run power-2, Clock
-  budget). The worst flat hold at FF is +3.8 ps, on a column scan input into a slice. A stuck-at 1 on an SRAM gate's enable or test enable is covered by no pattern. Two
-  mutants of the change survive, argued (`scripts/change_mutants.py`). The spare plan's ring-node
-  figures after a further fix are from a model on release 2.1's placement.
+  budget); release 3.0's slice has its root at the pin. The worst flat hold at FF is +3.8 ps, on a
+  column scan input into a slice (cause in Release 2.3 above). A stuck-at 1 on an SRAM gate's
+  enable or test enable is covered by no pattern, in release 3.0 as well. Two mutants of the change
+  survive, argued (`scripts/change_mutants.py`). The spare plan's ring-node figures after a further
+  fix are from a model on release 2.1's placement.
 - Release 2.2: the filter's reject and hold paths are covered by no production test pattern, and
   the fix's flops by no scan chain. Two mutants of the new RTL survive, each argued
   (`scripts/eco2_mutants.py`). All ten spare flops by the ring node are used; the nearest unused
@@ -560,18 +590,20 @@ with its ASAP7 platform, OpenROAD, Verilator, KLayout and the tools listed in `t
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage at both levels, the slice flow through placement with its equivalence and floorplan checks, and the early sign-off runs of both levels. It also takes release 2.3's slice through placement with its equivalence, floorplan and spare checks and runs `--early` on both release 2.3 configurations, with release 2.3's bench, trace comparison, fault, gate clock test and mutants. Releases 2.0's and 2.1's slices run the same scripts (`make ci-grade` for 2.1) and are no longer in CI. The 900 MHz grade's bench, mutants and coverage run once, in the ECO's configuration, because both judge the same sources (release 1.1's). ECO 2's bench runs on its tree, with the mutants of its new RTL (`make eco2-mutants`) |
-| `make signoff` | builds and judges release 2.3 (`signoff-2.3`): both levels from synthesis to GDS beside release 2.2's layouts, which its frozen tables read, then the trace comparison, the gate clock test, both whole sign-off runs and the own checks. It then rebuilds releases 1.0 to 2.2 to GDS, three build lines side by side, and compares every signed-off layout with its checksum in `runs/layouts.sha256` (`layouts-older`, `layouts-check`). `RECORD=1` writes the figures to `runs/signoff.csv` |
-| `make signoff-older` | judges releases 2.2, 1.0, 1.1, 2.0 and 2.1 again in that order (`signoff-2.2` to `signoff-2.1` alone), needed only when the sign-off command or the kit changes |
-| `make release` | `make signoff` with the release bars (`release-2.3` alone; `release-older` for the older releases) |
-| `make handoff` | the hand-off views of both levels of release 1.1 in `build/handoff/1.1`, from the signed-off layouts. `HANDOFF_RELEASE=1.0` builds release 1.0, `HANDOFF_RELEASE=2.0` release 2.0 after release 1.1's hand-off, `HANDOFF_RELEASE=2.1` release 2.1 with its spare lists after release 2.0's, `HANDOFF_RELEASE=2.2` release 2.2 after release 2.1's, with the used spares marked and the GDS layers that differ from release 2.1's listed, and `HANDOFF_RELEASE=2.3` release 2.3 after release 2.2's, with the abstract's pins checked against release 2.2's and its supply pins' and obstructions' changes listed |
+| `make ci` | the test command: bench, mutants and coverage at both levels, the slice flow through placement with its equivalence and floorplan checks, and the early sign-off runs of both levels. It also runs release 2.3's bench, trace comparison, fault, gate clock test and mutants, and takes release 3.0's slice (the same RTL in the narrow outline) through placement with its equivalence, floorplan and spare checks and runs `--early` on both release 3.0 configurations. Releases 2.0's, 2.1's and 2.3's slices run the same scripts (`make ci-grade` for 2.1) and are no longer in CI. The 900 MHz grade's bench, mutants and coverage run once, in the ECO's configuration, because both judge the same sources (release 1.1's). ECO 2's bench runs on its tree, with the mutants of its new RTL (`make eco2-mutants`) |
+| `make signoff` | builds and judges release 3.0 (`signoff-3.0`): both levels from synthesis to GDS beside release 2.3's layouts, which its frozen tables read, then both whole sign-off runs and the own checks. It then rebuilds releases 1.0 to 2.2 to GDS, three build lines side by side, and compares every signed-off layout with its checksum in `runs/layouts.sha256` (`layouts-older`, `layouts-check`). `RECORD=1` writes the figures to `runs/signoff.csv` |
+| `make signoff-older` | judges releases 2.2, 1.0, 1.1, 2.0, 2.1 and 2.3 again in that order (`signoff-2.2` to `signoff-2.3` alone), needed only when the sign-off command or the kit changes |
+| `make release` | `make signoff` with the release bars (`release-3.0` alone; `release-older` for the older releases) |
+| `make handoff` | the hand-off views of both levels of release 1.1 in `build/handoff/1.1`, from the signed-off layouts. `HANDOFF_RELEASE=1.0` builds release 1.0, `HANDOFF_RELEASE=2.0` release 2.0 after release 1.1's hand-off, `HANDOFF_RELEASE=2.1` release 2.1 with its spare lists after release 2.0's, `HANDOFF_RELEASE=2.2` release 2.2 after release 2.1's, with the used spares marked and the GDS layers that differ from release 2.1's listed, `HANDOFF_RELEASE=2.3` release 2.3 after release 2.2's, with the abstract's pins checked against release 2.2's and its supply pins' and obstructions' changes listed, and `HANDOFF_RELEASE=3.0` release 3.0 with the north pins' positions |
 | `make model` | the Murphi models, outside CI |
 
 `GRADE=900` runs any flow or check target for the 900 MHz grade, with its build folders under
 `build/g900` (tools/README.rst, Make targets), and `GRADE=900 SPARES=1` for release 2.1, under
 `build/g900s`. `GRADE=900 SPARES=1 ECO_LEVEL=2` picks release 2.2's ECO 2 tree and layout in the
-same folder, and `GRADE=900 SPARES=1 LP=1` release 2.3, under `build/g900lp`. Release 2.3's own
-tests are `make trace-compare`, `trace-compare-fault`, `gate-clock-test` and `change-mutants`.
+same folder, `GRADE=900 SPARES=1 LP=1` release 2.3, under `build/g900lp`, and `GRADE=900 SPARES=1
+LP=1 NARROW=1` release 3.0, under `build/g900n`. Release 2.3's own tests are `make trace-compare`,
+`trace-compare-fault`, `gate-clock-test` and `change-mutants`; they serve release 3.0, whose RTL is
+release 2.3's.
 
 `build/` holds everything that is built. It may be a link to a folder elsewhere. A stage is redone
 when the content of one of its inputs changes.
