@@ -91,4 +91,5 @@ CI
 ``.ci/run`` on a clean clone of commit ``680f7f0`` with an empty HOME, beside the release run,
 passed in 18 minutes 14 seconds. It takes release 3.0's slice through placement at eight threads
 with the floorplan, equivalence and spare checks and runs ``--early`` on both narrow configurations,
-in place of release 2.3's slice.
+in place of release 2.3's slice. It passed again on commit ``897f34c``, alone, in 17 minutes 11
+seconds; the commit after it changes this record only.
