@@ -89,7 +89,7 @@ top-level port starts with ``p``.
    * - ``ring_in_data``
      - in
      - 8
-     - flit from the previous column
+     - flit from the previous column, ignored while ``ring_in_valid`` is low
    * - ``ring_out_valid``
      - out
      - 1
@@ -433,10 +433,10 @@ cycle ``c``, a load of address ``4k + ((p + c) mod 4)`` in mode 0 with tag port 
 slice ``(p + c) mod 4``, and its operand in the same cycle. In mode 3 the same holds with
 addresses ``64k + 16((p + c) mod 4) + j``, whose slice is ``(p + c) mod 4`` for any ``j`` from 0
 to 15. Under spread traffic the column accepts 4.0 requests and 4.0 operands per cycle, in every
-mode. The rate is the number of tokens accepted at
-the four ports divided by the cycles from the first to the last accepted token, over a run of at
-least 1,000 cycles. With uniformly random destinations, head-of-line blocking at the crossbar
-inputs limits each crossbar output to about 65% of a token a cycle. That rate and the rate with
+mode. The rate is the number of tokens accepted at the four ports divided by the cycles from the
+first to the last accepted token, both included, over a run of at least 1,000 cycles. With
+uniformly random destinations, head-of-line blocking at the crossbar inputs limits each crossbar
+output to about 65% of a token a cycle. That rate and the rate with
 a share of results arriving before their operands are measured and reported without a limit.
 
 
@@ -543,7 +543,8 @@ The core applies the copied commit once nothing has been in flight for 4 consecu
 flight are requests, DQ stores and results that have not reached the tag table. The core counts the
 heads and output registers of the request crossbar, the input pins, input queues and output
 registers of the result crossbar, and any slice with ``busy`` high. Parked halves, operands and
-pairs are not in flight, so a commit never waits on a pair. From the cycle after the one in which
+pairs are not in flight. A result that waits for a pair egress slot has not reached its table, so
+a commit can wait until the neighbour takes pairs. From the cycle after the one in which
 the core copies a commit to the cycle in which it applies it, the crossbars take nothing from the
 port request and operand queues. A head taken in the copy cycle itself leaves in the old mode and
 counts as in flight, so the commit waits for it. A commit copied while an earlier one is still waiting is merged into it. A mode
@@ -582,7 +583,8 @@ slice if the commit carries a clear, and marks itself configured.
      - core reset
 
 Each flag crosses to the ring domain through its own synchronizer, so a read shows a change two
-to three ``ring_clk`` cycles after the core made it. A table clear does not clear the flags.
+to three ``ring_clk`` cycles after the core made it, counted to the ``ring_clk`` edge that ends the
+cycle in which the read's data flit is on ``ring_in``. A table clear does not clear the flags.
 
 Applied mode
 ------------
@@ -748,7 +750,10 @@ Configuration
        their tags are given up. A token sent between the write and the copy of the clear can
        park and then be discarded, so its pair would never leave. An operand in flight at the
        clear despite this rule is either discarded with the parked halves or parks after the
-       clear, and which one is free.
+       clear, and which one is free. The neighbour can take the column as idle once, with
+       nothing sent since, every request and operand credit has come back, every pair that it
+       expects has arrived, and a STATUS read whose data flit is on ``ring_in`` at least 4
+       ``ring_clk`` cycles after the last credit shows busy 0.
    * - a ring read during a commit
      - The read is answered at once with the values described under Registers, and the commit
        goes on unchanged. From release 2.2, STATUS [7:6] show the old mode or the new one, as
@@ -796,10 +801,10 @@ that cycle the spine, already in reset, ignores the slice's valids and credits. 
        handshake request and the ring node. Flits arriving during the reset and staged writes
        not yet copied are lost.
      - The core carries on in its mode and stays configured. The ring side stays in reset after
-       ``ring_rst_n`` is released until it sees the synchronized acknowledge low. With the
-       acknowledge low, the node ignores every flit up to the third rising ``ring_clk`` edge
-       after ``ring_rst_n`` rises, and the first flit it samples at the fourth edge or later
-       starts a frame. The ring must therefore start no frame before that edge. A commit that
+       ``ring_rst_n`` is released until it sees the synchronized acknowledge low. With ``clk``
+       running, the acknowledge is always low by then, and the node ignores every flit up to the
+       third rising ``ring_clk`` edge after ``ring_rst_n`` rises, and the first flit it samples
+       at the fourth edge or later starts a frame. The ring must therefore start no frame before that edge. A commit that
        was being handed over is applied whole or not at all.
    * - both
      - all of the above
