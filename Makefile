@@ -209,8 +209,9 @@ signoff-column:
 # Release 2.1 adds the spare check at both levels.
 SPARE_CHECK_SLICE = $(if $(filter 1,$(SPARES)),spares-slice)
 SPARE_CHECK_COLUMN = $(if $(filter 1,$(SPARES)),spares-column)
-judge-slice: signoff-run-slice scan-slice reset4-slice targets-slice clock-slice $(SPARE_CHECK_SLICE)
-judge-column: signoff-run-column column-floorplan-check scan-column reset4-column targets-column clock-column flat-timing \
+judge-slice: signoff-run-slice scan-slice reset4-slice targets-slice clock-slice shift-fault-slice $(SPARE_CHECK_SLICE)
+judge-column: signoff-run-column column-floorplan-check scan-column reset4-column targets-column clock-column shift-fault-column \
+	flat-timing \
 	$(SPARE_CHECK_COLUMN)
 
 # Top outline, slice placement, pins and regions

@@ -39,11 +39,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode
-# scan_en selects the scan path of every scan flop and opens every clock gate
+# scan_en selects the scan path of every scan flop and opens every clock gate.
+# func holds it at 0. shift leaves it free: held at 1, it would also hold the
+# test enable of every clock gate, and the timer passes no rising edge through
+# such a gate, so the registers and SRAM clock pins behind the gates would go
+# untimed. Free, it lets the gates pass both edges, and every path, scan hops
+# and functional data alike, is timed at the shift period.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # On-chip variation
@@ -109,24 +112,33 @@ set_input_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] $ring_scan_inp
 set_input_delay {*}$ring_outside -min 0 $ring_scan_input
 set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] $ring_scan_output
 set_output_delay {*}$ring_outside -min 0 $ring_scan_output
-set_input_delay {*}$core_outside 0 [get_ports scan_en]
+
+# Scan enable
+# shift times scan_en with the core scan ports' budget. The flow gives it no
+# outside delay, and func holds it at 0.
+if {$mode eq "shift"} {
+  set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+} else {
+  set_input_delay {*}$core_outside 0 [get_ports scan_en]
+}
 
 # Scan enable into the ring domain
 # scan_en is held still whenever a clock runs; the tester changes it with the
-# clocks stopped. Chain 20's flops take it in the ring domain, where the flow,
-# which leaves scan_en free, times it between the nearest edges of the two
-# clocks. Those come the greatest common divisor of the periods apart: 1250
-# ps at 800 MHz, one core period, but 1 ps at 900 MHz (9999 against 10000).
-# Where they come closer than a core period, the path is bounded like a
-# crossing, at one core period. Sign-off holds scan_en by case analysis in
-# both modes, so this does not reach it.
+# clocks stopped. Chain 20's flops take it in the ring domain, where the flow
+# and shift, which leave scan_en free, time it between the nearest edges of
+# the two clocks. Those come the greatest common divisor of the periods apart:
+# 1250 ps at 800 MHz, one core period, but 1 ps at 900 MHz (9999 against
+# 10000). Where they come closer than a core period, the path is bounded like
+# a crossing, at one core period. In shift both clocks run at 10 ns, so the
+# path has a whole period, and func holds scan_en by case analysis.
 proc period_gcd {a b} {
   while {$b != 0} {
     lassign [list $b [expr {$a % $b}]] a b
   }
   return $a
 }
-if {$mode eq "flow" && [period_gcd [expr {int($ring_period)}] [expr {int($grade_period)}]] < $grade_period} {
+if {$mode ne "func" && [period_gcd [expr {int($ring_period)}] [expr {int($core_period)}]] < $core_period} {
   set_max_delay $grade_period -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 

@@ -30,11 +30,14 @@ set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Scan enable
-# Held by case analysis in each sign-off mode: 0 selects functional data, 1 shifts the chains.
+# Held at 0 by case analysis in func, which selects functional data. In shift
+# it stays free: held at 1, it would also hold the test enable of every clock
+# gate, and the timer passes no rising edge through such a gate, so the
+# registers and SRAM clock pins behind the gates would go untimed. Free, it
+# lets the gates pass both edges, and every path, scan hops and functional
+# data alike, is timed at the shift period.
 if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$sdc_mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # On-chip variation

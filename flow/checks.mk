@@ -20,7 +20,8 @@ SLICE_INSTANCES = u_slice_0 u_slice_1 u_slice_2 u_slice_3
 CHECK_SLICE_SDC ?= $(CHECKS_ROOT)/constraints/spm_slice.sdc
 CHECK_COLUMN_SDC ?= $(CHECKS_ROOT)/constraints/spm_column.sdc
 
-.PHONY: targets-slice targets-column clock-slice clock-column flat-timing flat-timing-slice targets spares-slice spares-column
+.PHONY: targets-slice targets-column clock-slice clock-column flat-timing flat-timing-slice targets spares-slice spares-column \
+	shift-fault-slice shift-fault-column
 
 targets: targets-slice targets-column clock-slice clock-column flat-timing
 
@@ -63,6 +64,36 @@ flat-timing:
 flat-timing-slice:
 	$(CHECK_TARGETS) timing --level flat --slack --out $(CHECKS_WORK)/flat_slice --top spm_slice \
 		--netlist $(SLICE_RESULTS)/6_final.v --spef $(SLICE_SPEF) --sdc $(CHECK_SLICE_SDC)
+
+# Shift-mode coverage, seen to fail
+# The constraints once held scan_en at 1 in shift, which held the test enable
+# of every clock gate too, and the timer then passed no rising edge to the
+# registers and SRAM clock pins behind the gates. Each level's clock check is
+# run once more on a copy of its constraints with that line put back, and
+# must fail on those sinks in shift; a pass, or a failure for any other
+# reason, fails the target.
+SHIFT_FAULT_LINE = if {$$::SIGNOFF_MODE eq "shift"} { set_case_analysis 1 [get_ports scan_en] }
+
+# $(1) level, $(2) constraints, $(3) the clock check's other arguments
+define shift_fault
+	rm -rf $(CHECKS_WORK)/shift_fault_$(1) && mkdir -p $(CHECKS_WORK)/shift_fault_$(1)
+	{ cat $(2); echo '$(SHIFT_FAULT_LINE)'; } > $(CHECKS_WORK)/shift_fault_$(1)/held.sdc
+	$(CHECK_TARGETS) timing --level $(1) --out $(CHECKS_WORK)/shift_fault_$(1)/check $(3) \
+		--sdc $(CHECKS_WORK)/shift_fault_$(1)/held.sdc > $(CHECKS_WORK)/shift_fault_$(1)/check.log 2>&1; \
+		status=$$?; cat $(CHECKS_WORK)/shift_fault_$(1)/check.log; \
+		test $$status -eq 1 || { echo "the clock check did not fail on scan_en held at 1 in shift"; exit 1; }; \
+		grep -Eq '^clock sinks without a rising clock edge \(slow shift\) .*FAIL$$' $(CHECKS_WORK)/shift_fault_$(1)/check.log \
+			|| { echo "the clock check failed, but not on the unclocked sinks in shift"; exit 1; }
+	@echo "shift fault of the $(1): the clock check fails, as it must"
+endef
+
+shift-fault-slice:
+	$(call shift_fault,slice,$(CHECK_SLICE_SDC),--top spm_slice --netlist $(SLICE_RESULTS)/6_final.v --spef $(SLICE_SPEF))
+
+shift-fault-column:
+	$(call shift_fault,column,$(CHECK_COLUMN_SDC),--top spm_column --netlist $(COLUMN_RESULTS)/6_final.v \
+		--spef $(COLUMN_SPEF) --block-cell spm_slice --view $(SLICE_VIEWS)/spm_slice_@CORNER@.lib \
+		--slice-figures $(SLICE_CLOCK_FIGURES))
 
 # Spare cells of release 2.1
 # The plan's mix and group count of each level (doc/plan.rst, spare cells),

@@ -144,14 +144,14 @@ spm_column_narrow,cell_area_um2,4135.65
 spm_column_narrow,core_area_um2,43980.5
 spm_column_narrow,die_area_um2,43980.5
 spm_column_narrow,excepted_endpoints,104
-spm_column_narrow,exceptions,12
+spm_column_narrow,exceptions,11
 spm_column_narrow,hold_slack_ns,0.011984
 spm_column_narrow,max_delays_ns,1.111
 spm_column_narrow,period_ns,1.111
 spm_column_narrow,power_mw,89.1051
 spm_column_narrow,setup_slack_ns,0.083939
 spm_column_narrow,synth_cells,15522
-spm_column_narrow,timed_endpoints,24236
+spm_column_narrow,timed_endpoints,29860
 spm_column_narrow,wire_length_um,297313
 spm_column_spares,bench_load_pair_latency_cycles,11
 spm_column_spares,bench_mem_tokens_per_cycle,4
@@ -269,13 +269,13 @@ spm_slice_narrow,cell_area_um2,2393.15
 spm_slice_narrow,core_area_um2,6861.23
 spm_slice_narrow,die_area_um2,7078.01
 spm_slice_narrow,excepted_endpoints,0
-spm_slice_narrow,exceptions,2
+spm_slice_narrow,exceptions,1
 spm_slice_narrow,hold_slack_ns,0.013079
 spm_slice_narrow,period_ns,1.111
 spm_slice_narrow,power_mw,19.3982
 spm_slice_narrow,setup_slack_ns,0.049327
 spm_slice_narrow,synth_cells,10494
-spm_slice_narrow,timed_endpoints,14438
+spm_slice_narrow,timed_endpoints,17853
 spm_slice_narrow,wire_length_um,98864.3
 spm_slice_spares,bench_load_pair_latency_cycles,11
 spm_slice_spares,bench_mem_tokens_per_cycle,4

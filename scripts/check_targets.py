@@ -32,6 +32,7 @@ LIMITS = {
     "cross_untimed": ("<=", 0, "untimed paths from one slice into another"),
     "clock_slew_over": ("<=", 0, "clock tree pins over the clock path slew limit"),
     "unclocked_sinks": ("<=", 0, "clock sinks without a rising clock edge"),
+    "unconstrained_endpoints": ("<=", 0, "endpoints without a timing check"),
     "routed_nets": (">", 0, "routed signal nets"),
     "setup_slack_ps": (">=", 0.0, "worst setup slack, ps"),
     "hold_slack_ps": (">=", 0.0, "worst hold slack, ps"),
@@ -229,6 +230,7 @@ def timing(arguments, judge):
                                 if kind == figure)
                     judge(figure + "_slack_ps", worst, "across a block boundary " + where)
         judge("unclocked_sinks", number(figures, "unclocked_sinks"), where)
+        judge("unconstrained_endpoints", number(figures, "unconstrained_endpoints"), where)
         low, high = number(figures, "insertion_min_ps"), number(figures, "insertion_max_ps")
         pins = {figure[len("pin_latency_"):-len("_ps")]: float(values[0][0])
                 for figure, values in figures.items() if figure.startswith("pin_latency_")}

@@ -46,14 +46,6 @@ read_parasitics $::env(CHECK_SPEF) $block_spefs
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 read_sdc $::env(CHECK_SDC)
-
-# The timer passes no rising edge through a clock gate whose test enable is
-# held at 1, which would leave the gated registers untimed in shift mode. So
-# scan_en is freed again there: functional and shift paths are then both timed
-# at the shift period, which covers what the mode needs.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 set_propagated_clock [all_clocks]
 read_parasitics $::env(CHECK_SPEF) $block_spefs
 report_parasitic_annotation
@@ -68,6 +60,34 @@ report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
 report_checks -path_delay max -digits 1 >> $report
 report_checks -path_delay min -digits 1 >> $report
+
+# Unconstrained endpoints
+# Every register, macro and port endpoint needs a check in each mode and
+# corner. The timer's listing is a count line and one name a line; any other
+# line stops the session.
+set listing $report.unconstrained
+check_setup -verbose -unconstrained_endpoints > $listing
+set stream [open $listing]
+set lines [lsearch -all -inline -not [split [read $stream] \n] {}]
+close $stream
+set unconstrained 0
+set named {}
+foreach line $lines {
+  if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+    set unconstrained $count
+  } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+    lappend named $name
+  } else {
+    error "unparsed line in $listing: $line"
+  }
+}
+if {[llength $named] != $unconstrained} {
+  error "$listing names [llength $named] endpoints against a count of $unconstrained"
+}
+puts "figure unconstrained_endpoints $unconstrained"
+if {$unconstrained} {
+  puts "unconstrained endpoints such as [lrange $named 0 2]"
+}
 
 # Paths across each block boundary
 # A result leaves one slice's tree for the spine's and goes on into another
@@ -124,6 +144,18 @@ puts "clock sinks: [llength $flops] flops, [llength $srams] SRAM clock pins, [ll
 if {![llength $flops]} {
   error "no flop on clock $clock_name"
 }
+# The flops of every other clock must see a rising edge of it too, though
+# they take no part in the insertion and skew of the core clock.
+set other_flops {}
+foreach clock [all_clocks] {
+  if {[get_name $clock] eq $clock_name} continue
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {$cell in $memory_cells || $cell in $block_cells} continue
+    lappend other_flops $pin
+  }
+}
+puts "flops of other clocks: [llength $other_flops]"
 
 # Insertion and skew
 # Insertion is the late arrival of the rising edge, with the cell and wire
@@ -135,6 +167,12 @@ foreach pin [concat $flops $srams] {
   if {[string is double -strict $arrival] && $arrival > -1e9} {
     lappend arrivals [list $arrival [get_full_name $pin]]
   } else {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+foreach pin $other_flops {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival <= -1e9} {
     lappend unclocked [get_full_name $pin]
   }
 }

@@ -19,6 +19,14 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
 modes = ["shift"]
 
+# scan_en is free in shift and takes the core scan ports' budget there; func holds it at 0.
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+modes = ["shift"]
+
 # Column and ring ports keep their functional budgets while the chains shift
 [[timing.port]]
 name = "p*"
