@@ -170,7 +170,8 @@ insertion, so an input's 500 ps belong to the neighbour's register and wire, and
      - 1.25 ns to the synchronizer
      - 1.25 ns to the synchronizer
 
-``scan_en`` is held by case analysis in both modes. Column ports are loaded with 2 fF and ring
+``func`` holds ``scan_en`` at 0 by case analysis, and ``shift`` leaves it free, so that the clock
+gates pass both edges and every scan hop is timed. Column ports are loaded with 2 fF and ring
 ports with 4 fF, and every input is driven by a ``BUFx2_ASAP7_75t_R``.
 
 .. list-table:: Slice ports
@@ -270,8 +271,9 @@ complement.
      - 58
      - ``ring_clk``
 
-``scan_en`` is a static control: each mode holds it by case analysis, so the chip must let it
-settle before the first shift edge and again before capture. The chain count, lengths and
+``scan_en`` is a static control: ``func`` holds it at 0 by case analysis, and ``shift`` times it
+at the shift period like the other scan ports, while the chip must let it settle before the first
+shift edge and again before capture. The chain count, lengths and
 inversions above are checked by a shift simulation of every chain on the final netlist
 (``make scan-column``).
 
@@ -311,7 +313,9 @@ checksums of the final database, DEF, GDS, netlist and SPEF of each level.
        straps) and obstructions over the layers the block uses
    * - ``NAME/NAME_SS.lib``, ``_TT``, ``_FF``
      - timing model at each corner, arcs counted from ``clk`` with the block's tree included;
-       the column's includes the slices
+       the column's includes the release's own slices. The column's SS and FF models in the
+       hand-offs of releases 2.0 to 2.3, and in release 3.0's of commit ``9f724c2``, include
+       release 1.0's slices instead
    * - ``NAME/NAME.v``
      - final netlist
    * - ``NAME/NAME_SS.spef``, ``_TT``, ``_FF``
@@ -319,7 +323,10 @@ checksums of the final database, DEF, GDS, netlist and SPEF of each level.
    * - ``NAME/NAME_func_SS.sdc``, ``_func_FF``, ``_shift_SS``, ``_shift_FF``
      - constraints with every value resolved, readable by any timing tool, one file for each mode
        and corner. An analysis at SS reads the ``_SS`` file of its mode, and one at FF the ``_FF``
-       file
+       file. The ``shift`` files leave ``scan_en`` free, so every scan hop is timed, those into and
+       out of the registers and SRAM clock pins behind clock gates included. Hand-offs written
+       before release 3.0's of commit ``2c40373`` hold ``scan_en`` at 1 in ``shift``, which
+       leaves those hops untimed
    * - ``budgets.json``
      - the partition's clock latency budget at SS and FF, and the port budgets of both levels
        with their mode, clock and reference

@@ -397,12 +397,15 @@ Clocks, resets and modes
      - south edge
      - the ring node and its side of the configuration handshake
 
-The two clocks are asynchronous. The modes are ``func`` and ``shift``. In ``shift``
-``scan_en`` is 1 and both clocks run at 10 ns. Setup uncertainty is 40 ps and hold uncertainty
-10 ps in both modes, with 5% OCV. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF.
-The layout flow reads the same constraints in a third mode, ``flow``, which has the timing of
-``func`` but leaves ``scan_en`` free. Hold repair then also sees the shift paths from each flop to
-the scan input of the next, which sign-off checks in ``shift``.
+The two clocks are asynchronous. The modes are ``func`` and ``shift``. In ``shift`` both clocks
+run at 10 ns and ``scan_en`` is left free, since held at 1 it would also hold every clock gate's
+test enable, and the timer passes no rising edge through such a gate. So every path is timed at
+the shift period, the shift paths from each flop to the scan input of the next included, into and
+out of the registers and SRAM clock pins behind clock gates too. ``func`` holds ``scan_en`` at 0.
+Setup uncertainty is 40 ps and hold uncertainty 10 ps in both modes, with 5% OCV. Setup is closed
+at SS (0.63 V, 100 C) and hold at SS and FF. The layout flow reads the same constraints in a third
+mode, ``flow``, which has the timing of ``func`` but leaves ``scan_en`` free, so hold repair also
+sees the shift paths.
 
 Every signal between the domains passes a two-flop synchronizer wrapper, except the shadow
 registers, which the core copies while the synchronized request holds them still. Those paths
@@ -739,7 +742,8 @@ Top
 The scan ports take 40% of the period on each side, and the column and ring ports keep their
 functional budgets while the chains shift. The two resets reach only the first stage of their
 synchronizers, so they are bounded like a clock crossing, by one core period and with no hold
-check. ``scan_en`` is held by case analysis in both modes.
+check. ``func`` holds ``scan_en`` at 0 by case analysis; ``shift`` leaves it free, with an input
+delay of 0 at the mean clock arrival.
 
 
 Results

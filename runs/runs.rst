@@ -87,6 +87,13 @@ narrow-2        column-7d  flat timing, budget met     +46.7      0    +12.3  --
 release-3.0     slice-5d   release sign-off, PASS      +49.3      0    +13.1  0         0    2,393.1
 release-3.0     column-7e  release sign-off, PASS      +83.9      0    +12.0  1         0    4,135.6
 release-3.0     column-7e  flat timing, budget met     +46.7      0    +12.3  --        --   4,135.6
+shift-1         slice-5d   sign-off, PASS              +49.3      0    +13.1  0         0    2,393.1
+shift-1         column-7e  sign-off, FAIL (sdc)        +83.9      0    +12.0  1         0    4,135.6
+shift-1         column-7e  sign-off, PASS              +83.9      0    +12.0  1         0    4,135.6
+shift-1         column-7e  flat timing, budget met     +46.7      0    +12.3  --        --   4,135.6
+shift-1         slice-5d   release sign-off, PASS      +49.3      0    +13.1  0         0    2,393.1
+shift-1         column-7e  release sign-off, PASS      +83.9      0    +12.0  1         0    4,135.6
+shift-1         column-7e  flat timing, budget met     +46.7      0    +12.3  --        --   4,135.6
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========
 
 Failed runs

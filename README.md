@@ -16,12 +16,13 @@ accelerator of 20 columns.
 *The routed column of release 2.3 (run power-2).*
 
 Release 3.0 is release 2.3's design laid out afresh at both levels in the narrow outline (section
-Release 3.0 below). It is signed off: `make -k release` on a clean checkout of commit `9f724c2`
+Release 3.0 below). It is signed off: `make -k release` on a clean checkout of commit `fef8321`
 judged it in **SIGNOFF PASS** for spm_slice_narrow (31 passed) and spm_column_narrow (32 passed)
 under the release bars of the derivative's locked limits, with the width, area and power goals and
-the frozen ports and pin order met and every own check passing, and rebuilt releases 1.0 to 2.3 to
-the checksums of their records, in 46 minutes (run release-3.0). The hand-off of release 3.0 names
-the same commit.
+the frozen ports and pin order met, every scan hop timed in `shift` and every own check passing,
+and rebuilt releases 1.0 to 2.3 to the checksums of their records, in 62 minutes (run shift-1).
+The hand-off of release 3.0 names commit `2c40373`, which reads the release's own slice views into
+the column's timing views.
 
 Release 2.3 lays release 2.2's function out afresh with a clock gate in front of every SRAM clock
 pin, which cuts the column's power from 127.31 to 88.27 mW under sign-off's workload (section
@@ -75,6 +76,13 @@ assertions were added to it, and both synthesized netlists are unchanged.
 Each measured figure names the run record in `runs/` that made it. The table gives release 1.0.
 Releases 1.1 and 2.0 change the figures that their sections list. Paths through an SRAM rest on
 the kit's typical-only SRAM views, derated by 10%, so they are estimates.
+
+Releases 1.0 to 2.3 were judged in `shift` with `scan_en` held at 1 by case analysis, which held
+every clock gate's test enable too, and the timer passes no rising edge through such a gate. Their
+shift-mode figures, and the `shift` SDCs and reports of their hand-offs, leave the scan hops into
+and out of the registers and SRAM clock pins behind clock gates untimed. The constraints now leave
+`scan_en` free in `shift`; release 3.0 is judged and handed off with them (run shift-1), and an
+older release picks them up when it is judged or handed off again.
 
 | Target | Limit | Slice | Column | Run |
 |---|---|---|---|---|
@@ -358,10 +366,13 @@ slices of 45.198 by 156.6 um on each side of the 36.072 um spine and a 32.4 um n
 SPARES=1 LP=1 NARROW=1` picks its folders under `build/g900n`, and `signoff/spm_slice_narrow.toml`
 and `signoff/spm_column_narrow.toml` judge it under the locked limits of the derivative.
 
-It is signed off: `make -k release` on a clean checkout of commit `9f724c2` ended in **SIGNOFF
+It is signed off: `make -k release` on a clean checkout of commit `fef8321` ended in **SIGNOFF
 PASS** for spm_slice_narrow (31 passed) and spm_column_narrow (32 passed) under the release bars, with
-every own check passing and the final layouts equal to those of runs narrow-1 and narrow-2 bit for
-bit (run release-3.0).
+every own check passing and the final layouts equal to those of runs narrow-1, narrow-2 and
+release-3.0 bit for bit (run shift-1). In `shift`, `scan_en` is free, so every scan hop is timed,
+those into and out of the registers and SRAM clock pins behind clock gates included: sign-off
+times 17,853 endpoints of the slice and 29,860 of the column, against 14,438 and 24,236 with
+`scan_en` held at 1 (run release-3.0).
 
 | Target | Limit | Slice | Column | Run |
 |---|---|---|---|---|
@@ -370,6 +381,7 @@ bit (run release-3.0).
 | Starting utilization | at most 54% | 53.91% | | narrow-1 |
 | Setup at SS, 1.111 ns, with 5% OCV | slack >= 0 | +49.3 ps | +83.9 ps; flat +46.7 ps | narrow-1, narrow-2 |
 | Hold at FF | slack >= 0 | +13.1 ps | +12.0 ps; flat +12.3 ps | narrow-1, narrow-2 |
+| Shift mode (both clocks at 10 ns), every scan hop timed: setup at SS; hold at SS / FF | slack >= 0 | +5,382.7; +35.4 / +13.1 ps | +494.9; +35.1 / +12.0 ps | shift-1 |
 | Flat insertion and skew, SS | 600 ps, 100 ps | window 29.2 ps | 543.4 ps, 55.9 ps | narrow-2 |
 | Slice pin budget at SS, all four slices | 209.2 +- 18.5 ps | | 8.7 to 14.3 ps off | narrow-2 |
 | Slice in place against alone, SS | own check, 5 ps | | 1.4 to 1.8 ps | narrow-2 |
@@ -389,7 +401,9 @@ apart) from x = 7.836 to 118.572 um, port 0 at the west, with `clk` and `rst_n` 
 and the bump plan of 21 bumps a rail (doc/integration.rst, Release 3.0). Each slice's root clock
 buffer now stands beside its clock pin, and the column drives each slice pin with a BUFx2 beside
 it. `make handoff HANDOFF_RELEASE=3.0` builds the views: the hand-off of release 3.0 at commit
-`9f724c2` holds 46 files (280.2 MB), the north pins' list among them (run release-3.0).
+`2c40373` holds 46 files (280.3 MB), the north pins' list among them; its `shift` SDCs and
+reports time every scan hop, and the column's timing views include the release's own slices
+(run shift-1).
 
 The worst flat hold at FF is +12.3 ps, a scan hop in port 0's request queue between two flops on
 different leaves of the top's tree, with no logic between them; across a slice boundary the worst
@@ -477,8 +491,11 @@ release 2.2's); the release 2.3 review and the four findings on release 2.2
 
 Closed for release 3.0: **SIGNOFF PASS** of `spm_slice_narrow` and `spm_column_narrow` under the
 release bars of the derivative's locked limits, with the width, area and power goals, frozen ports
-and pin order against release 2.3, the faults and the record (run release-3.0); every own check,
-the floorplan checks of the narrow outline (each seen to fail on an outline 1 um too wide), flat
+and pin order against release 2.3, the faults and the record, and `shift` timed with `scan_en`
+free at both levels and both corners (run shift-1); the clock checks' count of sinks without a
+rising clock edge and of endpoints without a check, none at either level, and their fault with
+`scan_en` held at 1 in `shift`, which they fail (`make shift-fault-slice shift-fault-column`);
+every own check, the floorplan checks of the narrow outline (each seen to fail on an outline 1 um too wide), flat
 timing with the slice tolerance (1.4 to 1.8 ps) and the clock budget at all four slices; releases
 1.0 to 2.3 rebuilt to their recorded checksums; the two reviews of the plan, before and after the
 first layouts (doc/design_review.rst), and the three findings on release 2.3 (README, Release
@@ -486,6 +503,20 @@ first layouts (doc/design_review.rst), and the three findings on release 2.3 (RE
 
 Open:
 
+- Shift mode of releases 1.0 to 2.3: judged and handed off with `scan_en` held at 1, which left
+  the scan hops into and out of the registers and SRAM clock pins behind clock gates untimed
+  (Targets, above). Their layouts are unchanged; `make signoff-older` judges them with the mended
+  constraints, after `RECORD=1`, since each record holds the fewer endpoints timed before. Not run.
+- The column's timing views at SS and FF in the hand-offs of releases 2.0 to 2.3, and in release
+  3.0's of commit `9f724c2`, were written with release 1.0's slice views, the flow settings'
+  default; in release 3.0's views that moved the scan arcs by up to 247 ps and the clock tree path
+  by 21 to 53 ps (run shift-1). `make handoff` now names each release's own slice views and checks
+  each session's log for them. Those hand-offs were not built again.
+- The sustained mode 0 workload's rate counts the tokens of a 1,200-cycle window of steady traffic,
+  not the cycles from the first to the last accepted token as the specification defines the rate;
+  the mode 3 run counts as the specification does. The column's RTL comment on the in-flight count
+  still says that a commit never waits on a pair, which the specification now corrects; the RTL
+  file is frozen.
 - Release 3.0: the slice's worst setup path, `cfg_clear` into an input queue's clock gate enable,
   keeps +49.3 ps, and the column's, a slice's scan output in `func` under the scan ports' 40%
   budget, +83.9 ps; both met, but thinner than release 2.3's. The north pins and the abutment with
