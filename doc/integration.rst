@@ -165,6 +165,10 @@ insertion, so an input's 500 ps belong to the neighbour's register and wire, and
      - ``ring_clk``
      - 4 ns
      - 4 ns
+   * - ``scan_en``
+     - ``clk``
+     - held at 0
+     - 4 ns in
    * - ``rst_n``, ``ring_rst_n``
      - own clock
      - 1.25 ns to the synchronizer

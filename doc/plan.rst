@@ -742,8 +742,8 @@ Top
 The scan ports take 40% of the period on each side, and the column and ring ports keep their
 functional budgets while the chains shift. The two resets reach only the first stage of their
 synchronizers, so they are bounded like a clock crossing, by one core period and with no hold
-check. ``func`` holds ``scan_en`` at 0 by case analysis; ``shift`` leaves it free, with an input
-delay of 0 at the mean clock arrival.
+check. ``func`` holds ``scan_en`` at 0 by case analysis; ``shift`` leaves it free, with the core
+scan ports' budget of 4 ns in.
 
 
 Results
