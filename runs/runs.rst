@@ -94,6 +94,9 @@ shift-1         column-7e  flat timing, budget met     +46.7      0    +12.3  --
 shift-1         slice-5d   release sign-off, PASS      +49.3      0    +13.1  0         0    2,393.1
 shift-1         column-7e  release sign-off, PASS      +83.9      0    +12.0  1         0    4,135.6
 shift-1         column-7e  flat timing, budget met     +46.7      0    +12.3  --        --   4,135.6
+shift-1         slice-4c   sign-off, PASS              +106.2     0    +5.2   0         0    2,360.6
+shift-1         column-6d  sign-off, PASS              +115.2     0    +10.4  1         0    4,024.5
+shift-1         column-6d  flat timing, budget met     +98.1      0    +3.8   --        --   4,024.5
 ==============  =========  ==========================  =========  ===  =====  ========  ===  ========
 
 Failed runs

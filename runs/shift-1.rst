@@ -187,9 +187,31 @@ CI
 passed in 22 minutes 39 seconds (exit 0); its early sign-off runs of both release 3.0
 configurations read the mended constraints.
 
+Release 2.3 judged again
+------------------------
+
+``make signoff-2.3 RECORD=1`` ran in the release's checkout at commit ``2c40373``, from 13:04 to
+13:58, on release 2.3's layouts as the release run had rebuilt them to their checksums. It judged
+both of release 2.3's configurations with the mended constraints, outside the release bars, and
+ran their own checks, the trace comparison and the gate clock test; everything passed, and the
+two shift faults failed as they must:
+
+.. code-block:: text
+
+   SIGNOFF PASS spm_slice_lp: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS spm_column_lp: 31 passed; not applicable: antenna, rebuilt, record
+   spm_slice_lp   timed_endpoints  14438 -> 17853   exceptions  2 -> 1
+   spm_column_lp  timed_endpoints  24236 -> 29860   exceptions 12 -> 11
+
+In ``shift`` the slice's setup is +5,439.6 ps at SS and its hold +16.4 and +5.2 ps at SS and FF; the
+column's setup +574.6 ps and hold +18.1 and +10.4 ps. Each worst hold is the path that ``func``
+already reports (the slice's ``scan_in[3]`` into a request queue slot, +5.2 ps). Flat timing in
+``shift``: setup +669.7 ps, hold +11.6 and +3.8 ps at SS and FF, the latter the ``func`` path
+from ``scan_in[11]`` into ``u_slice_2`` (README, Release 2.3).
+
 Not run
 -------
 
-Releases 1.0 to 2.3 were not judged again with the mended constraints; their records hold the
-endpoints timed before, so ``make signoff-older`` needs ``RECORD=1`` first. Their hand-offs were not
-built again.
+Releases 1.0 to 2.2 were not judged again with the mended constraints; their records hold the
+endpoints timed before, so ``make signoff-older`` needs ``RECORD=1`` first. Release 2.3 was not
+judged under the release bars, and no hand-off but release 3.0's was built again.

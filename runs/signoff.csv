@@ -118,14 +118,14 @@ spm_column_lp,cell_area_um2,4024.52
 spm_column_lp,core_area_um2,41494.9
 spm_column_lp,die_area_um2,41494.9
 spm_column_lp,excepted_endpoints,104
-spm_column_lp,exceptions,12
+spm_column_lp,exceptions,11
 spm_column_lp,hold_slack_ns,0.010421
 spm_column_lp,max_delays_ns,1.111
 spm_column_lp,period_ns,1.111
 spm_column_lp,power_mw,88.269
 spm_column_lp,setup_slack_ns,0.115249
 spm_column_lp,synth_cells,15522
-spm_column_lp,timed_endpoints,24236
+spm_column_lp,timed_endpoints,29860
 spm_column_lp,wire_length_um,262790
 spm_column_narrow,bench_load_pair_latency_cycles,11
 spm_column_narrow,bench_mem_tokens_per_cycle,4
@@ -244,13 +244,13 @@ spm_slice_lp,cell_area_um2,2360.56
 spm_slice_lp,core_area_um2,6894.3
 spm_slice_lp,die_area_um2,7084.42
 spm_slice_lp,excepted_endpoints,0
-spm_slice_lp,exceptions,2
+spm_slice_lp,exceptions,1
 spm_slice_lp,hold_slack_ns,0.005154
 spm_slice_lp,period_ns,1.111
 spm_slice_lp,power_mw,19.2841
 spm_slice_lp,setup_slack_ns,0.106245
 spm_slice_lp,synth_cells,10494
-spm_slice_lp,timed_endpoints,14438
+spm_slice_lp,timed_endpoints,17853
 spm_slice_lp,wire_length_um,87897.9
 spm_slice_narrow,bench_load_pair_latency_cycles,11
 spm_slice_narrow,bench_mem_tokens_per_cycle,4

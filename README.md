@@ -81,8 +81,8 @@ Releases 1.0 to 2.3 were judged in `shift` with `scan_en` held at 1 by case anal
 every clock gate's test enable too, and the timer passes no rising edge through such a gate. Their
 shift-mode figures, and the `shift` SDCs and reports of their hand-offs, leave the scan hops into
 and out of the registers and SRAM clock pins behind clock gates untimed. The constraints now leave
-`scan_en` free in `shift`; release 3.0 is judged and handed off with them (run shift-1), and an
-older release picks them up when it is judged or handed off again.
+`scan_en` free in `shift`; release 3.0 is judged and handed off with them, release 2.3 judged
+again (run shift-1), and an older release picks them up when it is judged or handed off again.
 
 | Target | Limit | Slice | Column | Run |
 |---|---|---|---|---|
@@ -321,6 +321,7 @@ change is a design change, `changes/2.3-sram-clock-gates.patch`, applied after t
 | Column power at TT (goal at most 101.8 mW) | 127.31 mW | 88.27 mW | power-2 |
 | Slice setup at SS / hold at FF | +63.6 / +12.8 ps | +106.2 / +5.2 ps | power-1 |
 | Column setup at SS / hold at FF | +78.0 / +10.3 ps | +115.2 / +10.4 ps | power-2 |
+| Shift, every scan hop timed: setup at SS; hold at SS / FF, slice and column | | +5,439.6; +16.4 / +5.2 ps and +574.6; +18.1 / +10.4 ps | shift-1 |
 | Flat insertion / skew with the slice budget, SS | 468.8 / 73.3 ps | 528.9 / 89.2 ps | power-2 |
 | Slice insertion in place off the slice alone, SS (own check, 5 ps) | -- | 1.74 to 2.13 ps | power-2 |
 | Slice starting utilization (limit 54%) | 53.98% | 53.66% | power-1 |
@@ -503,10 +504,12 @@ first layouts (doc/design_review.rst), and the three findings on release 2.3 (RE
 
 Open:
 
-- Shift mode of releases 1.0 to 2.3: judged and handed off with `scan_en` held at 1, which left
+- Shift mode of releases 1.0 to 2.2: judged and handed off with `scan_en` held at 1, which left
   the scan hops into and out of the registers and SRAM clock pins behind clock gates untimed
   (Targets, above). Their layouts are unchanged; `make signoff-older` judges them with the mended
-  constraints, after `RECORD=1`, since each record holds the fewer endpoints timed before. Not run.
+  constraints, after `RECORD=1`, since each record holds the fewer endpoints timed before. Not
+  run. Release 2.3 was judged again with them, in **SIGNOFF PASS** outside the release bars
+  (`make signoff-2.3 RECORD=1`, run shift-1); its hand-off was not built again.
 - The column's timing views at SS and FF in the hand-offs of releases 2.0 to 2.3, and in release
   3.0's of commit `9f724c2`, were written with release 1.0's slice views, the flow settings'
   default; in release 3.0's views that moved the scan arcs by up to 247 ps and the clock tree path
