@@ -185,7 +185,9 @@ CI
 
 ``.ci/run`` on a clean clone of commit ``fef8321`` with an empty HOME, beside the release run,
 passed in 22 minutes 39 seconds (exit 0); its early sign-off runs of both release 3.0
-configurations read the mended constraints.
+configurations read the mended constraints. It passed again on commit ``7a6c034`` in 20 minutes 39
+seconds, beside the judging of release 2.3, and on commit ``c469bc8``, alone, in 21 minutes 54
+seconds, over the 20 minutes that CI aims at; the commit after it changes this record only.
 
 Release 2.3 judged again
 ------------------------
